@@ -150,7 +150,11 @@ pulses each credit output once for each credit that it grants, one pulse a
 cycle. The link layer starts every count at zero after a core reset, adds one
 for each cycle in which a credit output is 1, and sends a message only while
 its count is above zero. A message that arrives without a credit is lost and
-is an error of the link layer. The block returns a credit once the message has
+is an error of the link layer. The link layer sends a MemRd or MemInv only
+while it holds two or more Req credits, so that one Req credit is always left
+for a BIConflict. Without this, MemRd and MemInv messages that wait for a
+back-invalidate slot can fill the Req queue, and the BIConflict that the host
+needs before it answers a BISnp cannot be sent. The block returns a credit once the message has
 left its receive queue, so a credit can come back while the message is still
 being processed.
 
@@ -176,8 +180,9 @@ The subchannel and write-data ports use valid and ready. A valid output stays
 number of cycles. A controller may accept a write request and its write data in
 either order, and pairs them by subchannel and write tag.
 
-While rst_core_n is 0, every credit output, every valid output and every
-memN_cpl_ready is 0, and no input transfer is taken. A core reset also resets
+From the second clk_core edge after rst_core_n falls, and for as long as it
+stays 0, every credit output, every valid output and every memN_cpl_ready is
+0, and no input transfer is taken. The clock must run during a core reset. A core reset also resets
 the link layer's CXL.mem state and the subchannel controllers' queues: after
 it, nothing that was in flight before it is answered.
 
@@ -357,6 +362,8 @@ Subchannel completion (memN_cpl)
 
 A controller presents a read's completion once it has sent the read data to
 the link layer, and a write's completion once the write is ordered in media.
+A controller holds at most 1,023 reads in flight, because the block counts
+each subchannel's reads in each epoch with 10 bits.
 
 Address decoding
 ----------------
@@ -596,7 +603,7 @@ disturbed.
 
 Ways codes are 0 (1 way), 1 (2), 2 (4), 3 (8), 4 (16), 8 (3), 9 (6) and 10
 (12). Other codes disable the window. ig runs from 0 (256 B) to 6 (16 KB);
-values 7 disables the window. position must be below the number of ways, or
+a value of 7 disables the window. position must be below the number of ways, or
 the window matches nothing. All registers are 0 after a core reset except
 ID and CONTROL, and the extent map is not cleared. Software changes a window or
 an extent entry only while no traffic uses it; the outcome of a request that

@@ -1,0 +1,268 @@
+Design review
+=============
+
+The plan of Plainsong-HDM was reviewed against its requirements before any
+design work, by working concrete cases through it and recomputing its budgets.
+The first review covered ordinary operation (DR-1 to DR-6), limits, errors and
+mode changes (DR-7 to DR-9), and budgets (DR-10 to DR-14). A second review of
+the plan with its microarchitecture gave R2-1 to R2-6. Every fix below is part
+of the specification.
+
+Each row names the test or run that covers the finding. When you make that
+test or run, enter its result in the last column. Until then it reads "not run
+yet", and a failing result stays in the table as a miss.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-1
+     - A read evicts a line V that the host holds modified. The host writes V
+       back and waits for its Cmp before it sends BIRsp, but the MemWr is
+       held behind the BISnp, so the line deadlocks and 24 such victims stop
+       the block.
+     - serious
+     - Only M2S Req messages wait for a BIRsp. An RwD to a line under BISnp
+       is issued as usual, and reads held on that line also wait for its
+       completion.
+     - Murphi message model with a host that writes back before it answers.
+       Testbench run with 48 modified victims back to back.
+     - not run yet
+   * - DR-2
+     - The host has MemRd X outstanding when BISnpInv X arrives, so it sends
+       BIConflict X. An ack that waits for the held MemRd X waits for a BIRsp
+       that the host sends only after the ack.
+     - serious
+     - A BIConflict is never held. Its ack waits only for requests to the
+       line that passed the decision before the BISnp was sent.
+     - Murphi message model in both arrival orders. One directed testbench
+       case for each order.
+     - not run yet
+   * - DR-3
+     - MemRd X is issued, X is then evicted, and BIConflict X arrives about 20
+       cycles before the read completes. With no record of reads in flight
+       the ack overtakes the read, and the host keeps X while the filter no
+       longer tracks it.
+     - serious
+     - Two read epochs per subchannel, carried in memN_req and memN_cpl. A
+       BIConflict switches the epoch, and its ack waits until the old epoch
+       drains.
+     - Directed testbench case with a read completion delayed past the
+       BIConflict at full read rate. Murphi pipeline model.
+     - not run yet
+   * - DR-4
+     - Over the four-cycle credit loop, credited messages keep arriving while
+       a replay takes stage 1 or the table is full, with only the port
+       register to hold them. A BIConflict also cannot get past a blocked
+       head of the Req channel.
+     - serious
+     - A receive queue per M2S channel as deep as its credits, with a credit
+       returned only when a slot frees. BIConflict passes a blocked head and
+       takes no entry. BIRsp credits never depend on the table.
+     - Murphi pipeline model with MT_DEPTH 2 and two credits. Full-rate
+       testbench run with the table full and replays in progress, in which
+       the scoreboard checks that no message is lost.
+     - not run yet
+   * - DR-5
+     - Once the filter is full (4,096 lines, about 4 us at one read a cycle),
+       every allocating read evicts and holds an entry for the BISnp round
+       trip R. With 48 entries reads run at 48 / R at most and writes stall
+       too.
+     - serious
+     - BI_CAP limits back-invalidate slots (16 after reset), and the
+       specification states the bound BI_CAP / R, 0.08 per cycle at R of
+       200. Eight entries are kept for RwD alone.
+     - Sustained testbench run over more lines than the filter holds, with
+       the host's BIRsp delay at 200 cycles, recording read and write rates.
+     - not run yet
+   * - DR-6
+     - The table compares at edge 3 but allocates at edge 5, so a read one
+       cycle behind a write to the same line finds no entry and is issued
+       before the write completes.
+     - serious
+     - The compare also covers the requests in stages 4 and 5.
+     - Testbench sequences of write then read, read then write, and write
+       then write to one line, 0 to 3 cycles apart.
+     - not run yet
+   * - DR-7
+     - With rst_core_n low the core never acknowledges, so hreadyout stays low
+       for the whole reset. A reset between the core's register write and
+       the ack reaching hclk makes the write happen again after the reset.
+     - serious
+     - The core reset state is synchronized into hclk and an AHB access gets
+       ERROR while it is set. The core side acts on a request only after it
+       has seen it deasserted since its reset.
+     - AHB reads and writes with the core in reset (ERROR within four hclk
+       cycles). The reset assertion moved across the handshake in 1 ns steps
+       (each write done once or not at all). An access in the first cycle
+       after each reset ends.
+     - not run yet
+   * - DR-8
+     - A duplicate completion for tag 5 on subchannel 1 arrives after tag 5
+       was reused on subchannel 3. That write is completed early, and a read
+       held behind it returns stale data.
+     - serious
+     - A completion is taken only if subchannel, wtag and gen match, and any
+       other is dropped and counted. rst_core_n also resets the link layer's
+       CXL.mem state and the controllers' queues.
+     - Directed testbench cases with duplicate, stray and late completions,
+       and a core reset in mid-traffic.
+     - not run yet
+   * - DR-9
+     - With the link's credits at zero, a gate that follows only new arrivals
+       closes on a message in stages 1 and 2, or on a register access, and
+       freezes it.
+     - serious
+     - Every gate is enabled by valid work in its stages, arrivals due next
+       cycle, queued work and its reset stage.
+     - Testbench runs that stop the link with messages in flight and make
+       register accesses while the link is idle. Gated-flop share report.
+     - not run yet
+   * - DR-10
+     - At the slow corner the insertion delay comes to 375 ps, 394 ps with
+       OCV (multiplexer 50, 390 um of wire 175, gate 45, three levels below a
+       3,000-sink egress gate 105), and that gate also clocked the S2M queues
+       at the west edge.
+     - serious
+     - S2M queues under the ingress gate, gates on the spine at their
+       regions, snoop-filter macros flipped so their clock pins face the
+       spine, LVT clock cells, and a budget of 40 + 150 + 40 + 90 = 320 ps.
+     - Trial clock tree on the first placed netlist, with insertion delay for
+       each region at the slow corner with derates.
+     - not run yet
+   * - DR-11
+     - A bank's enable flop goes high at edge 1 and the gate passes edge 2,
+       but the next request's select closes it for edges 3 and 4, when the
+       SRAM and the compare register must be clocked.
+     - serious
+     - The select is carried through the bank's stages beside the gate, and
+       the enable is the select of every stage in flight, a non-empty
+       write-back queue and the reset stage.
+     - Testbench runs of single reads to each bank followed by hits on the
+       same line. Clock-gating check at the slow corner.
+     - not run yet
+   * - DR-12
+     - With entries allocated at acceptance, each write holds its entry for
+       N + 10 cycles, so 48 entries give 83% of the link rate at a media
+       latency N of 48.
+     - serious
+     - Allocate at the decision, free at the edge after the completion is
+       captured, return RwD credits from the receive queue, and state the
+       remaining overhead (N + 9 by the edge count, MT_DEPTH - 10 promised).
+     - Testbench run of 2,000 back-to-back writes with the controller latency
+       fixed at MT_DEPTH - 10, expecting 1.00 writes per cycle.
+     - not run yet
+   * - DR-13
+     - Stage 2 carried both the division by three and a wire across the die,
+       about 1,165 ps at the slow corner (90 + 120 + 540 + 60 + 180 + 110 +
+       65).
+     - serious
+     - The division is split across stages 1 and 2, the DPA is registered
+       once at the decoder, the table's wire runs in the next cycle, and the
+       decoder uses LVT cells.
+     - Slow-corner paths from edge 1 to 2 and from edge 2 to 3 on the placed
+       netlist.
+     - not run yet
+   * - DR-14
+     - The 1,290 SRAM inputs need about 63 ps of hold each, and a scan flop's
+       fast clock to output leaves each about 25 ps short. At two to six hold
+       cells an input plus about 600 clock cells, the placed count grows by
+       3,000 to 8,000.
+     - serious
+     - The estimate carries about 6,000 hold and clock cells, every SRAM
+       input is launched from a flop behind that SRAM's own gate, and
+       MT_DEPTH is set from the first synthesis.
+     - Trial run through hold repair at the fast corner, recording the placed
+       cell count.
+     - not run yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R2-1
+     - The filter is full and 16 BISnps are pending to modified lines.
+       Allocating reads that wait for a back-invalidate slot stall at the
+       decision or fill the table, so the host's write-backs cannot pass and
+       the BIRsps that would free a slot never come.
+     - serious
+     - Every resource is reserved before admission, so nothing stalls after
+       stage 1. Eight entries are kept for RwD alone, and RwD never waits for
+       BI_CAP.
+     - Murphi pipeline model. Directed testbench case with a full filter,
+       BI_CAP back-invalidates pending to modified lines, a host that writes
+       back before it answers, and reads at full rate.
+     - not run yet
+   * - R2-2
+     - Epoch 0 of a subchannel still holds read A when a first BIConflict
+       switches it to epoch 1. A second BIConflict switches back to epoch 0
+       and waits only for epoch 1, so its ack leaves before A completes.
+     - serious
+     - A BIConflict switches only when the other epoch's count is zero.
+       Otherwise it waits in the tracker until the earlier switch has
+       drained.
+     - Directed testbench case with two BIConflicts on one subchannel while a
+       read of the first epoch is delayed. Murphi pipeline model.
+     - not run yet
+   * - R2-3
+     - A request to victim line V one or two cycles behind the request whose
+       decision evicts V has already passed its table compare. It misses the
+       new BISnp on V and is issued while the host may still hold V.
+     - serious
+     - The bank's same-set bypass finds such requests, because they hit the
+       in-flight update that replaced V, and they are held behind the new
+       back-invalidate.
+     - Testbench sequences with requests to the victim line 1 and 2 cycles
+       behind the evicting request. Murphi pipeline model.
+     - not run yet
+   * - R2-4
+     - The snoop-filter SRAMs are never invalidated after reset. Random or
+       stale valid ways are evicted as if the host held them, their BISnps
+       are never answered, and BI_CAP runs out.
+     - serious
+     - After every release of rst_core_n all sets of the four banks are
+       written to zero, with the bank gates open, before any credit is
+       returned. This takes at most 260 cycles, and STATUS.ready then reads
+       1.
+     - Gate-level runs of the testbench from random and all-ones memory
+       contents. Testbench check that the first credit comes with
+       STATUS.ready and within 260 cycles of the release.
+     - not run yet
+   * - R2-5
+     - A MemRd X held behind a write in flight also waits for the BIRsp of X.
+       The host's write-back of X, held behind the same write, is replayed in
+       arrival order after the MemRd, and the host answers only after the
+       write-back's Cmp.
+     - serious
+     - A held write goes ahead of any MemRd or MemInv of its line that still
+       waits for a BIRsp.
+     - Murphi message model. Directed testbench case of the same sequence.
+     - not run yet
+   * - R2-6
+     - The reset synchronizer that brings the core reset state into hclk
+       asserts asynchronously, and the AHB slave uses its output as data, so
+       its assertion edge reaches hclk flops unsynchronized.
+     - serious
+     - The synchronizer's output passes through an ordinary two-stage hclk
+       synchronizer before any AHB logic uses it.
+     - Sign-off crossing check on the final netlist. The core-reset AHB
+       cases of DR-7.
+     - not run yet
