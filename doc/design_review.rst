@@ -266,3 +266,31 @@ Second review
      - Sign-off crossing check on the final netlist. The core-reset AHB
        cases of DR-7.
      - not run yet
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S-1
+     - Eight MemRd messages with meta A wait at the head of the Req queue for
+       a back-invalidate slot while BI_CAP are pending. Every Req credit is
+       then in the queue, so the host cannot send the BIConflict that it
+       needs before it answers one of the pending BISnps, and nothing moves.
+     - serious
+     - The link layer sends a MemRd or MemInv only while it holds two or more
+       Req credits, so one credit is always left for a BIConflict, which
+       passes the blocked head. The interface description and the
+       integration notes state the rule.
+     - Murphi pipeline model with the reserve off and on. Testbench run with
+       BI_CAP reached, the Req queue full of allocating reads and a
+       BIConflict sent on the reserved credit.
+     - not run yet

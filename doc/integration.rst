@@ -37,6 +37,11 @@ most 260 clk_core cycles. STATUS.ready then reads 1, and the credit outputs
 pulse once for each initial credit, one pulse a cycle on each channel. The
 link layer must start every count at zero after a core reset.
 
+The link layer must keep one Req credit for BIConflict: it sends a MemRd or
+MemInv only while it holds two or more Req credits. Allocating reads that wait
+for a back-invalidate slot can otherwise fill the Req queue, and the host could
+not send the BIConflict that it needs before it answers a BISnp.
+
 .. list-table::
    :header-rows: 1
 
