@@ -1,0 +1,44 @@
+# Plainsong-HDM build
+
+SHELL := /bin/bash
+CONFIG := signoff/plainsong_hdm.toml
+FLOW_MAKE := $(MAKE) --no-print-directory -f flow/flow.mk
+
+.PHONY: all ci model bench function unit four_state synth place early check image \
+        cts route final views signoff clean
+
+all: place
+
+# Model checking of the ordering rules (outside CI)
+model:
+	bash model/run.sh
+
+# Testbench, design and lock, through signoff
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+unit:
+	bash tests/unit/run.sh
+
+four_state:
+	bash tests/four_state/run.sh
+
+# Flow stages
+synth floorplan macros pins taps pdn scan_swap global_place scan_stitch detail_place timing place cts_trial image:
+	$(FLOW_MAKE) $@
+
+check:
+	$(FLOW_MAKE) check
+
+early: place
+	signoff run $(CONFIG) --early build/flow/detail_place.odb --out build/signoff/early
+
+# Continuous integration: function, flow through placement, early sign-off, floorplan check
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/flow build/signoff
