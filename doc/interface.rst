@@ -522,12 +522,17 @@ The registers are in the clk_core domain and are reached from AHB-Lite through
 a request and acknowledge handshake. Every access is 32 bits (hsize 2) and
 word-aligned. An access of any other size, or to an address not listed, ends
 with an ERROR response and has no effect. An access takes about 12 hclk cycles,
-with hreadyout low until the last.
+with hreadyout low until the last. A write to a WINDOW register takes effect
+at most 9 clk_core cycles after its access ends.
 
 While the clk_core domain is in reset, or during the first cycles after its
 release, every access ends with an ERROR response within four hclk cycles of
 its address phase and has no effect. A write that is under way when the core
-reset asserts is either completed once or not at all. A reset of the hclk
+reset asserts is either completed once or not at all, and this holds even
+when its response is ERROR: a write whose request reaches the core side just
+after a short core reset is done once, to the register as the reset left it
+(an EXTENT_DATA write then goes to entry 0). A write to a read-only register
+is ignored and answered OKAY. A reset of the hclk
 domain alone abandons the access in progress: its write may or may not take
 effect. The clk_core domain keeps running through it, and traffic is not
 disturbed.
@@ -552,7 +557,7 @@ disturbed.
      - CONTROL
      - RW
      - [4:0] BI_CAP, 16 after reset. A value of 0 is taken as 1, and values
-       above 16 as 16.
+       above 16 as 16. A read returns the value in use.
    * - 0x010
      - DECODE_MISS_COUNT
      - RW

@@ -1,0 +1,21 @@
+// SRAM 256 x 128
+
+module hdm_sram_256x128 (
+    input clk,
+    input ce,
+    input we,
+    input [7:0] addr,
+    input [127:0] wdata,
+    output [127:0] rdata
+);
+
+    fakeram_256x128 memory (
+        .clk(clk),
+        .ce_in(ce),
+        .we_in(we),
+        .addr_in(addr),
+        .wd_in(wdata),
+        .rd_out(rdata)
+    );
+
+endmodule

@@ -1,0 +1,29 @@
+// Two-stage synchronizer
+
+module hdm_sync #(
+    parameter WIDTH = 1
+) (
+    input clk,
+    input rst,
+    input [WIDTH-1:0] d,
+    output [WIDTH-1:0] q
+);
+
+    // The first stage feeds only the second, so that its metastability has a
+    // whole cycle to settle.
+    (* keep *) reg [WIDTH-1:0] stage1;
+    (* keep *) reg [WIDTH-1:0] stage2;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage1 <= {WIDTH{1'b0}};
+            stage2 <= {WIDTH{1'b0}};
+        end else begin
+            stage1 <= d;
+            stage2 <= stage1;
+        end
+    end
+
+    assign q = stage2;
+
+endmodule
