@@ -27,6 +27,8 @@ four_state:
 	bash tests/four_state/run.sh
 
 # Flow stages
+include flow/views.mk
+
 synth floorplan macros pins taps pdn scan_swap global_place scan_stitch detail_place timing place cts_trial image:
 	$(FLOW_MAKE) $@
 

@@ -133,8 +133,11 @@ Power grid
 The block's supply pins are its M7 straps, VDD and VSS. It uses nothing above
 M7, and M8 and M9 belong to the chip. The IR analysis feeds the block only
 where the chip's M8 straps cross the M7 straps, and it assumes one M8 strap for
-each rail every 40 um over the whole block. If the chip's M8 straps are wider
-apart than that, the block's figure no longer holds.
+each rail every 40 um over the whole block, the first VDD strap 10 um above
+the die's lower edge and each VSS strap 20 um above a VDD strap. If the chip's
+M8 straps are wider apart than that, the block's figure no longer holds. The
+feed points are listed in signoff/power_sources.toml, which
+scripts/power_sources.py writes from the block's database.
 
 The block's limit is 2.5% of the supply on each rail. It is the block's share
 of the chip's IR budget, because the drop in the chip's grid adds to it. The

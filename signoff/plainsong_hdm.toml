@@ -1,13 +1,13 @@
 # Plainsong-HDM sign-off configuration
 
-include = ["signoff/plainsong_hdm.limits.toml"]
+include = ["signoff/plainsong_hdm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/synth/plainsong_hdm.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/route/final.odb"
+gds = "build/route/final.gds"
 
 # Modes
 [[mode]]
