@@ -489,6 +489,9 @@ Its BIConflictAck is sent only after:
 * the completion of every read that was sent to the line's subchannel before
   the BIConflict was decoded.
 
+A BIConflict for a line with no BISnp outstanding is acknowledged after the
+same waits.
+
 The block tracks reads by epoch. Each subchannel counts its reads in flight in
 two epochs, and a read carries its epoch in memN_req and memN_cpl. A
 BIConflict moves its subchannel to the other epoch if that epoch has no read in

@@ -495,6 +495,30 @@ they leave out, their results and the rules that their writer had to decide are
 in the document "Model checking of the ordering rules". Each counterexample
 found there becomes a testbench case.
 
+The models settled these rules, which the RTL keeps:
+
+* The link layer delivers an NDR after any read data that a controller handed
+  to it earlier, because the read epochs rely on this order.
+* A write whose line has only held reads waiting for the BIRsp is issued at
+  once, unless a write to the line is in flight. It waits behind a held write,
+  and behind a held read that waits for a write.
+* One held entry of a line is replayed at a time, and the next is released
+  once the previous one has passed its decision. A replayed request that finds
+  its line blocked again keeps its place at the head of the line's order.
+* Every entry allocated at a decision, including a victim's pending
+  back-invalidate, is forwarded to the two requests behind it on that line.
+* The arbiter passes over a source that cannot get its reservations in that
+  cycle, so a replay or a BIConflict that waits for a resource does not stop
+  the other sources.
+* Completion intake and BIConflictAck use an NDR slot only when no admitted
+  MemInv has reserved it, and memN_cpl_ready is held low otherwise.
+* BIConflicts that wait to switch the epoch switch in arrival order.
+* A BIConflict for a line with no BISnp outstanding is acknowledged after the
+  same waits as any other.
+* The link layer keeps its last Req credit for a BIConflict. Without it, reads
+  that wait for a back-invalidate slot can hold every credit while the host
+  needs to send a BIConflict before it answers a BISnp.
+
 Resets
 ------
 
