@@ -1,0 +1,659 @@
+// M2S ingress and admission
+
+module hdm_ingress #(
+    parameter MT_DEPTH = 48
+) (
+    input clk,
+    input clk_free,
+    input rst,
+
+    input m2s_req_valid,
+    input [71:0] m2s_req_hdr,
+    output reg m2s_req_crd,
+    input m2s_rwd_valid,
+    input [72:0] m2s_rwd_hdr,
+    input [511:0] m2s_rwd_data,
+    input [63:0] m2s_rwd_mask,
+    output reg m2s_rwd_crd,
+    input m2s_birsp_valid,
+    input [19:0] m2s_birsp,
+    output reg m2s_birsp_crd,
+
+    input filter_cleared,
+    output reg ready,
+    output busy,
+    output pipeline_busy,
+
+    output reg birsp_valid,
+    output reg [19:0] birsp,
+
+    output arb_valid,
+    output [51:6] arb_hpa,
+    output [3:0] arb_ld,
+    output [3:0] arb_lookup_bank,
+
+    input bubble_request,
+    output reg s1_bubble,
+    output reg s1_park_read,
+    output reg [5:0] s1_index,
+
+    output replay_ready,
+    input replay_push,
+    input [5:0] replay_index,
+    input [1:0] replay_class,
+    input [1:0] replay_meta,
+    input [15:0] replay_tag,
+    input [3:0] replay_ld,
+    input [39:6] replay_line,
+    input [2:0] replay_window,
+    input replay_poison,
+
+    input dec_valid_d,
+    input dec_hit_d,
+    input [39:6] dec_dpa_d,
+    input dec_valid_q,
+    input dec_hit_q,
+    input [2:0] dec_window_q,
+    input [39:6] dec_dpa_q,
+    output pipe_valid_d,
+    output pipe_hit_d,
+    output [39:6] pipe_dpa_d,
+    output pipe_valid_q,
+    output pipe_hit_q,
+    output [2:0] pipe_window_q,
+    output [39:6] pipe_dpa_q,
+
+    output reg s4_valid,
+    output reg [1:0] s4_class,
+    output reg s4_replay,
+    output reg [5:0] s4_index,
+    output reg [1:0] s4_meta,
+    output reg [15:0] s4_tag,
+    output reg [3:0] s4_ld,
+    output reg [51:6] s4_address,
+    output reg s4_poison,
+
+    input data_release,
+    output [575:0] release_data,
+
+    input [6:0] table_used,
+    input [6:0] table_req_used,
+    input [4:0] bi_used,
+    input [4:0] bi_cap,
+    input [3:0] subq_min_free,
+    input [3:0] wd_free,
+    input [4:0] ndr_free,
+    input [11:0] wbq_free,
+    input [2:0] tracker_free
+);
+
+    localparam CLASS_READ = 2'd0;
+    localparam CLASS_INV = 2'd1;
+    localparam CLASS_CONFLICT = 2'd2;
+    localparam CLASS_WRITE = 2'd3;
+    localparam RWD_SLOTS = 10;
+
+    // Port registers
+    reg req_port_valid;
+    reg [71:0] req_port;
+    reg rwd_port_valid;
+    reg [72:0] rwd_port;
+    reg [511:0] rwd_port_data;
+    reg [63:0] rwd_port_mask;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            req_port_valid <= 1'b0;
+            rwd_port_valid <= 1'b0;
+            birsp_valid <= 1'b0;
+        end else begin
+            req_port_valid <= m2s_req_valid;
+            rwd_port_valid <= m2s_rwd_valid;
+            birsp_valid <= m2s_birsp_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        req_port <= m2s_req_hdr;
+        rwd_port <= m2s_rwd_hdr;
+        rwd_port_data <= m2s_rwd_data;
+        rwd_port_mask <= m2s_rwd_mask;
+        birsp <= m2s_birsp;
+    end
+
+    // Req header fields
+    wire [3:0] req_port_opcode = req_port[3:0];
+    wire req_port_conflict = (req_port_opcode == 4'd4);
+
+    // Admission grants
+    wire grant_bubble;
+    wire grant_replay;
+    wire grant_conflict;
+    wire grant_req;
+    wire grant_rwd;
+
+    // Req receive slots, used by two order queues of slot numbers so that
+    // a BIConflict can pass MemRd and MemInv
+    reg [71:0] req_slot [0:7];
+    reg [7:0] req_slot_used;
+    reg [2:0] free_slot;
+    integer slot;
+
+    always @(*) begin
+        free_slot = 3'd0;
+        for (slot = 7; slot >= 0; slot = slot - 1)
+            if (!req_slot_used[slot])
+                free_slot = slot;
+    end
+
+    wire req_order_not_empty;
+    wire [2:0] req_order_head;
+    wire conflict_order_not_empty;
+    wire [2:0] conflict_order_head;
+
+    wire req_bypass = !req_order_not_empty && grant_req;
+    wire conflict_bypass = !conflict_order_not_empty && grant_conflict;
+    wire req_to_slot = req_port_valid && !(req_port_conflict ? conflict_bypass : req_bypass);
+
+    hdm_fifo #(.WIDTH(3), .DEPTH(8), .COUNT_WIDTH(4)) u_req_order (
+        .clk(clk),
+        .rst(rst),
+        .push(req_to_slot && !req_port_conflict),
+        .push_data(free_slot),
+        .pop(grant_req && req_order_not_empty),
+        .head(req_order_head),
+        .not_empty(req_order_not_empty),
+        .count()
+    );
+
+    hdm_fifo #(.WIDTH(3), .DEPTH(8), .COUNT_WIDTH(4)) u_conflict_order (
+        .clk(clk),
+        .rst(rst),
+        .push(req_to_slot && req_port_conflict),
+        .push_data(free_slot),
+        .pop(grant_conflict && conflict_order_not_empty),
+        .head(conflict_order_head),
+        .not_empty(conflict_order_not_empty),
+        .count()
+    );
+
+    always @(posedge clk) begin
+        if (req_to_slot)
+            req_slot[free_slot] <= req_port;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            req_slot_used <= 8'd0;
+        end else begin
+            if (grant_req && req_order_not_empty)
+                req_slot_used[req_order_head] <= 1'b0;
+            if (grant_conflict && conflict_order_not_empty)
+                req_slot_used[conflict_order_head] <= 1'b0;
+            if (req_to_slot)
+                req_slot_used[free_slot] <= 1'b1;
+        end
+    end
+
+    // Req and BIConflict candidates, the queue bypassed when empty
+    wire req_candidate_valid = req_order_not_empty || (req_port_valid && !req_port_conflict);
+    wire [71:0] req_candidate = req_order_not_empty ? req_slot[req_order_head] : req_port;
+    wire conflict_candidate_valid = conflict_order_not_empty || (req_port_valid && req_port_conflict);
+    wire [71:0] conflict_candidate = conflict_order_not_empty ? req_slot[conflict_order_head] : req_port;
+
+    // RwD slots hold header, data and mask until the decision frees them
+    reg [72:0] rwd_header [0:RWD_SLOTS-1];
+    reg [575:0] rwd_payload [0:RWD_SLOTS-1];
+    reg [3:0] rwd_write_pointer;
+    reg [3:0] rwd_admit_pointer;
+    reg [3:0] rwd_release_pointer;
+    reg [3:0] rwd_waiting;
+    reg [3:0] rwd_occupied;
+
+    wire rwd_port_partial = (rwd_port[3:0] == 4'd2);
+    wire [63:0] rwd_port_enables = rwd_port_partial ? rwd_port_mask : 64'hFFFF_FFFF_FFFF_FFFF;
+
+    always @(posedge clk) begin
+        if (rwd_port_valid) begin
+            rwd_header[rwd_write_pointer] <= rwd_port;
+            rwd_payload[rwd_write_pointer] <= {rwd_port_enables, rwd_port_data};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rwd_write_pointer <= 4'd0;
+            rwd_admit_pointer <= 4'd0;
+            rwd_release_pointer <= 4'd0;
+            rwd_waiting <= 4'd0;
+            rwd_occupied <= 4'd0;
+        end else begin
+            if (rwd_port_valid)
+                rwd_write_pointer <= (rwd_write_pointer == RWD_SLOTS - 1) ? 4'd0 : rwd_write_pointer + 4'd1;
+            if (grant_rwd)
+                rwd_admit_pointer <= (rwd_admit_pointer == RWD_SLOTS - 1) ? 4'd0 : rwd_admit_pointer + 4'd1;
+            if (data_release)
+                rwd_release_pointer <= (rwd_release_pointer == RWD_SLOTS - 1) ? 4'd0 : rwd_release_pointer + 4'd1;
+            rwd_waiting <= rwd_waiting + rwd_port_valid - grant_rwd;
+            rwd_occupied <= rwd_occupied + rwd_port_valid - data_release;
+        end
+    end
+
+    assign release_data = rwd_payload[rwd_release_pointer];
+
+    wire rwd_candidate_valid = (rwd_waiting != 4'd0) || rwd_port_valid;
+    wire [72:0] rwd_candidate = (rwd_waiting != 4'd0) ? rwd_header[rwd_admit_pointer] : rwd_port;
+
+    // Replay entry
+    reg replay_valid;
+    reg [5:0] replay_slot_index;
+    reg [1:0] replay_slot_class;
+    reg [1:0] replay_slot_meta;
+    reg [15:0] replay_slot_tag;
+    reg [3:0] replay_slot_ld;
+    reg [39:6] replay_slot_line;
+    reg [2:0] replay_slot_window;
+    reg replay_slot_poison;
+
+    assign replay_ready = !replay_valid;
+
+    always @(posedge clk) begin
+        if (rst)
+            replay_valid <= 1'b0;
+        else if (replay_push)
+            replay_valid <= 1'b1;
+        else if (grant_replay)
+            replay_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (replay_push) begin
+            replay_slot_index <= replay_index;
+            replay_slot_class <= replay_class;
+            replay_slot_meta <= replay_meta;
+            replay_slot_tag <= replay_tag;
+            replay_slot_ld <= replay_ld;
+            replay_slot_line <= replay_line;
+            replay_slot_window <= replay_window;
+            replay_slot_poison <= replay_poison;
+        end
+    end
+
+    // Normalize opcode and meta
+    wire [1:0] req_class = (req_candidate[3:0] == 4'd0) ? CLASS_INV : CLASS_READ;
+    wire [1:0] req_meta = (req_candidate[5:4] == 2'd1) ? 2'd0 : req_candidate[5:4];
+    wire [1:0] conflict_meta = (conflict_candidate[5:4] == 2'd1) ? 2'd0 : conflict_candidate[5:4];
+    wire [1:0] rwd_meta = (rwd_candidate[5:4] == 2'd1) ? 2'd0 : rwd_candidate[5:4];
+
+    // Stage flags, kept for stages 1 to 5 to count reservations in flight
+    reg [5:1] stage_valid;
+    reg [5:1] stage_table;
+    reg [5:1] stage_req_table;
+    reg [5:1] stage_bi;
+    reg [5:1] stage_subq;
+    reg [5:1] stage_wd;
+    reg [5:1] stage_ndr;
+    reg [5:1] stage_tracker;
+    reg [5:1] stage_lookup;
+    reg [5:1] stage_new_rwd;
+    reg [1:0] stage_bank [1:5];
+
+    function [2:0] ones5;
+        input [4:0] bits;
+        begin
+            ones5 = bits[0] + bits[1] + bits[2] + bits[3] + bits[4];
+        end
+    endfunction
+
+    wire [2:0] flight_table = ones5(stage_table);
+    wire [2:0] flight_req_table = ones5(stage_req_table);
+    wire [2:0] flight_bi = ones5(stage_bi);
+    wire [2:0] flight_subq = ones5(stage_subq);
+    wire [2:0] flight_wd = ones5(stage_wd);
+    wire [2:0] flight_ndr = ones5(stage_ndr);
+    wire [2:0] flight_tracker = ones5(stage_tracker);
+
+    reg [2:0] flight_wbq [0:3];
+    integer bank;
+    integer stage;
+
+    always @(*) begin
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            flight_wbq[bank] = 3'd0;
+            for (stage = 1; stage <= 5; stage = stage + 1)
+                if (stage_lookup[stage] && stage_bank[stage] == bank)
+                    flight_wbq[bank] = flight_wbq[bank] + 3'd1;
+        end
+    end
+
+    // Resource checks
+    wire table_room = ({1'b0, table_used} + flight_table) < MT_DEPTH;
+    wire table_req_room = ({1'b0, table_req_used} + flight_req_table) < (MT_DEPTH - 8);
+    wire bi_room = ({1'b0, bi_used} + flight_bi) < {1'b0, bi_cap};
+    wire subq_room = {1'b0, subq_min_free} > flight_subq;
+    wire wd_room = {1'b0, wd_free} > flight_wd;
+    wire ndr_room = {1'b0, ndr_free} > (flight_ndr + 3'd2);
+    wire tracker_room = tracker_free > flight_tracker;
+
+    // Last admitted lookup, to space lookups into one bank
+    wire last_lookup = stage_valid[1] && stage_lookup[1];
+    wire [1:0] last_bank = stage_bank[1];
+
+    function lookup_of;
+        input [1:0] message_class;
+        input [1:0] meta;
+        begin
+            lookup_of = (message_class == CLASS_INV) || (message_class == CLASS_WRITE) || (message_class == CLASS_READ && meta != 2'd0);
+        end
+    endfunction
+
+    // Check one candidate against every resource it may need
+    function admit_of;
+        input [1:0] message_class;
+        input [1:0] meta;
+        input [1:0] bank_select;
+        input is_replay;
+        input [2:0] wbq_room_count;
+        input [2:0] wbq_flight;
+        reg lookup;
+        begin
+            lookup = lookup_of(message_class, meta);
+            admit_of = 1'b1;
+            if (!is_replay && message_class != CLASS_CONFLICT && !table_room)
+                admit_of = 1'b0;
+            if (!is_replay && (message_class == CLASS_READ || message_class == CLASS_INV) && !table_req_room)
+                admit_of = 1'b0;
+            if (!is_replay && (message_class == CLASS_READ || message_class == CLASS_INV) && meta != 2'd0 && !bi_room)
+                admit_of = 1'b0;
+            if ((message_class == CLASS_READ || message_class == CLASS_WRITE) && !subq_room)
+                admit_of = 1'b0;
+            if (message_class == CLASS_WRITE && !wd_room)
+                admit_of = 1'b0;
+            if (message_class != CLASS_READ && !ndr_room)
+                admit_of = 1'b0;
+            if (message_class == CLASS_CONFLICT && !tracker_room)
+                admit_of = 1'b0;
+            if (lookup && wbq_room_count <= wbq_flight)
+                admit_of = 1'b0;
+            if (lookup && last_lookup && last_bank == bank_select)
+                admit_of = 1'b0;
+        end
+    endfunction
+
+    wire [1:0] replay_bank = replay_slot_line[7:6];
+    wire [1:0] conflict_bank = conflict_candidate[27:26];
+    wire [1:0] req_bank = req_candidate[27:26];
+    wire [1:0] rwd_bank = rwd_candidate[27:26];
+
+    // A new RwD two stages ahead may park its data in the cycle in which a
+    // replayed write would read the park buffer, so the replay waits a cycle.
+    wire park_collision = stage_new_rwd[2];
+
+    wire replay_ok = replay_valid
+        && admit_of(replay_slot_class, replay_slot_meta, replay_bank, 1'b1, wbq_free[3*replay_bank +: 3], flight_wbq[replay_bank])
+        && !(replay_slot_class == CLASS_WRITE && park_collision);
+    wire conflict_ok = conflict_candidate_valid
+        && admit_of(CLASS_CONFLICT, conflict_meta, conflict_bank, 1'b0, wbq_free[3*conflict_bank +: 3], flight_wbq[conflict_bank]);
+    wire req_ok = req_candidate_valid
+        && admit_of(req_class, req_meta, req_bank, 1'b0, wbq_free[3*req_bank +: 3], flight_wbq[req_bank]);
+    wire rwd_ok = rwd_candidate_valid
+        && admit_of(CLASS_WRITE, rwd_meta, rwd_bank, 1'b0, wbq_free[3*rwd_bank +: 3], flight_wbq[rwd_bank]);
+
+    // Arbiter: bubble, replay, BIConflict, then Req and RwD in turn
+    reg rwd_turn;
+
+    assign grant_bubble = ready && bubble_request && !s1_bubble;
+    assign grant_replay = ready && !grant_bubble && replay_ok;
+    assign grant_conflict = ready && !grant_bubble && !grant_replay && conflict_ok;
+    assign grant_req = ready && !grant_bubble && !grant_replay && !grant_conflict && req_ok && !(rwd_ok && rwd_turn);
+    assign grant_rwd = ready && !grant_bubble && !grant_replay && !grant_conflict && rwd_ok && !(req_ok && !rwd_turn);
+
+    always @(posedge clk) begin
+        if (rst)
+            rwd_turn <= 1'b0;
+        else if (grant_req)
+            rwd_turn <= 1'b1;
+        else if (grant_rwd)
+            rwd_turn <= 1'b0;
+    end
+
+    // Selected message
+    reg [1:0] pick_class;
+    reg [1:0] pick_meta;
+    reg [15:0] pick_tag;
+    reg [3:0] pick_ld;
+    reg [51:6] pick_hpa;
+    reg pick_poison;
+
+    always @(*) begin
+        pick_class = CLASS_READ;
+        pick_meta = 2'd0;
+        pick_tag = 16'd0;
+        pick_ld = 4'd0;
+        pick_hpa = 46'd0;
+        pick_poison = 1'b0;
+        if (grant_replay) begin
+            pick_class = replay_slot_class;
+            pick_meta = replay_slot_meta;
+            pick_tag = replay_slot_tag;
+            pick_ld = replay_slot_ld;
+            pick_hpa = {12'd0, replay_slot_line};
+            pick_poison = replay_slot_poison;
+        end else if (grant_conflict) begin
+            pick_class = CLASS_CONFLICT;
+            pick_meta = conflict_meta;
+            pick_tag = conflict_candidate[21:6];
+            pick_ld = conflict_candidate[25:22];
+            pick_hpa = conflict_candidate[71:26];
+        end else if (grant_req) begin
+            pick_class = req_class;
+            pick_meta = req_meta;
+            pick_tag = req_candidate[21:6];
+            pick_ld = req_candidate[25:22];
+            pick_hpa = req_candidate[71:26];
+        end else if (grant_rwd) begin
+            pick_class = CLASS_WRITE;
+            pick_meta = rwd_meta;
+            pick_tag = rwd_candidate[21:6];
+            pick_ld = rwd_candidate[25:22];
+            pick_hpa = rwd_candidate[71:26];
+            pick_poison = rwd_candidate[72];
+        end
+    end
+
+    wire pick_valid = grant_replay || grant_conflict || grant_req || grant_rwd;
+    wire pick_lookup = pick_valid && lookup_of(pick_class, pick_meta);
+    wire pick_new = grant_conflict || grant_req || grant_rwd;
+
+    // A replay keeps the DPA found at its first decode and skips the decoder
+    assign arb_valid = pick_valid && !grant_replay;
+    assign arb_hpa = pick_hpa;
+    assign arb_ld = pick_ld;
+    assign arb_lookup_bank = pick_lookup ? (4'b0001 << pick_hpa[7:6]) : 4'b0000;
+
+    // Message stages 1 to 4
+    reg [1:0] s1_class;
+    reg s1_replay;
+    reg [1:0] s1_meta;
+    reg [15:0] s1_tag;
+    reg [3:0] s1_ld;
+    reg [51:6] s1_address;
+    reg [2:0] s1_window;
+    reg s1_poison;
+    reg [1:0] s2_class;
+    reg s2_replay;
+    reg [5:0] s2_index;
+    reg [1:0] s2_meta;
+    reg [15:0] s2_tag;
+    reg [3:0] s2_ld;
+    reg [51:6] s2_address;
+    reg [2:0] s2_window;
+    reg s2_poison;
+    reg [1:0] s3_class;
+    reg s3_replay;
+    reg [5:0] s3_index;
+    reg [1:0] s3_meta;
+    reg [15:0] s3_tag;
+    reg [3:0] s3_ld;
+    reg [51:6] s3_address;
+    reg s3_poison;
+
+    always @(posedge clk) begin
+        s1_class <= pick_class;
+        s1_replay <= grant_replay;
+        s1_index <= replay_slot_index;
+        s1_meta <= pick_meta;
+        s1_tag <= pick_tag;
+        s1_ld <= pick_ld;
+        s1_address <= pick_hpa;
+        s1_window <= replay_slot_window;
+        s1_poison <= pick_poison;
+        s2_class <= s1_class;
+        s2_replay <= s1_replay;
+        s2_index <= s1_index;
+        s2_meta <= s1_meta;
+        s2_tag <= s1_tag;
+        s2_ld <= s1_ld;
+        s2_address <= s1_address;
+        s2_window <= s1_window;
+        s2_poison <= s1_poison;
+        s3_class <= s2_class;
+        s3_replay <= s2_replay;
+        s3_index <= s2_index;
+        s3_meta <= s2_meta;
+        s3_tag <= s2_tag;
+        s3_ld <= s2_ld;
+        s3_address <= s2_address;
+        s3_poison <= s2_poison;
+        s4_class <= s3_class;
+        s4_replay <= s3_replay;
+        s4_index <= s3_index;
+        s4_meta <= s3_meta;
+        s4_tag <= s3_tag;
+        s4_ld <= s3_ld;
+        s4_address <= s3_address;
+        s4_poison <= s3_poison;
+    end
+
+    // Decoder results, with replays merged in
+    assign pipe_valid_d = dec_valid_d || s1_replay;
+    assign pipe_hit_d = s1_replay || dec_hit_d;
+    assign pipe_dpa_d = s1_replay ? s1_address[39:6] : dec_dpa_d;
+    assign pipe_valid_q = dec_valid_q || s2_replay;
+    assign pipe_hit_q = s2_replay || dec_hit_q;
+    assign pipe_window_q = s2_replay ? s2_window : dec_window_q;
+    assign pipe_dpa_q = s2_replay ? s2_address[39:6] : dec_dpa_q;
+
+    // Stage valids and reservation flags
+    always @(posedge clk) begin
+        if (rst) begin
+            stage_valid <= 5'd0;
+            stage_table <= 5'd0;
+            stage_req_table <= 5'd0;
+            stage_bi <= 5'd0;
+            stage_subq <= 5'd0;
+            stage_wd <= 5'd0;
+            stage_ndr <= 5'd0;
+            stage_tracker <= 5'd0;
+            stage_lookup <= 5'd0;
+            stage_new_rwd <= 5'd0;
+            s1_bubble <= 1'b0;
+            s1_park_read <= 1'b0;
+            s4_valid <= 1'b0;
+        end else begin
+            stage_valid <= {stage_valid[4:1], pick_valid};
+            stage_table <= {stage_table[4:1], pick_new && pick_class != CLASS_CONFLICT};
+            stage_req_table <= {stage_req_table[4:1], pick_new && (pick_class == CLASS_READ || pick_class == CLASS_INV)};
+            stage_bi <= {stage_bi[4:1], pick_new && (pick_class == CLASS_READ || pick_class == CLASS_INV) && pick_meta != 2'd0};
+            stage_subq <= {stage_subq[4:1], pick_valid && (pick_class == CLASS_READ || pick_class == CLASS_WRITE)};
+            stage_wd <= {stage_wd[4:1], pick_valid && pick_class == CLASS_WRITE};
+            stage_ndr <= {stage_ndr[4:1], pick_valid && pick_class != CLASS_READ};
+            stage_tracker <= {stage_tracker[4:1], pick_valid && pick_class == CLASS_CONFLICT};
+            stage_lookup <= {stage_lookup[4:1], pick_lookup};
+            stage_new_rwd <= {stage_new_rwd[4:1], grant_rwd};
+            s1_bubble <= grant_bubble;
+            s1_park_read <= grant_replay && replay_slot_class == CLASS_WRITE;
+            s4_valid <= stage_valid[3];
+        end
+    end
+
+    always @(posedge clk) begin
+        stage_bank[1] <= pick_hpa[7:6];
+        stage_bank[2] <= stage_bank[1];
+        stage_bank[3] <= stage_bank[2];
+        stage_bank[4] <= stage_bank[3];
+        stage_bank[5] <= stage_bank[4];
+    end
+
+    // Ready and the first credits are registered at the edge after the clear
+    always @(posedge clk_free) begin
+        if (rst)
+            ready <= 1'b0;
+        else if (filter_cleared)
+            ready <= 1'b1;
+    end
+
+    // Credit return, one pulse a cycle on each channel
+    reg [3:0] req_credit_due;
+    reg [3:0] rwd_credit_due;
+    reg [2:0] birsp_credit_due;
+
+    wire start_credits = filter_cleared && !ready;
+    wire req_credit_event = grant_req || grant_conflict;
+    wire req_credit_send = req_credit_event || (req_credit_due != 4'd0);
+    wire rwd_credit_send = data_release || (rwd_credit_due != 4'd0);
+    wire birsp_credit_send = birsp_valid || (birsp_credit_due != 3'd0);
+
+    always @(posedge clk_free) begin
+        if (rst) begin
+            req_credit_due <= 4'd0;
+            rwd_credit_due <= 4'd0;
+            birsp_credit_due <= 3'd0;
+            m2s_req_crd <= 1'b0;
+            m2s_rwd_crd <= 1'b0;
+            m2s_birsp_crd <= 1'b0;
+        end else if (start_credits) begin
+            req_credit_due <= 4'd7;
+            rwd_credit_due <= 4'd9;
+            birsp_credit_due <= 3'd3;
+            m2s_req_crd <= 1'b1;
+            m2s_rwd_crd <= 1'b1;
+            m2s_birsp_crd <= 1'b1;
+        end else begin
+            req_credit_due <= req_credit_due + req_credit_event - req_credit_send;
+            rwd_credit_due <= rwd_credit_due + data_release - rwd_credit_send;
+            birsp_credit_due <= birsp_credit_due + birsp_valid - birsp_credit_send;
+            m2s_req_crd <= req_credit_send;
+            m2s_rwd_crd <= rwd_credit_send;
+            m2s_birsp_crd <= birsp_credit_send;
+        end
+    end
+
+    // Credits held by the link. The count drops when the port register sees
+    // the message, a cycle late, which keeps the gate open for the transfer.
+    reg [3:0] link_req_credits;
+    reg [3:0] link_rwd_credits;
+    reg [2:0] link_birsp_credits;
+
+    always @(posedge clk_free) begin
+        if (rst) begin
+            link_req_credits <= 4'd0;
+            link_rwd_credits <= 4'd0;
+            link_birsp_credits <= 3'd0;
+        end else begin
+            link_req_credits <= link_req_credits + m2s_req_crd - req_port_valid;
+            link_rwd_credits <= link_rwd_credits + m2s_rwd_crd - rwd_port_valid;
+            link_birsp_credits <= link_birsp_credits + m2s_birsp_crd - birsp_valid;
+        end
+    end
+
+    // Clock needed next cycle
+    assign pipeline_busy = pick_valid || (stage_valid != 5'd0);
+
+    assign busy = (link_req_credits != 4'd0) || (link_rwd_credits != 4'd0) || (link_birsp_credits != 3'd0)
+        || req_port_valid || rwd_port_valid || birsp_valid
+        || (req_slot_used != 8'd0) || (rwd_occupied != 4'd0)
+        || replay_valid || replay_push || bubble_request || s1_bubble || s1_park_read
+        || (stage_valid != 5'd0);
+
+endmodule

@@ -1,0 +1,794 @@
+// Match table and decision
+
+module hdm_match_table #(
+    parameter MT_DEPTH = 48
+) (
+    input clk,
+    input rst,
+
+    input line_valid,
+    input line_hit,
+    input [2:0] line_window,
+    input [39:6] line_dpa,
+
+    input s4_valid,
+    input [1:0] s4_class,
+    input s4_replay,
+    input [5:0] s4_index,
+    input [1:0] s4_meta,
+    input [15:0] s4_tag,
+    input [3:0] s4_ld,
+    input [51:6] s4_address,
+    input s4_poison,
+
+    input [3:0] sf_hit,
+    input [7:0] sf_hit_way,
+    input [7:0] sf_hit_state,
+    input [3:0] sf_full,
+    input [7:0] sf_allocate_way,
+    input [95:0] sf_victim_tag,
+    input [11:0] sf_victim_window,
+    output [3:0] sf_update_valid,
+    output [1:0] sf_update_way,
+    output [31:0] sf_update_value,
+    output sf_update_evict,
+
+    input extent_valid,
+    input [1:0] extent_subchannel,
+    input [9:0] extent_number,
+    input [8*20-1:0] window_ctrl,
+
+    output data_release,
+    output park_write,
+    output [5:0] park_index,
+
+    input replay_ready,
+    output replay_push,
+    output [5:0] replay_index,
+    output [1:0] replay_class,
+    output [1:0] replay_meta,
+    output [15:0] replay_tag,
+    output [3:0] replay_ld,
+    output [39:6] replay_line,
+    output [2:0] replay_window,
+    output replay_poison,
+
+    output subq_push,
+    output [1:0] subq_channel,
+    output subq_write,
+    output subq_poison,
+    output [33:0] subq_media,
+    output [15:0] subq_tag,
+    output [3:0] subq_ld,
+    output [5:0] subq_wtag,
+    output subq_gen,
+    output wd_push,
+    output wd_from_park,
+    output [7:0] wd_id,
+    output ndr_push,
+    output [3:0] ndr_opcode,
+    output [1:0] ndr_meta,
+    output [15:0] ndr_tag,
+    output [3:0] ndr_ld,
+    output tracker_push,
+    output [1:0] tracker_channel,
+    output tracker_wait_valid,
+    output [5:0] tracker_wait_index,
+    output [1:0] tracker_meta,
+    output [15:0] tracker_tag,
+    output [3:0] tracker_ld,
+
+    input cpl_check_valid,
+    input [1:0] cpl_channel,
+    input [5:0] cpl_wtag,
+    input cpl_gen,
+    output cpl_match,
+    output [15:0] cpl_tag,
+    output [3:0] cpl_ld,
+    output [1:0] cpl_meta,
+    input cpl_take,
+
+    input birsp_valid,
+    input [19:0] birsp,
+    output birsp_error,
+
+    output rev_valid,
+    output [39:6] rev_dpa,
+    output [2:0] rev_window,
+    output [5:0] rev_tag,
+    input bisnp_room,
+
+    output reg [6:0] table_used,
+    output reg [6:0] table_req_used,
+    output reg [4:0] bi_used,
+    output reg [4:0] bi_pending,
+    output decode_miss,
+    output [51:6] decode_miss_hpa,
+    output writes_in_flight,
+    output busy
+);
+
+    localparam CLASS_READ = 2'd0;
+    localparam CLASS_INV = 2'd1;
+    localparam CLASS_CONFLICT = 2'd2;
+    localparam CLASS_WRITE = 2'd3;
+    localparam KIND_WRITE = 2'd0;
+    localparam KIND_PENDING = 2'd1;
+    localparam KIND_HELD_REQ = 2'd2;
+    localparam KIND_HELD_WRITE = 2'd3;
+    localparam BISNP_DEPTH = 16;
+
+    // Entry fields
+    reg [MT_DEPTH-1:0] valid;
+    reg [2*MT_DEPTH-1:0] kind;
+    reg [34*MT_DEPTH-1:0] line_bits;
+    reg [16*MT_DEPTH-1:0] tag_bits;
+    reg [4*MT_DEPTH-1:0] ld_bits;
+    reg [2*MT_DEPTH-1:0] meta_bits;
+    reg [MT_DEPTH-1:0] invalidate;
+    reg [MT_DEPTH-1:0] poison;
+    reg [MT_DEPTH-1:0] gen;
+    reg [2*MT_DEPTH-1:0] channel_bits;
+    reg [3*MT_DEPTH-1:0] window_bits;
+
+    // Order links: the chain of held messages of one kind on a line, the
+    // message of the other kind that arrived just before, the write in
+    // flight or held write that the entry waits for, and the line's pending
+    // back-invalidate
+    reg [MT_DEPTH-1:0] head;
+    reg [MT_DEPTH-1:0] next_valid;
+    reg [6*MT_DEPTH-1:0] next;
+    reg [MT_DEPTH-1:0] pred_valid;
+    reg [6*MT_DEPTH-1:0] pred;
+    reg [MT_DEPTH-1:0] wait_valid;
+    reg [6*MT_DEPTH-1:0] wait_index;
+    reg [MT_DEPTH-1:0] pending_valid;
+    reg [6*MT_DEPTH-1:0] pending_index;
+    reg [MT_DEPTH-1:0] replaying;
+    reg [MT_DEPTH-1:0] bisnp_ready;
+    reg [MT_DEPTH-1:0] bisnp_sent;
+
+    // Kind vectors
+    reg [MT_DEPTH-1:0] is_write;
+    reg [MT_DEPTH-1:0] is_pending;
+    reg [MT_DEPTH-1:0] is_held_req;
+    reg [MT_DEPTH-1:0] is_held_write;
+    integer e;
+
+    always @(*) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1) begin
+            is_write[e] = valid[e] && kind[2*e +: 2] == KIND_WRITE;
+            is_pending[e] = valid[e] && kind[2*e +: 2] == KIND_PENDING;
+            is_held_req[e] = valid[e] && kind[2*e +: 2] == KIND_HELD_REQ;
+            is_held_write[e] = valid[e] && kind[2*e +: 2] == KIND_HELD_WRITE;
+        end
+    end
+
+    wire [MT_DEPTH-1:0] is_held = is_held_req | is_held_write;
+
+    // Index of the lowest set bit
+    function [5:0] lowest;
+        input [MT_DEPTH-1:0] bits;
+        integer i;
+        begin
+            lowest = 6'd0;
+            for (i = MT_DEPTH - 1; i >= 0; i = i - 1)
+                if (bits[i])
+                    lowest = i;
+        end
+    endfunction
+
+    // Index of the only set bit, by OR trees
+    function [5:0] encode;
+        input [MT_DEPTH-1:0] bits;
+        integer i;
+        integer b;
+        begin
+            encode = 6'd0;
+            for (i = 0; i < MT_DEPTH; i = i + 1)
+                for (b = 0; b < 6; b = b + 1)
+                    if ((i >> b) & 1)
+                        encode[b] = encode[b] | bits[i];
+        end
+    endfunction
+
+    function [MT_DEPTH-1:0] decode;
+        input [5:0] index;
+        begin
+            decode = {{(MT_DEPTH-1){1'b0}}, 1'b1} << index;
+        end
+    endfunction
+
+    // One entry's field, by index
+    function [1:0] pick2;
+        input [2*MT_DEPTH-1:0] bits;
+        input [5:0] index;
+        integer i;
+        begin
+            pick2 = 0;
+            for (i = 0; i < MT_DEPTH; i = i + 1)
+                if (index == i)
+                    pick2 = pick2 | bits[2*i +: 2];
+        end
+    endfunction
+
+    function [2:0] pick3;
+        input [3*MT_DEPTH-1:0] bits;
+        input [5:0] index;
+        integer i;
+        begin
+            pick3 = 0;
+            for (i = 0; i < MT_DEPTH; i = i + 1)
+                if (index == i)
+                    pick3 = pick3 | bits[3*i +: 3];
+        end
+    endfunction
+
+    function [3:0] pick4;
+        input [4*MT_DEPTH-1:0] bits;
+        input [5:0] index;
+        integer i;
+        begin
+            pick4 = 0;
+            for (i = 0; i < MT_DEPTH; i = i + 1)
+                if (index == i)
+                    pick4 = pick4 | bits[4*i +: 4];
+        end
+    endfunction
+
+    function [15:0] pick16;
+        input [16*MT_DEPTH-1:0] bits;
+        input [5:0] index;
+        integer i;
+        begin
+            pick16 = 0;
+            for (i = 0; i < MT_DEPTH; i = i + 1)
+                if (index == i)
+                    pick16 = pick16 | bits[16*i +: 16];
+        end
+    endfunction
+
+    function [33:0] pick34;
+        input [34*MT_DEPTH-1:0] bits;
+        input [5:0] index;
+        integer i;
+        begin
+            pick34 = 0;
+            for (i = 0; i < MT_DEPTH; i = i + 1)
+                if (index == i)
+                    pick34 = pick34 | bits[34*i +: 34];
+        end
+    endfunction
+
+    // Stage 3: line address from the decoder
+    reg line_s3_valid;
+    reg line_s3_hit;
+    reg [2:0] window_s3;
+    reg [39:6] line_s3;
+    reg line_s4_valid;
+    reg hit_s4;
+    reg [2:0] window_s4;
+    reg [39:6] line_s4;
+    reg [MT_DEPTH-1:0] low_match_s4;
+    reg [MT_DEPTH-1:0] high_match_s4;
+    reg same_line_s4;
+    reg [39:6] previous_line;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            line_s3_valid <= 1'b0;
+            line_s4_valid <= 1'b0;
+        end else begin
+            line_s3_valid <= line_valid && line_hit;
+            line_s4_valid <= line_s3_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        line_s3_hit <= line_hit;
+        window_s3 <= line_window;
+        line_s3 <= line_dpa;
+        hit_s4 <= line_s3_hit;
+        window_s4 <= window_s3;
+        line_s4 <= line_s3;
+    end
+
+    // Stage 4: compare with every entry and with the request ahead. The set
+    // and bank half is kept apart, because a victim shares it.
+    always @(posedge clk) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1) begin
+            low_match_s4[e] <= valid[e] && line_bits[34*e +: 10] == line_s3[15:6];
+            high_match_s4[e] <= line_bits[34*e + 10 +: 24] == line_s3[39:16];
+        end
+        same_line_s4 <= line_s3_valid && line_s4_valid && line_s4 == line_s3;
+        previous_line <= line_s4;
+    end
+
+    wire [MT_DEPTH-1:0] match_s4 = low_match_s4 & high_match_s4;
+
+    // Outcome of the decision ahead, which the compare above did not see
+    reg previous_entry_valid;
+    reg [5:0] previous_entry;
+    reg previous_moved_valid;
+    reg [5:0] previous_moved;
+    reg previous_victim_valid;
+    reg [5:0] previous_victim;
+    reg [39:6] previous_victim_line;
+
+    // Decision inputs
+    wire deciding = s4_valid;
+    wire decoded = hit_s4 && extent_valid;
+    wire [1:0] bank = s4_address[7:6];
+    wire filter_hit = sf_hit[bank];
+    wire [1:0] filter_hit_way = sf_hit_way[2*bank +: 2];
+    wire [1:0] filter_hit_state = sf_hit_state[2*bank +: 2];
+    wire filter_full = sf_full[bank];
+    wire [1:0] filter_way = sf_allocate_way[2*bank +: 2];
+    wire [23:0] filter_victim_tag = sf_victim_tag[24*bank +: 24];
+    wire [2:0] filter_victim_window = sf_victim_window[3*bank +: 3];
+    wire [39:6] victim_line = {filter_victim_tag, line_s4[15:6]};
+
+    wire is_read_class = (s4_class == CLASS_READ);
+    wire is_inv_class = (s4_class == CLASS_INV);
+    wire is_conflict_class = (s4_class == CLASS_CONFLICT);
+    wire is_write_class = (s4_class == CLASS_WRITE);
+    wire is_request = is_read_class || is_inv_class;
+    wire [5:0] self_index = s4_index;
+    wire [MT_DEPTH-1:0] self = s4_replay ? decode(self_index) : {MT_DEPTH{1'b0}};
+
+    // Entries on this line, with the decision ahead folded in
+    wire [MT_DEPTH-1:0] moved_mask = previous_moved_valid ? decode(previous_moved) : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] ahead_entry = (same_line_s4 && previous_entry_valid) ? decode(previous_entry) : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] ahead_victim = (previous_victim_valid && previous_victim_line == line_s4) ? decode(previous_victim) : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] on_line = ((match_s4 & ~moved_mask) | ahead_entry | ahead_victim) & valid & ~self;
+
+    wire [MT_DEPTH-1:0] line_writes = on_line & is_write;
+    wire [MT_DEPTH-1:0] line_pending = on_line & is_pending;
+    wire [MT_DEPTH-1:0] line_held_req = on_line & is_held_req;
+    wire [MT_DEPTH-1:0] line_held_write = on_line & is_held_write;
+    wire has_write = |line_writes;
+    wire has_pending = |line_pending;
+    wire has_held_req = |line_held_req;
+    wire has_held_write = |line_held_write;
+    wire [5:0] write_entry = encode(line_writes);
+    wire [5:0] pending_entry = encode(line_pending);
+    wire [5:0] req_tail = encode(line_held_req & ~next_valid);
+    wire [5:0] write_tail = encode(line_held_write & ~next_valid);
+
+    // Hold rules. A write passes held requests that wait for the BIRsp.
+    wire new_message = deciding && !s4_replay;
+    wire write_blocked = has_write || has_held_write || (!has_pending && has_held_req);
+    wire request_blocked = has_write || has_pending || has_held_req || has_held_write;
+    wire hold_new = new_message && decoded && ((is_write_class && write_blocked) || (is_request && request_blocked));
+    wire hold_again = deciding && s4_replay && decoded && (is_write_class ? has_write : (has_write || has_pending));
+    wire proceed = deciding && decoded && !is_conflict_class && !hold_new && !hold_again;
+    wire missed = deciding && !decoded;
+
+    // Allocation of a new entry
+    wire [5:0] free_entry = lowest(~valid);
+
+    // Snoop-filter action
+    wire allocating = is_request && s4_meta != 2'd0;
+    wire [1:0] wanted_state = (s4_meta == 2'd2) ? 2'd1 : 2'd2;
+    wire removing = (is_inv_class || is_write_class) && s4_meta == 2'd0;
+    wire evicting = proceed && allocating && !filter_hit && filter_full;
+    reg filter_update;
+    reg [1:0] filter_update_way;
+    reg [31:0] filter_update_value;
+
+    always @(*) begin
+        filter_update = 1'b0;
+        filter_update_way = filter_hit_way;
+        filter_update_value = 32'd0;
+        if (proceed && removing && filter_hit) begin
+            filter_update = 1'b1;
+        end else if (proceed && (allocating || is_write_class) && filter_hit && filter_hit_state != wanted_state) begin
+            filter_update = 1'b1;
+            filter_update_value = {3'd0, window_s4, wanted_state, line_s4[39:16]};
+        end else if (proceed && allocating && !filter_hit) begin
+            filter_update = 1'b1;
+            filter_update_way = filter_way;
+            filter_update_value = {3'd0, window_s4, wanted_state, line_s4[39:16]};
+        end
+    end
+
+    assign sf_update_valid = filter_update ? (4'b0001 << bank) : 4'b0000;
+    assign sf_update_way = filter_update_way;
+    assign sf_update_value = filter_update_value;
+    assign sf_update_evict = evicting;
+
+    // Entry that this decision writes
+    wire [5:0] target = s4_replay ? self_index : free_entry;
+    wire target_gen = s4_replay ? gen[self_index] : !gen[free_entry];
+    wire write_goes = proceed && is_write_class;
+    wire read_goes = proceed && is_read_class;
+    wire replay_leaves = deciding && s4_replay && (proceed || missed);
+
+    // Held entries on the victim line, with the entry written by the
+    // decision ahead checked on its own
+    reg [MT_DEPTH-1:0] victim_high;
+
+    always @(*) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1)
+            victim_high[e] = line_bits[34*e + 10 +: 24] == filter_victim_tag;
+    end
+
+    wire ahead_on_victim = previous_entry_valid && previous_line == victim_line;
+    wire [MT_DEPTH-1:0] victim_match = ((low_match_s4 & victim_high & ~moved_mask)
+        | (ahead_on_victim ? decode(previous_entry) : {MT_DEPTH{1'b0}})) & valid;
+
+    wire [MT_DEPTH-1:0] victim_held = victim_match & is_held & ~self;
+    wire [MT_DEPTH-1:0] victim_held_write = victim_match & is_held_write & ~self;
+    wire victim_waits = |victim_held_write;
+    wire [5:0] victim_write_tail = encode(victim_held_write & ~next_valid);
+
+    // Subchannel request
+    assign subq_push = (deciding && (read_goes || write_goes)) || (missed && is_read_class);
+    assign subq_channel = missed ? 2'd0 : extent_subchannel;
+    assign subq_write = is_write_class;
+    assign subq_poison = missed ? 1'b1 : (is_write_class && s4_poison);
+    assign subq_media = missed ? 34'd0 : {extent_number, line_s4[29:6]};
+    assign subq_tag = s4_tag;
+    assign subq_ld = s4_ld;
+    assign subq_wtag = is_write_class ? target : 6'd0;
+    assign subq_gen = is_write_class ? target_gen : 1'b0;
+
+    // Write data
+    assign wd_push = write_goes;
+    assign wd_from_park = s4_replay;
+    assign wd_id = {target, extent_subchannel};
+    assign data_release = new_message && is_write_class;
+    assign park_write = hold_new && is_write_class;
+    assign park_index = free_entry;
+
+    // NDR from the decision
+    assign ndr_push = (proceed && is_inv_class) || (missed && !is_read_class);
+    assign ndr_opcode = (missed && is_conflict_class) ? 4'd4 : (missed || s4_meta == 2'd0) ? 4'd0 : (s4_meta == 2'd2) ? 4'd1 : 4'd2;
+    assign ndr_meta = s4_meta;
+    assign ndr_tag = s4_tag;
+    assign ndr_ld = s4_ld;
+
+    // BIConflict tracker
+    assign tracker_push = deciding && decoded && is_conflict_class;
+    assign tracker_channel = extent_subchannel;
+    assign tracker_wait_valid = has_write && !(cpl_take && cpl_wtag == write_entry);
+    assign tracker_wait_index = write_entry;
+    assign tracker_meta = s4_meta;
+    assign tracker_tag = s4_tag;
+    assign tracker_ld = s4_ld;
+
+    assign decode_miss = missed;
+    assign decode_miss_hpa = s4_address;
+
+    // Completion match
+    wire cpl_in_range = cpl_wtag < MT_DEPTH;
+    assign cpl_match = cpl_check_valid && cpl_in_range && is_write[cpl_wtag] && pick2(channel_bits, cpl_wtag) == cpl_channel && gen[cpl_wtag] == cpl_gen;
+    assign cpl_tag = pick16(tag_bits, cpl_wtag);
+    assign cpl_ld = pick4(ld_bits, cpl_wtag);
+    assign cpl_meta = pick2(meta_bits, cpl_wtag);
+
+    // BIRsp
+    wire [11:0] birsp_tag = birsp[15:4];
+    wire [5:0] birsp_entry = birsp_tag[5:0];
+    wire birsp_match = birsp_valid && birsp_tag < MT_DEPTH && is_pending[birsp_entry] && bisnp_sent[birsp_entry] && pick4(ld_bits, birsp_entry) == birsp[19:16];
+
+    assign birsp_error = birsp_valid && (!birsp_match || birsp[3:0] != 4'd0);
+
+    // Entries freed and entries leaving their order at this edge. A write in
+    // flight goes only at its completion, a pending back-invalidate only at
+    // its BIRsp, and a held entry only at its own replay.
+    wire replay_frees = replay_leaves && !(is_write_class && proceed) && !evicting;
+
+    function freed_now;
+        input [5:0] index;
+        begin
+            freed_now = (cpl_take && index == cpl_wtag) || (birsp_match && index == birsp_entry)
+                || (replay_frees && index == self_index);
+        end
+    endfunction
+
+    // Pending back-invalidate created by this decision
+    wire pending_create = evicting;
+    wire [5:0] pending_new = target;
+    reg [3:0] owner_ld;
+
+    always @(*) begin
+        owner_ld = 4'd0;
+        for (e = 0; e < 8; e = e + 1)
+            if (filter_victim_window == e)
+                owner_ld = window_ctrl[20*e + 16 +: 4];
+    end
+
+    // BISnp order: entries are queued when they become ready to send
+    reg [5:0] bisnp_queue [0:BISNP_DEPTH-1];
+    reg [3:0] bisnp_write_pointer;
+    reg [3:0] bisnp_read_pointer;
+    reg [4:0] bisnp_count;
+
+    reg [MT_DEPTH-1:0] pending_release;
+    reg [MT_DEPTH-1:0] wait_done;
+    reg [MT_DEPTH-1:0] pending_done;
+    reg [MT_DEPTH-1:0] pred_done;
+
+    always @(*) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1) begin
+            pending_release[e] = is_pending[e] && wait_valid[e] && replay_leaves && wait_index[6*e +: 6] == self_index;
+            wait_done[e] = is_pending[e] ? pending_release[e] : (cpl_take && wait_index[6*e +: 6] == cpl_wtag);
+            pending_done[e] = birsp_match && pending_index[6*e +: 6] == birsp_entry;
+            pred_done[e] = replay_leaves && pred[6*e +: 6] == self_index;
+        end
+    end
+
+    wire release_push = |pending_release;
+    wire [5:0] release_entry = encode(pending_release);
+    wire create_push = pending_create && !victim_waits;
+    wire bisnp_pop = (bisnp_count != 5'd0) && bisnp_room;
+    wire [5:0] bisnp_head = bisnp_queue[bisnp_read_pointer];
+
+    always @(posedge clk) begin
+        if (create_push)
+            bisnp_queue[bisnp_write_pointer] <= pending_new;
+        if (release_push)
+            bisnp_queue[bisnp_write_pointer + create_push] <= release_entry;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            bisnp_write_pointer <= 4'd0;
+            bisnp_read_pointer <= 4'd0;
+            bisnp_count <= 5'd0;
+        end else begin
+            bisnp_write_pointer <= bisnp_write_pointer + create_push + release_push;
+            bisnp_read_pointer <= bisnp_read_pointer + bisnp_pop;
+            bisnp_count <= bisnp_count + create_push + release_push - bisnp_pop;
+        end
+    end
+
+    assign rev_valid = bisnp_pop;
+    assign rev_dpa = pick34(line_bits, bisnp_head);
+    assign rev_window = pick3(window_bits, bisnp_head);
+    assign rev_tag = bisnp_head;
+
+    // Replay choice
+    reg [MT_DEPTH-1:0] eligible;
+
+    always @(*) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1)
+            eligible[e] = is_held[e] && head[e] && !replaying[e] && !wait_valid[e]
+                && (is_held_req[e] ? (!pending_valid[e] && !pred_valid[e]) : (!pred_valid[e] || pending_valid[e]));
+    end
+
+    wire [5:0] replay_entry = lowest(eligible);
+
+    assign replay_push = replay_ready && (|eligible);
+    assign replay_index = replay_entry;
+    assign replay_class = is_held_write[replay_entry] ? CLASS_WRITE : invalidate[replay_entry] ? CLASS_INV : CLASS_READ;
+    assign replay_meta = pick2(meta_bits, replay_entry);
+    assign replay_tag = pick16(tag_bits, replay_entry);
+    assign replay_ld = pick4(ld_bits, replay_entry);
+    assign replay_line = pick34(line_bits, replay_entry);
+    assign replay_window = pick3(window_bits, replay_entry);
+    assign replay_poison = poison[replay_entry];
+
+    // Links set by this decision, cleared at once if their target goes now
+    wire set_wait = has_write && !freed_now(write_entry);
+    wire set_pending = has_pending && !freed_now(pending_entry);
+    wire new_pred_valid = is_write_class ? (!has_pending && has_held_req) : has_held_write;
+    wire [5:0] new_pred = is_write_class ? req_tail : write_tail;
+    wire append_valid = hold_new && (is_write_class ? has_held_write : has_held_req);
+    wire [5:0] append_tail = is_write_class ? write_tail : req_tail;
+    wire successor_valid = replay_leaves && next_valid[self_index];
+    reg [5:0] successor;
+
+    always @(*) begin
+        successor = 6'd0;
+        for (e = 0; e < MT_DEPTH; e = e + 1)
+            if (self_index == e)
+                successor = next[6*e +: 6];
+    end
+
+    // A held write that arrives while the line's BISnp still waits for held
+    // writes becomes the write that the BISnp waits for.
+    wire extend_wait = hold_new && is_write_class && has_pending && !bisnp_ready[pending_entry];
+
+    // One entry is written whole at most each cycle: a new write in
+    // flight, a new held message, or a pending back-invalidate
+    wire allocate = (new_message && write_goes) || hold_new || pending_create;
+    wire [5:0] allocate_index = pending_create ? pending_new : free_entry;
+    wire [1:0] allocate_kind = pending_create ? KIND_PENDING : !hold_new ? KIND_WRITE
+        : is_write_class ? KIND_HELD_WRITE : KIND_HELD_REQ;
+    wire [39:6] allocate_line = pending_create ? victim_line : line_s4;
+    wire [2:0] allocate_window = pending_create ? filter_victim_window : window_s4;
+    wire [3:0] allocate_ld = pending_create ? owner_ld : s4_ld;
+    wire renew = allocate && !(pending_create && s4_replay);
+
+    always @(posedge clk) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1)
+            if (allocate && allocate_index == e) begin
+                line_bits[34*e +: 34] <= allocate_line;
+                window_bits[3*e +: 3] <= allocate_window;
+                ld_bits[4*e +: 4] <= allocate_ld;
+                tag_bits[16*e +: 16] <= s4_tag;
+                meta_bits[2*e +: 2] <= s4_meta;
+            end
+    end
+
+    always @(posedge clk) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1)
+            if ((allocate && allocate_index == e) || (!allocate && s4_replay && write_goes && self_index == e))
+                channel_bits[2*e +: 2] <= extent_subchannel;
+    end
+
+    always @(posedge clk) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1) begin
+            if (allocate && allocate_index == e) begin
+                kind[2*e +: 2] <= allocate_kind;
+                invalidate[e] <= is_inv_class;
+                poison[e] <= s4_poison;
+                pred[6*e +: 6] <= new_pred;
+                wait_index[6*e +: 6] <= pending_create ? victim_write_tail : write_entry;
+                pending_index[6*e +: 6] <= pending_entry;
+            end
+
+            // a replayed write goes
+            if (s4_replay && write_goes && self_index == e)
+                kind[2*e +: 2] <= KIND_WRITE;
+
+            // link updates
+            if (append_valid && append_tail == e)
+                next[6*e +: 6] <= free_entry;
+            if (pending_create && victim_held[e])
+                pending_index[6*e +: 6] <= pending_new;
+            if (extend_wait && pending_entry == e)
+                wait_index[6*e +: 6] <= free_entry;
+            if (hold_again && self_index == e) begin
+                wait_index[6*e +: 6] <= write_entry;
+                if (set_pending)
+                    pending_index[6*e +: 6] <= pending_entry;
+            end
+        end
+    end
+
+    // Entry state flags
+    always @(posedge clk) begin
+        if (rst) begin
+            valid <= {MT_DEPTH{1'b0}};
+            replaying <= {MT_DEPTH{1'b0}};
+            wait_valid <= {MT_DEPTH{1'b0}};
+            pending_valid <= {MT_DEPTH{1'b0}};
+            pred_valid <= {MT_DEPTH{1'b0}};
+            next_valid <= {MT_DEPTH{1'b0}};
+            head <= {MT_DEPTH{1'b0}};
+            bisnp_ready <= {MT_DEPTH{1'b0}};
+            bisnp_sent <= {MT_DEPTH{1'b0}};
+            gen <= {MT_DEPTH{1'b0}};
+        end else begin
+            for (e = 0; e < MT_DEPTH; e = e + 1) begin
+
+                // clear links whose target goes
+                if (wait_valid[e] && wait_done[e])
+                    wait_valid[e] <= 1'b0;
+                if (pending_valid[e] && pending_done[e])
+                    pending_valid[e] <= 1'b0;
+                if (pred_valid[e] && pred_done[e])
+                    pred_valid[e] <= 1'b0;
+                if (pending_release[e])
+                    bisnp_ready[e] <= 1'b1;
+
+                // free
+                if (freed_now(e))
+                    valid[e] <= 1'b0;
+
+                // start a replay
+                if (replay_push && replay_entry == e)
+                    replaying[e] <= 1'b1;
+
+                // successor becomes the head of its chain
+                if (successor_valid && successor == e)
+                    head[e] <= 1'b1;
+
+                // append behind the tail
+                if (append_valid && append_tail == e)
+                    next_valid[e] <= 1'b1;
+
+                // the victim line's held entries now wait behind its back-invalidate
+                if (pending_create && victim_held[e])
+                    pending_valid[e] <= 1'b1;
+
+                // extend the BISnp wait to a newly held write
+                if (extend_wait && pending_entry == e)
+                    wait_valid[e] <= 1'b1;
+
+                // BISnp sent
+                if (bisnp_pop && bisnp_head == e)
+                    bisnp_sent[e] <= 1'b1;
+
+                // held again after a replay
+                if (hold_again && self_index == e) begin
+                    replaying[e] <= 1'b0;
+                    wait_valid[e] <= set_wait;
+                    if (set_pending)
+                        pending_valid[e] <= 1'b1;
+                end
+
+                // a replayed write goes
+                if (s4_replay && write_goes && self_index == e) begin
+                    replaying[e] <= 1'b0;
+                    head[e] <= 1'b0;
+                    next_valid[e] <= 1'b0;
+                    pred_valid[e] <= 1'b0;
+                    wait_valid[e] <= 1'b0;
+                    pending_valid[e] <= 1'b0;
+                end
+
+                // whole entry written
+                if (allocate && allocate_index == e) begin
+                    valid[e] <= 1'b1;
+                    if (renew)
+                        gen[e] <= !gen[e];
+                    replaying[e] <= 1'b0;
+                    head[e] <= hold_new && !append_valid;
+                    next_valid[e] <= 1'b0;
+                    pred_valid[e] <= hold_new && new_pred_valid && !(replay_leaves && new_pred == self_index);
+                    wait_valid[e] <= pending_create ? victim_waits : (hold_new && set_wait);
+                    pending_valid[e] <= hold_new && set_pending;
+                    bisnp_ready[e] <= pending_create && !victim_waits;
+                    bisnp_sent[e] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Decision ahead, for the next message
+    always @(posedge clk) begin
+        if (rst) begin
+            previous_entry_valid <= 1'b0;
+            previous_moved_valid <= 1'b0;
+            previous_victim_valid <= 1'b0;
+        end else begin
+            previous_entry_valid <= hold_new || hold_again || write_goes;
+            previous_entry <= target;
+            previous_moved_valid <= s4_replay && evicting;
+            previous_moved <= self_index;
+            previous_victim_valid <= pending_create;
+            previous_victim <= pending_new;
+            previous_victim_line <= victim_line;
+        end
+    end
+
+    // Counts for admission and STATUS, one cycle behind the entries
+    function [6:0] ones;
+        input [MT_DEPTH-1:0] bits;
+        integer i;
+        begin
+            ones = 7'd0;
+            for (i = 0; i < MT_DEPTH; i = i + 1)
+                ones = ones + bits[i];
+        end
+    endfunction
+
+    reg [MT_DEPTH-1:0] held_bi;
+
+    always @(*) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1)
+            held_bi[e] = is_held_req[e] && meta_bits[2*e +: 2] != 2'd0;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            table_used <= 7'd0;
+            table_req_used <= 7'd0;
+            bi_used <= 5'd0;
+            bi_pending <= 5'd0;
+        end else begin
+            table_used <= ones(valid);
+            table_req_used <= ones(is_pending | is_held_req);
+            bi_used <= ones(is_pending | held_bi);
+            bi_pending <= ones(is_pending);
+        end
+    end
+
+    assign writes_in_flight = |is_write;
+    assign busy = (|valid) || line_s3_valid || line_s4_valid || (bisnp_count != 5'd0) || birsp_valid || cpl_check_valid;
+
+endmodule
