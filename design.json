@@ -22,20 +22,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "plainsong_hdm_tb",
+    "files": [
+      "tb/hdm_reference_model.sv",
+      "tb/hdm_subchannel_model.sv",
+      "tb/hdm_link_model.sv",
+      "tb/hdm_host_model.sv",
+      "tb/hdm_ahb_master.sv",
+      "tb/plainsong_hdm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=interleave",
+      "+test=filter",
+      "+test=conflict",
+      "+test=ordering",
+      "+test=backpressure",
+      "+test=completions",
+      "+test=evict_rate",
+      "+test=core_reset",
+      "+test=hclk_reset",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/spec.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "model": "tb/hdm_reference_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": null
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -461,7 +461,9 @@ Requests meet on one line, one set, one bank, one subchannel and the shared
 output channels. The outcome is as follows.
 
 Same line. The block holds a request when an earlier one to its line is still
-in progress, and replays held requests once their line is free.
+in progress, and replays held requests once their line is free. Earlier means
+sampled at an earlier clock edge. A Req and an RwD to one line that are sampled
+at the same edge may be taken in either order.
 
 * A MemRd or MemInv to a line with a pending back-invalidate waits for the
   BIRsp.
@@ -619,6 +621,10 @@ meets such a change is not defined.
 
 Throughput and latency
 ----------------------
+
+The match table has MT_DEPTH = 32 entries. MemRd and MemInv messages use at
+most MT_DEPTH - 8 of them, held requests and pending back-invalidates
+together, so that writes always find an entry.
 
 The block takes one M2S message (Req or RwD) each cycle and one BIRsp each
 cycle, and 64 bytes of write data a cycle with MemWr. With no contention, a

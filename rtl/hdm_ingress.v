@@ -1,7 +1,7 @@
 // M2S ingress and admission
 
 module hdm_ingress #(
-    parameter MT_DEPTH = 48
+    parameter MT_DEPTH = 32
 ) (
     input clk,
     input clk_free,

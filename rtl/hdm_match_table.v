@@ -1,7 +1,7 @@
 // Match table and decision
 
 module hdm_match_table #(
-    parameter MT_DEPTH = 48
+    parameter MT_DEPTH = 32
 ) (
     input clk,
     input rst,

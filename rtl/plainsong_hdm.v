@@ -1,7 +1,7 @@
 // Plainsong-HDM top
 
 module plainsong_hdm #(
-    parameter MT_DEPTH = 48
+    parameter MT_DEPTH = 32
 ) (
     input clk_core,
     input rst_core_n,
