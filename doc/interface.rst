@@ -639,3 +639,7 @@ Full rate holds while:
 * every write's media completion returns within MT_DEPTH minus 10 cycles,
   counted from the edge at which the controller samples the write to the edge
   at which it presents the completion.
+
+While BI_CAP back-invalidates are pending, writes share the other MT_DEPTH -
+BI_CAP entries, so they run at (MT_DEPTH - BI_CAP) / (N + 10) a cycle or
+faster, where N is that completion latency.

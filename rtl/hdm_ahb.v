@@ -57,75 +57,78 @@ module hdm_ahb (
     reg [2:0] state;
     reg failed;
 
+    // The master may start a transfer at the first edge after hresetn
+    // rises, while the synchronized reset stays low for two more edges. A
+    // reset therefore clears the handshake but leaves the slave idle and
+    // able to take that address phase.
+    wire idle = !hreset_n || state == IDLE;
+
     always @(posedge hclk) begin
         if (!hreset_n) begin
             state <= IDLE;
-            hreadyout <= 1'b1;
-            hresp <= 1'b0;
             req <= 1'b0;
             failed <= 1'b0;
-        end else begin
-            case (state)
-                // take an address phase, or refuse it at once
-                IDLE: begin
-                    hreadyout <= 1'b1;
-                    hresp <= 1'b0;
-                    if (access) begin
-                        hreadyout <= 1'b0;
-                        if (supported && core_ready) begin
-                            state <= START;
-                        end else begin
-                            hresp <= 1'b1;
-                            state <= ERROR;
-                        end
-                    end
-                end
-
-                // Raise the request once hwdata is valid. A request never
-                // starts while the acknowledge of an abandoned one is still up.
-                START: begin
-                    if (!core_ready) begin
-                        hresp <= 1'b1;
-                        state <= ERROR;
-                    end else if (!ack) begin
-                        req <= 1'b1;
-                        state <= REQUEST;
-                    end
-                end
-
-                // wait for the acknowledge, or give up if the core is reset
-                REQUEST: begin
-                    if (!core_ready) begin
-                        req <= 1'b0;
-                        hresp <= 1'b1;
-                        state <= ERROR;
-                    end else if (ack) begin
-                        req <= 1'b0;
-                        failed <= error_async;
-                        state <= RELEASE;
-                    end
-                end
-
-                // finish the four-phase handshake before responding
-                RELEASE: begin
-                    if (!ack) begin
-                        if (failed) begin
-                            hresp <= 1'b1;
-                            state <= ERROR;
-                        end else begin
-                            hreadyout <= 1'b1;
-                            state <= IDLE;
-                        end
-                    end
-                end
-
-                // end the ERROR response with its second cycle
-                default: begin
-                    hreadyout <= 1'b1;
-                    state <= IDLE;
-                end
-            endcase
         end
+        case (idle ? IDLE : state)
+            // take an address phase, or refuse it at once
+            IDLE: begin
+                hreadyout <= 1'b1;
+                hresp <= 1'b0;
+                if (access) begin
+                    hreadyout <= 1'b0;
+                    if (supported && core_ready) begin
+                        state <= START;
+                    end else begin
+                        hresp <= 1'b1;
+                        state <= ERROR;
+                    end
+                end
+            end
+
+            // Raise the request once hwdata is valid. A request never
+            // starts while the acknowledge of an abandoned one is still up.
+            START: begin
+                if (!core_ready) begin
+                    hresp <= 1'b1;
+                    state <= ERROR;
+                end else if (!ack) begin
+                    req <= 1'b1;
+                    state <= REQUEST;
+                end
+            end
+
+            // wait for the acknowledge, or give up if the core is reset
+            REQUEST: begin
+                if (!core_ready) begin
+                    req <= 1'b0;
+                    hresp <= 1'b1;
+                    state <= ERROR;
+                end else if (ack) begin
+                    req <= 1'b0;
+                    failed <= error_async;
+                    state <= RELEASE;
+                end
+            end
+
+            // finish the four-phase handshake before responding
+            RELEASE: begin
+                if (!ack) begin
+                    if (failed) begin
+                        hresp <= 1'b1;
+                        state <= ERROR;
+                    end else begin
+                        hreadyout <= 1'b1;
+                        state <= IDLE;
+                    end
+                end
+            end
+
+            // end the ERROR response with its second cycle
+            default: begin
+                hreadyout <= 1'b1;
+                state <= IDLE;
+            end
+        endcase
     end
 
     // capture the read data
@@ -138,7 +141,7 @@ module hdm_ahb (
 
     // capture the address and the write data
     always @(posedge hclk) begin
-        if (state == IDLE && access) begin
+        if (idle && access) begin
             write <= hwrite;
             word <= haddr[11:2];
         end

@@ -75,7 +75,7 @@ module hdm_egress (
     output reg [3:0] wd_free,
     output [4:0] ndr_free,
     output [2:0] tracker_free,
-    output [2:0] stray_cpl,
+    output reg [2:0] stray_cpl,
     output busy,
     output s2m_busy
 );
@@ -187,31 +187,51 @@ module hdm_egress (
     reg [3:0] hold_valid;
     reg [8:0] hold [0:3];
 
+    // Write completions draw tickets in the order in which the ports took
+    // them, because their Cmps must leave in that order. A port register
+    // loaded at the last edge draws its ticket now, lowest subchannel first.
+    reg [3:0] loaded;
+    reg [3:0] port_ticket [0:3];
+    reg [3:0] hold_ticket [0:3];
+    reg [3:0] next_ticket;
+    reg [3:0] serve_ticket;
+    reg [3:0] fresh_ticket [0:3];
+    reg [2:0] fresh_count;
+
+    always @(*) begin
+        fresh_count = 3'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            fresh_ticket[i] = loaded[i] ? next_ticket + fresh_count : port_ticket[i];
+            fresh_count = fresh_count + (loaded[i] && port_valid[i] && port[i][0]);
+        end
+    end
+
     reg [3:0] current_valid;
     reg [8:0] current [0:3];
     reg [3:0] current_write;
+    reg [3:0] current_ticket [0:3];
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
             current_valid[i] = hold_valid[i] || port_valid[i];
             current[i] = hold_valid[i] ? hold[i] : port[i];
             current_write[i] = current_valid[i] && current[i][0];
+            current_ticket[i] = hold_valid[i] ? hold_ticket[i] : fresh_ticket[i];
         end
     end
 
-    // One write completion a cycle goes to the table, in turn
-    reg [1:0] write_turn;
+    // One write completion a cycle goes to the table, oldest first
     reg [1:0] write_pick;
     reg write_any;
     integer step;
 
     always @(*) begin
         write_any = 1'b0;
-        write_pick = write_turn;
+        write_pick = 2'd0;
         for (step = 3; step >= 0; step = step - 1)
-            if (current_write[(write_turn + step) % 4]) begin
+            if (current_write[step] && current_ticket[step] == serve_ticket) begin
                 write_any = 1'b1;
-                write_pick = (write_turn + step) % 4;
+                write_pick = step;
             end
     end
 
@@ -238,7 +258,14 @@ module hdm_egress (
         end
     end
 
-    assign stray_cpl = stray[0] + stray[1] + stray[2] + stray[3];
+    // Register the stray count, so that the ingress gate, which opens on a
+    // completion in a port register, is open when u_regs counts it.
+    always @(posedge clk) begin
+        if (rst)
+            stray_cpl <= 3'd0;
+        else
+            stray_cpl <= stray[0] + stray[1] + stray[2] + stray[3];
+    end
 
     reg [3:0] hold_valid_next;
     reg [3:0] port_free;
@@ -260,7 +287,9 @@ module hdm_egress (
             port_valid <= 4'd0;
             hold_valid <= 4'd0;
             mem_cpl_ready <= 4'd0;
-            write_turn <= 2'd0;
+            loaded <= 4'd0;
+            next_ticket <= 4'd0;
+            serve_ticket <= 4'd0;
         end else begin
             for (i = 0; i < 4; i = i + 1) begin
                 hold_valid[i] <= hold_valid_next[i];
@@ -270,15 +299,20 @@ module hdm_egress (
                     port_valid[i] <= 1'b0;
                 mem_cpl_ready[i] <= ready && !(hold_valid_next[i] && (mem_cpl_ready[i] ? mem_cpl_valid[i] : !port_free[i]));
             end
-            if (write_any)
-                write_turn <= write_pick + 2'd1;
+            loaded <= mem_cpl_ready;
+            next_ticket <= next_ticket + fresh_count;
+            if (write_any && (!cpl_match || ndr_spare))
+                serve_ticket <= serve_ticket + 4'd1;
         end
     end
 
     always @(posedge clk) begin
         for (i = 0; i < 4; i = i + 1) begin
-            if (hold_valid[i] ? consumed[i] : (port_valid[i] && !consumed[i]))
+            if (hold_valid[i] ? consumed[i] : (port_valid[i] && !consumed[i])) begin
                 hold[i] <= port[i];
+                hold_ticket[i] <= fresh_ticket[i];
+            end
+            port_ticket[i] <= fresh_ticket[i];
             if (mem_cpl_ready[i])
                 port[i] <= mem_cpl[9*i +: 9];
         end

@@ -182,6 +182,23 @@ module hdm_ingress #(
             req_slot[free_slot] <= req_port;
     end
 
+    // Count, for each Req slot, the RwD messages that arrived before it and
+    // are not admitted yet. The arbiter uses it to keep arrival order.
+    reg [3:0] rwd_ahead [0:7];
+    reg [3:0] rwd_waiting;
+    wire [3:0] rwd_ahead_port = (rwd_waiting != 4'd0 && grant_rwd) ? rwd_waiting - 4'd1 : rwd_waiting;
+
+    integer ahead_slot;
+
+    always @(posedge clk) begin
+        for (ahead_slot = 0; ahead_slot < 8; ahead_slot = ahead_slot + 1) begin
+            if (req_to_slot && free_slot == ahead_slot)
+                rwd_ahead[ahead_slot] <= rwd_ahead_port;
+            else if (grant_rwd && rwd_ahead[ahead_slot] != 4'd0)
+                rwd_ahead[ahead_slot] <= rwd_ahead[ahead_slot] - 4'd1;
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             req_slot_used <= 8'd0;
@@ -198,6 +215,7 @@ module hdm_ingress #(
     // Req and BIConflict candidates, the queue bypassed when empty
     wire req_candidate_valid = req_order_not_empty || (req_port_valid && !req_port_conflict);
     wire [71:0] req_candidate = req_order_not_empty ? req_slot[req_order_head] : req_port;
+    wire [3:0] req_candidate_ahead = req_order_not_empty ? rwd_ahead[req_order_head] : rwd_waiting;
     wire conflict_candidate_valid = conflict_order_not_empty || (req_port_valid && req_port_conflict);
     wire [71:0] conflict_candidate = conflict_order_not_empty ? req_slot[conflict_order_head] : req_port;
 
@@ -207,7 +225,6 @@ module hdm_ingress #(
     reg [3:0] rwd_write_pointer;
     reg [3:0] rwd_admit_pointer;
     reg [3:0] rwd_release_pointer;
-    reg [3:0] rwd_waiting;
     reg [3:0] rwd_occupied;
 
     wire rwd_port_partial = (rwd_port[3:0] == 4'd2);
@@ -399,23 +416,23 @@ module hdm_ingress #(
     wire rwd_ok = rwd_candidate_valid
         && admit_of(CLASS_WRITE, rwd_meta, rwd_bank, 1'b0, wbq_free[3*rwd_bank +: 3], flight_wbq[rwd_bank]);
 
-    // Arbiter: bubble, replay, BIConflict, then Req and RwD in turn
-    reg rwd_turn;
+    // A Req head that waits only for a table entry or a back-invalidate slot
+    wire req_waits_for_slot = req_candidate_valid && !req_ok
+        && admit_of(req_class, req_meta, req_bank, 1'b1, wbq_free[3*req_bank +: 3], flight_wbq[req_bank]);
+
+    // Arbiter: bubble, replay, BIConflict, then the older of the Req and RwD
+    // heads. The younger head waits behind the older one even for a stall
+    // of one cycle, so that requests to one line keep their arrival order.
+    // Only a Req head that waits for a table entry or a back-invalidate slot
+    // is passed, because the write-back that frees it may be behind it.
+    wire req_first = req_candidate_valid && req_candidate_ahead == 4'd0;
+    wire arbiter_free = ready && !grant_bubble && !grant_replay && !grant_conflict;
 
     assign grant_bubble = ready && bubble_request && !s1_bubble;
     assign grant_replay = ready && !grant_bubble && replay_ok;
     assign grant_conflict = ready && !grant_bubble && !grant_replay && conflict_ok;
-    assign grant_req = ready && !grant_bubble && !grant_replay && !grant_conflict && req_ok && !(rwd_ok && rwd_turn);
-    assign grant_rwd = ready && !grant_bubble && !grant_replay && !grant_conflict && rwd_ok && !(req_ok && !rwd_turn);
-
-    always @(posedge clk) begin
-        if (rst)
-            rwd_turn <= 1'b0;
-        else if (grant_req)
-            rwd_turn <= 1'b1;
-        else if (grant_rwd)
-            rwd_turn <= 1'b0;
-    end
+    assign grant_req = arbiter_free && req_ok && req_first;
+    assign grant_rwd = arbiter_free && rwd_ok && (!req_first || req_waits_for_slot);
 
     // Selected message
     reg [1:0] pick_class;

@@ -96,6 +96,7 @@ module hdm_match_table #(
     output [39:6] rev_dpa,
     output [2:0] rev_window,
     output [5:0] rev_tag,
+    output rev_due,
     input bisnp_room,
 
     output reg [6:0] table_used,
@@ -545,6 +546,7 @@ module hdm_match_table #(
     end
 
     assign rev_valid = bisnp_pop;
+    assign rev_due = (bisnp_count != 5'd0) || create_push || release_push;
     assign rev_dpa = pick34(line_bits, bisnp_head);
     assign rev_window = pick3(window_bits, bisnp_head);
     assign rev_tag = bisnp_head;

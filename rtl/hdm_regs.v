@@ -37,15 +37,21 @@ module hdm_regs (
     localparam [13:0] EXTENT_BITS = 14'h3FF7;
 
     // The request synchronizer runs on the free clock and has no reset, so
-    // that it shows the true level of req_async as soon as rst ends.
-    wire request;
+    // that it shows the true level of req_async as soon as rst ends. The
+    // register file acts on a copy one cycle later, so that the synchronizer
+    // output can open the ingress gate for the edge at which it acts.
+    wire request_next;
+    reg request;
 
     hdm_sync request_sync (
         .clk(clk_free),
         .rst(1'b0),
         .d(req_async),
-        .q(request)
+        .q(request_next)
     );
+
+    always @(posedge clk_free)
+        request <= request_next;
 
     // decode the word address
     wire is_window = word_async[9:5] == 5'b00010;
@@ -236,10 +242,14 @@ module hdm_regs (
         end
     end
 
-    // The decoder refreshes the terms that it derives from the window
-    // registers one window a cycle, so the clock runs for nine cycles after a
-    // window write.
-    assign active = start || finish || (!armed && !request) || extent_pending || (window_settle != 4'd0) || decode_miss || birsp_error || (stray_cpl != 3'd0);
+    // Ask for the clock at this edge and at the next one. The top level
+    // registers the enable, so a request opens the gate from the
+    // synchronizer output, a cycle before the register file acts on it. The
+    // decoder refreshes the terms that it derives from the window registers
+    // one window a cycle, so the clock runs for nine cycles after a window
+    // write.
+    assign active = request_next || ack || (!armed && !request_next) || extent_pending || (window_settle != 4'd0)
+        || decode_miss || birsp_error || (stray_cpl != 3'd0);
 
     assign window_ctrl = ctrl_q;
     assign window_base = base_q;

@@ -284,6 +284,7 @@ module plainsong_hdm #(
     wire [39:6] rev_dpa;
     wire [2:0] rev_window;
     wire [5:0] rev_tag;
+    wire rev_due;
     wire rev_out_valid;
     wire [51:6] rev_hpa;
     wire [3:0] rev_ld;
@@ -737,6 +738,7 @@ module plainsong_hdm #(
         .rev_dpa(rev_dpa),
         .rev_window(rev_window),
         .rev_tag(rev_tag),
+        .rev_due(rev_due),
         .bisnp_room(bisnp_room),
         .table_used(table_used),
         .table_req_used(table_req_used),
@@ -842,10 +844,15 @@ module plainsong_hdm #(
         .s2m_busy(s2m_busy)
     );
 
-    // Gate enables, registered beside each gate. A bank's gate follows its
-    // select from stage 0, so it passes edge 2 for the bank's address flops.
+    // Gate enables, registered beside each gate, so every term asks for the
+    // clock one edge ahead. A bank's gate follows its select from stage 0,
+    // so it passes edge 2 for the bank's address flops. Pulses into the
+    // ingress region are covered by the terms of their sources: decode_miss
+    // by the stage flags in ingress_busy, birsp_error by the BIRsp port, the
+    // registered stray count by the completion ports in s2m_busy, and
+    // rev_valid by rev_due.
     always @(posedge clk_root) begin
-        enable_ingress <= reset_ingress || ingress_busy || regs_active || s2m_busy || rev_valid || ext_req;
+        enable_ingress <= reset_ingress || ingress_busy || regs_active || s2m_busy || rev_due || rev_valid || ext_req;
         enable_match <= reset_match || pipeline_busy || match_busy || birsp_valid || cpl_check_valid;
         enable_sf <= reset_sf | arb_lookup_bank | sf_busy;
         enable_park <= reset_park || pipeline_busy || park_busy;

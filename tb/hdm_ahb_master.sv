@@ -51,11 +51,11 @@ module hdm_ahb_master (
 
   // Unused inputs and idle cycles carry random values on request
   task automatic idle_bus();
-    hsel <= 0;
-    htrans <= 2'b00;
+    hsel <= #(0.05) 0;
+    htrans <= #(0.05) 2'b00;
     if (noisy_idle) begin
-      haddr <= 12'($urandom);
-      hwrite <= 1'($urandom);
+      haddr <= #(0.05) 12'($urandom);
+      hwrite <= #(0.05) 1'($urandom);
     end
   endtask
 
@@ -79,13 +79,13 @@ module hdm_ahb_master (
     end
 
     // Address phase
-    hsel <= 1;
-    htrans <= 2'b10;
-    haddr <= address;
-    hwrite <= write;
-    hsize <= 3'(size);
-    hburst <= noisy_controls ? 3'($urandom) : 3'b000;
-    hprot <= noisy_controls ? 4'($urandom) : 4'b0011;
+    hsel <= #(0.05) 1;
+    htrans <= #(0.05) 2'b10;
+    haddr <= #(0.05) address;
+    hwrite <= #(0.05) write;
+    hsize <= #(0.05) 3'(size);
+    hburst <= #(0.05) noisy_controls ? 3'($urandom) : 3'b000;
+    hprot <= #(0.05) noisy_controls ? 4'($urandom) : 4'b0011;
     @(posedge hclk);
     address_cycle = hclk_cycle;
     -> address_phase;
@@ -97,7 +97,7 @@ module hdm_ahb_master (
 
     // Data phase
     idle_bus();
-    hwdata <= data;
+    hwdata <= #(0.05) data;
     cycles = 0;
     forever begin
       @(posedge hclk);
@@ -130,20 +130,20 @@ module hdm_ahb_master (
       $display("BENCH ERROR: AHB OKAY after hresp was 1 at hclk cycle %0d", hclk_cycle);
       errors++;
     end
-    if (noisy_idle) hwdata <= $urandom;
+    if (noisy_idle) hwdata <= #(0.05) $urandom;
   endtask
 
   // A cycle with hsel low or htrans IDLE must be ignored with a zero-wait OKAY
   task automatic ignored_transfer(input bit selected, input bit [11:0] address, input bit [31:0] data);
     @(posedge hclk);
-    hsel <= selected;
-    htrans <= selected ? 2'b00 : 2'b10;
-    haddr <= address;
-    hwrite <= 1;
-    hsize <= 3'd2;
+    hsel <= #(0.05) selected;
+    htrans <= #(0.05) selected ? 2'b00 : 2'b10;
+    haddr <= #(0.05) address;
+    hwrite <= #(0.05) 1;
+    hsize <= #(0.05) 3'd2;
     @(posedge hclk);
     idle_bus();
-    hwdata <= data;
+    hwdata <= #(0.05) data;
     repeat (3) begin
       @(posedge hclk);
       if (!hreadyout || hresp) begin

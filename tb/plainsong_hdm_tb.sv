@@ -1444,7 +1444,9 @@ module plainsong_hdm_tb;
     $display("FIGURE evict_rd_per_cycle %0.3f", read_rate);
     $display("FIGURE evict_wr_per_cycle %0.3f", write_rate);
     if (read_rate > 1.05 * 16.0 / 200.0) fail($sformatf("DR-5: evicting reads at %0.3f a cycle, above BI_CAP over the round trip", read_rate));
-    if (write_rate < 0.5) fail($sformatf("DR-5: writes at %0.3f a cycle while reads wait for BI_CAP", write_rate));
+    // Writes share the entries that the pending back-invalidates leave, each for its latency and the table's overhead
+    if (write_rate < 0.95 * real'(MT_DEPTH - 16) / real'(30 + 10))
+      fail($sformatf("DR-5: writes at %0.3f a cycle while reads wait for BI_CAP", write_rate));
     host.birsp_delay = 20;
     check_idle_status(step);
   endtask
