@@ -36,7 +36,8 @@ First review
        completion.
      - Murphi message model with a host that writes back before it answers.
        Testbench run with 48 modified victims back to back.
-     - not run yet
+     - Pass: Murphi messages-dr1 deadlocks without the fix and messages-fixed
+       passes. Pass: filter run, testbench, commit 1794e95.
    * - DR-2
      - The host has MemRd X outstanding when BISnpInv X arrives, so it sends
        BIConflict X. An ack that waits for the held MemRd X waits for a BIRsp
@@ -46,7 +47,8 @@ First review
        line that passed the decision before the BISnp was sent.
      - Murphi message model in both arrival orders. One directed testbench
        case for each order.
-     - not run yet
+     - Pass: Murphi messages-dr2 deadlocks without the fix. Pass: conflict run
+       (both orders), testbench, commit 1794e95.
    * - DR-3
      - MemRd X is issued, X is then evicted, and BIConflict X arrives about 20
        cycles before the read completes. With no record of reads in flight
@@ -58,7 +60,8 @@ First review
        drains.
      - Directed testbench case with a read completion delayed past the
        BIConflict at full read rate. Murphi pipeline model.
-     - not run yet
+     - Pass: Murphi messages-dr3 fails without the fix. Pass: conflict run,
+       testbench, commit 1794e95.
    * - DR-4
      - Over the four-cycle credit loop, credited messages keep arriving while
        a replay takes stage 1 or the table is full, with only the port
@@ -71,7 +74,8 @@ First review
      - Murphi pipeline model with MT_DEPTH 2 and two credits. Full-rate
        testbench run with the table full and replays in progress, in which
        the scoreboard checks that no message is lost.
-     - not run yet
+     - Pass: Murphi pipeline-dr4-storage and pipeline-dr4-pass fail without
+       the fix. Pass: backpressure run, testbench, commit 1794e95.
    * - DR-5
      - Once the filter is full (4,096 lines, about 4 us at one read a cycle),
        every allocating read evicts and holds an entry for the BISnp round
@@ -83,7 +87,8 @@ First review
        200. Eight entries are kept for RwD alone.
      - Sustained testbench run over more lines than the filter holds, with
        the host's BIRsp delay at 200 cycles, recording read and write rates.
-     - not run yet
+     - Pass: evict_rate run, 0.075 evicting reads and 0.403 writes a cycle at
+       a 200-cycle BIRsp delay, testbench, commit 1794e95.
    * - DR-6
      - The table compares at edge 3 but allocates at edge 5, so a read one
        cycle behind a write to the same line finds no entry and is issued
@@ -92,7 +97,7 @@ First review
      - The compare also covers the requests in stages 4 and 5.
      - Testbench sequences of write then read, read then write, and write
        then write to one line, 0 to 3 cycles apart.
-     - not run yet
+     - Pass: ordering run, testbench, commit 1794e95.
    * - DR-7
      - With rst_core_n low the core never acknowledges, so hreadyout stays low
        for the whole reset. A reset between the core's register write and
@@ -105,7 +110,7 @@ First review
        cycles). The reset assertion moved across the handshake in 1 ns steps
        (each write done once or not at all). An access in the first cycle
        after each reset ends.
-     - not run yet
+     - Pass: core_reset run, testbench, commit 1794e95.
    * - DR-8
      - A duplicate completion for tag 5 on subchannel 1 arrives after tag 5
        was reused on subchannel 3. That write is completed early, and a read
@@ -116,7 +121,7 @@ First review
        CXL.mem state and the controllers' queues.
      - Directed testbench cases with duplicate, stray and late completions,
        and a core reset in mid-traffic.
-     - not run yet
+     - Pass: completions and core_reset runs, testbench, commit 1794e95.
    * - DR-9
      - With the link's credits at zero, a gate that follows only new arrivals
        closes on a message in stages 1 and 2, or on a register access, and
@@ -126,7 +131,8 @@ First review
        cycle, queued work and its reset stage.
      - Testbench runs that stop the link with messages in flight and make
        register accesses while the link is idle. Gated-flop share report.
-     - not run yet
+     - Pass: backpressure run, testbench, commit 1794e95. The gated-flop share
+       is 99.8% (run 02).
    * - DR-10
      - At the slow corner the insertion delay comes to 375 ps, 394 ps with
        OCV (multiplexer 50, 390 um of wire 175, gate 45, three levels below a
@@ -138,7 +144,8 @@ First review
        spine, LVT clock cells, and a budget of 40 + 150 + 40 + 90 = 320 ps.
      - Trial clock tree on the first placed netlist, with insertion delay for
        each region at the slow corner with derates.
-     - not run yet
+     - Fail: the trial tree of run 02 gave 602 to 668 ps and 118.8 ps of skew
+       at SS. Open.
    * - DR-11
      - A bank's enable flop goes high at edge 1 and the gate passes edge 2,
        but the next request's select closes it for edges 3 and 4, when the
@@ -149,7 +156,8 @@ First review
        write-back queue and the reset stage.
      - Testbench runs of single reads to each bank followed by hits on the
        same line. Clock-gating check at the slow corner.
-     - not run yet
+     - Pass in simulation: basic run, testbench, commit 1794e95. The gating
+       check at the slow corner has not been run on a built tree.
    * - DR-12
      - With entries allocated at acceptance, each write holds its entry for
        N + 10 cycles, so 48 entries give 83% of the link rate at a media
@@ -160,7 +168,8 @@ First review
        remaining overhead (N + 9 by the edge count, MT_DEPTH - 10 promised).
      - Testbench run of 2,000 back-to-back writes with the controller latency
        fixed at MT_DEPTH - 10, expecting 1.00 writes per cycle.
-     - not run yet
+     - Pass: workload run, 1.00 writes a cycle at a completion latency of
+       MT_DEPTH - 10, testbench, commit 1794e95.
    * - DR-13
      - Stage 2 carried both the division by three and a wire across the die,
        about 1,165 ps at the slow corner (90 + 120 + 540 + 60 + 180 + 110 +
@@ -171,7 +180,9 @@ First review
        decoder uses LVT cells.
      - Slow-corner paths from edge 1 to 2 and from edge 2 to 3 on the placed
        netlist.
-     - not run yet
+     - Fail: run 03 misses setup by up to 1,257 ps after placement, in the
+       completion intake, the decision stage and the admission terms. The
+       decoder's own stages met 1.0 ns in a pre-placement check. Open.
    * - DR-14
      - The 1,290 SRAM inputs need about 63 ps of hold each, and a scan flop's
        fast clock to output leaves each about 25 ps short. At two to six hold
@@ -183,7 +194,8 @@ First review
        MT_DEPTH is set from the first synthesis.
      - Trial run through hold repair at the fast corner, recording the placed
        cell count.
-     - not run yet
+     - Measured: 109,554 cells after synthesis and 113,575 placed (run 03) at
+       MT_DEPTH 32, before the tree and hold repair. Over the plan.
 
 Second review
 -------------
@@ -210,7 +222,8 @@ Second review
      - Murphi pipeline model. Directed testbench case with a full filter,
        BI_CAP back-invalidates pending to modified lines, a host that writes
        back before it answers, and reads at full rate.
-     - not run yet
+     - Pass: Murphi pipeline-u1 deadlocks without the fix. Pass: backpressure
+       run, testbench, commit 1794e95.
    * - R2-2
      - Epoch 0 of a subchannel still holds read A when a first BIConflict
        switches it to epoch 1. A second BIConflict switches back to epoch 0
@@ -221,7 +234,8 @@ Second review
        drained.
      - Directed testbench case with two BIConflicts on one subchannel while a
        read of the first epoch is delayed. Murphi pipeline model.
-     - not run yet
+     - Pass: Murphi messages-u9 fails without the fix. Pass: conflict run (two
+       BIConflicts on one subchannel), testbench, commit 1794e95.
    * - R2-3
      - A request to victim line V one or two cycles behind the request whose
        decision evicts V has already passed its table compare. It misses the
@@ -232,7 +246,9 @@ Second review
        back-invalidate.
      - Testbench sequences with requests to the victim line 1 and 2 cycles
        behind the evicting request. Murphi pipeline model.
-     - not run yet
+     - Pass: Murphi pipeline-u6 fails without the fix. Pass: ordering run
+       (requests one and two cycles behind an eviction), testbench, commit
+       1794e95.
    * - R2-4
      - The snoop-filter SRAMs are never invalidated after reset. Random or
        stale valid ways are evicted as if the host held them, their BISnps
@@ -245,7 +261,8 @@ Second review
      - Gate-level runs of the testbench from random and all-ones memory
        contents. Testbench check that the first credit comes with
        STATUS.ready and within 260 cycles of the release.
-     - not run yet
+     - Pass in simulation: core_reset run, testbench, commit 1794e95.
+       Gate-level runs from random memory contents not run yet.
    * - R2-5
      - A MemRd X held behind a write in flight also waits for the BIRsp of X.
        The host's write-back of X, held behind the same write, is replayed in
@@ -255,7 +272,9 @@ Second review
      - A held write goes ahead of any MemRd or MemInv of its line that still
        waits for a BIRsp.
      - Murphi message model. Directed testbench case of the same sequence.
-     - not run yet
+     - Pass: Murphi messages-u10 and pipeline-u10 deadlock without the fix.
+       Pass: ordering run (held write and held read behind a pending
+       back-invalidate), testbench, commit 1794e95.
    * - R2-6
      - The reset synchronizer that brings the core reset state into hclk
        asserts asynchronously, and the AHB slave uses its output as data, so
@@ -265,7 +284,9 @@ Second review
        synchronizer before any AHB logic uses it.
      - Sign-off crossing check on the final netlist. The core-reset AHB
        cases of DR-7.
-     - not run yet
+     - Built: the core reset state passes hdm_reset_sync and then hdm_sync in
+       hdm_ahb. Pass: hclk_reset and core_reset runs, testbench, commit
+       1794e95. The crossing check has not been run.
 
 Found while writing the specification
 -------------------------------------
@@ -293,4 +314,6 @@ Found while writing the specification
      - Murphi pipeline model with the reserve off and on. Testbench run with
        BI_CAP reached, the Req queue full of allocating reads and a
        BIConflict sent on the reserved credit.
-     - not run yet
+     - Pass: Murphi pipeline-open-credit deadlocks without the reserve and
+       pipeline-open-credit-kept passes. Pass: backpressure run, testbench,
+       commit 1794e95.

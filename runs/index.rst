@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup at SS with 5% OCV, from
+placement parasitics and ideal clocks unless the stage says otherwise. Hold is
+at FF. Cell area is after synthesis for run 01 and at global placement for
+the others. A dash means the stage that gives the figure was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - 01
+     - first RTL, MT_DEPTH 48, no storage gates
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 169,265
+     - 32,921
+   * - 02
+     - as 01
+     - detailed placement, trial clock tree
+     - -1,262.8
+     - -10,813.6
+     - \-
+     - \-
+     - \-
+     - 173,915
+     - 23,792
+   * - 03
+     - storage gates, MT_DEPTH 32
+     - detailed placement
+     - -1,257.2
+     - -4,559.8
+     - \-
+     - \-
+     - \-
+     - 113,575
+     - 17,713
+
+Records: 01-first-synthesis.rst, first_placement.rst (run 02),
+03-gated-placement.rst.
