@@ -1,0 +1,356 @@
+# Clock trunk, spine and tree
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_regions.tcl]
+set_thread_count $::env(ROUTE_THREADS)
+load_design $::env(PLACED_DB) slow
+set reports $build/reports
+file mkdir $reports
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# List the macros once
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+# Move a point east or west out of any macro and into the core
+# Macros that stand back to back are merged into one span first. A 2 um
+# margin keeps the cell off the macro's halo row.
+proc free_spot {x y} {
+  global core dbu macros
+  set margin [expr {2 * $dbu}]
+  set spans {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {$y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] > 0 && [lindex $span 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  foreach span $merged {
+    lassign $span west east
+    if {$x > $west && $x < $east} {
+      set x [expr {$x - $west < $east - $x ? $west : $east}]
+    }
+  }
+  set x [expr {max([$core xMin] + $margin, min($x, [$core xMax] - 6 * $margin))}]
+  list $x $y
+}
+
+proc place_at {name point} {
+  place_inst -name $name -location [list [um [lindex $point 0]] [um [lindex $point 1]]] -status PLACED
+}
+
+# Insert a buffer on some loads of one net and name its output net
+# insert_buffer appends a number to the names it is given, so both are set
+# again afterwards.
+proc buffer_loads {cell name iterms point} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [um [lindex $point 0]] [um [lindex $point 1]]] \
+    -buffer_name $name -net_name ${name}_out]
+  set inst [sta::sta_to_db_inst $buffer]
+  $inst rename $name
+  set net [[output_iterm $inst] getNet]
+  $net rename ${name}_out
+  $net setSigType CLOCK
+  return $inst
+}
+
+# Root multiplexers beside their pins
+# The kit's AO cell of the same size is swapped to LVT, as for every clock cell.
+foreach port {clk_core hclk} {
+  set mux [port_cell $port]
+  set lvt [regsub {_(R|SL)$} [[$mux getMaster] getName] _L]
+  replace_cell [$mux getName] $lvt
+  set pin [[$block findBTerm $port] getBBox]
+  place_at [$mux getName] [list [expr {[$pin xMin] + $dbu}] [expr {[$core yMin] + $dbu}]]
+  note "cts: root multiplexer [$mux getName] for $port is $lvt at the pin"
+}
+set mux [port_cell clk_core]
+set root_net [[output_iterm $mux] getNet]
+
+# Spine height
+# Every SRAM clock pin lies close to the boundary between the park-buffer
+# macros and the macros above them, and the spine runs at their mean height.
+set sram_clocks {}
+set heights {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+        set box [$iterm getBBox]
+        lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend sram_clocks $iterm [$iterm getNet]
+      }
+    }
+  }
+}
+set spine_y [expr {round([tcl::mathop::+ {*}$heights] / [llength $heights])}]
+note "cts: spine at y = [um $spine_y] um from [llength $heights] SRAM clock pins"
+
+# Take the SRAM clocks off their gates
+# They go back on a leaf of their own gate's tree once it is built, so that
+# the tree builder does not clock them on a separate macro branch.
+foreach {iterm net} $sram_clocks {
+  $iterm disconnect
+}
+
+# Centroid of all clk_core sinks
+set xs {}
+foreach {region gate} [regional_gates] {
+  foreach iterm [[[output_iterm $gate] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend xs [lindex [centre [$iterm getInst]] 0]
+    }
+  }
+}
+set spine_centre [free_spot [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] $spine_y]
+note "cts: sink centre at x = [um [lindex $spine_centre 0]] um"
+
+# Regional gates on the spine
+# A gate that placement has already fixed on the spine stays there. Any other
+# goes to the centroid of its own sinks, moved onto the spine. Each gate taps
+# the spine where it stands.
+set spine_loads {}
+foreach {region gate} [regional_gates] {
+  set sum_x 0
+  set count 0
+  foreach iterm [[[output_iterm $gate] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sum_x [lindex [centre [$iterm getInst]] 0]
+      incr count
+    }
+  }
+  replace_cell [$gate getName] ICGx4_ASAP7_75t_L
+  if {![$gate isFixed]} {
+    place_at [$gate getName] [free_spot [expr {$sum_x / $count}] $spine_y]
+  }
+  lappend spine_loads [clock_input $gate]
+  note [format "cts: gate %-22s %5d sinks, on the spine at (%.1f, %.1f) um, sink centroid x = %.1f um" \
+    [$gate getName] $count {*}[lmap value [centre $gate] {um $value}] [um [expr {$sum_x / $count}]]]
+}
+
+# Ungated flops on a tap of their own
+# The tap is a size that is not in the tree's buffer list, because the tree
+# builder skips a net whose driver is one of its own buffers.
+set free_loads {}
+set sum_x 0
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![is_gate $inst]} {
+    lappend free_loads $iterm
+    incr sum_x [lindex [centre $inst] 0]
+  }
+}
+set spot [free_spot [expr {$sum_x / [llength $free_loads]}] $spine_y]
+set free_tap [buffer_loads BUFx16f_ASAP7_75t_L clk_core_tap_free $free_loads $spot]
+[[output_iterm $free_tap] getNet] rename clk_core_free
+lappend spine_loads [clock_input $free_tap]
+note [format "cts: %d ungated sinks on a tap at x = %.1f um" [llength $free_loads] [um [lindex $spot 0]]]
+
+# Spine driver at the centre
+set driver [buffer_loads BUFx24_ASAP7_75t_L clk_core_spine $spine_loads $spine_centre]
+set trunk_loads [list [clock_input $driver]]
+set trunk_nets [list $root_net [[output_iterm $driver] getNet]]
+
+# Trunk from the multiplexer to the centre
+# It runs east along the south edge, then north to the spine. The first
+# buffer sits beside the multiplexer, and the others are spread evenly at no
+# more than 200 um apart. Each buffer costs about 30 ps at the slow corner,
+# far more than its share of M6 or M7 wire, so the stages are long.
+set start [centre $mux]
+set east_leg [expr {[lindex $spine_centre 0] - [lindex $start 0]}]
+set north_leg [expr {[lindex $spine_centre 1] - [lindex $start 1]}]
+set length [expr {abs($east_leg) + abs($north_leg)}]
+set stages [expr {int(ceil($length / (200.0 * $dbu)))}]
+for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+  set along [expr {$length * $stage / $stages}]
+  if {$along <= abs($east_leg)} {
+    set point [list [expr {[lindex $start 0] + ($east_leg < 0 ? -$along : $along)}] [lindex $start 1]]
+  } else {
+    set point [list [lindex $spine_centre 0] [expr {[lindex $start 1] + ($along - abs($east_leg)) * ($north_leg < 0 ? -1 : 1)}]]
+  }
+  set point [free_spot {*}$point]
+  set buffer [buffer_loads BUFx24_ASAP7_75t_L clk_core_trunk_$stage $trunk_loads $point]
+  set trunk_loads [list [clock_input $buffer]]
+  lappend trunk_nets [[output_iterm $buffer] getNet]
+  note [format "cts: trunk buffer %d at (%.1f, %.1f) um" $stage [um [lindex $point 0]] [um [lindex $point 1]]]
+}
+note [format "cts: trunk of %.0f um in %d stages" [um $length] $stages]
+
+# Legalize the clock cells and hold them
+global_connect
+detailed_placement
+set clock_cells [list $mux [port_cell hclk]]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_core_(trunk|spine|tap)} [$inst getName]] || [is_gate $inst]} {
+    lappend clock_cells $inst
+  }
+}
+foreach inst $clock_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Trunk and spine on M6 and M7 at double width and spacing
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Trees below every gate, the ungated tap and the hclk root
+# Only the listed nets get a tree, so every gated net is named here, those of
+# clock gates below the regional ones too.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    lappend tree_nets [[output_iterm $inst] getNet]
+  }
+}
+lappend tree_nets [$block findNet clk_core_free] [[output_iterm [port_cell hclk]] getNet]
+set tree_names {}
+foreach net $tree_nets {
+  lappend tree_names [$net getName]
+}
+note "cts: building trees on $tree_names"
+clock_tree_synthesis -clk_nets $tree_names -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -repair_clock_nets
+
+# Hang each SRAM clock on the nearest leaf of its own gate's tree
+foreach {iterm net} $sram_clocks {
+  set box [$iterm getBBox]
+  set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set best NULL
+  set best_distance 0
+  foreach sink [sinks_below $net] {
+    set leaf [$sink getNet]
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [centre [$driver getInst]] x y
+        set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  $iterm connect $best
+  note [format "cts: %s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [um $best_distance]]
+}
+
+# Read the constraints again with the tree in place
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Midpoint of the late sink arrivals below each region's root
+proc region_midpoints {} {
+  set roots [regional_gates]
+  dict set roots free [[ord::get_db_block] findInst clk_core_tap_free]
+  set midpoints {}
+  dict for {region inst} $roots {
+    set times {}
+    foreach iterm [sinks_below [[output_iterm $inst] getNet]] {
+      lappend times [arrival $iterm max]
+    }
+    dict set midpoints $region [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+  }
+  return $midpoints
+}
+
+# Add delay buffers in front of a region's root
+proc add_delay {region count} {
+  global block
+  set inst [expr {$region eq "free" ? [$block findInst clk_core_tap_free] : [dict get [regional_gates] $region]}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set name clk_core_delay_${region}_[incr ::delay_count]
+    buffer_loads BUFx4_ASAP7_75t_L $name [list [clock_input $inst]] [centre $inst]
+  }
+}
+
+# Balance the regions
+# The tree builder balances each branch on its own, so shallower branches get
+# delay buffers in front of their root until their midpoints line up with the
+# latest one. A first pass counts 30 ps a buffer, which is a little more than
+# a BUFx4 takes here, and a second pass adds what is still missing at the
+# delay that the first pass measured.
+set delay_count 0
+set midpoints [region_midpoints]
+set latest [tcl::mathfunc::max {*}[dict values $midpoints]]
+set added {}
+dict for {region midpoint} $midpoints {
+  set count [expr {int(($latest - $midpoint) / 30.0)}]
+  add_delay $region $count
+  dict set added $region $count
+}
+estimate_parasitics -placement
+set after [region_midpoints]
+set gained 0.0
+set total 0
+dict for {region count} $added {
+  set gained [expr {$gained + [dict get $after $region] - [dict get $midpoints $region]}]
+  incr total $count
+}
+set step [expr {$total > 0 ? $gained / $total : 20.0}]
+dict for {region midpoint} $after {
+  set count [expr {int(($latest - $midpoint) / $step + 0.5)}]
+  add_delay $region $count
+  dict incr added $region $count
+}
+estimate_parasitics -placement
+dict for {region midpoint} [region_midpoints] {
+  note [format "cts: region %-8s midpoint %6.1f ps before balancing, %6.1f ps after %d delay buffers" \
+    $region [dict get $midpoints $region] $midpoint [dict get $added $region]]
+}
+
+# Legalize the tree buffers
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report the tree
+report_clock_regions $reports/cts_regions.rpt
+note "cts: insertion delay at the slow corner\n[exec cat $reports/cts_regions.rpt]"
+sta::redirect_file_begin $reports/cts_timing.rpt
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+sta::redirect_file_end
+note "cts: [exec cat $reports/cts_timing.rpt]"
+set counts [count_cells]
+note "cts: [dict get $counts cells] cells, [dict get $counts flops] sequential"
+
+write_db $build/cts.odb
+note "clock tree written"

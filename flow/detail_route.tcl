@@ -1,0 +1,31 @@
+# Detailed route
+
+source [file join [file dirname [info script]] load.tcl]
+set_thread_count $::env(ROUTE_THREADS)
+set reports $build/reports
+
+set ::clock_tree_built 1
+load_design $build/global_route.odb slow
+if {![grt::have_routes]} {
+  error "global_route.odb holds no global routes"
+}
+
+# Route up to M7
+# The top layer is the specification's. The layer ranges are those of the
+# global route, whose guides the router reads from the database.
+set_routing_layers -signal M2-M7 -clock M6-M7
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/maze.log \
+  -droute_end_iter 64 -verbose 1
+
+write_db $build/detail_route.odb
+
+# Count what the router left open
+set markers [detailed_route_num_drvs]
+note "detail_route: $markers violations left by the router"
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+if {$markers > 0} {
+  error "the router left $markers violations, see $reports/route_drc.rpt"
+}
+note "routed database written"

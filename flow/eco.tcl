@@ -1,0 +1,169 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_regions.tcl]
+source [file join [file dirname [info script]] route_reports.tcl]
+set_thread_count $::env(ROUTE_THREADS)
+set reports $build/reports
+
+set ::clock_tree_built 1
+load_design $build/final.odb {slow fast}
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires
+# Sign-off's own SPEF is used when a sign-off run has left one, since the
+# edits then follow the slack that sign-off reports. Otherwise the final
+# stage's SPEF is read. Extraction is never run in this session before the
+# routing, because it drops the router's patches and the router then finds
+# broken nets (DRT-0206).
+set signoff_spef [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+if {$signoff_spef ne "" && [file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]} {
+  set slow_spef $signoff_spef/SS.spef
+  set fast_spef $signoff_spef/FF.spef
+} else {
+  set slow_spef $build/final.spef
+  set fast_spef $build/final.spef
+}
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+note "eco: parasitics from $slow_spef and $fast_spef"
+report_stage_timing eco_before $reports/eco_before.rpt
+
+# Open the routes for change
+# repair_timing is not used here. On a routed database it stopped with
+# RSZ-0074 once the global router was loaded, and crashed in
+# GlobalRouter::addDirtyNet without it, so the edits are made by hand.
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M6-M7
+global_route -start_incremental
+set touched {}
+set added {}
+
+# Swap cells on failing setup paths to SLVT
+# The flavours share one footprint, so the wires stay as they are. The share
+# of SLVT cells is held under the specification's 35%.
+proc slvt_share {} {
+  set slvt 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_* $name] && ![string match TAPCELL* $name] && ![string match FILLER* $name]} {
+      incr cells
+      if {[string match *_SL $name]} {
+        incr slvt
+      }
+    }
+  }
+  expr {double($slvt) / $cells}
+}
+
+set swapped 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst isFixed]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+      continue
+    }
+    if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+      continue
+    }
+    if {[slvt_share] > 0.34} {
+      break
+    }
+    if {[[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
+      replace_cell [$inst getName] ${stem}SL
+      incr swapped
+    }
+  }
+}
+note "eco: $swapped cells swapped to SLVT on failing setup paths, SLVT share [format %.1f [expr {100 * [slvt_share]}]]%"
+
+# Add delay cells in front of failing hold endpoints
+# A HB1xp67 adds about 12 ps at the fast corner and 35 ps at the slow one.
+# An endpoint gets no more cells than its setup slack allows.
+set index 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set hold [get_property $path_end slack]
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+  set count [expr {min(int(ceil((5.0 - $hold) / 12.0)), int(($setup - 10.0) / 35.0))}]
+  set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+  for {set step 0} {$step < $count} {incr step} {
+    incr index
+    set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_$index]
+    lappend added [sta::sta_to_db_inst $buffer]
+  }
+}
+note "eco: [llength $added] hold cells added"
+
+# Legalize the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Route the touched nets again
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+note "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set markers [detailed_route_num_drvs]
+
+# Fill again and write
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement
+write_db $build/eco.odb
+write_def $build/eco.def
+
+# Check and report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef -corner slow $build/eco.spef
+read_spef -corner fast $build/eco.spef
+report_stage_timing eco $reports/eco.rpt
+report_clock_regions $reports/eco_regions.rpt
+note "eco: $markers violations left by the router"
+if {$markers > 0 || ![design_is_routed]} {
+  error "the ECO routing is not clean, see $reports/eco_drc.rpt"
+}
+note "ECO database written"

@@ -1,0 +1,51 @@
+# Clock tree, routing, GDS and ECO for plainsong_hdm
+
+ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW   := $(ROOT)/flow
+BUILD  := $(ROOT)/build/route
+STAGE  := $(FLOW)/stage.sh
+export FLOW_BUILD := $(BUILD)
+
+# Threads
+# Detailed routing repeats exactly only at one thread count, so the count is
+# fixed here and is part of every stage's hash.
+THREADS  ?= 8
+CPUS     ?= 7-14
+export ROUTE_THREADS := $(THREADS)
+OPENROAD := taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -no_splash -exit
+
+# Inputs
+export SDC_FILE ?= $(ROOT)/constraints/func.sdc
+PLACED ?= $(ROOT)/build/flow/detail_place.odb
+export PLACED_DB := $(abspath $(PLACED))
+LOAD := $(FLOW)/load.tcl $(FLOW)/clock_regions.tcl $(FLOW)/route_reports.tcl \
+        $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+
+.PHONY: cts route final gds eco
+
+# Clock tree, then repair with both corners
+cts:
+	@mkdir -p $(BUILD)/reports
+	@$(STAGE) cts $(BUILD)/cts.odb $(PLACED) $(FLOW)/cts.tcl $(LOAD) -- $(OPENROAD) $(FLOW)/cts.tcl
+	@$(STAGE) repair $(BUILD)/repair.odb $(BUILD)/cts.odb $(FLOW)/repair.tcl $(LOAD) -- $(OPENROAD) $(FLOW)/repair.tcl
+
+route: cts
+	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/repair.odb $(FLOW)/global_route.tcl $(LOAD) -- \
+	  $(OPENROAD) $(FLOW)/global_route.tcl
+	@$(STAGE) detail_route $(BUILD)/detail_route.odb $(BUILD)/global_route.odb $(FLOW)/detail_route.tcl $(LOAD) -- \
+	  $(OPENROAD) $(FLOW)/detail_route.tcl
+
+final: route
+	@$(STAGE) finish $(BUILD)/final.odb $(BUILD)/detail_route.odb $(FLOW)/finish.tcl $(LOAD) -- \
+	  $(OPENROAD) $(FLOW)/finish.tcl
+
+gds: final
+	@$(STAGE) gds $(BUILD)/final.gds $(BUILD)/final.def $(FLOW)/stream_gds.py -- \
+	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/final.def $(BUILD)/final.gds
+
+# Scripted ECO on the routed database, with its own stream
+eco: final
+	@$(STAGE) eco $(BUILD)/eco.odb $(BUILD)/final.odb $(FLOW)/eco.tcl $(LOAD) -- \
+	  $(OPENROAD) $(FLOW)/eco.tcl
+	@$(STAGE) eco_gds $(BUILD)/eco.gds $(BUILD)/eco.def $(FLOW)/stream_gds.py -- \
+	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/eco.def $(BUILD)/eco.gds
