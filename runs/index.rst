@@ -50,5 +50,16 @@ the others. A dash means the stage that gives the figure was not reached.
      - 113,575
      - 17,713
 
+   * - 04
+     - as 02
+     - clock tree, global route
+     - -1,366
+     - -12,718.8
+     - -345 (at SS)
+     - 0
+     - \-
+     - 175,201
+     - 24,600
+
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
-03-gated-placement.rst.
+03-gated-placement.rst, 04-clock-tree-trial.rst.
