@@ -126,8 +126,22 @@ of 32 the estimate is still about 56,500. MT_DEPTH is therefore set from the
 first synthesis and trial placement, within 32 to 52, to bring the placed count
 nearest 50,000. If the count stays off, the planned size is corrected in the
 documents, and the design is neither padded nor cut. The specification's
-ceiling is 100,000 cells. No synthesis has been run yet, so none of these
-counts is measured.
+ceiling is 100,000 cells.
+
+The first synthesis (run 01 in runs/) came out at 169,265 cells, because
+ASAP7 has no flop with an enable and every stored bit that is written now and
+then took a flop and a two-cell multiplexer. The flow therefore turns each
+group of four or more flops with one enable into a kit clock gate below its
+regional gate before ORFS maps the design, and MT_DEPTH is set to 32, the
+bottom of its range, because the count is far above the plan at every depth.
+The netlist then has 109,554 cells (26,996 um2) and places at 113,575 cells
+(run 03), before the clock tree and hold repair. The units' storage is what
+the plan describes (about 27,000 flops, most of them in the RwD data slots,
+the subchannel and write-data queues and the match table), so the planned size
+of 50,000 cells was an underestimate by a factor of about two, and the
+corrected estimate is about 120,000 placed cells with the tree and hold
+buffers. This is above the ceiling of 100,000, which stays listed as a miss.
+The design is neither padded nor cut to meet either figure.
 
 Pipeline
 --------
