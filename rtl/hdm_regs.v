@@ -180,7 +180,12 @@ module hdm_regs (
         end
     end
 
-    // write the window registers
+    // Write the window registers through constant part-selects. Yosys turns
+    // a part-select write with a variable index into a shift by a negative
+    // amount, which Verilator misreads in the netlist that Yosys writes back,
+    // so every window but 0 would lose its writes there.
+    integer window;
+
     always @(posedge clk) begin
         if (rst) begin
             ctrl_q <= {8*20{1'b0}};
@@ -188,12 +193,16 @@ module hdm_regs (
             size_q <= {8*24{1'b0}};
             dpa_base_q <= {8*12{1'b0}};
         end else if (write_now && is_window) begin
-            case (window_field)
-                2'd0: ctrl_q[20*window_index +: 20] <= wdata_async[19:0] & CTRL_BITS;
-                2'd1: base_q[24*window_index +: 24] <= wdata_async[23:0];
-                2'd2: size_q[24*window_index +: 24] <= wdata_async[23:0];
-                default: dpa_base_q[12*window_index +: 12] <= wdata_async[11:0];
-            endcase
+            for (window = 0; window < 8; window = window + 1) begin
+                if (window_index == window) begin
+                    case (window_field)
+                        2'd0: ctrl_q[20*window +: 20] <= wdata_async[19:0] & CTRL_BITS;
+                        2'd1: base_q[24*window +: 24] <= wdata_async[23:0];
+                        2'd2: size_q[24*window +: 24] <= wdata_async[23:0];
+                        default: dpa_base_q[12*window +: 12] <= wdata_async[11:0];
+                    endcase
+                end
+            end
         end
     end
 
