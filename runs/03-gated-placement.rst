@@ -46,7 +46,9 @@ hundred cells.
      - 16 of 1,675 flops
 
 The floorplan and scan check (``tests/check_floorplan.tcl``) passed all 51 of
-its items on this database, and ``signoff run --early`` passed lock,
+its items on this database. It was seen to fail on the same database with a
+snoop-filter macro turned to R0 (FAULT=rotate_macro, 3 items) and with one
+link port moved to the east edge (FAULT=move_pin, 1 item), and ``signoff run --early`` passed lock,
 placement (taps), sdc, constrained and exceptions in both modes.
 
 Timing
