@@ -71,8 +71,10 @@ module hdm_egress (
     output bisnp_room,
     input writes_in_flight,
 
-    output reg [3:0] subq_min_free,
-    output reg [3:0] wd_free,
+    input [4:1] subq_ahead,
+    input [4:1] wd_ahead,
+    output reg [1:0] subq_space,
+    output reg [1:0] wd_space,
     output [4:0] ndr_free,
     output [2:0] tracker_free,
     output reg [2:0] stray_cpl,
@@ -171,13 +173,23 @@ module hdm_egress (
                 fewest = SUBQ_DEPTH - subq_count[i];
     end
 
-    always @(posedge clk) begin
+    // Decide the admission room a cycle early against the messages in
+    // stages 1 to 4. Bit 0 holds if the arbiter admits no message for the
+    // queue this cycle, bit 1 if it admits one. These flops run on the free
+    // clock because the stage flags move while this region's gate is closed.
+    wire [2:0] subq_ahead_count = subq_ahead[1] + subq_ahead[2] + subq_ahead[3] + subq_ahead[4];
+    wire [2:0] wd_ahead_count = wd_ahead[1] + wd_ahead[2] + wd_ahead[3] + wd_ahead[4];
+    wire [3:0] wd_slots = WD_DEPTH - wd_count;
+
+    always @(posedge clk_free) begin
         if (rst) begin
-            subq_min_free <= 4'd0;
-            wd_free <= 4'd0;
+            subq_space <= 2'b00;
+            wd_space <= 2'b00;
         end else begin
-            subq_min_free <= fewest;
-            wd_free <= WD_DEPTH - wd_count;
+            subq_space[0] <= fewest > {1'b0, subq_ahead_count};
+            subq_space[1] <= fewest > {1'b0, subq_ahead_count} + 4'd1;
+            wd_space[0] <= wd_slots > {1'b0, wd_ahead_count};
+            wd_space[1] <= wd_slots > {1'b0, wd_ahead_count} + 4'd1;
         end
     end
 
@@ -239,11 +251,33 @@ module hdm_egress (
     reg [3:0] ndr_count;
     wire ndr_spare = ndr_count <= NDR_DEPTH - 8;
 
-    assign cpl_check_valid = write_any;
-    assign cpl_channel = write_pick;
-    assign cpl_wtag = current[write_pick][6:1];
-    assign cpl_gen = current[write_pick][7];
-    assign cpl_take = write_any && cpl_match && ndr_spare;
+    // Register the chosen write completion before the table compares it.
+    // The ticket choice and the table lookup do not fit one cycle together,
+    // and the stage's ready is registered, so the ports never wait on the
+    // table's answer.
+    wire stage_ready;
+    wire stage_valid;
+    wire [8:0] stage;
+    wire stage_done = stage_valid && (!cpl_match || ndr_spare);
+
+    hdm_skid #(.WIDTH(9)) u_cpl_stage (
+        .clk(clk),
+        .rst(rst),
+        .in_valid(write_any),
+        .in_data({current[write_pick][7:1], write_pick}),
+        .in_ready(stage_ready),
+        .out_valid(stage_valid),
+        .out_data(stage),
+        .out_ready(stage_done)
+    );
+
+    wire write_moves = write_any && stage_ready;
+
+    assign cpl_check_valid = stage_valid;
+    assign cpl_channel = stage[1:0];
+    assign cpl_wtag = stage[7:2];
+    assign cpl_gen = stage[8];
+    assign cpl_take = stage_valid && cpl_match && ndr_spare;
 
     reg [3:0] consumed;
     reg [3:0] stray;
@@ -252,19 +286,19 @@ module hdm_egress (
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
             read_done[i] = current_valid[i] && !current[i][0] && reads[2*i + current[i][8]] != 10'd0;
-            stray[i] = (current_valid[i] && !current[i][0] && !read_done[i])
-                || (write_any && write_pick == i && !cpl_match);
-            consumed[i] = (current_valid[i] && !current[i][0]) || (write_any && write_pick == i && (!cpl_match || ndr_spare));
+            stray[i] = current_valid[i] && !current[i][0] && !read_done[i];
+            consumed[i] = (current_valid[i] && !current[i][0]) || (write_moves && write_pick == i);
         end
     end
 
     // Register the stray count, so that the ingress gate, which opens on a
-    // completion in a port register, is open when u_regs counts it.
+    // completion in a port register or the stage, is open when u_regs
+    // counts it.
     always @(posedge clk) begin
         if (rst)
             stray_cpl <= 3'd0;
         else
-            stray_cpl <= stray[0] + stray[1] + stray[2] + stray[3];
+            stray_cpl <= stray[0] + stray[1] + stray[2] + stray[3] + (stage_valid && !cpl_match);
     end
 
     reg [3:0] hold_valid_next;
@@ -301,7 +335,7 @@ module hdm_egress (
             end
             loaded <= mem_cpl_ready;
             next_ticket <= next_ticket + fresh_count;
-            if (write_any && (!cpl_match || ndr_spare))
+            if (write_moves)
                 serve_ticket <= serve_ticket + 4'd1;
         end
     end
@@ -535,10 +569,10 @@ module hdm_egress (
     end
 
     assign busy = (|subq_not_empty) || (|mem_req_valid) || wd_not_empty || mem_wd_valid
-        || (|port_valid) || (|hold_valid) || (|mem_cpl_ready) || reads_outstanding || writes_in_flight
+        || (|port_valid) || (|hold_valid) || stage_valid || (|mem_cpl_ready) || reads_outstanding || writes_in_flight
         || (tracker_count != 3'd0) || subq_push || wd_push || tracker_push;
     assign s2m_busy = (ndr_count != 4'd0) || s2m_ndr_valid || bisnp_not_empty || s2m_bisnp_valid
         || (rev_pending != 2'd0) || rev_valid || ndr_push || writes_in_flight || (tracker_count != 3'd0)
-        || (|port_valid) || (|hold_valid);
+        || (|port_valid) || (|hold_valid) || stage_valid;
 
 endmodule

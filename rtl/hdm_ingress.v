@@ -67,6 +67,8 @@ module hdm_ingress #(
     output reg [1:0] s4_class,
     output reg s4_replay,
     output reg [5:0] s4_index,
+    output reg [MT_DEPTH-1:0] s4_self,
+    output reg [3:0] s4_bank,
     output reg [1:0] s4_meta,
     output reg [15:0] s4_tag,
     output reg [3:0] s4_ld,
@@ -80,8 +82,10 @@ module hdm_ingress #(
     input [6:0] table_req_used,
     input [4:0] bi_used,
     input [4:0] bi_cap,
-    input [3:0] subq_min_free,
-    input [3:0] wd_free,
+    input [1:0] subq_space,
+    input [1:0] wd_space,
+    output [4:1] subq_ahead,
+    output [4:1] wd_ahead,
     input [4:0] ndr_free,
     input [11:0] wbq_free,
     input [2:0] tracker_free
@@ -302,13 +306,15 @@ module hdm_ingress #(
     wire [1:0] conflict_meta = (conflict_candidate[5:4] == 2'd1) ? 2'd0 : conflict_candidate[5:4];
     wire [1:0] rwd_meta = (rwd_candidate[5:4] == 2'd1) ? 2'd0 : rwd_candidate[5:4];
 
-    // Stage flags, kept for stages 1 to 5 to count reservations in flight
+    // Stage flags, kept for stages 1 to 5 to count reservations in flight.
+    // The queue flags stop at stage 4, because the egress decides the queue
+    // room a cycle ahead.
     reg [5:1] stage_valid;
     reg [5:1] stage_table;
     reg [5:1] stage_req_table;
     reg [5:1] stage_bi;
-    reg [5:1] stage_subq;
-    reg [5:1] stage_wd;
+    reg [4:1] stage_subq;
+    reg [4:1] stage_wd;
     reg [5:1] stage_ndr;
     reg [5:1] stage_tracker;
     reg [5:1] stage_lookup;
@@ -325,10 +331,12 @@ module hdm_ingress #(
     wire [2:0] flight_table = ones5(stage_table);
     wire [2:0] flight_req_table = ones5(stage_req_table);
     wire [2:0] flight_bi = ones5(stage_bi);
-    wire [2:0] flight_subq = ones5(stage_subq);
-    wire [2:0] flight_wd = ones5(stage_wd);
     wire [2:0] flight_ndr = ones5(stage_ndr);
     wire [2:0] flight_tracker = ones5(stage_tracker);
+
+    // Queue room comes from the egress, one cycle ahead
+    assign subq_ahead = stage_subq;
+    assign wd_ahead = stage_wd;
 
     reg [2:0] flight_wbq [0:3];
     integer bank;
@@ -347,8 +355,8 @@ module hdm_ingress #(
     wire table_room = ({1'b0, table_used} + flight_table) < MT_DEPTH;
     wire table_req_room = ({1'b0, table_req_used} + flight_req_table) < (MT_DEPTH - 8);
     wire bi_room = ({1'b0, bi_used} + flight_bi) < {1'b0, bi_cap};
-    wire subq_room = {1'b0, subq_min_free} > flight_subq;
-    wire wd_room = {1'b0, wd_free} > flight_wd;
+    wire subq_room = stage_subq[1] ? subq_space[1] : subq_space[0];
+    wire wd_room = stage_wd[1] ? wd_space[1] : wd_space[0];
     wire ndr_room = {1'b0, ndr_free} > (flight_ndr + 3'd2);
     wire tracker_room = tracker_free > flight_tracker;
 
@@ -545,6 +553,8 @@ module hdm_ingress #(
         s4_class <= s3_class;
         s4_replay <= s3_replay;
         s4_index <= s3_index;
+        s4_self <= s3_replay ? {{(MT_DEPTH-1){1'b0}}, 1'b1} << s3_index : {MT_DEPTH{1'b0}};
+        s4_bank <= 4'b0001 << s3_address[7:6];
         s4_meta <= s3_meta;
         s4_tag <= s3_tag;
         s4_ld <= s3_ld;
@@ -568,8 +578,8 @@ module hdm_ingress #(
             stage_table <= 5'd0;
             stage_req_table <= 5'd0;
             stage_bi <= 5'd0;
-            stage_subq <= 5'd0;
-            stage_wd <= 5'd0;
+            stage_subq <= 4'd0;
+            stage_wd <= 4'd0;
             stage_ndr <= 5'd0;
             stage_tracker <= 5'd0;
             stage_lookup <= 5'd0;
@@ -582,8 +592,8 @@ module hdm_ingress #(
             stage_table <= {stage_table[4:1], pick_new && pick_class != CLASS_CONFLICT};
             stage_req_table <= {stage_req_table[4:1], pick_new && (pick_class == CLASS_READ || pick_class == CLASS_INV)};
             stage_bi <= {stage_bi[4:1], pick_new && (pick_class == CLASS_READ || pick_class == CLASS_INV) && pick_meta != 2'd0};
-            stage_subq <= {stage_subq[4:1], pick_valid && (pick_class == CLASS_READ || pick_class == CLASS_WRITE)};
-            stage_wd <= {stage_wd[4:1], pick_valid && pick_class == CLASS_WRITE};
+            stage_subq <= {stage_subq[3:1], pick_valid && (pick_class == CLASS_READ || pick_class == CLASS_WRITE)};
+            stage_wd <= {stage_wd[3:1], pick_valid && pick_class == CLASS_WRITE};
             stage_ndr <= {stage_ndr[4:1], pick_valid && pick_class != CLASS_READ};
             stage_tracker <= {stage_tracker[4:1], pick_valid && pick_class == CLASS_CONFLICT};
             stage_lookup <= {stage_lookup[4:1], pick_lookup};

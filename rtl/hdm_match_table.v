@@ -15,6 +15,8 @@ module hdm_match_table #(
     input [1:0] s4_class,
     input s4_replay,
     input [5:0] s4_index,
+    input [MT_DEPTH-1:0] s4_self,
+    input [3:0] s4_bank,
     input [1:0] s4_meta,
     input [15:0] s4_tag,
     input [3:0] s4_ld,
@@ -193,13 +195,6 @@ module hdm_match_table #(
         end
     endfunction
 
-    function [MT_DEPTH-1:0] decode;
-        input [5:0] index;
-        begin
-            decode = {{(MT_DEPTH-1){1'b0}}, 1'b1} << index;
-        end
-    endfunction
-
     // One entry's field, by index
     function [1:0] pick2;
         input [2*MT_DEPTH-1:0] bits;
@@ -309,24 +304,46 @@ module hdm_match_table #(
 
     // Outcome of the decision ahead, which the compare above did not see
     reg previous_entry_valid;
-    reg [5:0] previous_entry;
+    reg [MT_DEPTH-1:0] previous_entry;
     reg previous_moved_valid;
-    reg [5:0] previous_moved;
+    reg [MT_DEPTH-1:0] previous_moved;
     reg previous_victim_valid;
-    reg [5:0] previous_victim;
+    reg [MT_DEPTH-1:0] previous_victim;
     reg [39:6] previous_victim_line;
 
     // Decision inputs
     wire deciding = s4_valid;
     wire decoded = hit_s4 && extent_valid;
-    wire [1:0] bank = s4_address[7:6];
-    wire filter_hit = sf_hit[bank];
-    wire [1:0] filter_hit_way = sf_hit_way[2*bank +: 2];
-    wire [1:0] filter_hit_state = sf_hit_state[2*bank +: 2];
-    wire filter_full = sf_full[bank];
-    wire [1:0] filter_way = sf_allocate_way[2*bank +: 2];
-    wire [23:0] filter_victim_tag = sf_victim_tag[24*bank +: 24];
-    wire [2:0] filter_victim_window = sf_victim_window[3*bank +: 3];
+    reg filter_hit;
+    reg [1:0] filter_hit_way;
+    reg [1:0] filter_hit_state;
+    reg filter_full;
+    reg [1:0] filter_way;
+    reg [23:0] filter_victim_tag;
+    reg [2:0] filter_victim_window;
+    integer b;
+
+    // Select the bank's lookup by its one-hot select
+    always @(*) begin
+        filter_hit = 1'b0;
+        filter_hit_way = 2'd0;
+        filter_hit_state = 2'd0;
+        filter_full = 1'b0;
+        filter_way = 2'd0;
+        filter_victim_tag = 24'd0;
+        filter_victim_window = 3'd0;
+        for (b = 0; b < 4; b = b + 1)
+            if (s4_bank[b]) begin
+                filter_hit = filter_hit | sf_hit[b];
+                filter_hit_way = filter_hit_way | sf_hit_way[2*b +: 2];
+                filter_hit_state = filter_hit_state | sf_hit_state[2*b +: 2];
+                filter_full = filter_full | sf_full[b];
+                filter_way = filter_way | sf_allocate_way[2*b +: 2];
+                filter_victim_tag = filter_victim_tag | sf_victim_tag[24*b +: 24];
+                filter_victim_window = filter_victim_window | sf_victim_window[3*b +: 3];
+            end
+    end
+
     wire [39:6] victim_line = {filter_victim_tag, line_s4[15:6]};
 
     wire is_read_class = (s4_class == CLASS_READ);
@@ -335,12 +352,12 @@ module hdm_match_table #(
     wire is_write_class = (s4_class == CLASS_WRITE);
     wire is_request = is_read_class || is_inv_class;
     wire [5:0] self_index = s4_index;
-    wire [MT_DEPTH-1:0] self = s4_replay ? decode(self_index) : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] self = s4_self;
 
     // Entries on this line, with the decision ahead folded in
-    wire [MT_DEPTH-1:0] moved_mask = previous_moved_valid ? decode(previous_moved) : {MT_DEPTH{1'b0}};
-    wire [MT_DEPTH-1:0] ahead_entry = (same_line_s4 && previous_entry_valid) ? decode(previous_entry) : {MT_DEPTH{1'b0}};
-    wire [MT_DEPTH-1:0] ahead_victim = (previous_victim_valid && previous_victim_line == line_s4) ? decode(previous_victim) : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] moved_mask = previous_moved_valid ? previous_moved : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] ahead_entry = (same_line_s4 && previous_entry_valid) ? previous_entry : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] ahead_victim = (previous_victim_valid && previous_victim_line == line_s4) ? previous_victim : {MT_DEPTH{1'b0}};
     wire [MT_DEPTH-1:0] on_line = ((match_s4 & ~moved_mask) | ahead_entry | ahead_victim) & valid & ~self;
 
     wire [MT_DEPTH-1:0] line_writes = on_line & is_write;
@@ -367,40 +384,40 @@ module hdm_match_table #(
 
     // Allocation of a new entry
     wire [5:0] free_entry = lowest(~valid);
+    reg [MT_DEPTH-1:0] free_mask;
+    reg lower_full;
+
+    always @(*) begin
+        lower_full = 1'b1;
+        for (e = 0; e < MT_DEPTH; e = e + 1) begin
+            free_mask[e] = !valid[e] && lower_full;
+            lower_full = lower_full && valid[e];
+        end
+    end
 
     // Snoop-filter action
     wire allocating = is_request && s4_meta != 2'd0;
     wire [1:0] wanted_state = (s4_meta == 2'd2) ? 2'd1 : 2'd2;
     wire removing = (is_inv_class || is_write_class) && s4_meta == 2'd0;
     wire evicting = proceed && allocating && !filter_hit && filter_full;
-    reg filter_update;
-    reg [1:0] filter_update_way;
-    reg [31:0] filter_update_value;
+    wire filter_update = proceed && ((removing && filter_hit)
+        || ((allocating || is_write_class) && filter_hit && filter_hit_state != wanted_state)
+        || (allocating && !filter_hit));
 
-    always @(*) begin
-        filter_update = 1'b0;
-        filter_update_way = filter_hit_way;
-        filter_update_value = 32'd0;
-        if (proceed && removing && filter_hit) begin
-            filter_update = 1'b1;
-        end else if (proceed && (allocating || is_write_class) && filter_hit && filter_hit_state != wanted_state) begin
-            filter_update = 1'b1;
-            filter_update_value = {3'd0, window_s4, wanted_state, line_s4[39:16]};
-        end else if (proceed && allocating && !filter_hit) begin
-            filter_update = 1'b1;
-            filter_update_way = filter_way;
-            filter_update_value = {3'd0, window_s4, wanted_state, line_s4[39:16]};
-        end
-    end
+    // Way and value do not wait for the decision, because the bank writes
+    // them into its queue on every lookup and counts them only on an update.
+    wire [1:0] filter_update_way = (allocating && !filter_hit) ? filter_way : filter_hit_way;
+    wire [31:0] filter_update_value = removing ? 32'd0 : {3'd0, window_s4, wanted_state, line_s4[39:16]};
 
-    assign sf_update_valid = filter_update ? (4'b0001 << bank) : 4'b0000;
+    assign sf_update_valid = filter_update ? s4_bank : 4'b0000;
     assign sf_update_way = filter_update_way;
     assign sf_update_value = filter_update_value;
     assign sf_update_evict = evicting;
 
     // Entry that this decision writes
     wire [5:0] target = s4_replay ? self_index : free_entry;
-    wire target_gen = s4_replay ? gen[self_index] : !gen[free_entry];
+    wire [MT_DEPTH-1:0] target_mask = s4_replay ? self : free_mask;
+    wire target_gen = s4_replay ? |(gen & self) : !(|(gen & free_mask));
     wire write_goes = proceed && is_write_class;
     wire read_goes = proceed && is_read_class;
     wire replay_leaves = deciding && s4_replay && (proceed || missed);
@@ -416,7 +433,7 @@ module hdm_match_table #(
 
     wire ahead_on_victim = previous_entry_valid && previous_line == victim_line;
     wire [MT_DEPTH-1:0] victim_match = ((low_match_s4 & victim_high & ~moved_mask)
-        | (ahead_on_victim ? decode(previous_entry) : {MT_DEPTH{1'b0}})) & valid;
+        | (ahead_on_victim ? previous_entry : {MT_DEPTH{1'b0}})) & valid;
 
     wire [MT_DEPTH-1:0] victim_held = victim_match & is_held & ~self;
     wire [MT_DEPTH-1:0] victim_held_write = victim_match & is_held_write & ~self;
@@ -579,14 +596,14 @@ module hdm_match_table #(
     wire [5:0] new_pred = is_write_class ? req_tail : write_tail;
     wire append_valid = hold_new && (is_write_class ? has_held_write : has_held_req);
     wire [5:0] append_tail = is_write_class ? write_tail : req_tail;
-    wire successor_valid = replay_leaves && next_valid[self_index];
+    wire successor_valid = replay_leaves && (|(next_valid & self));
     reg [5:0] successor;
 
     always @(*) begin
         successor = 6'd0;
         for (e = 0; e < MT_DEPTH; e = e + 1)
-            if (self_index == e)
-                successor = next[6*e +: 6];
+            if (self[e])
+                successor = successor | next[6*e +: 6];
     end
 
     // A held write that arrives while the line's BISnp still waits for held
@@ -596,7 +613,7 @@ module hdm_match_table #(
     // One entry is written whole at most each cycle: a new write in
     // flight, a new held message, or a pending back-invalidate
     wire allocate = (new_message && write_goes) || hold_new || pending_create;
-    wire [5:0] allocate_index = pending_create ? pending_new : free_entry;
+    wire [MT_DEPTH-1:0] allocate_mask = pending_create ? target_mask : free_mask;
     wire [1:0] allocate_kind = pending_create ? KIND_PENDING : !hold_new ? KIND_WRITE
         : is_write_class ? KIND_HELD_WRITE : KIND_HELD_REQ;
     wire [39:6] allocate_line = pending_create ? victim_line : line_s4;
@@ -606,7 +623,7 @@ module hdm_match_table #(
 
     always @(posedge clk) begin
         for (e = 0; e < MT_DEPTH; e = e + 1)
-            if (allocate && allocate_index == e) begin
+            if (allocate && allocate_mask[e]) begin
                 line_bits[34*e +: 34] <= allocate_line;
                 window_bits[3*e +: 3] <= allocate_window;
                 ld_bits[4*e +: 4] <= allocate_ld;
@@ -617,13 +634,13 @@ module hdm_match_table #(
 
     always @(posedge clk) begin
         for (e = 0; e < MT_DEPTH; e = e + 1)
-            if ((allocate && allocate_index == e) || (!allocate && s4_replay && write_goes && self_index == e))
+            if ((allocate && allocate_mask[e]) || (!allocate && write_goes && self[e]))
                 channel_bits[2*e +: 2] <= extent_subchannel;
     end
 
     always @(posedge clk) begin
         for (e = 0; e < MT_DEPTH; e = e + 1) begin
-            if (allocate && allocate_index == e) begin
+            if (allocate && allocate_mask[e]) begin
                 kind[2*e +: 2] <= allocate_kind;
                 invalidate[e] <= is_inv_class;
                 poison[e] <= s4_poison;
@@ -633,7 +650,7 @@ module hdm_match_table #(
             end
 
             // a replayed write goes
-            if (s4_replay && write_goes && self_index == e)
+            if (write_goes && self[e])
                 kind[2*e +: 2] <= KIND_WRITE;
 
             // link updates
@@ -643,7 +660,7 @@ module hdm_match_table #(
                 pending_index[6*e +: 6] <= pending_new;
             if (extend_wait && pending_entry == e)
                 wait_index[6*e +: 6] <= free_entry;
-            if (hold_again && self_index == e) begin
+            if (hold_again && self[e]) begin
                 wait_index[6*e +: 6] <= write_entry;
                 if (set_pending)
                     pending_index[6*e +: 6] <= pending_entry;
@@ -678,7 +695,7 @@ module hdm_match_table #(
                     bisnp_ready[e] <= 1'b1;
 
                 // free
-                if (freed_now(e))
+                if ((cpl_take && cpl_wtag == e) || (birsp_match && birsp_entry == e) || (replay_frees && self[e]))
                     valid[e] <= 1'b0;
 
                 // start a replay
@@ -706,7 +723,7 @@ module hdm_match_table #(
                     bisnp_sent[e] <= 1'b1;
 
                 // held again after a replay
-                if (hold_again && self_index == e) begin
+                if (hold_again && self[e]) begin
                     replaying[e] <= 1'b0;
                     wait_valid[e] <= set_wait;
                     if (set_pending)
@@ -714,7 +731,7 @@ module hdm_match_table #(
                 end
 
                 // a replayed write goes
-                if (s4_replay && write_goes && self_index == e) begin
+                if (write_goes && self[e]) begin
                     replaying[e] <= 1'b0;
                     head[e] <= 1'b0;
                     next_valid[e] <= 1'b0;
@@ -724,7 +741,7 @@ module hdm_match_table #(
                 end
 
                 // whole entry written
-                if (allocate && allocate_index == e) begin
+                if (allocate && allocate_mask[e]) begin
                     valid[e] <= 1'b1;
                     if (renew)
                         gen[e] <= !gen[e];
@@ -749,16 +766,19 @@ module hdm_match_table #(
             previous_victim_valid <= 1'b0;
         end else begin
             previous_entry_valid <= hold_new || hold_again || write_goes;
-            previous_entry <= target;
+            previous_entry <= target_mask;
             previous_moved_valid <= s4_replay && evicting;
-            previous_moved <= self_index;
+            previous_moved <= self;
             previous_victim_valid <= pending_create;
-            previous_victim <= pending_new;
+            previous_victim <= target_mask;
             previous_victim_line <= victim_line;
         end
     end
 
-    // Counts for admission and STATUS, one cycle behind the entries
+    // Counts for admission and STATUS, one cycle behind the entries. The
+    // entry count takes this edge's completion frees at once, because an
+    // extra cycle there would raise the table's overhead for writes.
+    // Allocations stay covered by the ingress stage flags.
     function [6:0] ones;
         input [MT_DEPTH-1:0] bits;
         integer i;
@@ -783,7 +803,7 @@ module hdm_match_table #(
             bi_used <= 5'd0;
             bi_pending <= 5'd0;
         end else begin
-            table_used <= ones(valid);
+            table_used <= ones(valid) - cpl_take - birsp_match;
             table_req_used <= ones(is_pending | is_held_req);
             bi_used <= ones(is_pending | held_bi);
             bi_pending <= ones(is_pending);

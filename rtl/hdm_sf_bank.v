@@ -90,9 +90,10 @@ module hdm_sf_bank (
 
     assign cleared = !clearing;
 
-    // Lookup stages 2 and 3
+    // Lookup stages 2 to 4
     reg lookup_s2;
     reg lookup_s3;
+    reg lookup_s4;
     reg [23:0] tag_s2;
     reg [23:0] tag_s3;
     reg [7:0] set_s3;
@@ -103,9 +104,11 @@ module hdm_sf_bank (
         if (rst) begin
             lookup_s2 <= 1'b0;
             lookup_s3 <= 1'b0;
+            lookup_s4 <= 1'b0;
         end else begin
             lookup_s2 <= lookup;
             lookup_s3 <= lookup_s2;
+            lookup_s4 <= lookup_s3;
         end
     end
 
@@ -180,15 +183,25 @@ module hdm_sf_bank (
     end
 
     // Update from the decision, queued for write-back
+    // The way is written through constant part-selects, because Yosys turns
+    // a variable-index part-select write into a negative shift, and the
+    // netlist that Yosys writes back is then misread in simulation.
     reg [127:0] updated_ways;
+    integer slot;
 
     always @(*) begin
         updated_ways = ways_s4;
-        updated_ways[32*update_way +: 32] = update_value;
+        for (slot = 0; slot < 4; slot = slot + 1)
+            if (update_way == slot)
+                updated_ways[32*slot +: 32] = update_value;
     end
 
+    // Write the free slot on every lookup in stage 4, so that the wide write
+    // enable does not wait for the decision. Admission keeps a slot free for
+    // each lookup in flight, and the slot counts only once update_valid
+    // moves the write pointer.
     always @(posedge clk) begin
-        if (update_valid) begin
+        if (lookup_s4) begin
             wbq_set[wbq_write_pointer] <= set_s4;
             wbq_data[wbq_write_pointer] <= updated_ways;
         end

@@ -255,6 +255,8 @@ module plainsong_hdm #(
     wire [1:0] s4_class;
     wire s4_replay;
     wire [5:0] s4_index;
+    wire [MT_DEPTH-1:0] s4_self;
+    wire [3:0] s4_bank;
     wire [1:0] s4_meta;
     wire [15:0] s4_tag;
     wire [3:0] s4_ld;
@@ -267,8 +269,10 @@ module plainsong_hdm #(
     wire [4:0] bi_used;
     wire [4:0] bi_pending;
     wire [4:0] bi_cap;
-    wire [3:0] subq_min_free;
-    wire [3:0] wd_free;
+    wire [1:0] subq_space;
+    wire [1:0] wd_space;
+    wire [4:1] subq_ahead;
+    wire [4:1] wd_ahead;
     wire [4:0] ndr_free;
     wire [11:0] wbq_free;
     wire [2:0] tracker_free;
@@ -354,6 +358,8 @@ module plainsong_hdm #(
         .s4_class(s4_class),
         .s4_replay(s4_replay),
         .s4_index(s4_index),
+        .s4_self(s4_self),
+        .s4_bank(s4_bank),
         .s4_meta(s4_meta),
         .s4_tag(s4_tag),
         .s4_ld(s4_ld),
@@ -365,8 +371,10 @@ module plainsong_hdm #(
         .table_req_used(table_req_used),
         .bi_used(bi_used),
         .bi_cap(bi_cap),
-        .subq_min_free(subq_min_free),
-        .wd_free(wd_free),
+        .subq_space(subq_space),
+        .wd_space(wd_space),
+        .subq_ahead(subq_ahead),
+        .wd_ahead(wd_ahead),
         .ndr_free(ndr_free),
         .wbq_free(wbq_free),
         .tracker_free(tracker_free)
@@ -665,6 +673,8 @@ module plainsong_hdm #(
         .s4_class(s4_class),
         .s4_replay(s4_replay),
         .s4_index(s4_index),
+        .s4_self(s4_self),
+        .s4_bank(s4_bank),
         .s4_meta(s4_meta),
         .s4_tag(s4_tag),
         .s4_ld(s4_ld),
@@ -835,8 +845,10 @@ module plainsong_hdm #(
         .rev_ld(rev_ld),
         .bisnp_room(bisnp_room),
         .writes_in_flight(writes_in_flight),
-        .subq_min_free(subq_min_free),
-        .wd_free(wd_free),
+        .subq_space(subq_space),
+        .wd_space(wd_space),
+        .subq_ahead(subq_ahead),
+        .wd_ahead(wd_ahead),
         .ndr_free(ndr_free),
         .tracker_free(tracker_free),
         .stray_cpl(stray_cpl),
