@@ -470,8 +470,8 @@ at the same edge may be taken in either order.
 * A write never waits for a back-invalidate. The host may have to write a
   modified victim back before it answers.
 * A read, MemInv or write to a line with a write in flight (from the block's
-  decision to the capture of its media completion) waits for that write's
-  completion.
+  decision to the second clock edge after its media completion is taken) waits
+  for that write's completion.
 * The BISnpInv for a victim line waits until every held write to that line has
   been sent to its subchannel.
 * Held requests to one line are replayed in arrival order, except that a held

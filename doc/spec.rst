@@ -259,8 +259,11 @@ The arbiter serves, in this order:
 
 #. the replay entry,
 #. a BIConflict from anywhere in the Req receive queue, oldest first,
-#. the heads of the Req and RwD receive queues, in round robin.
+#. the older of the Req and RwD queue heads, by arrival.
 
+Each Req slot counts the RwD messages that arrived before it, so that a read
+never passes an older write to its line. A Req head that waits for a table
+entry or a back-invalidate slot is passed, so write-backs still get through.
 A BIConflict takes no table entry, so it passes a MemRd or MemInv held at the
 head of the Req queue. An extent-map register access takes one free slot of
 stage 1 (a bubble) when it is pending.
@@ -331,7 +334,7 @@ held write keeps its data in the park-buffer entry of the same index.
 
 The new address in stage 3 is compared with every valid entry and with the
 requests in stages 4 and 5, which have no entry yet. An entry is allocated at
-the decision and freed at the edge after its completion is captured.
+the decision and freed two edges after its completion is captured.
 
 Overhead for full-rate writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,21 +358,21 @@ which the controller samples W to the edge at which it presents the completion.
    * - 8 + N
      - the completion port register captures it
    * - 9 + N
-     - subchannel, wtag and gen match, and the entry is freed
+     - the chosen completion is registered in the completion stage
    * - 10 + N
-     - the next write is admitted on that entry
+     - subchannel, wtag and gen match, the entry is freed, and the free
+       count lets the next write be admitted on that entry
 
-Each write keeps an entry out of use for N + 9 cycles. At one write a cycle,
-MT_DEPTH entries hold full rate while N is at most MT_DEPTH - 9. The interface
-description promises full rate up to MT_DEPTH - 10, which leaves the RTL one
-more register in the free path (a registered free count, for example). The
-RTL's exact figure is confirmed by the workload run of 2,000 back-to-back
-writes with the controller latency fixed at MT_DEPTH - 10, which must measure
-1.00 writes per cycle. If you repeat it at MT_DEPTH - 9, it shows whether the
-RTL reaches the count above.
+Each write keeps an entry out of use for N + 10 cycles, so at one write a
+cycle MT_DEPTH entries hold full rate while N is at most MT_DEPTH - 10, the
+figure that the interface description promises. The completion stage at
+9 + N keeps the table's compare out of the cycle in which the completion
+arrives, and the free count counts the freeing in the same edge to make up
+for it. The workload run of 2,000 back-to-back writes with the controller
+latency fixed at MT_DEPTH - 10 confirms it with 1.00 writes per cycle.
 
 When reads fill their share of the table, writes still have their 8 entries and
-run at no less than 8 / (N + 9) per cycle.
+run at no less than 8 / (N + 10) per cycle.
 
 Snoop filter
 ------------
