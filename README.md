@@ -25,16 +25,16 @@ in `signoff/pending`, and the run records in `runs/` give the figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 1794e95 |
-| Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, commit 1794e95 |
-| Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 1794e95 |
-| Testbench | 12 runs pass | 12 of 12 | `make bench`, commit 1794e95 |
-| Mutants caught | 26 of 30, 14 of 20 | not judged (open) | `make function`, commit 1794e95 |
+| M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 3a63813 |
+| Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, commit 3a63813 |
+| Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 3a63813 |
+| Testbench | 12 runs pass | 12 of 12 | `make bench`, commit 3a63813 |
+| Mutants caught | 26 of 30, 14 of 20 | 18 of 30, 12 of 20 | `signoff --only mutants`, commit 3a63813 |
 | Placed cells | about 50,000, at most 100,000 | 113,575 | run 03 |
 | Setup slack at SS after placement | about -50 ps or better | -1,257 ps | run 03 |
-| clk_core insertion delay | at most 350 ps | 602 to 668 ps | run 02 (trial tree) |
-| clk_core skew | at most 80 ps | 118.8 ps | run 02 (trial tree) |
-| clk_core flops behind a regional gate | at least 85% | 99.8% | run 02 (trial tree) |
+| clk_core insertion delay | at most 350 ps | 485 to 614 ps | run 04 (trial tree) |
+| clk_core skew | at most 80 ps | 128.7 ps | run 04 (trial tree) |
+| clk_core flops behind a regional gate | at least 85% | 99.8% | run 04 (trial tree) |
 | Scan chains | 16, balanced | 16 of 1,675 flops | run 03, `make check` |
 | SLVT share | at most 35% | not measured on the design | |
 | Static IR drop per rail | at most 2.5% | not measured | |
