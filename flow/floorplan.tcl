@@ -40,7 +40,7 @@ dict for {unit count} [lsort -stride 2 $unit_flops] {
 }
 
 # Size the core for 53% utilization at 2:1
-# The height is snapped to 2.16 um, which is eight rows and a whole number of
+# The height is rounded to 2.16 um, which is eight rows and a whole number of
 # M4 and M5 track pitches, so macros and pins stay on track.
 set utilization 0.53
 set grid 2.16
@@ -55,12 +55,12 @@ set db [ord::get_db]
 set pb_height [ord::dbu_to_microns [[$db findMaster fakeram7_64x256] getHeight]]
 set sf_height [ord::dbu_to_microns [[$db findMaster fakeram_256x128] getHeight]]
 set stack_height [expr {$pb_height + $sf_height + $grid}]
+set height [expr {round($height / $grid) * $grid}]
 if {$height < $stack_height} {
   note [format "core: height raised from %.1f to %.1f um to stack the macro columns" \
     $height $stack_height]
-  set height $stack_height
+  set height [expr {ceil($stack_height / $grid) * $grid}]
 }
-set height [expr {ceil($height / $grid) * $grid}]
 set width [expr {2 * $height}]
 set margin $grid
 note [format "core: %.2f x %.2f um, utilization %.1f%%" $width $height \

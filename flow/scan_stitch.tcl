@@ -108,8 +108,8 @@ proc port_net {name} {
     error "scan_stitch: no port $name"
   }
   set net [$port getNet]
-  set shared [expr {$net ne "NULL" && ([llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 1)}]
-  if {$net eq "NULL" || ([$port getIoType] eq "OUTPUT" && $shared)} {
+  set busy [expr {$net ne "NULL" && ([llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 1)}]
+  if {$net eq "NULL" || ([$port getIoType] eq "OUTPUT" && $busy)} {
     # Give an output its own net. A tied-off scan_out shares the tie cell's net.
     if {$net ne "NULL"} {
       $port disconnect

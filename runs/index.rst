@@ -61,5 +61,27 @@ the others. A dash means the stage that gives the figure was not reached.
      - 175,201
      - 24,600
 
+   * - 05
+     - as 03
+     - detailed placement, stock clock tree, hold repair
+     - -1,251.8
+     - -3,658.9
+     - \-
+     - \-
+     - \-
+     - 133,384
+     - \-
+   * - 06
+     - commit 3a63813
+     - detailed placement
+     - -886.2
+     - -2,058.6
+     - \-
+     - \-
+     - \-
+     - 112,577
+     - 15,484
+
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
-03-gated-placement.rst, 04-clock-tree-trial.rst.
+03-gated-placement.rst, 04-clock-tree-trial.rst,
+05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst.

@@ -9,9 +9,9 @@ issues BISnp, and orders requests that meet on one line in a match table. It
 is one flat level, `plainsong_hdm`, in ASAP7 at 1.0 GHz, with eight SRAM
 macros.
 
-![Placed design](runs/03-gated-placement.png)
+![Placed design](runs/06-placement-after-timing-work.png)
 
-The picture shows the placed design of run 03: link ports on the west edge,
+The picture shows the placed design of run 06: link ports on the west edge,
 the decoder and match table in the middle, the three macro columns (snoop
 filter over park buffer, extent map over the third park-buffer macro) and the
 subchannel ports on the east edge.
@@ -30,8 +30,8 @@ in `signoff/pending`, and the run records in `runs/` give the figures.
 | Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 3a63813 |
 | Testbench | 12 runs pass | 12 of 12 | `make bench`, commit 3a63813 |
 | Mutants caught | 26 of 30, 14 of 20 | 18 of 30, 12 of 20 | `signoff --only mutants`, commit 3a63813 |
-| Placed cells | about 50,000, at most 100,000 | 113,575 | run 03 |
-| Setup slack at SS after placement | about -50 ps or better | -1,257 ps | run 03 |
+| Placed cells | about 50,000, at most 100,000 | 112,577 (133,384 with a stock tree and hold repair) | runs 06 and 05 |
+| Setup slack at SS after placement | about -50 ps or better | -886 ps | run 06 |
 | clk_core insertion delay | at most 350 ps | 485 to 614 ps | run 04 (trial tree) |
 | clk_core skew | at most 80 ps | 128.7 ps | run 04 (trial tree) |
 | clk_core flops behind a regional gate | at least 85% | 99.8% | run 04 (trial tree) |
