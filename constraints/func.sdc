@@ -57,16 +57,20 @@ set_case_analysis 0 [get_ports scan_in*]
 
 # Register handshake, hclk to clk_core
 # u_ahb launches write, word and wdata no later than req and holds them until
-# ack returns, and req passes a two-flop synchronizer in u_regs. Every path
-# from u_ahb into u_regs is bounded to one clk_core period, so the held data
-# has settled a full period before the synchronized req can use it. Hold has
-# no meaning between the two unrelated clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_ahb.*] -to [get_cells u_regs.*]
-set_false_path -hold -from [get_cells u_ahb.*] -to [get_cells u_regs.*]
+# ack returns, and req passes a two-flop synchronizer in u_regs. Besides this
+# handshake, only the scan chain crosses from hclk to clk_core, through its
+# lockup latch, and scan_en holds that path unused in this mode. The bound is
+# therefore set between the two clocks. Synthesis names some u_ahb flops after
+# the u_regs wires that they drive, so a bound by cell name would miss them.
+# Every path is bounded to one clk_core period, so the held data has settled a
+# full period before the synchronized req can use it. Hold has no meaning
+# between the two unrelated clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 
 # Register handshake, clk_core to hclk
 # u_regs launches rdata and error with ack and holds them until the next
-# request, and ack passes a two-flop synchronizer in u_ahb, so the same bound
-# applies in this direction.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.*] -to [get_cells u_ahb.*]
-set_false_path -hold -from [get_cells u_regs.*] -to [get_cells u_ahb.*]
+# request, and ack passes a two-flop synchronizer in u_ahb. This is the only
+# path from clk_core to hclk, so the same bound applies between the clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

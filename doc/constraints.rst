@@ -144,8 +144,12 @@ hclk and clk_core are asynchronous. The only signals that cross are the
 register handshake and the core reset state, which rst_core_n clears directly
 in u_reset_sync_core_to_hclk. Each crossing is bounded with
 ``set_max_delay -ignore_clock_latency`` and has its hold check removed with
-``set_false_path -hold``. No clock groups and no false paths on whole clocks
-are used.
+``set_false_path -hold``. No clock groups are used. The two handshake bounds
+are set between the clocks hclk and clk_core, because the handshake is the
+only path between them in ``func`` (the scan chain's lockup latch also
+crosses, but scan_en holds it unused in this mode) and because synthesis names
+some u_ahb flops after the u_regs wires that they drive, which a bound by
+cell name would miss.
 
 .. list-table::
    :header-rows: 1
@@ -155,14 +159,14 @@ are used.
      - Bound (ps)
      - Mode
      - Reason
-   * - u_ahb registers
-     - u_regs registers
+   * - hclk
+     - clk_core
      - 1000
      - func
      - req through the two-flop synchronizer in u_regs, with write, word and
        wdata held stable while req is asserted
-   * - u_regs registers
-     - u_ahb registers
+   * - clk_core
+     - hclk
      - 1000
      - func
      - ack through the two-flop synchronizer in u_ahb, with rdata and error
@@ -220,7 +224,7 @@ repair. The clocks are then propagated and the port delays gain their
 reference pins. Signoff reads the SDC in the same way.
 
 The SDC finds registers by their flat instance names, which begin with the
-top-level instance (for example ``u_ahb.*``, ``u_regs.*`` and
+top-level instance (for example ``u_reset_sync_core.*`` and
 ``u_reset_sync_core_to_hclk.*``). The synthesis must flatten with the ``.``
 separator and keep each register's name, as the ORFS synthesis does.
 
