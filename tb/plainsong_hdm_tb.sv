@@ -834,15 +834,16 @@ module plainsong_hdm_tb;
     program_extents(0, 40);
     for (int round = 0; round < 7; round++) begin
       begin_step($sformatf("interleave round %0d", round));
+      // Rotate the ways codes, so that every window decodes 3, 6 and 12 ways in some round
       for (int i = 0; i < 8; i++) begin
-        ways = ways_of_code(codes[i]);
+        ways = ways_of_code(codes[(i + round) % 8]);
         ig = (round + i) % 7;
         position = $urandom_range(ways - 1);
         base = longint'(16 + i * 8) << 28;
-        program_window(i, window_control(codes[i], ig, position, i % 4), base, 64'h8000_0000, longint'(i * 4) << 30);
+        program_window(i, window_control(codes[(i + round) % 8], ig, position, i % 4), base, 64'h8000_0000, longint'(i * 4) << 30);
       end
       for (int i = 0; i < 8; i++) begin
-        ways = ways_of_code(codes[i]);
+        ways = ways_of_code(codes[(i + round) % 8]);
         ig = (round + i) % 7;
         base = longint'(16 + i * 8) << 28;
         span = longint'(1) << (8 + ig);
@@ -921,6 +922,16 @@ module plainsong_hdm_tb;
     wait_quiet(step);
     void'(send_read(hpa1(3, 0, 11, 7), 2, 1, "evict an ld 1 line"));
     void'(send_read(hpa1(3, 0, 11, 8), 2, 1, "evict another ld 1 line"));
+    wait_quiet(step);
+
+    begin_step("victims with DPA bit 29 set");
+    fill_set(1, 2, 40, 8192, 2, "fill bank 2 set 40 above DPA bit 29");
+    victim = model.next_victim_hpa(hpa0(1, 2, 40, 8192) - WINDOW0_BASE);
+    void'(send_read(hpa0(1, 2, 40, 8192 + 9), 2, 0, "evict a line with DPA bit 29 set"));
+    wait_bisnp(victim, step);
+    for (int w = 0; w < 4; w++) void'(send_read(hpa1(2, 1, 41, 8192 + w), 2, 1, "fill window 1 set above DPA bit 29"));
+    wait_quiet(step);
+    void'(send_read(hpa1(2, 1, 41, 8192 + 9), 2, 1, "evict an ld 1 line with DPA bit 29 set"));
     wait_quiet(step);
 
     begin_step("48 dirty victims back to back (DR-1)");
@@ -1096,6 +1107,8 @@ module plainsong_hdm_tb;
   endtask
 
   task automatic test_ordering();
+    int chain_slow[8] = '{0, 8, 10, 18, 4, 2, 12, 6};
+    int chain_fast[8] = '{4, 4, 6, 4, 20, 14, 12, 10};
     hdm_message first;
     hdm_message second;
     hdm_message write;
@@ -1189,6 +1202,49 @@ module plainsong_hdm_tb;
     end
     wait_quiet(step);
     check_idle_status(step);
+
+    // Slow fillers keep the low entries busy and fast ones free a band of
+    // entries in the middle, so that the second part of each chain is given
+    // lower entries than the first part.
+    begin_step("held chains over many table entries");
+    subchannel[0].write_latency = 300;
+    subchannel[2].write_latency = 40;
+    subchannel[3].write_latency = 500;
+    foreach (chain_slow[round]) begin
+      hpa = hpa0(0, round % 4, 170 + round, 1);
+
+      // occupy the table below the chain
+      for (int k = 0; k < chain_slow[round]; k++)
+        send(write_message(hpa0(3, k % 4, 150 + round, 10 + k), 0, 0, 0, $sformatf("chain round %0d slow filler %0d", round, k)));
+      for (int k = 0; k < chain_fast[round]; k++)
+        send(write_message(hpa0(2, k % 4, 160 + round, 10 + k), 0, 0, 0, $sformatf("chain round %0d fast filler %0d", round, k)));
+      write = send_write(hpa, 0, 0, $sformatf("chain round %0d slow write", round));
+      wait_issued(write);
+
+      // hold the first part behind the slow write
+      send_chain(hpa, round % 2 ? "RWRRW" : "RWRWR", $sformatf("chain round %0d first part", round));
+      ticks(120);
+
+      // hold the second part in the entries that the fast fillers freed
+      send_chain(hpa, "RRWIRWWR", $sformatf("chain round %0d second part", round));
+      wait_quiet(step);
+    end
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+    check_idle_status(step);
+  endtask
+
+  // Send messages to one line two cycles apart, in the order given (R MemRd, W MemWr, I MemInv)
+  task automatic send_chain(longint hpa, string kinds, string label);
+    hdm_message message;
+    for (int k = 0; k < kinds.len(); k++) begin
+      case (kinds[k])
+        "R": message = read_message(hpa, 0, 0, $sformatf("%s read %0d", label, k));
+        "W": message = write_message(hpa, 0, 0, k % 2, $sformatf("%s write %0d", label, k));
+        default: message = inv_message(hpa, 0, 0, $sformatf("%s MemInv %0d", label, k));
+      endcase
+      send(message, cycle + 2 + 2 * k);
+    end
+    wait_sent(message);
   endtask
 
   task automatic test_backpressure();
@@ -1400,6 +1456,18 @@ module plainsong_hdm_tb;
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
     reg_check(REG_STRAY_CPL_COUNT, "no stray completions from tag reuse");
     check_idle_status(step);
+
+    begin_step("read completions on every subchannel and epoch with no read in flight");
+    for (int n = 0; n < 4; n++)
+      for (int epoch = 0; epoch < 2; epoch++) begin
+        word = 0;
+        word[8] = 1'(epoch);
+        if (model.completion_matches(n, word)) fail($sformatf("mem%0d epoch %0d: reads still in flight at idle", n, epoch));
+        else subchannel[n].inject(word, cycle + 1 + 2 * epoch);
+      end
+    wait_quiet(step);
+    reg_check(REG_STRAY_CPL_COUNT, "eight read completions with no read in flight");
+    reg_write(REG_STRAY_CPL_COUNT, 0);
   endtask
 
   task automatic test_evict_rate();
@@ -1626,6 +1694,9 @@ module plainsong_hdm_tb;
     check_idle_status("STATUS");
     reg_check(REG_STRAY_CPL_COUNT, "stray count");
     reg_check(REG_BIRSP_ERROR_COUNT, "BIRsp errors");
+    reg_check(REG_DECODE_MISS_COUNT, "miss count");
+    reg_check(REG_DECODE_MISS_ADDR_LO, "miss log low");
+    reg_check(REG_DECODE_MISS_ADDR_HI, "miss log high");
     for (int i = 2; i < 8; i++)
       for (int r = 0; r < 4; r++) reg_check(REG_WINDOW + 12'(i * 16 + r * 4), "window reset value");
 

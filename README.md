@@ -29,7 +29,7 @@ in `signoff/pending`, and the run records in `runs/` give the figures.
 | Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, commit 3a63813 |
 | Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 3a63813 |
 | Testbench | 12 runs pass | 12 of 12 | `make bench`, commit 3a63813 |
-| Mutants caught | 26 of 30, 14 of 20 | 18 of 30, 12 of 20 | `signoff --only mutants`, commit 3a63813 |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | `signoff --only mutants`, RTL of 3a63813 with the bench of this landing |
 | Placed cells | about 50,000, at most 100,000 | 112,577 (133,384 with a stock tree and hold repair) | runs 06 and 05 |
 | Setup slack at SS after placement | about -50 ps or better | -886 ps | run 06 |
 | clk_core insertion delay | at most 350 ps | 485 to 614 ps | run 04 (trial tree) |
