@@ -5,7 +5,7 @@ CONFIG := signoff/plainsong_hdm.toml
 FLOW_MAKE := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: all ci model bench function unit four_state synth place early check image \
-        cts route final views signoff clean
+        cts route final gds eco views clean
 
 all: place
 
@@ -34,6 +34,10 @@ synth floorplan macros pins taps pdn scan_swap global_place scan_stitch detail_p
 
 check:
 	$(FLOW_MAKE) check
+
+# Clock tree, repair, routing, GDS and ECO, from the placed database
+cts route final gds eco:
+	$(MAKE) --no-print-directory -f flow/route.mk $@
 
 early: place
 	signoff run $(CONFIG) --early build/flow/detail_place.odb --out build/signoff/early

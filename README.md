@@ -21,7 +21,8 @@ subchannel ports on the east edge.
 The design is **not signed off**. It has been taken through placement, and a
 trial clock tree has been built on an earlier placement. It has not been
 routed, and no whole `signoff` run has been made. The open items are listed
-in `signoff/pending`, and the run records in `runs/` give the figures.
+in `signoff/pending`, and the run records in `runs/` give the figures. RTL
+freeze has not been declared: the RTL still has to close timing at placement.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -54,7 +55,7 @@ with apt-get when it is missing.
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 16 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan, placement and a slow-corner timing report, in `build/flow` |
-| `make cts`, `make route` | the clock trunk and tree, timing repair and routing stages (`flow/route.mk`, not yet run on this netlist) |
+| `make cts`, `make route`, `make gds`, `make eco` | the clock trunk and tree, timing repair, routing, GDS and ECO stages (`flow/route.mk`), tried so far only on the first placement |
 | `make views` | the hand-off views from the routed database (`flow/views.mk`) |
 
 `build/` is where every run writes. Each flow stage saves its database and
