@@ -9,6 +9,21 @@ load_design $build/scan_stitch.odb
 foreach port {scan_en test_mode} {
   catch {unset_case_analysis [get_ports $port]}
 }
+# Give every tied input its own tie cell near it
+# Synthesis leaves one tie cell for each constant, with hundreds of loads.
+set tie_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} {
+    dict set tie_masters $master 1
+  }
+}
+foreach master [dict keys $tie_masters] {
+  set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  note "detail_place: repair_tie_fanout $master/$port"
+  repair_tie_fanout -separation 2 $master/$port
+}
+
 estimate_parasitics -placement
 repair_design
 

@@ -101,6 +101,45 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $ordered
 }
 
+# Remove a net that drives nothing, with the buffers that only feed it
+# Synthesis ties a scan_out through a buffer; once the port leaves that net,
+# the buffer's net would keep the port's name and write a second driver.
+proc remove_dead_net {net} {
+  global block
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    set next NULL
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match TIE* $master]} {
+        set input [$inst findITerm A]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+        }
+        note "scan_stitch: removing dead [$inst getName] ($master) on [$net getName]"
+        odb::dbInst_destroy $inst
+      } else {
+        return
+      }
+    }
+    note "scan_stitch: removing dead net [$net getName]"
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc port_net {name} {
   global block
   set port [$block findBTerm $name]
@@ -113,6 +152,7 @@ proc port_net {name} {
     # Give an output its own net. A tied-off scan_out shares the tie cell's net.
     if {$net ne "NULL"} {
       $port disconnect
+      remove_dead_net $net
     }
     set net [odb::dbNet_create $block "scan_port_$name"]
     $port connect $net
