@@ -5,7 +5,7 @@ CONFIG := signoff/plainsong_hdm.toml
 FLOW_MAKE := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: all ci model bench function unit four_state synth place early check image \
-        cts route final gds eco views clean
+        cts route final gds eco views signoff clean
 
 all: place
 
@@ -41,6 +41,17 @@ cts route final gds eco:
 
 early: place
 	signoff run $(CONFIG) --early build/flow/detail_place.odb --out build/signoff/early
+
+# Whole sign-off from a clean checkout
+# Every step runs even after a miss, and the target fails at the end.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory place gds views || status=1; \
+	signoff run $(CONFIG) --record --out build/signoff/full || status=1; \
+	for target in four_state scan_shift scan_shift_broken clock_report vt_share; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Continuous integration: function, flow through placement, early sign-off, floorplan check
 ci:

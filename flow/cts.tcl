@@ -60,6 +60,7 @@ proc free_spot {x y} {
 }
 
 proc place_at {name point} {
+  [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
   place_inst -name $name -location [list [um [lindex $point 0]] [um [lindex $point 1]]] -status PLACED
 }
 
@@ -246,13 +247,41 @@ clock_tree_synthesis -clk_nets $tree_names -root_buf BUFx12f_ASAP7_75t_L \
   -repair_clock_nets
 
 # Hang each SRAM clock on the nearest leaf of its own gate's tree
+# Only nets reached through buffers and inverters are candidates, because a
+# leaf behind a storage gate would clock the SRAM with that gate's enable.
+proc repeated_nets {net} {
+  set nets [list $net]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        set next [[output_iterm [$iterm getInst]] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 foreach {iterm net} $sram_clocks {
   set box [$iterm getBBox]
   set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set best NULL
   set best_distance 0
-  foreach sink [sinks_below $net] {
-    set leaf [$sink getNet]
+  foreach leaf [repeated_nets $net] {
+    set flops 0
+    foreach sink [$leaf getITerms] {
+      if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
+        incr flops
+      }
+    }
+    if {$flops == 0} {
+      continue
+    }
     foreach driver [$leaf getITerms] {
       if {[$driver isOutputSignal]} {
         lassign [centre [$driver getInst]] x y
@@ -297,6 +326,103 @@ proc add_delay {region count} {
     buffer_loads BUFx4_ASAP7_75t_L $name [list [clock_input $inst]] [centre $inst]
   }
 }
+
+# Balance the branches inside each region
+# The tree builder balances each listed net alone, so flops behind a storage
+# gate arrive up to 360 ps after the flops next to them, all of which becomes
+# hold repair. Each branch gets delay buffers at its highest node until its
+# latest sink lines up with the region's 99th percentile. A BUFx4 in a chain
+# adds 25.6 ps at the slow corner, as the region balancing below measured.
+set branch_step 25.6
+proc branch_children {inst} {
+  set children {}
+  set sinks {}
+  set net [[output_iterm $inst] getNet]
+  if {$net eq "NULL"} {
+    return [list {} {}]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[is_repeater $load] || ([is_gate $load] && ![string match u_gate_* [$load getName]])} {
+      lappend children $load
+    } elseif {[[$load getMaster] isBlock] || [[$load getMaster] isSequential]} {
+      lappend sinks $iterm
+    }
+  }
+  list $children $sinks
+}
+
+proc branch_latest {inst} {
+  global latest_below
+  lassign [branch_children $inst] children sinks
+  set latest 0.0
+  foreach iterm $sinks {
+    set latest [expr {max($latest, [arrival $iterm max])}]
+  }
+  foreach child $children {
+    set latest [expr {max($latest, [branch_latest $child])}]
+  }
+  dict set latest_below [$inst getName] $latest
+  return $latest
+}
+
+# Put a chain of delay buffers in front of a clock pin
+# The chain is built in the database, because insert_buffer updates timing
+# at every call and takes too long for thousands of buffers.
+proc delay_chain {inst count} {
+  global block branch_buffers branch_master
+  set pin [clock_input $inst]
+  set net [$pin getNet]
+  lassign [centre $inst] x y
+  $pin disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set name clk_core_branch_[incr branch_buffers]
+    set buffer [odb::dbInst_create $block $branch_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $pin connect $net
+}
+
+proc balance_branch {inst target added} {
+  global latest_below branch_step branch_buffers
+  set need [expr {$target - [dict get $latest_below [$inst getName]] - $added}]
+  set count [expr {int($need / $branch_step)}]
+  if {$count > 0 && ![string match u_gate_* [$inst getName]] && [$inst getName] ne "clk_core_tap_free"} {
+    delay_chain $inst $count
+    set added [expr {$added + $count * $branch_step}]
+  }
+  foreach child [lindex [branch_children $inst] 0] {
+    balance_branch $child $target $added
+  }
+}
+
+set branch_buffers 0
+set branch_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set branch_roots [regional_gates]
+dict set branch_roots free [$block findInst clk_core_tap_free]
+dict for {region inst} $branch_roots {
+  set latest_below {}
+  set times {}
+  foreach iterm [sinks_below [[output_iterm $inst] getNet]] {
+    lappend times [arrival $iterm max]
+  }
+  set times [lsort -real $times]
+  set target [lindex $times [expr {int(0.99 * ([llength $times] - 1))}]]
+  set before $branch_buffers
+  branch_latest $inst
+  balance_branch $inst $target 0.0
+  note [format "cts: region %-8s sinks %.1f to %.1f ps, branches delayed to %.1f ps with %d buffers" \
+    $region [lindex $times 0] [lindex $times end] $target [expr {$branch_buffers - $before}]]
+}
+estimate_parasitics -placement
 
 # Balance the regions
 # The tree builder balances each branch on its own, so shallower branches get

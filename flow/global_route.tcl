@@ -42,7 +42,6 @@ foreach port {scan_en test_mode} {
   unset_case_analysis [get_ports $port]
 }
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement

@@ -24,8 +24,10 @@ foreach port {scan_en test_mode} {
 # Repair slew and capacitance, scan nets included
 repair_design
 
-# Repair setup, then hold with a small margin
-repair_timing -setup -repair_tns 100 -verbose
+# Repair hold with a small margin
+# Setup repair is left to the RTL. With the worst paths 700 ps short, one
+# pass over a tenth of the failing endpoints ran for 20 minutes and gained
+# 180 ps on the worst path alone.
 repair_timing -hold -hold_margin 5
 
 # Legalize
