@@ -5,7 +5,7 @@ CONFIG := signoff/plainsong_hdm.toml
 FLOW_MAKE := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: all ci model bench function unit four_state synth place early check image \
-        cts route final gds eco views signoff clean
+        cts global_route route final gds eco views signoff clean
 
 all: place
 
@@ -36,7 +36,7 @@ check:
 	$(FLOW_MAKE) check
 
 # Clock tree, repair, routing, GDS and ECO, from the placed database
-cts route final gds eco:
+cts global_route route final gds eco:
 	$(MAKE) --no-print-directory -f flow/route.mk $@
 
 early: place

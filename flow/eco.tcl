@@ -34,7 +34,7 @@ report_stage_timing eco_before $reports/eco_before.rpt
 # RSZ-0074 once the global router was loaded, and crashed in
 # GlobalRouter::addDirtyNet without it, so the edits are made by hand.
 remove_fillers
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 set touched {}
 set added {}

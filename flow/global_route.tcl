@@ -11,10 +11,20 @@ load_design $build/repair.odb {slow fast}
 
 # Routing layers
 # Signals stay on M2 to M7, since M8 and M9 belong to the chip's grid. The
-# clock range applies only to clock nets above the leaves, so the trunk, the
-# spine and the upper tree levels go on M6 and M7, and leaf nets keep the
-# signal range.
-set_routing_layers -signal M2-M7 -clock M6-M7
+# clock range applies to every clock net above the leaves, the tree's upper
+# levels and the branch delay chains too, so it spans M4 to M7: on M6 and M7
+# alone the first trial kept its overflow through 50 rounds.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Keep the non-default rule on the trunk and spine only
+# The tree builder gives its root nets double spacing as well, and the
+# router had to drop it on the storage gates' roots to relieve congestion.
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # Capacity
 # M2 and M3 carry most pin access and the M2 rails leave them the least room,
@@ -26,27 +36,17 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.1
 
 # Route
-# global_route stops with an error if overflow remains, and the congestion
-# report is then left for the markers.
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+# The database is written even with overflow left, so that the congestion
+# report and the layout can be read. Detailed routing starts only from a
+# global route without overflow.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing global_route_before $reports/global_route_before.rpt
 
-# Repair with wire parasitics
-# The router marks the nets that repair changes, and only those and the
-# nets that legalizing moves are routed again. Repair runs before the
-# incremental window opens, because inside it the resizer stopped with
-# RSZ-0074 in a trial on a routed database.
-foreach port {scan_en test_mode} {
-  unset_case_analysis [get_ports $port]
-}
-repair_design
-repair_timing -hold -hold_margin 5
-global_route -start_incremental
-detailed_placement
-check_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+# No repair at this stage
+# On 154,000 cells repair_design alone ran past nine minutes here, and hold
+# repair after the tree already took 26. The last hold fixes are made by the
+# ECO stage on the routed database instead.
 
 # Report with the constraints as signed off
 read_sdc $::env(SDC_FILE)

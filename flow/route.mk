@@ -14,6 +14,11 @@ CPUS     ?= 7-14
 export ROUTE_THREADS := $(THREADS)
 OPENROAD := taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -no_splash -exit
 
+# Detailed routing takes most of the run, so it gets twelve threads of its own
+ROUTE_CPUS    ?= 0-11
+ROUTE_THREADS_DRT ?= 12
+DRT_OPENROAD := env ROUTE_THREADS=$(ROUTE_THREADS_DRT) taskset -c $(ROUTE_CPUS) openroad -threads $(ROUTE_THREADS_DRT) -no_init -no_splash -exit
+
 # Inputs
 export SDC_FILE ?= $(ROOT)/constraints/func.sdc
 PLACED ?= $(ROOT)/build/flow/detail_place.odb
@@ -21,7 +26,7 @@ export PLACED_DB := $(abspath $(PLACED))
 LOAD := $(FLOW)/load.tcl $(FLOW)/clock_regions.tcl $(FLOW)/route_reports.tcl \
         $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 
-.PHONY: cts route final gds eco
+.PHONY: cts global_route route final gds eco
 
 # Clock tree, then repair with both corners
 cts:
@@ -29,11 +34,13 @@ cts:
 	@$(STAGE) cts $(BUILD)/cts.odb $(PLACED) $(FLOW)/cts.tcl $(LOAD) -- $(OPENROAD) $(FLOW)/cts.tcl
 	@$(STAGE) repair $(BUILD)/repair.odb $(BUILD)/cts.odb $(FLOW)/repair.tcl $(LOAD) -- $(OPENROAD) $(FLOW)/repair.tcl
 
-route: cts
+global_route: cts
 	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/repair.odb $(FLOW)/global_route.tcl $(LOAD) -- \
 	  $(OPENROAD) $(FLOW)/global_route.tcl
+
+route: global_route
 	@$(STAGE) detail_route $(BUILD)/detail_route.odb $(BUILD)/global_route.odb $(FLOW)/detail_route.tcl $(LOAD) -- \
-	  $(OPENROAD) $(FLOW)/detail_route.tcl
+	  $(DRT_OPENROAD) $(FLOW)/detail_route.tcl
 
 final: route
 	@$(STAGE) finish $(BUILD)/final.odb $(BUILD)/detail_route.odb $(FLOW)/finish.tcl $(LOAD) -- \
