@@ -18,6 +18,8 @@ module plainsong_hdm_tb;
   localparam longint WINDOW1_BASE = 64'h2_0000_0000;
   localparam longint WINDOW1_DPA = 64'h1_0000_0000;
   localparam longint UNMAPPED_BASE = 64'h9_0000_0000;
+  localparam longint LD3_BASE = 64'h5_0000_0000;
+  localparam longint LD3_DPA = 64'h2_0000_0000;
   localparam int WATCHDOG_CYCLES = 400000;
 
   // Clocks and resets
@@ -202,6 +204,10 @@ module plainsong_hdm_tb;
   int wd_stall_percent = 0;
   bit wd_hold_low = 0;
 
+  // Print each subchannel request with +trace_mem
+  bit trace_mem;
+  initial trace_mem = $test$plusargs("trace_mem");
+
   int read_latency_max = 0;
   int read_latency_count = 0;
   bit read_latency_exact = 0;
@@ -253,6 +259,7 @@ module plainsong_hdm_tb;
         fail($sformatf("mem%0d_req changed or dropped before ready", n));
       if (mem_req_valid[n] && mem_req_ready[n]) begin
         request = model.on_mem_request(n, mem_req[n]);
+        if (trace_mem && request != null) $display("mem%0d_req cycle %0d wtag %0d: %s", n, cycle, mem_req[n][61:56], request.label);
         subchannel[n].take_request(mem_req[n], request, cycle);
         if (request != null)
           if (!request.write) note_read_latency(request);
@@ -565,6 +572,11 @@ module plainsong_hdm_tb;
 
   function automatic longint hpa0(int sub, int bank, int set, int index);
     return WINDOW0_BASE + dpa_offset(sub, bank, set, index);
+  endfunction
+
+  // Window 2 (ld 3), when a test programs it, maps 4 GB straight onto extents 8 to 11
+  function automatic longint hpa_ld3(int sub, int bank, int set, int index);
+    return LD3_BASE + dpa_offset(sub, bank, set, index);
   endfunction
 
   function automatic longint hpa1(int sub, int bank, int set, int index);
@@ -1231,6 +1243,58 @@ module plainsong_hdm_tb;
     end
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
     check_idle_status(step);
+
+    // Put the second of two held messages in each entry in turn, below the
+    // first. Slow fillers take the entries under it, and a fast filler holds
+    // it until the first message has been given the entry above.
+    begin_step("second held message in a lower entry than the first");
+    subchannel[0].write_latency = 150;
+    subchannel[2].write_latency = 10;
+    subchannel[3].write_latency = 250;
+    for (int entry = 0; entry < MT_DEPTH - 1; entry++) begin
+      hdm_message fast;
+      hpa = hpa0(0, entry % 4, 180 + entry, 3);
+      write = write_message(hpa, 0, 0, 0, $sformatf("slow write ahead of two held messages, entry %0d", entry));
+      fast = write_message(hpa0(2, entry % 4, 220 + entry, 1), 0, 0, 0, $sformatf("fast filler in entry %0d", entry));
+      if (entry == 0) send(fast);
+      send(write);
+      for (int k = 1; k < entry; k++)
+        send(write_message(hpa0(3, k % 4, 180 + entry, 10 + k), 0, 0, 0, "slow filler"));
+      if (entry > 0) send(fast);
+      if (entry % 2 == 0) begin
+        first = read_message(hpa, 0, 0, "first held read");
+        second = read_message(hpa, 2, 0, $sformatf("second held read in entry %0d", entry));
+      end else begin
+        first = write_message(hpa, 0, 0, 1, "first held write");
+        second = write_message(hpa, 0, 0, 0, $sformatf("second held write in entry %0d", entry));
+      end
+      send(first);
+      wait_issued(write);
+      ticks(50);
+      send(second);
+      wait_quiet(step);
+    end
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+
+    // Every entry holds a message of ld 3 at some point: first the held
+    // writes above the writes in flight, then a second wave below them
+    begin_step("held messages of ld 3 replayed from every table entry");
+    program_extents(8, 4);
+    program_window(2, window_control(0, 0, 0, 3), LD3_BASE, 64'h1_0000_0000, LD3_DPA);
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 150;
+    for (int k = 0; k < 16; k++)
+      send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 0, 3, 0, $sformatf("ld 3 write in flight %0d", k)));
+    for (int k = 0; k < 16; k++)
+      send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 0, 3, k % 2, $sformatf("ld 3 held write %0d", k)));
+    for (int k = 0; k < 16; k++) begin
+      if (k % 4 == 3) send(read_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 2, 3, $sformatf("ld 3 held read %0d", k)));
+      else send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 0, 3, 0, $sformatf("ld 3 second held write %0d", k)));
+    end
+    for (int k = 0; k < 8; k++)
+      send(inv_message(hpa_ld3(k % 4, (k + 1) % 4, 30, 1), 3, 3, $sformatf("ld 3 MemInv %0d", k)));
+    wait_quiet(step);
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+    check_idle_status(step);
   endtask
 
   // Send messages to one line two cycles apart, in the order given (R MemRd, W MemWr, I MemInv)
@@ -1250,6 +1314,7 @@ module plainsong_hdm_tb;
   task automatic test_backpressure();
     hdm_message message;
     hdm_message conflict;
+    longint victim;
     longint lines[$];
     longint victims[$];
     longint hpa;
@@ -1267,6 +1332,28 @@ module plainsong_hdm_tb;
     end
     ticks(400);
     if (ndr_credits != 0 || bisnp_credits != 0) fail($sformatf("block left %0d NDR and %0d BISnp credits unused", ndr_credits, bisnp_credits));
+    s2m_withhold = 0;
+    for (int i = 0; i < ndr_withheld; i++) ndr_grants.push_back(cycle + 1 + i);
+    for (int i = 0; i < bisnp_withheld; i++) bisnp_grants.push_back(cycle + 1 + i);
+    ndr_withheld = 0;
+    bisnp_withheld = 0;
+    wait_quiet(step);
+
+    // Hold MemInv messages behind a BISnp, fill the NDR queue with the
+    // credits held back, then release them with the BIRsp
+    begin_step("held MemInv replays wait for room in the NDR queue");
+    fill_set(1, 2, 90, 0, 2, "fill bank 2 set 90");
+    victim = model.next_victim_hpa(hpa0(1, 2, 90, 0) - WINDOW0_BASE);
+    host.manual[victim >> 6] = 1;
+    void'(send_read(hpa0(1, 2, 90, 9), 2, 0, "evict for held MemInv"));
+    wait_bisnp(victim, step);
+    for (int k = 0; k < 6; k++) send(inv_message(victim, k % 2 ? 0 : 2, 0, $sformatf("MemInv %0d held behind the BISnp", k)));
+    ticks(60);
+    s2m_withhold = 1;
+    for (int k = 0; k < 24; k++) send(inv_message(hpa0(k % 4, k % 4, 100 + k / 4, 7), 0, 0, "MemInv that fills the NDR queue"));
+    ticks(200);
+    host.answer(victim >> 6, cycle + 1);
+    ticks(200);
     s2m_withhold = 0;
     for (int i = 0; i < ndr_withheld; i++) ndr_grants.push_back(cycle + 1 + i);
     for (int i = 0; i < bisnp_withheld; i++) bisnp_grants.push_back(cycle + 1 + i);
