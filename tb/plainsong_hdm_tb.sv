@@ -1100,6 +1100,21 @@ module plainsong_hdm_tb;
     for (int k = 0; k < 8; k++) send(read_message(hpa0(3, k % 4, 140 + k, 1), 0, 0, $sformatf("read after the drain %0d", k)));
     wait_quiet(step);
 
+    // Fill the four tracker slots with BIConflicts against slow reads, so
+    // that the last two wait in the Req receive queue
+    begin_step("BIConflicts queued while the tracker is full");
+    for (int k = 0; k < 8; k++) begin
+      read = read_message(hpa0(2, k % 4, 180 + k, 1), 0, 0, $sformatf("slow read %0d before the BIConflicts", k));
+      subchannel[2].extra_latency[read.tag()] = 250;
+      send(read);
+    end
+    for (int k = 0; k < 6; k++) begin
+      conflict = conflict_message(hpa0(2, k % 4, 190 + k, 1), 0, $sformatf("BIConflict %0d against slow reads", k));
+      send(conflict);
+      if (k % 2 == 1) send(read_message(hpa0(2, k % 4, 200 + k, 1), 0, 0, $sformatf("read between BIConflicts %0d", k)));
+    end
+    wait_quiet(step);
+
     begin_step("BIConflict waits for the Cmp of a write in flight");
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 150;
     write = send_write(hpa0(0, 2, 160, 1), 2, 0, "write in flight before the BIConflict");
@@ -1199,6 +1214,8 @@ module plainsong_hdm_tb;
     second = send_write(victim, 0, 0, "write held behind it");
     ticks(2);
     void'(send_read(hpa0(3, 2, 72, 9), 2, 0, "evicting read while a write is held"));
+    ticks(20);
+    void'(send_write(victim, 2, 0, "write held after the eviction, while the BISnp waits"));
     wait_quiet(step);
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
 
@@ -1276,8 +1293,8 @@ module plainsong_hdm_tb;
     end
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
 
-    // Every entry holds a message of ld 3 at some point: first the held
-    // writes above the writes in flight, then a second wave below them
+    // Replay messages of ld 3 from every entry, first held writes above the
+    // writes in flight and then a second wave below them
     begin_step("held messages of ld 3 replayed from every table entry");
     program_extents(8, 4);
     program_window(2, window_control(0, 0, 0, 3), LD3_BASE, 64'h1_0000_0000, LD3_DPA);
@@ -1676,6 +1693,29 @@ module plainsong_hdm_tb;
     reg_expect(REG_EXTENT_DATA, 32'h0000_1235, EXTENT_DATA_MASK, "entry 0 untouched by writes in reset");
     model.extent_entry[0] = 32'h0000_1235;
 
+    // Assert the core reset in the hclk cycle before the address phase. The
+    // AHB side takes the transfer and learns of the reset only afterwards.
+    begin_step("core reset just before an address phase (DR-7)");
+    for (int offset = 0; offset < 4; offset++) begin
+      @(posedge hclk);
+      #(0.1);
+      fork
+        ahb_access(1, REG_EXTENT_INDEX, 32'(300 + offset), 2, read_data, result, cycles);
+        begin
+          #(0.5 + real'(offset));
+          rst_core_n = 0;
+          reset_edges = 0;
+          flush_core_side();
+        end
+      join
+      if (result != AHB_ERROR) fail($sformatf("DR-7: write %0d ns before its address phase ended with result %0d", 4 - offset, result));
+      else if (cycles > 4) fail($sformatf("DR-7: ERROR came %0d hclk cycles after the address phase", cycles));
+      ticks(12);
+      core_reset_release(period_ns * 0.3);
+      wait_core_ready("after a core reset just before an address phase");
+      reg_check(REG_EXTENT_INDEX, "write refused by a core reset just before its address phase");
+    end
+
     begin_step("core reset at each point of a register write (DR-7)");
     for (int offset = 0; offset < 56; offset += 1) begin
       reg_write(REG_EXTENT_INDEX, 20);
@@ -1771,6 +1811,7 @@ module plainsong_hdm_tb;
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] read_data;
+    longint logged;
     int result;
     int cycles;
     bit [11:0] bad[$] = '{12'h00C, 12'h024, 12'h0FC, 12'h180, 12'h1F0, 12'h208, 12'h20C, 12'h300, 12'hFFC};
@@ -1874,6 +1915,34 @@ module plainsong_hdm_tb;
     reg_check(REG_STRAY_CPL_COUNT, "stray completion counted");
     reg_write(REG_STRAY_CPL_COUNT, 0);
     reg_check(REG_STRAY_CPL_COUNT, "stray count cleared");
+
+    // Clear the miss count while a decode miss is decided every cycle. The
+    // log then names the first miss counted after the clear, and the count
+    // holds that miss and every later one.
+    begin_step("miss count cleared in a stream of decode misses");
+    fork
+      begin
+        for (int k = 0; k < 400; k++) void'(send_read(UNMAPPED_BASE + 64 * longint'(k), 0, 0, $sformatf("streamed miss %0d", k)));
+        wait_quiet(step);
+      end
+      begin
+        ticks(150);
+        ahb_access(1, REG_DECODE_MISS_COUNT, 0, 2, read_data, result, cycles);
+        if (result != AHB_OKAY) fail($sformatf("clear during the miss stream ended with result %0d", result));
+      end
+    join
+    reg_read(REG_DECODE_MISS_ADDR_LO, value);
+    reg_read(REG_DECODE_MISS_ADDR_HI, read_data);
+    logged = (longint'(read_data[19:0]) << 32) | longint'(value & 32'hFFFF_FFC0);
+    if (!value[0] || logged < UNMAPPED_BASE || logged >= UNMAPPED_BASE + 400 * 64) begin
+      fail($sformatf("miss log after the clear holds %h (valid %0d)", logged, value[0]));
+    end else begin
+      model.decode_miss_count = 400 - int'((logged - UNMAPPED_BASE) / 64);
+      model.decode_miss_lo = value & 32'hFFFF_FFC1;
+      model.decode_miss_hi = read_data & 32'h000F_FFFF;
+      reg_check(REG_DECODE_MISS_COUNT, "misses counted from the logged one on");
+    end
+    reg_write(REG_DECODE_MISS_COUNT, 0);
 
     begin_step("register access during traffic");
     fork
