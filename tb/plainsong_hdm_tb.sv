@@ -1794,6 +1794,9 @@ module plainsong_hdm_tb;
     reg_check(REG_STRAY_CPL_COUNT, "traffic undisturbed by the hclk reset");
     reg_check(REG_DECODE_MISS_COUNT, "no misses across the hclk reset");
 
+    begin_step("hclk reset during an extent-map write and a write right after");
+    for (int edge_index = 1; edge_index <= 5; edge_index++) abandon_extent_write(edge_index, 0);
+
     begin_step("hclk reset while idle and an access right after");
     @(posedge hclk);
     hresetn = 0;
@@ -1806,6 +1809,68 @@ module plainsong_hdm_tb;
     void'(send_read(hpa0(2, 2, 2, 2), 2, 0, "read after the hclk reset"));
     wait_quiet(step);
     check_idle_status(step);
+  endtask
+
+  // Abandon an extent-map write with an hclk reset over one edge of its
+  // handshake, and start the next access as soon as the bus is out of reset.
+  // The core side finishes the abandoned write late, after its extent access.
+  task automatic abandon_extent_write(int edge_index, bit read_next);
+    bit [31:0] written;
+    bit [31:0] read_data;
+    bit [31:0] first_read;
+    bit [31:0] index;
+    int result;
+    int cycles;
+    string where;
+    where = $sformatf("hclk reset at edge %0d of an extent write", edge_index);
+    written = 32'h0000_0101 | (32'(edge_index) << 4);
+
+    // set entry 40 to 101 and entry 41 to 303, with the index at 40
+    reg_write(REG_EXTENT_INDEX, 40);
+    reg_write(REG_EXTENT_DATA, 32'h0000_0101);
+    reg_write(REG_EXTENT_DATA, 32'h0000_0303);
+    reg_write(REG_EXTENT_INDEX, 40);
+
+    // abandon the write
+    fork
+      ahb_access(1, REG_EXTENT_DATA, written, 2, read_data, result, cycles);
+      begin
+        @(ahb.address_phase);
+        #(4.0 * edge_index - 2.0);
+        hresetn = 0;
+        #(3.5);
+        hresetn = 1;
+      end
+    join
+
+    // read the next entry, or write a window register
+    if (read_next) begin
+      ahb_access(0, REG_EXTENT_DATA, 0, 2, first_read, result, cycles);
+      if (result != AHB_OKAY) fail($sformatf("%s: EXTENT_DATA read right after it ended with result %0d", where, result));
+      reg_read(REG_EXTENT_INDEX, index);
+      if (index[9:0] == 42 && (first_read & EXTENT_DATA_MASK) != 32'h0000_0303)
+        fail($sformatf("%s: the write was done, but the read right after it returned %h, not entry 41", where, first_read));
+      else if (index[9:0] == 41 && (first_read & EXTENT_DATA_MASK) != 32'h0000_0101)
+        fail($sformatf("%s: the write was not done, but the read right after it returned %h, not entry 40", where, first_read));
+      else if (index[9:0] != 41 && index[9:0] != 42)
+        fail($sformatf("%s: EXTENT_INDEX %0d after the abandoned write and one read", where, index[9:0]));
+    end else begin
+      ahb_access(1, REG_WINDOW + 12'h7C, 32'(edge_index), 2, read_data, result, cycles);
+      if (result != AHB_OKAY) fail($sformatf("%s: window write right after it ended with result %0d", where, result));
+      ahb_access(0, REG_CONTROL, 0, 2, read_data, result, cycles);
+      if (result != AHB_OKAY || read_data[4:0] != 16)
+        fail($sformatf("%s: CONTROL read ended with result %0d and data %h", where, result, read_data));
+      reg_expect(REG_WINDOW + 12'h7C, 32'(edge_index), WINDOW_DPA_MASK, $sformatf("%s: window write right after it", where));
+      model.window_dpa[7] = 32'(edge_index);
+    end
+
+    // entry 40 holds the old or the new value
+    reg_write(REG_EXTENT_INDEX, 40);
+    reg_read(REG_EXTENT_DATA, read_data);
+    if ((read_data & EXTENT_DATA_MASK) != 32'h0000_0101 && (read_data & EXTENT_DATA_MASK) != written)
+      fail($sformatf("%s: entry 40 reads %h", where, read_data));
+    model.extent_entry[40] = read_data & EXTENT_DATA_MASK;
+    model.extent_index = 41;
   endtask
 
   task automatic test_registers();
