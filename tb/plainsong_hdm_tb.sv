@@ -721,6 +721,7 @@ module plainsong_hdm_tb;
     hdm_message first;
     hdm_message second;
     hdm_message message;
+    hdm_message stream[$];
     longint hpa;
 
     begin_step("single reads to each bank and hits on the same line (DR-11)");
@@ -800,6 +801,21 @@ module plainsong_hdm_tb;
     end
     wait_quiet(step);
     check_idle_status(step);
+
+    // Put a read with meta I, which needs no lookup, between allocating
+    // reads to one bank, so that the bank writes back in every other cycle
+    begin_step("allocating reads to one bank, spaced by reads with meta I");
+    stream.delete();
+    for (int k = 0; k < 160; k++) begin
+      if (k % 2 == 0) message = read_message(hpa0((k / 2) % 4, 0, 128 + (k / 2) % 64, 20 + k / 128), 2, 0, "allocating read in bank 0");
+      else message = read_message(hpa0((k / 2) % 4, 0, 200, 30 + k), 0, 0, "read with meta I in bank 0");
+      send(message);
+      stream.push_back(message);
+    end
+    wait_quiet(step);
+    $display("%0d reads to bank 0 sent over %0d cycles", stream.size(), stream[$].arrival - stream[0].arrival + 1);
+    if (stream[$].arrival - stream[0].arrival + 1 > 168)
+      fail($sformatf("%0d reads to bank 0 took %0d cycles, spaced lookups should keep one a cycle", stream.size(), stream[$].arrival - stream[0].arrival + 1));
 
     begin_step("decode misses and their log");
     reg_write(REG_EXTENT_INDEX, 12);
@@ -1294,18 +1310,19 @@ module plainsong_hdm_tb;
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
 
     // Replay messages of ld 3 from every entry, first held writes above the
-    // writes in flight and then a second wave below them
+    // writes in flight and then a second wave below them. Meta A on the
+    // writes puts both meta bits in their Cmp.
     begin_step("held messages of ld 3 replayed from every table entry");
     program_extents(8, 4);
     program_window(2, window_control(0, 0, 0, 3), LD3_BASE, 64'h1_0000_0000, LD3_DPA);
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 150;
     for (int k = 0; k < 16; k++)
-      send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 0, 3, 0, $sformatf("ld 3 write in flight %0d", k)));
+      send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 3, 3, 0, $sformatf("ld 3 write in flight %0d", k)));
     for (int k = 0; k < 16; k++)
-      send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 0, 3, k % 2, $sformatf("ld 3 held write %0d", k)));
+      send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 3, 3, k % 2, $sformatf("ld 3 held write %0d", k)));
     for (int k = 0; k < 16; k++) begin
       if (k % 4 == 3) send(read_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 2, 3, $sformatf("ld 3 held read %0d", k)));
-      else send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 0, 3, 0, $sformatf("ld 3 second held write %0d", k)));
+      else send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), k % 2 ? 3 : 0, 3, 0, $sformatf("ld 3 second held write %0d", k)));
     end
     for (int k = 0; k < 8; k++)
       send(inv_message(hpa_ld3(k % 4, (k + 1) % 4, 30, 1), 3, 3, $sformatf("ld 3 MemInv %0d", k)));
@@ -1987,6 +2004,17 @@ module plainsong_hdm_tb;
     reg_check(REG_STRAY_CPL_COUNT, "stray completion counted");
     reg_write(REG_STRAY_CPL_COUNT, 0);
     reg_check(REG_STRAY_CPL_COUNT, "stray count cleared");
+
+    // count past the low byte of both error counters
+    for (int k = 0; k < 300; k++) begin
+      link.push_birsp(birsp_word(k % 3, 20 + k % 8, k % 16), cycle + 1 + k);
+      subchannel[k % 4].inject({15'd0, 1'(k / 4), 8'd0}, cycle + 1 + k / 4);
+    end
+    ticks(500);
+    reg_check(REG_BIRSP_ERROR_COUNT, "300 stray BIRsp");
+    reg_check(REG_STRAY_CPL_COUNT, "300 stray completions");
+    reg_write(REG_BIRSP_ERROR_COUNT, 0);
+    reg_write(REG_STRAY_CPL_COUNT, 0);
 
     // Clear the miss count while a decode miss is decided every cycle. The
     // log then names the first miss counted after the clear, and the count
