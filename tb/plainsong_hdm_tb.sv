@@ -18,6 +18,8 @@ module plainsong_hdm_tb;
   localparam longint WINDOW1_BASE = 64'h2_0000_0000;
   localparam longint WINDOW1_DPA = 64'h1_0000_0000;
   localparam longint UNMAPPED_BASE = 64'h9_0000_0000;
+  localparam longint LD3_BASE = 64'h5_0000_0000;
+  localparam longint LD3_DPA = 64'h2_0000_0000;
   localparam int WATCHDOG_CYCLES = 400000;
 
   // Clocks and resets
@@ -202,6 +204,10 @@ module plainsong_hdm_tb;
   int wd_stall_percent = 0;
   bit wd_hold_low = 0;
 
+  // Print each subchannel request with +trace_mem
+  bit trace_mem;
+  initial trace_mem = $test$plusargs("trace_mem");
+
   int read_latency_max = 0;
   int read_latency_count = 0;
   bit read_latency_exact = 0;
@@ -253,6 +259,7 @@ module plainsong_hdm_tb;
         fail($sformatf("mem%0d_req changed or dropped before ready", n));
       if (mem_req_valid[n] && mem_req_ready[n]) begin
         request = model.on_mem_request(n, mem_req[n]);
+        if (trace_mem && request != null) $display("mem%0d_req cycle %0d wtag %0d: %s", n, cycle, mem_req[n][61:56], request.label);
         subchannel[n].take_request(mem_req[n], request, cycle);
         if (request != null)
           if (!request.write) note_read_latency(request);
@@ -567,6 +574,11 @@ module plainsong_hdm_tb;
     return WINDOW0_BASE + dpa_offset(sub, bank, set, index);
   endfunction
 
+  // Window 2 (ld 3), when a test programs it, maps 4 GB straight onto extents 8 to 11
+  function automatic longint hpa_ld3(int sub, int bank, int set, int index);
+    return LD3_BASE + dpa_offset(sub, bank, set, index);
+  endfunction
+
   function automatic longint hpa1(int sub, int bank, int set, int index);
     longint offset;
     offset = dpa_offset(sub, bank, set, index);
@@ -709,6 +721,7 @@ module plainsong_hdm_tb;
     hdm_message first;
     hdm_message second;
     hdm_message message;
+    hdm_message stream[$];
     longint hpa;
 
     begin_step("single reads to each bank and hits on the same line (DR-11)");
@@ -788,6 +801,21 @@ module plainsong_hdm_tb;
     end
     wait_quiet(step);
     check_idle_status(step);
+
+    // Put a read with meta I, which needs no lookup, between allocating
+    // reads to one bank, so that the bank writes back in every other cycle
+    begin_step("allocating reads to one bank, spaced by reads with meta I");
+    stream.delete();
+    for (int k = 0; k < 160; k++) begin
+      if (k % 2 == 0) message = read_message(hpa0((k / 2) % 4, 0, 128 + (k / 2) % 64, 20 + k / 128), 2, 0, "allocating read in bank 0");
+      else message = read_message(hpa0((k / 2) % 4, 0, 200, 30 + k), 0, 0, "read with meta I in bank 0");
+      send(message);
+      stream.push_back(message);
+    end
+    wait_quiet(step);
+    $display("%0d reads to bank 0 sent over %0d cycles", stream.size(), stream[$].arrival - stream[0].arrival + 1);
+    if (stream[$].arrival - stream[0].arrival + 1 > 168)
+      fail($sformatf("%0d reads to bank 0 took %0d cycles, spaced lookups should keep one a cycle", stream.size(), stream[$].arrival - stream[0].arrival + 1));
 
     begin_step("decode misses and their log");
     reg_write(REG_EXTENT_INDEX, 12);
@@ -1088,6 +1116,21 @@ module plainsong_hdm_tb;
     for (int k = 0; k < 8; k++) send(read_message(hpa0(3, k % 4, 140 + k, 1), 0, 0, $sformatf("read after the drain %0d", k)));
     wait_quiet(step);
 
+    // Fill the four tracker slots with BIConflicts against slow reads, so
+    // that the last two wait in the Req receive queue
+    begin_step("BIConflicts queued while the tracker is full");
+    for (int k = 0; k < 8; k++) begin
+      read = read_message(hpa0(2, k % 4, 180 + k, 1), 0, 0, $sformatf("slow read %0d before the BIConflicts", k));
+      subchannel[2].extra_latency[read.tag()] = 250;
+      send(read);
+    end
+    for (int k = 0; k < 6; k++) begin
+      conflict = conflict_message(hpa0(2, k % 4, 190 + k, 1), 0, $sformatf("BIConflict %0d against slow reads", k));
+      send(conflict);
+      if (k % 2 == 1) send(read_message(hpa0(2, k % 4, 200 + k, 1), 0, 0, $sformatf("read between BIConflicts %0d", k)));
+    end
+    wait_quiet(step);
+
     begin_step("BIConflict waits for the Cmp of a write in flight");
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 150;
     write = send_write(hpa0(0, 2, 160, 1), 2, 0, "write in flight before the BIConflict");
@@ -1187,6 +1230,8 @@ module plainsong_hdm_tb;
     second = send_write(victim, 0, 0, "write held behind it");
     ticks(2);
     void'(send_read(hpa0(3, 2, 72, 9), 2, 0, "evicting read while a write is held"));
+    ticks(20);
+    void'(send_write(victim, 2, 0, "write held after the eviction, while the BISnp waits"));
     wait_quiet(step);
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
 
@@ -1231,6 +1276,59 @@ module plainsong_hdm_tb;
     end
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
     check_idle_status(step);
+
+    // Put the second of two held messages in each entry in turn, below the
+    // first. Slow fillers take the entries under it, and a fast filler holds
+    // it until the first message has been given the entry above.
+    begin_step("second held message in a lower entry than the first");
+    subchannel[0].write_latency = 150;
+    subchannel[2].write_latency = 10;
+    subchannel[3].write_latency = 250;
+    for (int entry = 0; entry < MT_DEPTH - 1; entry++) begin
+      hdm_message fast;
+      hpa = hpa0(0, entry % 4, 180 + entry, 3);
+      write = write_message(hpa, 0, 0, 0, $sformatf("slow write ahead of two held messages, entry %0d", entry));
+      fast = write_message(hpa0(2, entry % 4, 220 + entry, 1), 0, 0, 0, $sformatf("fast filler in entry %0d", entry));
+      if (entry == 0) send(fast);
+      send(write);
+      for (int k = 1; k < entry; k++)
+        send(write_message(hpa0(3, k % 4, 180 + entry, 10 + k), 0, 0, 0, "slow filler"));
+      if (entry > 0) send(fast);
+      if (entry % 2 == 0) begin
+        first = read_message(hpa, 0, 0, "first held read");
+        second = read_message(hpa, 2, 0, $sformatf("second held read in entry %0d", entry));
+      end else begin
+        first = write_message(hpa, 0, 0, 1, "first held write");
+        second = write_message(hpa, 0, 0, 0, $sformatf("second held write in entry %0d", entry));
+      end
+      send(first);
+      wait_issued(write);
+      ticks(50);
+      send(second);
+      wait_quiet(step);
+    end
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+
+    // Replay messages of ld 3 from every entry, first held writes above the
+    // writes in flight and then a second wave below them. Meta A on the
+    // writes puts both meta bits in their Cmp.
+    begin_step("held messages of ld 3 replayed from every table entry");
+    program_extents(8, 4);
+    program_window(2, window_control(0, 0, 0, 3), LD3_BASE, 64'h1_0000_0000, LD3_DPA);
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 150;
+    for (int k = 0; k < 16; k++)
+      send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 3, 3, 0, $sformatf("ld 3 write in flight %0d", k)));
+    for (int k = 0; k < 16; k++)
+      send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 3, 3, k % 2, $sformatf("ld 3 held write %0d", k)));
+    for (int k = 0; k < 16; k++) begin
+      if (k % 4 == 3) send(read_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), 2, 3, $sformatf("ld 3 held read %0d", k)));
+      else send(write_message(hpa_ld3(k % 4, k % 4, 20 + k / 4, 1), k % 2 ? 3 : 0, 3, 0, $sformatf("ld 3 second held write %0d", k)));
+    end
+    for (int k = 0; k < 8; k++)
+      send(inv_message(hpa_ld3(k % 4, (k + 1) % 4, 30, 1), 3, 3, $sformatf("ld 3 MemInv %0d", k)));
+    wait_quiet(step);
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+    check_idle_status(step);
   endtask
 
   // Send messages to one line two cycles apart, in the order given (R MemRd, W MemWr, I MemInv)
@@ -1250,6 +1348,7 @@ module plainsong_hdm_tb;
   task automatic test_backpressure();
     hdm_message message;
     hdm_message conflict;
+    longint victim;
     longint lines[$];
     longint victims[$];
     longint hpa;
@@ -1267,6 +1366,28 @@ module plainsong_hdm_tb;
     end
     ticks(400);
     if (ndr_credits != 0 || bisnp_credits != 0) fail($sformatf("block left %0d NDR and %0d BISnp credits unused", ndr_credits, bisnp_credits));
+    s2m_withhold = 0;
+    for (int i = 0; i < ndr_withheld; i++) ndr_grants.push_back(cycle + 1 + i);
+    for (int i = 0; i < bisnp_withheld; i++) bisnp_grants.push_back(cycle + 1 + i);
+    ndr_withheld = 0;
+    bisnp_withheld = 0;
+    wait_quiet(step);
+
+    // Hold MemInv messages behind a BISnp, fill the NDR queue with the
+    // credits held back, then release them with the BIRsp
+    begin_step("held MemInv replays wait for room in the NDR queue");
+    fill_set(1, 2, 90, 0, 2, "fill bank 2 set 90");
+    victim = model.next_victim_hpa(hpa0(1, 2, 90, 0) - WINDOW0_BASE);
+    host.manual[victim >> 6] = 1;
+    void'(send_read(hpa0(1, 2, 90, 9), 2, 0, "evict for held MemInv"));
+    wait_bisnp(victim, step);
+    for (int k = 0; k < 6; k++) send(inv_message(victim, k % 2 ? 0 : 2, 0, $sformatf("MemInv %0d held behind the BISnp", k)));
+    ticks(60);
+    s2m_withhold = 1;
+    for (int k = 0; k < 24; k++) send(inv_message(hpa0(k % 4, k % 4, 100 + k / 4, 7), 0, 0, "MemInv that fills the NDR queue"));
+    ticks(200);
+    host.answer(victim >> 6, cycle + 1);
+    ticks(200);
     s2m_withhold = 0;
     for (int i = 0; i < ndr_withheld; i++) ndr_grants.push_back(cycle + 1 + i);
     for (int i = 0; i < bisnp_withheld; i++) bisnp_grants.push_back(cycle + 1 + i);
@@ -1589,6 +1710,29 @@ module plainsong_hdm_tb;
     reg_expect(REG_EXTENT_DATA, 32'h0000_1235, EXTENT_DATA_MASK, "entry 0 untouched by writes in reset");
     model.extent_entry[0] = 32'h0000_1235;
 
+    // Assert the core reset in the hclk cycle before the address phase. The
+    // AHB side takes the transfer and learns of the reset only afterwards.
+    begin_step("core reset just before an address phase (DR-7)");
+    for (int offset = 0; offset < 4; offset++) begin
+      @(posedge hclk);
+      #(0.1);
+      fork
+        ahb_access(1, REG_EXTENT_INDEX, 32'(300 + offset), 2, read_data, result, cycles);
+        begin
+          #(0.5 + real'(offset));
+          rst_core_n = 0;
+          reset_edges = 0;
+          flush_core_side();
+        end
+      join
+      if (result != AHB_ERROR) fail($sformatf("DR-7: write %0d ns before its address phase ended with result %0d", 4 - offset, result));
+      else if (cycles > 4) fail($sformatf("DR-7: ERROR came %0d hclk cycles after the address phase", cycles));
+      ticks(12);
+      core_reset_release(period_ns * 0.3);
+      wait_core_ready("after a core reset just before an address phase");
+      reg_check(REG_EXTENT_INDEX, "write refused by a core reset just before its address phase");
+    end
+
     begin_step("core reset at each point of a register write (DR-7)");
     for (int offset = 0; offset < 56; offset += 1) begin
       reg_write(REG_EXTENT_INDEX, 20);
@@ -1667,6 +1811,9 @@ module plainsong_hdm_tb;
     reg_check(REG_STRAY_CPL_COUNT, "traffic undisturbed by the hclk reset");
     reg_check(REG_DECODE_MISS_COUNT, "no misses across the hclk reset");
 
+    begin_step("hclk reset during an extent-map write and a write right after");
+    for (int edge_index = 1; edge_index <= 5; edge_index++) abandon_extent_write(edge_index, 0);
+
     begin_step("hclk reset while idle and an access right after");
     @(posedge hclk);
     hresetn = 0;
@@ -1681,9 +1828,79 @@ module plainsong_hdm_tb;
     check_idle_status(step);
   endtask
 
+  // Abandon an extent-map write with an hclk reset over one edge of its
+  // handshake, and start the next access as soon as the bus is out of reset.
+  // The core side finishes the abandoned write late, after its extent access.
+  task automatic abandon_extent_write(int edge_index, bit read_next);
+    bit [31:0] written;
+    bit [31:0] read_data;
+    bit [31:0] first_read;
+    bit [31:0] index;
+    int result;
+    int cycles;
+    string where;
+    where = $sformatf("hclk reset at edge %0d of an extent write", edge_index);
+    written = 32'h0000_0101 | (32'(edge_index) << 4);
+
+    // set entry 40 to 101 and entry 41 to 303, with the index at 40
+    reg_write(REG_EXTENT_INDEX, 40);
+    reg_write(REG_EXTENT_DATA, 32'h0000_0101);
+    reg_write(REG_EXTENT_DATA, 32'h0000_0303);
+    reg_write(REG_EXTENT_INDEX, 40);
+
+    // abandon the write
+    fork
+      ahb_access(1, REG_EXTENT_DATA, written, 2, read_data, result, cycles);
+      begin
+        @(ahb.address_phase);
+        #(4.0 * edge_index - 2.0);
+        hresetn = 0;
+        #(3.5);
+        hresetn = 1;
+      end
+    join
+
+    // read the next entry, or write a window register
+    if (read_next) begin
+      ahb_access(0, REG_EXTENT_DATA, 0, 2, first_read, result, cycles);
+      if (result != AHB_OKAY) fail($sformatf("%s: EXTENT_DATA read right after it ended with result %0d", where, result));
+      reg_read(REG_EXTENT_INDEX, index);
+      if (index[9:0] == 42 && (first_read & EXTENT_DATA_MASK) != 32'h0000_0303)
+        fail($sformatf("%s: the write was done, but the read right after it returned %h, not entry 41", where, first_read));
+      else if (index[9:0] == 41 && (first_read & EXTENT_DATA_MASK) != 32'h0000_0101)
+        fail($sformatf("%s: the write was not done, but the read right after it returned %h, not entry 40", where, first_read));
+      else if (index[9:0] != 41 && index[9:0] != 42)
+        fail($sformatf("%s: EXTENT_INDEX %0d after the abandoned write and one read", where, index[9:0]));
+    end else begin
+      ahb_access(1, REG_WINDOW + 12'h7C, 32'(edge_index), 2, read_data, result, cycles);
+      if (result != AHB_OKAY) fail($sformatf("%s: window write right after it ended with result %0d", where, result));
+      ahb_access(0, REG_CONTROL, 0, 2, read_data, result, cycles);
+      if (result != AHB_OKAY || read_data[4:0] != 16)
+        fail($sformatf("%s: CONTROL read ended with result %0d and data %h", where, result, read_data));
+      reg_expect(REG_WINDOW + 12'h7C, 32'(edge_index), WINDOW_DPA_MASK, $sformatf("%s: window write right after it", where));
+      model.window_dpa[7] = 32'(edge_index);
+    end
+
+    // entry 40 holds the old or the new value
+    reg_write(REG_EXTENT_INDEX, 40);
+    reg_read(REG_EXTENT_DATA, read_data);
+    if ((read_data & EXTENT_DATA_MASK) != 32'h0000_0101 && (read_data & EXTENT_DATA_MASK) != written)
+      fail($sformatf("%s: entry 40 reads %h", where, read_data));
+    model.extent_entry[40] = read_data & EXTENT_DATA_MASK;
+    model.extent_index = 41;
+  endtask
+
+  // Run on its own, because the read after the abandoned write can be
+  // answered with that write's late acknowledge
+  task automatic test_hclk_abandon();
+    begin_step("hclk reset during an extent-map write and a read right after");
+    for (int edge_index = 1; edge_index <= 5; edge_index++) abandon_extent_write(edge_index, 1);
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] read_data;
+    longint logged;
     int result;
     int cycles;
     bit [11:0] bad[$] = '{12'h00C, 12'h024, 12'h0FC, 12'h180, 12'h1F0, 12'h208, 12'h20C, 12'h300, 12'hFFC};
@@ -1787,6 +2004,45 @@ module plainsong_hdm_tb;
     reg_check(REG_STRAY_CPL_COUNT, "stray completion counted");
     reg_write(REG_STRAY_CPL_COUNT, 0);
     reg_check(REG_STRAY_CPL_COUNT, "stray count cleared");
+
+    // count past the low byte of both error counters
+    for (int k = 0; k < 300; k++) begin
+      link.push_birsp(birsp_word(k % 3, 20 + k % 8, k % 16), cycle + 1 + k);
+      subchannel[k % 4].inject({15'd0, 1'(k / 4), 8'd0}, cycle + 1 + k / 4);
+    end
+    ticks(500);
+    reg_check(REG_BIRSP_ERROR_COUNT, "300 stray BIRsp");
+    reg_check(REG_STRAY_CPL_COUNT, "300 stray completions");
+    reg_write(REG_BIRSP_ERROR_COUNT, 0);
+    reg_write(REG_STRAY_CPL_COUNT, 0);
+
+    // Clear the miss count while a decode miss is decided every cycle. The
+    // log then names the first miss counted after the clear, and the count
+    // holds that miss and every later one.
+    begin_step("miss count cleared in a stream of decode misses");
+    fork
+      begin
+        for (int k = 0; k < 400; k++) void'(send_read(UNMAPPED_BASE + 64 * longint'(k), 0, 0, $sformatf("streamed miss %0d", k)));
+        wait_quiet(step);
+      end
+      begin
+        ticks(150);
+        ahb_access(1, REG_DECODE_MISS_COUNT, 0, 2, read_data, result, cycles);
+        if (result != AHB_OKAY) fail($sformatf("clear during the miss stream ended with result %0d", result));
+      end
+    join
+    reg_read(REG_DECODE_MISS_ADDR_LO, value);
+    reg_read(REG_DECODE_MISS_ADDR_HI, read_data);
+    logged = (longint'(read_data[19:0]) << 32) | longint'(value & 32'hFFFF_FFC0);
+    if (!value[0] || logged < UNMAPPED_BASE || logged >= UNMAPPED_BASE + 400 * 64) begin
+      fail($sformatf("miss log after the clear holds %h (valid %0d)", logged, value[0]));
+    end else begin
+      model.decode_miss_count = 400 - int'((logged - UNMAPPED_BASE) / 64);
+      model.decode_miss_lo = value & 32'hFFFF_FFC1;
+      model.decode_miss_hi = read_data & 32'h000F_FFFF;
+      reg_check(REG_DECODE_MISS_COUNT, "misses counted from the logged one on");
+    end
+    reg_write(REG_DECODE_MISS_COUNT, 0);
 
     begin_step("register access during traffic");
     fork
@@ -1899,6 +2155,7 @@ module plainsong_hdm_tb;
       "evict_rate": test_evict_rate();
       "core_reset": test_core_reset();
       "hclk_reset": test_hclk_reset();
+      "hclk_abandon": test_hclk_abandon();
       "registers": test_registers();
       default: fail($sformatf("no test named %s", test_name));
     endcase
