@@ -1890,8 +1890,7 @@ module plainsong_hdm_tb;
     model.extent_index = 41;
   endtask
 
-  // Run on its own, because the read after the abandoned write can be
-  // answered with that write's late acknowledge
+  // check that the access after an abandoned extent-map write gets its own answer
   task automatic test_hclk_abandon();
     begin_step("hclk reset during an extent-map write and a read right after");
     for (int edge_index = 1; edge_index <= 5; edge_index++) abandon_extent_write(edge_index, 1);
@@ -2154,7 +2153,10 @@ module plainsong_hdm_tb;
       "completions": test_completions();
       "evict_rate": test_evict_rate();
       "core_reset": test_core_reset();
-      "hclk_reset": test_hclk_reset();
+      "hclk_reset": begin
+        test_hclk_reset();
+        test_hclk_abandon();
+      end
       "hclk_abandon": test_hclk_abandon();
       "registers": test_registers();
       default: fail($sformatf("no test named %s", test_name));
