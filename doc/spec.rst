@@ -455,7 +455,13 @@ entry into the victim's pending back-invalidate.
 
 A BISnp for a victim line waits while a held write to that line exists. The
 victim's HPA and ld come from the decoder's reverse path (DPA and window index
-back to HPA), which is pipelined and feeds the BISnp queue.
+back to HPA), which is pipelined and feeds the BISnp queue. The table reads
+its queued entry in two registered steps before that path, so with room and a
+credit the BISnp is on s2m_bisnp six cycles after the decision edge that
+queues it.
+
+A replay is also chosen a cycle ahead. The table registers its choice and
+sends the entry's fields to the replay entry at the next edge.
 
 When a decision evicts a victim line V, younger requests to V that have already
 passed their table compare are caught by the bank's same-set bypass, because

@@ -148,20 +148,6 @@ module hdm_decoder (
     wire [26:0] reduced = {10'd0, scaled1, 1'b1} + {~{2'b00, divided1}, round_up1};
     wire [25:0] quotient_term = reduced[26:1];
 
-    // decode the window being finished
-    wire [19:0] term_ctrl = window_ctrl[20*refresh1 +: 20];
-    wire [23:0] term_base = window_base[24*refresh1 +: 24];
-    wire [23:0] term_size = window_size[24*refresh1 +: 24];
-    wire term_three = term_ctrl[7];
-    wire [2:0] term_k = term_three ? {1'b0, term_ctrl[5:4]} : term_ctrl[6:4];
-    wire [3:0] term_shift = 4'd2 + {1'b0, term_ctrl[10:8]} + {1'b0, term_k};
-    wire [3:0] term_position = term_ctrl[15:12] >> term_k;
-
-    // find the residue that the granule index must have, and the window end
-    wire [2:0] position_residue = {term_position == 4'd2, term_position == 4'd1, term_position == 4'd0};
-    wire [2:0] target = mod3_add(position_residue, term_shift[0] ? mod3_double(base_mod3_1) : base_mod3_1);
-    wire [24:0] limit = {1'b0, term_base} + {1'b0, term_size};
-
     wire [7:0] match;
     wire [8*7-1:0] window_field;
     wire [8*26-1:0] window_quotient;
@@ -191,20 +177,26 @@ module hdm_decoder (
             // Hold the constant terms, so that no path runs from a window
             // register through a divider into the stage registers. The
             // register file keeps this clock running for nine cycles after a
-            // window write, so every window is refreshed after it.
+            // window write, so every window is refreshed after it. Each window
+            // adds its own end, because a shared adder behind the refresh
+            // multiplexer is too slow.
             reg [25:0] quotient_held;
             reg [2:0] residue_held;
-            reg [2:0] target_held;
             reg [24:0] limit_held;
 
             always @(posedge clk) begin
                 if (refresh1 == w) begin
                     quotient_held <= quotient_term;
                     residue_held <= base_mod3_1;
-                    target_held <= target;
-                    limit_held <= limit;
                 end
             end
+
+            always @(posedge clk)
+                limit_held <= {1'b0, base} + {1'b0, window_size[24*w +: 24]};
+
+            // find the residue that the granule index must have
+            wire [2:0] position_residue = {position_high == 4'd2, position_high == 4'd1, position_high == 4'd0};
+            wire [2:0] target = mod3_add(position_residue, shift[0] ? mod3_double(residue_held) : residue_held);
 
             // check the address range
             wire in_range = (hpa_high >= base) && ({1'b0, hpa_high} < limit_held);
@@ -213,7 +205,7 @@ module hdm_decoder (
             wire [21:0] granule = hpa_low >> ({1'b0, ig} + 4'd2);
             wire low_ok = ((granule[3:0] ^ position) & ~(4'hf << k)) == 4'd0;
             wire [2:0] granule_mod3 = line_residue[3*shift +: 3];
-            wire residue_ok = !three || ((granule_mod3 & target_held) != 3'd0);
+            wire residue_ok = !three || ((granule_mod3 & target) != 3'd0);
 
             assign match[w] = config_ok && in_range && (ld == in_ld) && low_ok && residue_ok;
             assign window_field[7*w +: 7] = {ways_code, ig};

@@ -57,13 +57,14 @@ module hdm_egress (
     output [1:0] cpl_channel,
     output [5:0] cpl_wtag,
     output cpl_gen,
-    input cpl_match,
+    output ndr_spare,
+    input cpl_done,
+    input [5:0] cpl_done_wtag,
     input [15:0] cpl_tag,
     input [3:0] cpl_ld,
     input [1:0] cpl_meta,
-    output cpl_take,
 
-    input rev_valid,
+    input rev_issue,
     input [5:0] rev_tag,
     input rev_out_valid,
     input [51:6] rev_hpa,
@@ -247,18 +248,21 @@ module hdm_egress (
             end
     end
 
-    // The NDR queue keeps eight slots for the decisions in flight
+    // The NDR queue keeps eight slots for the decisions in flight. A Cmp
+    // that the table took at the last edge is counted before it is pushed.
     reg [3:0] ndr_count;
-    wire ndr_spare = ndr_count <= NDR_DEPTH - 8;
+    assign ndr_spare = ndr_count + cpl_done <= NDR_DEPTH - 8;
 
     // Register the chosen write completion before the table compares it.
     // The ticket choice and the table lookup do not fit one cycle together,
     // and the stage's ready is registered, so the ports never wait on the
-    // table's answer.
+    // table's answer. The stage waits while the NDR queue has no room, even
+    // for a completion that will not match, so that it never waits on the
+    // table's answer either.
     wire stage_ready;
     wire stage_valid;
     wire [8:0] stage;
-    wire stage_done = stage_valid && (!cpl_match || ndr_spare);
+    wire stage_done = stage_valid && ndr_spare;
 
     hdm_skid #(.WIDTH(9)) u_cpl_stage (
         .clk(clk),
@@ -277,7 +281,18 @@ module hdm_egress (
     assign cpl_channel = stage[1:0];
     assign cpl_wtag = stage[7:2];
     assign cpl_gen = stage[8];
-    assign cpl_take = stage_valid && cpl_match && ndr_spare;
+
+    // A completion that left the stage at the last edge and was not taken
+    // is stray. cpl_done is 0 whenever the table's gate has stopped, because
+    // a take keeps that gate open for the next edge.
+    reg stage_left;
+
+    always @(posedge clk) begin
+        if (rst)
+            stage_left <= 1'b0;
+        else
+            stage_left <= stage_done;
+    end
 
     reg [3:0] consumed;
     reg [3:0] stray;
@@ -298,7 +313,7 @@ module hdm_egress (
         if (rst)
             stray_cpl <= 3'd0;
         else
-            stray_cpl <= stray[0] + stray[1] + stray[2] + stray[3] + (stage_valid && !cpl_match);
+            stray_cpl <= stray[0] + stray[1] + stray[2] + stray[3] + (stage_left && !cpl_done);
     end
 
     reg [3:0] hold_valid_next;
@@ -352,6 +367,40 @@ module hdm_egress (
         end
     end
 
+    // Reads in flight per subchannel and epoch. A read is counted at the
+    // edge after its push, which is before its completion can arrive. Until
+    // then the epoch checks see it through reads_idle.
+    reg read_pushed;
+    reg [2:0] read_pushed_count;
+    reg [7:0] reads_idle;
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1)
+            reads_idle[i] = reads[i] == 10'd0 && !(read_pushed && read_pushed_count == i);
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            read_pushed <= 1'b0;
+        else
+            read_pushed <= subq_push && !subq_write;
+    end
+
+    always @(posedge clk)
+        read_pushed_count <= {subq_channel, push_epoch};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            for (i = 0; i < 8; i = i + 1)
+                reads[i] <= 10'd0;
+        end else begin
+            for (i = 0; i < 8; i = i + 1)
+                reads[i] <= reads[i]
+                    + (read_pushed && read_pushed_count == i)
+                    - (read_done[i/2] && current[i/2][8] == i%2);
+        end
+    end
+
     // BIConflict tracker, acknowledged in order
     reg [TRACKER_DEPTH-1:0] tracker_valid;
     reg [1:0] tracker_slot_channel [0:TRACKER_DEPTH-1];
@@ -385,16 +434,16 @@ module hdm_egress (
                 end
             end
             switch_now[channel_index] = unswitched[channel_index]
-                && reads[2*channel_index + !current_epoch[channel_index]] == 10'd0;
+                && reads_idle[2*channel_index + !current_epoch[channel_index]];
         end
     end
 
     // A new BIConflict switches at once when nothing older waits to switch
     wire push_switches = tracker_push && !unswitched[tracker_channel]
-        && reads[2*tracker_channel + !current_epoch[tracker_channel]] == 10'd0;
+        && reads_idle[2*tracker_channel + !current_epoch[tracker_channel]];
 
     wire [1:0] head_channel = tracker_slot_channel[tracker_head];
-    wire head_drained = reads[2*head_channel + tracker_epoch[tracker_head]] == 10'd0;
+    wire head_drained = reads_idle[2*head_channel + tracker_epoch[tracker_head]];
     wire ack_send = tracker_valid[tracker_head] && tracker_switched[tracker_head] && head_drained
         && !tracker_waiting[tracker_head] && ndr_spare;
 
@@ -413,14 +462,14 @@ module hdm_egress (
                     current_epoch[i] <= !current_epoch[i];
                 end
             for (i = 0; i < TRACKER_DEPTH; i = i + 1)
-                if (cpl_take && tracker_slot_wait[i] == cpl_wtag)
+                if (cpl_done && tracker_slot_wait[i] == cpl_done_wtag)
                     tracker_waiting[i] <= 1'b0;
             if (tracker_push) begin
                 tracker_valid[tracker_tail] <= 1'b1;
                 tracker_slot_channel[tracker_tail] <= tracker_channel;
                 tracker_switched[tracker_tail] <= push_switches;
                 tracker_epoch[tracker_tail] <= current_epoch[tracker_channel];
-                tracker_waiting[tracker_tail] <= tracker_wait_valid && !(cpl_take && cpl_wtag == tracker_wait_index);
+                tracker_waiting[tracker_tail] <= tracker_wait_valid;
                 tracker_slot_wait[tracker_tail] <= tracker_wait_index;
                 tracker_message[tracker_tail] <= {tracker_ld, tracker_tag, tracker_meta};
                 tracker_tail <= tracker_tail + 2'd1;
@@ -435,19 +484,6 @@ module hdm_egress (
         end
     end
 
-    // Reads in flight per subchannel and epoch
-    always @(posedge clk) begin
-        if (rst) begin
-            for (i = 0; i < 8; i = i + 1)
-                reads[i] <= 10'd0;
-        end else begin
-            for (i = 0; i < 8; i = i + 1)
-                reads[i] <= reads[i]
-                    + (subq_push && !subq_write && 2*subq_channel + push_epoch == i)
-                    - (read_done[i/2] && current[i/2][8] == i%2);
-        end
-    end
-
     // NDR queue, up to three pushes a cycle
     reg [25:0] ndr_slot [0:NDR_DEPTH-1];
     reg [3:0] ndr_write_pointer;
@@ -457,7 +493,7 @@ module hdm_egress (
     wire [25:0] decision_ndr = {ndr_ld, ndr_tag, ndr_meta, ndr_opcode};
     wire [25:0] cpl_ndr = {cpl_ld, cpl_tag, cpl_meta, 4'd0};
     wire [25:0] ack_ndr = {tracker_message[tracker_head], 4'd4};
-    wire [1:0] ndr_pushes = ndr_push + cpl_take + ack_send;
+    wire [1:0] ndr_pushes = ndr_push + cpl_done + ack_send;
     wire ndr_send = (ndr_count != 4'd0) && (ndr_credits != 4'd0);
 
     function [3:0] wrap_ndr;
@@ -468,12 +504,12 @@ module hdm_egress (
     endfunction
 
     wire [3:0] ndr_second = wrap_ndr(ndr_write_pointer + ndr_push);
-    wire [3:0] ndr_third = wrap_ndr(ndr_write_pointer + ndr_push + cpl_take);
+    wire [3:0] ndr_third = wrap_ndr(ndr_write_pointer + ndr_push + cpl_done);
 
     always @(posedge clk_s2m) begin
         if (ndr_push)
             ndr_slot[ndr_write_pointer] <= decision_ndr;
-        if (cpl_take)
+        if (cpl_done)
             ndr_slot[ndr_second] <= cpl_ndr;
         if (ack_send)
             ndr_slot[ndr_third] <= ack_ndr;
@@ -497,10 +533,12 @@ module hdm_egress (
 
     assign ndr_free = NDR_DEPTH - ndr_count;
 
-    // BISnp queue, fed by the decoder's reverse path two cycles after the table
-    reg [1:0] rev_pending;
+    // BISnp queue, fed by the decoder's reverse path three cycles after the
+    // table issues the entry
+    reg [2:0] rev_pending;
     reg [5:0] rev_tag_1;
     reg [5:0] rev_tag_2;
+    reg [5:0] rev_tag_3;
     wire bisnp_not_empty;
     wire [55:0] bisnp_head;
     wire [3:0] bisnp_count;
@@ -510,28 +548,29 @@ module hdm_egress (
 
     always @(posedge clk_s2m) begin
         if (rst_s2m)
-            rev_pending <= 2'd0;
+            rev_pending <= 3'd0;
         else
-            rev_pending <= {rev_pending[0], rev_valid};
+            rev_pending <= {rev_pending[1:0], rev_issue};
     end
 
     always @(posedge clk_s2m) begin
         rev_tag_1 <= rev_tag;
         rev_tag_2 <= rev_tag_1;
+        rev_tag_3 <= rev_tag_2;
     end
 
     hdm_fifo #(.WIDTH(56), .DEPTH(BISNP_DEPTH), .COUNT_WIDTH(4)) u_bisnp_queue (
         .clk(clk_s2m),
         .rst(rst_s2m),
         .push(rev_out_valid),
-        .push_data({rev_hpa, rev_ld, rev_tag_2}),
+        .push_data({rev_hpa, rev_ld, rev_tag_3}),
         .pop(bisnp_send),
         .head(bisnp_head),
         .not_empty(bisnp_not_empty),
         .count(bisnp_count)
     );
 
-    assign bisnp_room = (bisnp_count + rev_pending[0] + rev_pending[1]) < BISNP_DEPTH;
+    assign bisnp_room = (bisnp_count + rev_issue + rev_pending[0] + rev_pending[1] + rev_pending[2]) < BISNP_DEPTH;
 
     always @(posedge clk_s2m) begin
         if (rst_s2m) begin
@@ -564,15 +603,15 @@ module hdm_egress (
     always @(*) begin
         reads_outstanding = 1'b0;
         for (i = 0; i < 8; i = i + 1)
-            if (reads[i] != 10'd0)
+            if (!reads_idle[i])
                 reads_outstanding = 1'b1;
     end
 
     assign busy = (|subq_not_empty) || (|mem_req_valid) || wd_not_empty || mem_wd_valid
-        || (|port_valid) || (|hold_valid) || stage_valid || (|mem_cpl_ready) || reads_outstanding || writes_in_flight
+        || (|port_valid) || (|hold_valid) || stage_valid || stage_left || (|mem_cpl_ready) || reads_outstanding || writes_in_flight
         || (tracker_count != 3'd0) || subq_push || wd_push || tracker_push;
     assign s2m_busy = (ndr_count != 4'd0) || s2m_ndr_valid || bisnp_not_empty || s2m_bisnp_valid
-        || (rev_pending != 2'd0) || rev_valid || ndr_push || writes_in_flight || (tracker_count != 3'd0)
-        || (|port_valid) || (|hold_valid) || stage_valid;
+        || (rev_pending != 3'd0) || rev_issue || ndr_push || writes_in_flight || (tracker_count != 3'd0)
+        || (|port_valid) || (|hold_valid) || stage_valid || stage_left;
 
 endmodule

@@ -46,6 +46,7 @@ module hdm_match_table #(
 
     input replay_ready,
     output replay_push,
+    output replay_due,
     output [5:0] replay_index,
     output [1:0] replay_class,
     output [1:0] replay_meta,
@@ -67,11 +68,11 @@ module hdm_match_table #(
     output wd_push,
     output wd_from_park,
     output [7:0] wd_id,
-    output ndr_push,
-    output [3:0] ndr_opcode,
-    output [1:0] ndr_meta,
-    output [15:0] ndr_tag,
-    output [3:0] ndr_ld,
+    output reg ndr_push,
+    output reg [3:0] ndr_opcode,
+    output reg [1:0] ndr_meta,
+    output reg [15:0] ndr_tag,
+    output reg [3:0] ndr_ld,
     output tracker_push,
     output [1:0] tracker_channel,
     output tracker_wait_valid,
@@ -84,20 +85,22 @@ module hdm_match_table #(
     input [1:0] cpl_channel,
     input [5:0] cpl_wtag,
     input cpl_gen,
-    output cpl_match,
-    output [15:0] cpl_tag,
-    output [3:0] cpl_ld,
-    output [1:0] cpl_meta,
-    input cpl_take,
+    input ndr_spare,
+    output reg cpl_done,
+    output reg [5:0] cpl_done_wtag,
+    output reg [15:0] cpl_tag,
+    output reg [3:0] cpl_ld,
+    output reg [1:0] cpl_meta,
 
     input birsp_valid,
     input [19:0] birsp,
     output birsp_error,
 
-    output rev_valid,
-    output [39:6] rev_dpa,
-    output [2:0] rev_window,
-    output [5:0] rev_tag,
+    output reg rev_valid,
+    output reg [39:6] rev_dpa,
+    output reg [2:0] rev_window,
+    output reg rev_issue,
+    output reg [5:0] rev_tag,
     output rev_due,
     input bisnp_room,
 
@@ -169,15 +172,17 @@ module hdm_match_table #(
 
     wire [MT_DEPTH-1:0] is_held = is_held_req | is_held_write;
 
-    // Index of the lowest set bit
-    function [5:0] lowest;
+    // One-hot of the lowest set bit, from a parallel prefix OR of the bits
+    // below it, because a priority loop maps to a chain as long as the table
+    function [MT_DEPTH-1:0] lowest_mask;
         input [MT_DEPTH-1:0] bits;
-        integer i;
+        reg [MT_DEPTH-1:0] below;
+        integer span;
         begin
-            lowest = 6'd0;
-            for (i = MT_DEPTH - 1; i >= 0; i = i - 1)
-                if (bits[i])
-                    lowest = i;
+            below = bits << 1;
+            for (span = 1; span < MT_DEPTH; span = span * 2)
+                below = below | (below << span);
+            lowest_mask = bits & ~below;
         end
     endfunction
 
@@ -195,64 +200,59 @@ module hdm_match_table #(
         end
     endfunction
 
-    // One entry's field, by index
-    function [1:0] pick2;
-        input [2*MT_DEPTH-1:0] bits;
-        input [5:0] index;
-        integer i;
-        begin
-            pick2 = 0;
-            for (i = 0; i < MT_DEPTH; i = i + 1)
-                if (index == i)
-                    pick2 = pick2 | bits[2*i +: 2];
-        end
-    endfunction
-
-    function [2:0] pick3;
+    // One entry's field, by one-hot mask
+    function [2:0] select3;
         input [3*MT_DEPTH-1:0] bits;
-        input [5:0] index;
+        input [MT_DEPTH-1:0] mask;
         integer i;
         begin
-            pick3 = 0;
+            select3 = 0;
             for (i = 0; i < MT_DEPTH; i = i + 1)
-                if (index == i)
-                    pick3 = pick3 | bits[3*i +: 3];
+                select3 = select3 | (bits[3*i +: 3] & {3{mask[i]}});
         end
     endfunction
 
-    function [3:0] pick4;
+    function [1:0] select2;
+        input [2*MT_DEPTH-1:0] bits;
+        input [MT_DEPTH-1:0] mask;
+        integer i;
+        begin
+            select2 = 0;
+            for (i = 0; i < MT_DEPTH; i = i + 1)
+                select2 = select2 | (bits[2*i +: 2] & {2{mask[i]}});
+        end
+    endfunction
+
+    function [3:0] select4;
         input [4*MT_DEPTH-1:0] bits;
-        input [5:0] index;
+        input [MT_DEPTH-1:0] mask;
         integer i;
         begin
-            pick4 = 0;
+            select4 = 0;
             for (i = 0; i < MT_DEPTH; i = i + 1)
-                if (index == i)
-                    pick4 = pick4 | bits[4*i +: 4];
+                select4 = select4 | (bits[4*i +: 4] & {4{mask[i]}});
         end
     endfunction
 
-    function [15:0] pick16;
+    function [15:0] select16;
         input [16*MT_DEPTH-1:0] bits;
-        input [5:0] index;
+        input [MT_DEPTH-1:0] mask;
         integer i;
         begin
-            pick16 = 0;
+            select16 = 0;
             for (i = 0; i < MT_DEPTH; i = i + 1)
-                if (index == i)
-                    pick16 = pick16 | bits[16*i +: 16];
+                select16 = select16 | (bits[16*i +: 16] & {16{mask[i]}});
         end
     endfunction
 
-    function [33:0] pick34;
+    function [33:0] select34;
         input [34*MT_DEPTH-1:0] bits;
-        input [5:0] index;
+        input [MT_DEPTH-1:0] mask;
         integer i;
         begin
-            pick34 = 0;
+            select34 = 0;
             for (i = 0; i < MT_DEPTH; i = i + 1)
-                if (index == i)
-                    pick34 = pick34 | bits[34*i +: 34];
+                select34 = select34 | (bits[34*i +: 34] & {34{mask[i]}});
         end
     endfunction
 
@@ -268,6 +268,7 @@ module hdm_match_table #(
     reg [MT_DEPTH-1:0] low_match_s4;
     reg [MT_DEPTH-1:0] high_match_s4;
     reg same_line_s4;
+    reg same_set_s4;
     reg [39:6] previous_line;
 
     always @(posedge clk) begin
@@ -297,6 +298,7 @@ module hdm_match_table #(
             high_match_s4[e] <= line_bits[34*e + 10 +: 24] == line_s3[39:16];
         end
         same_line_s4 <= line_s3_valid && line_s4_valid && line_s4 == line_s3;
+        same_set_s4 <= line_s4[15:6] == line_s3[15:6];
         previous_line <= line_s4;
     end
 
@@ -309,7 +311,7 @@ module hdm_match_table #(
     reg [MT_DEPTH-1:0] previous_moved;
     reg previous_victim_valid;
     reg [MT_DEPTH-1:0] previous_victim;
-    reg [39:6] previous_victim_line;
+    reg previous_victim_on_line;
 
     // Decision inputs
     wire deciding = s4_valid;
@@ -357,7 +359,7 @@ module hdm_match_table #(
     // Entries on this line, with the decision ahead folded in
     wire [MT_DEPTH-1:0] moved_mask = previous_moved_valid ? previous_moved : {MT_DEPTH{1'b0}};
     wire [MT_DEPTH-1:0] ahead_entry = (same_line_s4 && previous_entry_valid) ? previous_entry : {MT_DEPTH{1'b0}};
-    wire [MT_DEPTH-1:0] ahead_victim = (previous_victim_valid && previous_victim_line == line_s4) ? previous_victim : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] ahead_victim = (previous_victim_valid && previous_victim_on_line) ? previous_victim : {MT_DEPTH{1'b0}};
     wire [MT_DEPTH-1:0] on_line = ((match_s4 & ~moved_mask) | ahead_entry | ahead_victim) & valid & ~self;
 
     wire [MT_DEPTH-1:0] line_writes = on_line & is_write;
@@ -368,10 +370,12 @@ module hdm_match_table #(
     wire has_pending = |line_pending;
     wire has_held_req = |line_held_req;
     wire has_held_write = |line_held_write;
+    wire [MT_DEPTH-1:0] req_tail_mask = line_held_req & ~next_valid;
+    wire [MT_DEPTH-1:0] write_tail_mask = line_held_write & ~next_valid;
     wire [5:0] write_entry = encode(line_writes);
     wire [5:0] pending_entry = encode(line_pending);
-    wire [5:0] req_tail = encode(line_held_req & ~next_valid);
-    wire [5:0] write_tail = encode(line_held_write & ~next_valid);
+    wire [5:0] req_tail = encode(req_tail_mask);
+    wire [5:0] write_tail = encode(write_tail_mask);
 
     // Hold rules. A write passes held requests that wait for the BIRsp.
     wire new_message = deciding && !s4_replay;
@@ -383,17 +387,8 @@ module hdm_match_table #(
     wire missed = deciding && !decoded;
 
     // Allocation of a new entry
-    wire [5:0] free_entry = lowest(~valid);
-    reg [MT_DEPTH-1:0] free_mask;
-    reg lower_full;
-
-    always @(*) begin
-        lower_full = 1'b1;
-        for (e = 0; e < MT_DEPTH; e = e + 1) begin
-            free_mask[e] = !valid[e] && lower_full;
-            lower_full = lower_full && valid[e];
-        end
-    end
+    wire [MT_DEPTH-1:0] free_mask = lowest_mask(~valid);
+    wire [5:0] free_entry = encode(free_mask);
 
     // Snoop-filter action
     wire allocating = is_request && s4_meta != 2'd0;
@@ -431,7 +426,7 @@ module hdm_match_table #(
             victim_high[e] = line_bits[34*e + 10 +: 24] == filter_victim_tag;
     end
 
-    wire ahead_on_victim = previous_entry_valid && previous_line == victim_line;
+    wire ahead_on_victim = previous_entry_valid && same_set_s4 && previous_line[39:16] == filter_victim_tag;
     wire [MT_DEPTH-1:0] victim_match = ((low_match_s4 & victim_high & ~moved_mask)
         | (ahead_on_victim ? previous_entry : {MT_DEPTH{1'b0}})) & valid;
 
@@ -459,17 +454,25 @@ module hdm_match_table #(
     assign park_write = hold_new && is_write_class;
     assign park_index = free_entry;
 
-    // NDR from the decision
-    assign ndr_push = (proceed && is_inv_class) || (missed && !is_read_class);
-    assign ndr_opcode = (missed && is_conflict_class) ? 4'd4 : (missed || s4_meta == 2'd0) ? 4'd0 : (s4_meta == 2'd2) ? 4'd1 : 4'd2;
-    assign ndr_meta = s4_meta;
-    assign ndr_tag = s4_tag;
-    assign ndr_ld = s4_ld;
+    // Register the NDR of the decision for the egress. The admission's
+    // stage 5 flag covers it for the extra cycle.
+    always @(posedge clk) begin
+        if (rst)
+            ndr_push <= 1'b0;
+        else
+            ndr_push <= (proceed && is_inv_class) || (missed && !is_read_class);
+    end
 
-    // BIConflict tracker
+    always @(posedge clk) begin
+        ndr_opcode <= (missed && is_conflict_class) ? 4'd4 : (missed || s4_meta == 2'd0) ? 4'd0 : (s4_meta == 2'd2) ? 4'd1 : 4'd2;
+        ndr_meta <= s4_meta;
+        ndr_tag <= s4_tag;
+        ndr_ld <= s4_ld;
+    end
+
+    // BIConflict tracker, which switches the read epoch at the decision
     assign tracker_push = deciding && decoded && is_conflict_class;
     assign tracker_channel = extent_subchannel;
-    assign tracker_wait_valid = has_write && !(cpl_take && cpl_wtag == write_entry);
     assign tracker_wait_index = write_entry;
     assign tracker_meta = s4_meta;
     assign tracker_tag = s4_tag;
@@ -478,17 +481,54 @@ module hdm_match_table #(
     assign decode_miss = missed;
     assign decode_miss_hpa = s4_address;
 
-    // Completion match
-    wire cpl_in_range = cpl_wtag < MT_DEPTH;
-    assign cpl_match = cpl_check_valid && cpl_in_range && is_write[cpl_wtag] && pick2(channel_bits, cpl_wtag) == cpl_channel && gen[cpl_wtag] == cpl_gen;
-    assign cpl_tag = pick16(tag_bits, cpl_wtag);
-    assign cpl_ld = pick4(ld_bits, cpl_wtag);
-    assign cpl_meta = pick2(meta_bits, cpl_wtag);
+    // Completion match. Every entry checks its own subchannel and gen
+    // while the wtag is decoded, so no field is multiplexed before the
+    // compare. The completion is taken only while the NDR queue has room for
+    // its Cmp.
+    reg [MT_DEPTH-1:0] cpl_select;
+    reg [MT_DEPTH-1:0] cpl_fits;
+
+    always @(*) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1) begin
+            cpl_select[e] = cpl_wtag == e;
+            cpl_fits[e] = is_write[e] && channel_bits[2*e +: 2] == cpl_channel && gen[e] == cpl_gen;
+        end
+    end
+
+    wire cpl_match = cpl_check_valid && (|(cpl_select & cpl_fits));
+    wire cpl_take = cpl_match && ndr_spare;
+    wire [MT_DEPTH-1:0] cpl_free = cpl_take ? cpl_select : {MT_DEPTH{1'b0}};
+
+    assign tracker_wait_valid = has_write && !(|(line_writes & cpl_free));
+
+    // Register the Cmp for the egress, which pushes it a cycle later
+    always @(posedge clk) begin
+        if (rst)
+            cpl_done <= 1'b0;
+        else
+            cpl_done <= cpl_take;
+    end
+
+    always @(posedge clk) begin
+        if (cpl_take) begin
+            cpl_done_wtag <= cpl_wtag;
+            cpl_tag <= select16(tag_bits, cpl_select);
+            cpl_ld <= select4(ld_bits, cpl_select);
+            cpl_meta <= select2(meta_bits, cpl_select);
+        end
+    end
 
     // BIRsp
     wire [11:0] birsp_tag = birsp[15:4];
     wire [5:0] birsp_entry = birsp_tag[5:0];
-    wire birsp_match = birsp_valid && birsp_tag < MT_DEPTH && is_pending[birsp_entry] && bisnp_sent[birsp_entry] && pick4(ld_bits, birsp_entry) == birsp[19:16];
+    reg [MT_DEPTH-1:0] birsp_fits;
+
+    always @(*) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1)
+            birsp_fits[e] = birsp_tag == e && is_pending[e] && bisnp_sent[e] && ld_bits[4*e +: 4] == birsp[19:16];
+    end
+
+    wire birsp_match = birsp_valid && (|birsp_fits);
 
     assign birsp_error = birsp_valid && (!birsp_match || birsp[3:0] != 4'd0);
 
@@ -497,13 +537,12 @@ module hdm_match_table #(
     // its BIRsp, and a held entry only at its own replay.
     wire replay_frees = replay_leaves && !(is_write_class && proceed) && !evicting;
 
-    function freed_now;
-        input [5:0] index;
-        begin
-            freed_now = (cpl_take && index == cpl_wtag) || (birsp_match && index == birsp_entry)
-                || (replay_frees && index == self_index);
-        end
-    endfunction
+    reg [MT_DEPTH-1:0] freed_now;
+
+    always @(*) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1)
+            freed_now[e] = cpl_free[e] || (birsp_match && birsp_entry == e) || (replay_frees && self[e]);
+    end
 
     // Pending back-invalidate created by this decision
     wire pending_create = evicting;
@@ -562,11 +601,36 @@ module hdm_match_table #(
         end
     end
 
-    assign rev_valid = bisnp_pop;
-    assign rev_due = (bisnp_count != 5'd0) || create_push || release_push;
-    assign rev_dpa = pick34(line_bits, bisnp_head);
-    assign rev_window = pick3(window_bits, bisnp_head);
-    assign rev_tag = bisnp_head;
+    // Issue a BISnp in two registered steps, the head entry and then its
+    // line and window, so that neither the queue read nor the 32-way select
+    // shares a cycle with the wire to the decoder. The entry stays pending
+    // until its BIRsp, which needs the BISnp sent first, so its line cannot
+    // change in between.
+    reg [MT_DEPTH-1:0] rev_select;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rev_issue <= 1'b0;
+            rev_valid <= 1'b0;
+        end else begin
+            rev_issue <= bisnp_pop;
+            rev_valid <= rev_issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (bisnp_pop) begin
+            rev_tag <= bisnp_head;
+            for (e = 0; e < MT_DEPTH; e = e + 1)
+                rev_select[e] <= bisnp_head == e;
+        end
+        if (rev_issue) begin
+            rev_dpa <= select34(line_bits, rev_select);
+            rev_window <= select3(window_bits, rev_select);
+        end
+    end
+
+    assign rev_due = (bisnp_count != 5'd0) || create_push || release_push || rev_issue;
 
     // Replay choice
     reg [MT_DEPTH-1:0] eligible;
@@ -577,25 +641,45 @@ module hdm_match_table #(
                 && (is_held_req[e] ? (!pending_valid[e] && !pred_valid[e]) : (!pred_valid[e] || pending_valid[e]));
     end
 
-    wire [5:0] replay_entry = lowest(eligible);
+    // Register the choice and send the entry's fields a cycle later. A held
+    // entry changes only at its own replay, so the fields cannot move in
+    // between.
+    wire [MT_DEPTH-1:0] replay_pick = lowest_mask(eligible);
+    reg replay_chosen_valid;
+    reg [MT_DEPTH-1:0] replay_chosen;
+    wire replay_choose = replay_ready && !replay_chosen_valid && (|eligible);
 
-    assign replay_push = replay_ready && (|eligible);
-    assign replay_index = replay_entry;
-    assign replay_class = is_held_write[replay_entry] ? CLASS_WRITE : invalidate[replay_entry] ? CLASS_INV : CLASS_READ;
-    assign replay_meta = pick2(meta_bits, replay_entry);
-    assign replay_tag = pick16(tag_bits, replay_entry);
-    assign replay_ld = pick4(ld_bits, replay_entry);
-    assign replay_line = pick34(line_bits, replay_entry);
-    assign replay_window = pick3(window_bits, replay_entry);
-    assign replay_poison = poison[replay_entry];
+    always @(posedge clk) begin
+        if (rst)
+            replay_chosen_valid <= 1'b0;
+        else
+            replay_chosen_valid <= replay_choose;
+    end
+
+    always @(posedge clk) begin
+        if (replay_choose)
+            replay_chosen <= replay_pick;
+    end
+
+    assign replay_push = replay_chosen_valid;
+    assign replay_due = replay_choose || replay_chosen_valid;
+    assign replay_index = encode(replay_chosen);
+    assign replay_class = (|(is_held_write & replay_chosen)) ? CLASS_WRITE : (|(invalidate & replay_chosen)) ? CLASS_INV : CLASS_READ;
+    assign replay_meta = select2(meta_bits, replay_chosen);
+    assign replay_tag = select16(tag_bits, replay_chosen);
+    assign replay_ld = select4(ld_bits, replay_chosen);
+    assign replay_line = select34(line_bits, replay_chosen);
+    assign replay_window = select3(window_bits, replay_chosen);
+    assign replay_poison = |(poison & replay_chosen);
 
     // Links set by this decision, cleared at once if their target goes now
-    wire set_wait = has_write && !freed_now(write_entry);
-    wire set_pending = has_pending && !freed_now(pending_entry);
+    wire set_wait = has_write && !(|(line_writes & freed_now));
+    wire set_pending = has_pending && !(|(line_pending & freed_now));
     wire new_pred_valid = is_write_class ? (!has_pending && has_held_req) : has_held_write;
     wire [5:0] new_pred = is_write_class ? req_tail : write_tail;
+    wire new_pred_self = |((is_write_class ? req_tail_mask : write_tail_mask) & self);
     wire append_valid = hold_new && (is_write_class ? has_held_write : has_held_req);
-    wire [5:0] append_tail = is_write_class ? write_tail : req_tail;
+    wire [MT_DEPTH-1:0] append_mask = is_write_class ? write_tail_mask : req_tail_mask;
     wire successor_valid = replay_leaves && (|(next_valid & self));
     reg [5:0] successor;
 
@@ -608,7 +692,7 @@ module hdm_match_table #(
 
     // A held write that arrives while the line's BISnp still waits for held
     // writes becomes the write that the BISnp waits for.
-    wire extend_wait = hold_new && is_write_class && has_pending && !bisnp_ready[pending_entry];
+    wire extend_wait = hold_new && is_write_class && has_pending && !(|(line_pending & bisnp_ready));
 
     // One entry is written whole at most each cycle: a new write in
     // flight, a new held message, or a pending back-invalidate
@@ -654,11 +738,11 @@ module hdm_match_table #(
                 kind[2*e +: 2] <= KIND_WRITE;
 
             // link updates
-            if (append_valid && append_tail == e)
+            if (append_valid && append_mask[e])
                 next[6*e +: 6] <= free_entry;
             if (pending_create && victim_held[e])
                 pending_index[6*e +: 6] <= pending_new;
-            if (extend_wait && pending_entry == e)
+            if (extend_wait && line_pending[e])
                 wait_index[6*e +: 6] <= free_entry;
             if (hold_again && self[e]) begin
                 wait_index[6*e +: 6] <= write_entry;
@@ -695,11 +779,11 @@ module hdm_match_table #(
                     bisnp_ready[e] <= 1'b1;
 
                 // free
-                if ((cpl_take && cpl_wtag == e) || (birsp_match && birsp_entry == e) || (replay_frees && self[e]))
+                if (freed_now[e])
                     valid[e] <= 1'b0;
 
                 // start a replay
-                if (replay_push && replay_entry == e)
+                if (replay_choose && replay_pick[e])
                     replaying[e] <= 1'b1;
 
                 // successor becomes the head of its chain
@@ -707,7 +791,7 @@ module hdm_match_table #(
                     head[e] <= 1'b1;
 
                 // append behind the tail
-                if (append_valid && append_tail == e)
+                if (append_valid && append_mask[e])
                     next_valid[e] <= 1'b1;
 
                 // the victim line's held entries now wait behind its back-invalidate
@@ -715,7 +799,7 @@ module hdm_match_table #(
                     pending_valid[e] <= 1'b1;
 
                 // extend the BISnp wait to a newly held write
-                if (extend_wait && pending_entry == e)
+                if (extend_wait && line_pending[e])
                     wait_valid[e] <= 1'b1;
 
                 // BISnp sent
@@ -748,7 +832,7 @@ module hdm_match_table #(
                     replaying[e] <= 1'b0;
                     head[e] <= hold_new && !append_valid;
                     next_valid[e] <= 1'b0;
-                    pred_valid[e] <= hold_new && new_pred_valid && !(replay_leaves && new_pred == self_index);
+                    pred_valid[e] <= hold_new && new_pred_valid && !(replay_leaves && new_pred_self);
                     wait_valid[e] <= pending_create ? victim_waits : (hold_new && set_wait);
                     pending_valid[e] <= hold_new && set_pending;
                     bisnp_ready[e] <= pending_create && !victim_waits;
@@ -771,7 +855,7 @@ module hdm_match_table #(
             previous_moved <= self;
             previous_victim_valid <= pending_create;
             previous_victim <= target_mask;
-            previous_victim_line <= victim_line;
+            previous_victim_on_line <= victim_line == line_s3;
         end
     end
 
@@ -779,17 +863,34 @@ module hdm_match_table #(
     // entry count takes this edge's completion frees at once, because an
     // extra cycle there would raise the table's overhead for writes.
     // Allocations stay covered by the ingress stage flags.
+    // Count set bits by a tree of adders
     function [6:0] ones;
         input [MT_DEPTH-1:0] bits;
+        reg [63:0] padded;
+        reg [63:0] level1;
+        reg [47:0] level2;
+        reg [31:0] level3;
+        reg [19:0] level4;
+        reg [11:0] level5;
         integer i;
         begin
-            ones = 7'd0;
-            for (i = 0; i < MT_DEPTH; i = i + 1)
-                ones = ones + bits[i];
+            padded = {{(64-MT_DEPTH){1'b0}}, bits};
+            for (i = 0; i < 32; i = i + 1)
+                level1[2*i +: 2] = padded[2*i] + padded[2*i+1];
+            for (i = 0; i < 16; i = i + 1)
+                level2[3*i +: 3] = level1[4*i +: 2] + level1[4*i+2 +: 2];
+            for (i = 0; i < 8; i = i + 1)
+                level3[4*i +: 4] = level2[6*i +: 3] + level2[6*i+3 +: 3];
+            for (i = 0; i < 4; i = i + 1)
+                level4[5*i +: 5] = level3[8*i +: 4] + level3[8*i+4 +: 4];
+            for (i = 0; i < 2; i = i + 1)
+                level5[6*i +: 6] = level4[10*i +: 5] + level4[10*i+5 +: 5];
+            ones = level5[5:0] + level5[11:6];
         end
     endfunction
 
     reg [MT_DEPTH-1:0] held_bi;
+    wire [6:0] valid_count = ones(valid);
 
     always @(*) begin
         for (e = 0; e < MT_DEPTH; e = e + 1)
@@ -803,7 +904,7 @@ module hdm_match_table #(
             bi_used <= 5'd0;
             bi_pending <= 5'd0;
         end else begin
-            table_used <= ones(valid) - cpl_take - birsp_match;
+            table_used <= (cpl_take && birsp_match) ? valid_count - 7'd2 : (cpl_take || birsp_match) ? valid_count - 7'd1 : valid_count;
             table_req_used <= ones(is_pending | is_held_req);
             bi_used <= ones(is_pending | held_bi);
             bi_pending <= ones(is_pending);
@@ -811,6 +912,7 @@ module hdm_match_table #(
     end
 
     assign writes_in_flight = |is_write;
-    assign busy = (|valid) || line_s3_valid || line_s4_valid || (bisnp_count != 5'd0) || birsp_valid || cpl_check_valid;
+    assign busy = (|valid) || line_s3_valid || line_s4_valid || (bisnp_count != 5'd0) || rev_issue || replay_chosen_valid
+        || birsp_valid || cpl_check_valid;
 
 endmodule

@@ -206,12 +206,28 @@ module hdm_regs (
         end
     end
 
+    // Register the BIRsp and stray events where they arrive, because both
+    // come from the far side of the block and the counters need a whole
+    // cycle for their carry.
+    reg birsp_event;
+    reg [2:0] stray_event;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            birsp_event <= 1'b0;
+            stray_event <= 3'd0;
+        end else begin
+            birsp_event <= birsp_error;
+            stray_event <= stray_cpl;
+        end
+    end
+
     // A write clears a counter. An event in the same cycle counts after the
     // clear, so that none is lost.
     wire clear_miss = write_now && word_async == 10'h004;
     wire clear_stray = write_now && word_async == 10'h007;
     wire clear_birsp = write_now && word_async == 10'h008;
-    wire [32:0] stray_sum = {1'b0, stray_count} + {30'd0, stray_cpl};
+    wire [32:0] stray_sum = {1'b0, stray_count} + {30'd0, stray_event};
 
     // count events
     always @(posedge clk) begin
@@ -225,14 +241,14 @@ module hdm_regs (
             else if (decode_miss && miss_count != 32'hFFFFFFFF)
                 miss_count <= miss_count + 32'd1;
             if (clear_stray)
-                stray_count <= {29'd0, stray_cpl};
+                stray_count <= {29'd0, stray_event};
             else if (stray_sum[32])
                 stray_count <= 32'hFFFFFFFF;
             else
                 stray_count <= stray_sum[31:0];
             if (clear_birsp)
-                birsp_count <= {31'd0, birsp_error};
-            else if (birsp_error && birsp_count != 32'hFFFFFFFF)
+                birsp_count <= {31'd0, birsp_event};
+            else if (birsp_event && birsp_count != 32'hFFFFFFFF)
                 birsp_count <= birsp_count + 32'd1;
         end
     end
@@ -258,7 +274,7 @@ module hdm_regs (
     // one window a cycle, so the clock runs for nine cycles after a window
     // write.
     assign active = request_next || ack || (!armed && !request_next) || extent_pending || (window_settle != 4'd0)
-        || decode_miss || birsp_error || (stray_cpl != 3'd0);
+        || decode_miss || birsp_error || birsp_event || (stray_cpl != 3'd0) || (stray_event != 3'd0);
 
     assign window_ctrl = ctrl_q;
     assign window_base = base_q;

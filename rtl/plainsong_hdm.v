@@ -243,6 +243,7 @@ module plainsong_hdm #(
     wire [5:0] s1_index;
     wire replay_ready;
     wire replay_push;
+    wire replay_due;
     wire [5:0] replay_index;
     wire [1:0] replay_class;
     wire [1:0] replay_meta;
@@ -287,6 +288,7 @@ module plainsong_hdm #(
     wire rev_valid;
     wire [39:6] rev_dpa;
     wire [2:0] rev_window;
+    wire rev_issue;
     wire [5:0] rev_tag;
     wire rev_due;
     wire rev_out_valid;
@@ -653,11 +655,12 @@ module plainsong_hdm #(
     wire [1:0] cpl_channel;
     wire [5:0] cpl_wtag;
     wire cpl_gen;
-    wire cpl_match;
+    wire ndr_spare;
+    wire cpl_done;
+    wire [5:0] cpl_done_wtag;
     wire [15:0] cpl_tag;
     wire [3:0] cpl_ld;
     wire [1:0] cpl_meta;
-    wire cpl_take;
     wire bisnp_room;
     wire writes_in_flight;
     wire match_busy;
@@ -700,6 +703,7 @@ module plainsong_hdm #(
         .park_index(park_index),
         .replay_ready(replay_ready),
         .replay_push(replay_push),
+        .replay_due(replay_due),
         .replay_index(replay_index),
         .replay_class(replay_class),
         .replay_meta(replay_meta),
@@ -736,17 +740,19 @@ module plainsong_hdm #(
         .cpl_channel(cpl_channel),
         .cpl_wtag(cpl_wtag),
         .cpl_gen(cpl_gen),
-        .cpl_match(cpl_match),
+        .ndr_spare(ndr_spare),
+        .cpl_done(cpl_done),
+        .cpl_done_wtag(cpl_done_wtag),
         .cpl_tag(cpl_tag),
         .cpl_ld(cpl_ld),
         .cpl_meta(cpl_meta),
-        .cpl_take(cpl_take),
         .birsp_valid(birsp_valid),
         .birsp(birsp),
         .birsp_error(birsp_error),
         .rev_valid(rev_valid),
         .rev_dpa(rev_dpa),
         .rev_window(rev_window),
+        .rev_issue(rev_issue),
         .rev_tag(rev_tag),
         .rev_due(rev_due),
         .bisnp_room(bisnp_room),
@@ -833,12 +839,13 @@ module plainsong_hdm #(
         .cpl_channel(cpl_channel),
         .cpl_wtag(cpl_wtag),
         .cpl_gen(cpl_gen),
-        .cpl_match(cpl_match),
+        .ndr_spare(ndr_spare),
+        .cpl_done(cpl_done),
+        .cpl_done_wtag(cpl_done_wtag),
         .cpl_tag(cpl_tag),
         .cpl_ld(cpl_ld),
         .cpl_meta(cpl_meta),
-        .cpl_take(cpl_take),
-        .rev_valid(rev_valid),
+        .rev_issue(rev_issue),
         .rev_tag(rev_tag),
         .rev_out_valid(rev_out_valid),
         .rev_hpa(rev_hpa),
@@ -861,10 +868,10 @@ module plainsong_hdm #(
     // so it passes edge 2 for the bank's address flops. Pulses into the
     // ingress region are covered by the terms of their sources: decode_miss
     // by the stage flags in ingress_busy, birsp_error by the BIRsp port, the
-    // registered stray count by the completion ports in s2m_busy, and
-    // rev_valid by rev_due.
+    // registered stray count by the completion ports in s2m_busy,
+    // rev_valid by rev_due, and a replay by replay_due.
     always @(posedge clk_root) begin
-        enable_ingress <= reset_ingress || ingress_busy || regs_active || s2m_busy || rev_due || rev_valid || ext_req;
+        enable_ingress <= reset_ingress || ingress_busy || regs_active || s2m_busy || rev_due || rev_valid || replay_due || ext_req;
         enable_match <= reset_match || pipeline_busy || match_busy || birsp_valid || cpl_check_valid;
         enable_sf <= reset_sf | arb_lookup_bank | sf_busy;
         enable_park <= reset_park || pipeline_busy || park_busy;
