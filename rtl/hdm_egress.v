@@ -35,6 +35,8 @@ module hdm_egress (
     input [3:0] subq_ld,
     input [5:0] subq_wtag,
     input subq_gen,
+    input subq_epoch,
+    output [3:0] read_epoch,
     input wd_push,
     input wd_from_park,
     input [7:0] wd_id,
@@ -93,22 +95,27 @@ module hdm_egress (
     reg [3:0] current_epoch;
     reg [9:0] reads [0:7];
 
-    // Subchannel request queues and output skid buffers
+    assign read_epoch = current_epoch;
+
+    // Subchannel request queues and output skid buffers. The table's
+    // registered request goes straight to the skid buffer when its queue is
+    // empty, which keeps the read at seven cycles.
     wire [3:0] subq_not_empty;
     wire [3:0] skid_ready;
     wire [63:0] subq_head [0:3];
     wire [3:0] subq_count [0:3];
     wire [63:0] mem_req_body [0:3];
-    wire push_epoch = !subq_write && current_epoch[subq_channel];
-    wire [63:0] subq_entry = {push_epoch, subq_gen, subq_wtag, subq_ld, subq_tag, subq_media, subq_poison, subq_write};
+    wire [63:0] subq_entry = {subq_epoch, subq_gen, subq_wtag, subq_ld, subq_tag, subq_media, subq_poison, subq_write};
 
     genvar n;
     generate
         for (n = 0; n < 4; n = n + 1) begin : g_subchannel
+            wire arriving = subq_push && subq_channel == n;
+
             hdm_fifo #(.WIDTH(64), .DEPTH(SUBQ_DEPTH), .COUNT_WIDTH(4)) u_queue (
                 .clk(clk),
                 .rst(rst),
-                .push(subq_push && subq_channel == n),
+                .push(arriving && (subq_not_empty[n] || !skid_ready[n])),
                 .push_data(subq_entry),
                 .pop(subq_not_empty[n] && skid_ready[n]),
                 .head(subq_head[n]),
@@ -119,8 +126,8 @@ module hdm_egress (
             hdm_skid #(.WIDTH(64)) u_skid (
                 .clk(clk),
                 .rst(rst),
-                .in_valid(subq_not_empty[n]),
-                .in_data(subq_head[n]),
+                .in_valid(subq_not_empty[n] || arriving),
+                .in_data(subq_not_empty[n] ? subq_head[n] : subq_entry),
                 .in_ready(skid_ready[n]),
                 .out_valid(mem_req_valid[n]),
                 .out_data(mem_req_body[n]),
@@ -163,15 +170,19 @@ module hdm_egress (
     assign mem_wd = wd_out[575:0];
     assign mem_wd_id = wd_out[583:576];
 
-    // Free slots for admission
+    // Free slots for admission, with the table's registered request counted
+    // against its queue
     reg [3:0] fewest;
+    reg [3:0] queue_used;
     integer i;
 
     always @(*) begin
         fewest = SUBQ_DEPTH;
-        for (i = 0; i < 4; i = i + 1)
-            if (SUBQ_DEPTH - subq_count[i] < fewest)
-                fewest = SUBQ_DEPTH - subq_count[i];
+        for (i = 0; i < 4; i = i + 1) begin
+            queue_used = subq_count[i] + (subq_push && subq_channel == i);
+            if (SUBQ_DEPTH - queue_used < fewest)
+                fewest = SUBQ_DEPTH - queue_used;
+        end
     end
 
     // Decide the admission room a cycle early against the messages in
@@ -367,27 +378,17 @@ module hdm_egress (
         end
     end
 
-    // Reads in flight per subchannel and epoch. A read is counted at the
-    // edge after its push, which is before its completion can arrive. Until
-    // then the epoch checks see it through reads_idle.
-    reg read_pushed;
-    reg [2:0] read_pushed_count;
+    // Reads in flight per subchannel and epoch. A read is counted when its
+    // registered request arrives here, which is before its completion can
+    // arrive. Until then the epoch checks see it through reads_idle.
+    wire read_pushed = subq_push && !subq_write;
+    wire [2:0] read_pushed_count = {subq_channel, subq_epoch};
     reg [7:0] reads_idle;
 
     always @(*) begin
         for (i = 0; i < 8; i = i + 1)
             reads_idle[i] = reads[i] == 10'd0 && !(read_pushed && read_pushed_count == i);
     end
-
-    always @(posedge clk) begin
-        if (rst)
-            read_pushed <= 1'b0;
-        else
-            read_pushed <= subq_push && !subq_write;
-    end
-
-    always @(posedge clk)
-        read_pushed_count <= {subq_channel, push_epoch};
 
     always @(posedge clk) begin
         if (rst) begin

@@ -49,14 +49,12 @@ module hdm_ingress #(
     input replay_poison,
 
     input dec_valid_d,
-    input dec_hit_d,
     input [39:6] dec_dpa_d,
     input dec_valid_q,
     input dec_hit_q,
     input [2:0] dec_window_q,
     input [39:6] dec_dpa_q,
     output pipe_valid_d,
-    output pipe_hit_d,
     output [39:6] pipe_dpa_d,
     output pipe_valid_q,
     output pipe_hit_q,
@@ -564,7 +562,6 @@ module hdm_ingress #(
 
     // Decoder results, with replays merged in
     assign pipe_valid_d = dec_valid_d || s1_replay;
-    assign pipe_hit_d = s1_replay || dec_hit_d;
     assign pipe_dpa_d = s1_replay ? s1_address[39:6] : dec_dpa_d;
     assign pipe_valid_q = dec_valid_q || s2_replay;
     assign pipe_hit_q = s2_replay || dec_hit_q;

@@ -56,15 +56,17 @@ module hdm_match_table #(
     output [2:0] replay_window,
     output replay_poison,
 
-    output subq_push,
-    output [1:0] subq_channel,
-    output subq_write,
-    output subq_poison,
-    output [33:0] subq_media,
-    output [15:0] subq_tag,
-    output [3:0] subq_ld,
-    output [5:0] subq_wtag,
-    output subq_gen,
+    input [3:0] read_epoch,
+    output reg subq_push,
+    output reg [1:0] subq_channel,
+    output reg subq_write,
+    output reg subq_poison,
+    output reg [33:0] subq_media,
+    output reg [15:0] subq_tag,
+    output reg [3:0] subq_ld,
+    output reg [5:0] subq_wtag,
+    output reg subq_gen,
+    output reg subq_epoch,
     output wd_push,
     output wd_from_park,
     output [7:0] wd_id,
@@ -386,8 +388,16 @@ module hdm_match_table #(
     wire proceed = deciding && decoded && !is_conflict_class && !hold_new && !hold_again;
     wire missed = deciding && !decoded;
 
-    // Allocation of a new entry
-    wire [MT_DEPTH-1:0] free_mask = lowest_mask(~valid);
+    // Offer a free entry chosen a cycle ahead. The entry on offer stays on
+    // offer until an allocation takes it, and the spare is the lowest other
+    // entry that was free in the same cycle. Admission reserves an entry for
+    // every message that allocates one, so whenever the offer is taken the
+    // spare exists. An empty offer, left when the table was full, counts as
+    // taken.
+    reg [MT_DEPTH-1:0] offered;
+    reg [MT_DEPTH-1:0] spare;
+    reg offer_taken;
+    wire [MT_DEPTH-1:0] free_mask = offer_taken ? spare : offered;
     wire [5:0] free_entry = encode(free_mask);
 
     // Snoop-filter action
@@ -436,15 +446,29 @@ module hdm_match_table #(
     wire [5:0] victim_write_tail = encode(victim_held_write & ~next_valid);
 
     // Subchannel request
-    assign subq_push = (deciding && (read_goes || write_goes)) || (missed && is_read_class);
-    assign subq_channel = missed ? 2'd0 : extent_subchannel;
-    assign subq_write = is_write_class;
-    assign subq_poison = missed ? 1'b1 : (is_write_class && s4_poison);
-    assign subq_media = missed ? 34'd0 : {extent_number, line_s4[29:6]};
-    assign subq_tag = s4_tag;
-    assign subq_ld = s4_ld;
-    assign subq_wtag = is_write_class ? target : 6'd0;
-    assign subq_gen = is_write_class ? target_gen : 1'b0;
+    // Register the request for the egress, which loads its output register
+    // straight from here when the queue is empty. A read takes its epoch at
+    // the decision.
+    wire [1:0] request_channel = missed ? 2'd0 : extent_subchannel;
+
+    always @(posedge clk) begin
+        if (rst)
+            subq_push <= 1'b0;
+        else
+            subq_push <= (deciding && (read_goes || write_goes)) || (missed && is_read_class);
+    end
+
+    always @(posedge clk) begin
+        subq_channel <= request_channel;
+        subq_write <= is_write_class;
+        subq_poison <= missed ? 1'b1 : (is_write_class && s4_poison);
+        subq_media <= missed ? 34'd0 : {extent_number, line_s4[29:6]};
+        subq_tag <= s4_tag;
+        subq_ld <= s4_ld;
+        subq_wtag <= is_write_class ? target : 6'd0;
+        subq_gen <= is_write_class ? target_gen : 1'b0;
+        subq_epoch <= !is_write_class && read_epoch[request_channel];
+    end
 
     // Write data
     assign wd_push = write_goes;
@@ -697,7 +721,7 @@ module hdm_match_table #(
     // One entry is written whole at most each cycle: a new write in
     // flight, a new held message, or a pending back-invalidate
     wire allocate = (new_message && write_goes) || hold_new || pending_create;
-    wire [MT_DEPTH-1:0] allocate_mask = pending_create ? target_mask : free_mask;
+    wire [MT_DEPTH-1:0] allocate_mask = target_mask;
     wire [1:0] allocate_kind = pending_create ? KIND_PENDING : !hold_new ? KIND_WRITE
         : is_write_class ? KIND_HELD_WRITE : KIND_HELD_REQ;
     wire [39:6] allocate_line = pending_create ? victim_line : line_s4;
@@ -839,6 +863,19 @@ module hdm_match_table #(
                     bisnp_sent[e] <= 1'b0;
                 end
             end
+        end
+    end
+
+    // choose the next offer
+    always @(posedge clk) begin
+        if (rst) begin
+            offered <= {{(MT_DEPTH-1){1'b0}}, 1'b1};
+            spare <= {MT_DEPTH{1'b0}};
+            offer_taken <= 1'b0;
+        end else begin
+            offered <= free_mask;
+            spare <= lowest_mask(~valid & ~free_mask);
+            offer_taken <= (allocate && !s4_replay) || !(|free_mask);
         end
     end
 

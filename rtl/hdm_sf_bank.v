@@ -6,7 +6,7 @@ module hdm_sf_bank (
     input rst,
 
     input select_next,
-    input lookup_hit,
+    input lookup_valid,
     input [39:8] lookup_dpa,
 
     output reg hit,
@@ -66,7 +66,10 @@ module hdm_sf_bank (
         .rdata(sram_rdata)
     );
 
-    wire lookup = select_s1 && lookup_hit;
+    // A decode miss still reads its set, so that the adder behind the
+    // decoder's overflow check stays off the SRAM address path. Its update
+    // is never counted, because the decision drops it.
+    wire lookup = select_s1 && lookup_valid;
     wire drain = !lookup && !clearing && wbq_count != 3'd0;
 
     always @(posedge clk) begin

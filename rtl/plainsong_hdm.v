@@ -279,7 +279,6 @@ module plainsong_hdm #(
     wire [2:0] tracker_free;
     wire pipeline_busy;
     wire dec_valid_d;
-    wire dec_hit_d;
     wire [39:6] dec_dpa_d;
     wire dec_valid_q;
     wire dec_hit_q;
@@ -296,7 +295,6 @@ module plainsong_hdm #(
     wire [3:0] rev_ld;
 
     wire pipe_valid_d;
-    wire pipe_hit_d;
     wire [39:6] pipe_dpa_d;
     wire pipe_valid_q;
     wire pipe_hit_q;
@@ -343,14 +341,12 @@ module plainsong_hdm #(
         .replay_window(replay_window),
         .replay_poison(replay_poison),
         .dec_valid_d(dec_valid_d),
-        .dec_hit_d(dec_hit_d),
         .dec_dpa_d(dec_dpa_d),
         .dec_valid_q(dec_valid_q),
         .dec_hit_q(dec_hit_q),
         .dec_window_q(dec_window_q),
         .dec_dpa_q(dec_dpa_q),
         .pipe_valid_d(pipe_valid_d),
-        .pipe_hit_d(pipe_hit_d),
         .pipe_dpa_d(pipe_dpa_d),
         .pipe_valid_q(pipe_valid_q),
         .pipe_hit_q(pipe_hit_q),
@@ -475,7 +471,7 @@ module plainsong_hdm #(
         .window_size(window_size),
         .window_dpa_base(window_dpa_base),
         .valid_d(dec_valid_d),
-        .hit_d(dec_hit_d),
+        .hit_d(),
         .window_d(),
         .dpa_d(dec_dpa_d),
         .valid_q(dec_valid_q),
@@ -499,7 +495,7 @@ module plainsong_hdm #(
     hdm_extent_map u_extent_map (
         .clk(clk_egress),
         .rst(reset_egress),
-        .lookup_valid(pipe_valid_d && pipe_hit_d),
+        .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:30]),
         .extent_valid(extent_valid),
         .extent_subchannel(extent_subchannel),
@@ -535,7 +531,7 @@ module plainsong_hdm #(
         .clk_free(clk_root),
         .rst(reset_sf[0]),
         .select_next(arb_lookup_bank[0]),
-        .lookup_hit(pipe_hit_d),
+        .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[0]),
         .hit_way(sf_hit_way[1:0]),
@@ -558,7 +554,7 @@ module plainsong_hdm #(
         .clk_free(clk_root),
         .rst(reset_sf[1]),
         .select_next(arb_lookup_bank[1]),
-        .lookup_hit(pipe_hit_d),
+        .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[1]),
         .hit_way(sf_hit_way[3:2]),
@@ -581,7 +577,7 @@ module plainsong_hdm #(
         .clk_free(clk_root),
         .rst(reset_sf[2]),
         .select_next(arb_lookup_bank[2]),
-        .lookup_hit(pipe_hit_d),
+        .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[2]),
         .hit_way(sf_hit_way[5:4]),
@@ -604,7 +600,7 @@ module plainsong_hdm #(
         .clk_free(clk_root),
         .rst(reset_sf[3]),
         .select_next(arb_lookup_bank[3]),
-        .lookup_hit(pipe_hit_d),
+        .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[3]),
         .hit_way(sf_hit_way[7:6]),
@@ -636,6 +632,8 @@ module plainsong_hdm #(
     wire [3:0] subq_ld;
     wire [5:0] subq_wtag;
     wire subq_gen;
+    wire subq_epoch;
+    wire [3:0] read_epoch;
     wire wd_push;
     wire wd_from_park;
     wire [7:0] wd_id;
@@ -712,6 +710,7 @@ module plainsong_hdm #(
         .replay_line(replay_line),
         .replay_window(replay_window),
         .replay_poison(replay_poison),
+        .read_epoch(read_epoch),
         .subq_push(subq_push),
         .subq_channel(subq_channel),
         .subq_write(subq_write),
@@ -721,6 +720,7 @@ module plainsong_hdm #(
         .subq_ld(subq_ld),
         .subq_wtag(subq_wtag),
         .subq_gen(subq_gen),
+        .subq_epoch(subq_epoch),
         .wd_push(wd_push),
         .wd_from_park(wd_from_park),
         .wd_id(wd_id),
@@ -809,6 +809,7 @@ module plainsong_hdm #(
         .s2m_bisnp_valid(s2m_bisnp_valid),
         .s2m_bisnp(s2m_bisnp),
         .s2m_bisnp_crd(s2m_bisnp_crd),
+        .read_epoch(read_epoch),
         .subq_push(subq_push),
         .subq_channel(subq_channel),
         .subq_write(subq_write),
@@ -818,6 +819,7 @@ module plainsong_hdm #(
         .subq_ld(subq_ld),
         .subq_wtag(subq_wtag),
         .subq_gen(subq_gen),
+        .subq_epoch(subq_epoch),
         .wd_push(wd_push),
         .wd_from_park(wd_from_park),
         .wd_id(wd_id),
