@@ -268,6 +268,16 @@ A BIConflict takes no table entry, so it passes a MemRd or MemInv held at the
 head of the Req queue. An extent-map register access takes one free slot of
 stage 1 (a bubble) when it is pending.
 
+The decoder's window match does not fit behind the resource checks in one
+cycle, so the message whose address the decoder sees is chosen from
+registered state alone, and the resource checks then only admit it or not. A
+BIConflict that could not get its resources, and a Req head that waited for a
+table entry or a back-invalidate slot, are therefore passed over from the
+cycle after the one in which they were refused. The room flags for the table,
+the back-invalidates, the NDR queue and the tracker are registered a cycle
+ahead from the counts that the next edge leaves, so they admit exactly the
+messages that the sums of counts and stage flags would.
+
 Credits and receive queues
 --------------------------
 
@@ -530,9 +540,10 @@ The models settled these rules, which the RTL keeps:
   its line blocked again keeps its place at the head of the line's order.
 * Every entry allocated at a decision, including a victim's pending
   back-invalidate, is forwarded to the two requests behind it on that line.
-* The arbiter passes over a source that cannot get its reservations in that
-  cycle, so a replay or a BIConflict that waits for a resource does not stop
-  the other sources.
+* The arbiter passes over a source that cannot get its reservations, so a
+  replay or a BIConflict that waits for a resource does not stop the other
+  sources. The RTL passes a replay in the same cycle and a BIConflict in the
+  next one.
 * Completion intake and BIConflictAck use an NDR slot only when no admitted
   MemInv has reserved it, and memN_cpl_ready is held low otherwise.
 * BIConflicts that wait to switch the epoch switch in arrival order.

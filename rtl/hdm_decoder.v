@@ -323,17 +323,27 @@ module hdm_decoder (
         dpa_q <= dpa_d;
     end
 
-    // reverse path: look up the victim window
+    // Reverse path: subtract every window's DPA base while the victim
+    // window is looked up, so that the subtraction does not wait for the
+    // window multiplexer
+    reg [8*12-1:0] rev_offsets;
+    integer r;
+
+    always @(*) begin
+        for (r = 0; r < 8; r = r + 1)
+            rev_offsets[12*r +: 12] = rev_dpa[39:28] - window_dpa_base[12*r +: 12];
+    end
+
     wire [19:0] rev_ctrl = window_ctrl[20*rev_window +: 20];
     wire [23:0] rev_base = window_base[24*rev_window +: 24];
-    wire [11:0] rev_dpa_base = window_dpa_base[12*rev_window +: 12];
+    wire [11:0] rev_offset_high = rev_offsets[12*rev_window +: 12];
     wire rev_three = rev_ctrl[7];
     wire [2:0] rev_k = rev_three ? {1'b0, rev_ctrl[5:4]} : rev_ctrl[6:4];
     wire [2:0] rev_ig = rev_ctrl[10:8];
     wire [3:0] rev_position = rev_ctrl[15:12];
 
     // scale the device granule index by the way count, and put back the position
-    wire [33:0] device_offset = {rev_dpa[39:28] - rev_dpa_base, rev_dpa[27:6]};
+    wire [33:0] device_offset = {rev_offset_high, rev_dpa[27:6]};
     wire [7:0] rev_mask = ~(8'hff << ({1'b0, rev_ig} + 4'd2));
     wire [37:0] granule_term = {4'd0, device_offset[33:8], device_offset[7:0] & ~rev_mask} << rev_k;
     wire [11:0] position_term = ({8'd0, rev_position} << ({1'b0, rev_ig} + 4'd2)) | {4'd0, device_offset[7:0] & rev_mask};

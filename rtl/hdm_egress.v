@@ -78,8 +78,8 @@ module hdm_egress (
     input [4:1] wd_ahead,
     output reg [1:0] subq_space,
     output reg [1:0] wd_space,
-    output [4:0] ndr_free,
-    output [2:0] tracker_free,
+    output [4:0] ndr_free_next,
+    output [2:0] tracker_free_next,
     output reg [2:0] stray_cpl,
     output busy,
     output s2m_busy
@@ -414,7 +414,6 @@ module hdm_egress (
     reg [1:0] tracker_tail;
     reg [2:0] tracker_count;
 
-    assign tracker_free = TRACKER_DEPTH - tracker_count;
 
     // Oldest BIConflict of each subchannel that has not switched yet
     reg [3:0] switch_now;
@@ -447,6 +446,9 @@ module hdm_egress (
     wire head_drained = reads_idle[2*head_channel + tracker_epoch[tracker_head]];
     wire ack_send = tracker_valid[tracker_head] && tracker_switched[tracker_head] && head_drained
         && !tracker_waiting[tracker_head] && ndr_spare;
+
+    // tracker room as it will be after this edge, for the admission
+    assign tracker_free_next = TRACKER_DEPTH - (tracker_count + tracker_push - ack_send);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -532,7 +534,7 @@ module hdm_egress (
         end
     end
 
-    assign ndr_free = NDR_DEPTH - ndr_count;
+    assign ndr_free_next = NDR_DEPTH - (ndr_count + ndr_pushes - ndr_send);
 
     // BISnp queue, fed by the decoder's reverse path three cycles after the
     // table issues the entry

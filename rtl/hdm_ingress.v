@@ -76,17 +76,19 @@ module hdm_ingress #(
     input data_release,
     output [575:0] release_data,
 
-    input [6:0] table_used,
-    input [6:0] table_req_used,
-    input [4:0] bi_used,
+    input [6:0] table_count,
+    input [6:0] request_count,
+    input [6:0] bi_count,
+    input cpl_done,
+    input birsp_freed,
     input [4:0] bi_cap,
     input [1:0] subq_space,
     input [1:0] wd_space,
     output [4:1] subq_ahead,
     output [4:1] wd_ahead,
-    input [4:0] ndr_free,
+    input [4:0] ndr_free_next,
     input [11:0] wbq_free,
-    input [2:0] tracker_free
+    input [2:0] tracker_free_next
 );
 
     localparam CLASS_READ = 2'd0;
@@ -319,44 +321,92 @@ module hdm_ingress #(
     reg [5:1] stage_new_rwd;
     reg [1:0] stage_bank [1:5];
 
-    function [2:0] ones5;
-        input [4:0] bits;
+    function [2:0] ones4;
+        input [3:0] bits;
         begin
-            ones5 = bits[0] + bits[1] + bits[2] + bits[3] + bits[4];
+            ones4 = bits[0] + bits[1] + bits[2] + bits[3];
         end
     endfunction
-
-    wire [2:0] flight_table = ones5(stage_table);
-    wire [2:0] flight_req_table = ones5(stage_req_table);
-    wire [2:0] flight_bi = ones5(stage_bi);
-    wire [2:0] flight_ndr = ones5(stage_ndr);
-    wire [2:0] flight_tracker = ones5(stage_tracker);
 
     // Queue room comes from the egress, one cycle ahead
     assign subq_ahead = stage_subq;
     assign wd_ahead = stage_wd;
 
-    reg [2:0] flight_wbq [0:3];
+    // Decide the room for the table, back-invalidates, NDRs and the tracker
+    // a cycle ahead, from the counts that the next edge will leave and the
+    // messages in stages 1 to 4, which move on to stages 2 to 5. Each flag
+    // is kept for a message admitted in this cycle or not, and the table's
+    // also for the entries freed at the next edge, so the checks below are
+    // exactly the sums of counts and stage flags that they replace. These
+    // flops run on the free clock, like the counts they follow.
+    wire [7:0] table_base = table_count + ones4(stage_table[4:1]);
+    wire [7:0] request_base = request_count + ones4(stage_req_table[4:1]);
+    wire [7:0] bi_base = bi_count + ones4(stage_bi[4:1]);
+    wire [5:0] ndr_base = ones4(stage_ndr[4:1]) + 6'd2;
+    wire [2:0] tracker_base = ones4(stage_tracker[4:1]);
+    reg [3:0] table_fits;
+    reg [1:0] request_fits;
+    reg [1:0] bi_fits;
+    reg [1:0] ndr_fits;
+    reg [1:0] tracker_fits;
+    integer variant;
+
+    always @(posedge clk_free) begin
+        if (rst) begin
+            table_fits <= 4'd0;
+            request_fits <= 2'd0;
+            bi_fits <= 2'd0;
+            ndr_fits <= 2'd0;
+            tracker_fits <= 2'd0;
+        end else begin
+            for (variant = 0; variant < 4; variant = variant + 1)
+                table_fits[variant] <= table_base + 8'd1 < MT_DEPTH + variant;
+            for (variant = 0; variant < 2; variant = variant + 1) begin
+                request_fits[variant] <= request_base + variant < MT_DEPTH - 8;
+                bi_fits[variant] <= bi_base + variant < {3'd0, bi_cap};
+                ndr_fits[variant] <= {1'b0, ndr_free_next} > ndr_base + variant;
+                tracker_fits[variant] <= tracker_free_next > tracker_base + variant;
+            end
+        end
+    end
+
+    // Count the lookups of each bank in stages 1 to 4 for the next cycle
+    reg [2:0] lookups_ahead [0:3];
+    reg [2:0] lookups_next [0:3];
     integer bank;
     integer stage;
 
     always @(*) begin
         for (bank = 0; bank < 4; bank = bank + 1) begin
-            flight_wbq[bank] = 3'd0;
-            for (stage = 1; stage <= 5; stage = stage + 1)
+            lookups_next[bank] = 3'd0;
+            for (stage = 1; stage <= 4; stage = stage + 1)
                 if (stage_lookup[stage] && stage_bank[stage] == bank)
-                    flight_wbq[bank] = flight_wbq[bank] + 3'd1;
+                    lookups_next[bank] = lookups_next[bank] + 3'd1;
         end
     end
 
+    always @(posedge clk) begin
+        for (bank = 0; bank < 4; bank = bank + 1)
+            lookups_ahead[bank] <= lookups_next[bank];
+    end
+
     // Resource checks
-    wire table_room = ({1'b0, table_used} + flight_table) < MT_DEPTH;
-    wire table_req_room = ({1'b0, table_req_used} + flight_req_table) < (MT_DEPTH - 8);
-    wire bi_room = ({1'b0, bi_used} + flight_bi) < {1'b0, bi_cap};
+    wire [1:0] table_frees = cpl_done + birsp_freed;
+    wire table_room = table_fits[{1'b0, !stage_table[1]} + table_frees];
+    wire table_req_room = request_fits[stage_req_table[1]];
+    wire bi_room = bi_fits[stage_bi[1]];
     wire subq_room = stage_subq[1] ? subq_space[1] : subq_space[0];
     wire wd_room = stage_wd[1] ? wd_space[1] : wd_space[0];
-    wire ndr_room = {1'b0, ndr_free} > (flight_ndr + 3'd2);
-    wire tracker_room = tracker_free > flight_tracker;
+    wire ndr_room = ndr_fits[stage_ndr[1]];
+    wire tracker_room = tracker_fits[stage_tracker[1]];
+
+    // Write-back room of each bank
+    reg [3:0] wbq_room;
+
+    always @(*) begin
+        for (bank = 0; bank < 4; bank = bank + 1)
+            wbq_room[bank] = wbq_free[3*bank +: 3] > lookups_ahead[bank] + (stage_lookup[1] && stage_bank[1] == bank);
+    end
 
     // Last admitted lookup, to space lookups into one bank
     wire last_lookup = stage_valid[1] && stage_lookup[1];
@@ -376,8 +426,6 @@ module hdm_ingress #(
         input [1:0] meta;
         input [1:0] bank_select;
         input is_replay;
-        input [2:0] wbq_room_count;
-        input [2:0] wbq_flight;
         reg lookup;
         begin
             lookup = lookup_of(message_class, meta);
@@ -396,7 +444,7 @@ module hdm_ingress #(
                 admit_of = 1'b0;
             if (message_class == CLASS_CONFLICT && !tracker_room)
                 admit_of = 1'b0;
-            if (lookup && wbq_room_count <= wbq_flight)
+            if (lookup && !wbq_room[bank_select])
                 admit_of = 1'b0;
             if (lookup && last_lookup && last_bank == bank_select)
                 admit_of = 1'b0;
@@ -413,32 +461,87 @@ module hdm_ingress #(
     wire park_collision = stage_new_rwd[2];
 
     wire replay_ok = replay_valid
-        && admit_of(replay_slot_class, replay_slot_meta, replay_bank, 1'b1, wbq_free[3*replay_bank +: 3], flight_wbq[replay_bank])
+        && admit_of(replay_slot_class, replay_slot_meta, replay_bank, 1'b1)
         && !(replay_slot_class == CLASS_WRITE && park_collision);
     wire conflict_ok = conflict_candidate_valid
-        && admit_of(CLASS_CONFLICT, conflict_meta, conflict_bank, 1'b0, wbq_free[3*conflict_bank +: 3], flight_wbq[conflict_bank]);
+        && admit_of(CLASS_CONFLICT, conflict_meta, conflict_bank, 1'b0);
     wire req_ok = req_candidate_valid
-        && admit_of(req_class, req_meta, req_bank, 1'b0, wbq_free[3*req_bank +: 3], flight_wbq[req_bank]);
+        && admit_of(req_class, req_meta, req_bank, 1'b0);
     wire rwd_ok = rwd_candidate_valid
-        && admit_of(CLASS_WRITE, rwd_meta, rwd_bank, 1'b0, wbq_free[3*rwd_bank +: 3], flight_wbq[rwd_bank]);
+        && admit_of(CLASS_WRITE, rwd_meta, rwd_bank, 1'b0);
 
     // A Req head that waits only for a table entry or a back-invalidate slot
     wire req_waits_for_slot = req_candidate_valid && !req_ok
-        && admit_of(req_class, req_meta, req_bank, 1'b1, wbq_free[3*req_bank +: 3], flight_wbq[req_bank]);
+        && admit_of(req_class, req_meta, req_bank, 1'b1);
 
-    // Arbiter: bubble, replay, BIConflict, then the older of the Req and RwD
-    // heads. The younger head waits behind the older one even for a stall
-    // of one cycle, so that requests to one line keep their arrival order.
-    // Only a Req head that waits for a table entry or a back-invalidate slot
-    // is passed, because the write-back that frees it may be behind it.
+    // Choose the message whose address the decoder sees from registered
+    // state alone, because the window match does not fit behind the
+    // resource checks in one cycle. The order is a BIConflict, then the
+    // older of the Req and RwD heads. The younger head waits behind the
+    // older one even for a stall of one cycle, so that requests to one line
+    // keep their arrival order. A BIConflict that could not get its
+    // resources in the last cycle is passed over in this one, and so is a
+    // Req head that waited only for a table entry or a back-invalidate slot,
+    // because the write-back that frees it may be behind it.
+    reg conflict_passed;
+    reg req_passed;
     wire req_first = req_candidate_valid && req_candidate_ahead == 4'd0;
-    wire arbiter_free = ready && !grant_bubble && !grant_replay && !grant_conflict;
+    wire others_waiting = req_candidate_valid || rwd_candidate_valid;
+    wire address_conflict = conflict_candidate_valid && !(conflict_passed && others_waiting);
+    wire address_req = !address_conflict && req_first && !(req_passed && rwd_candidate_valid);
+    wire address_rwd = !address_conflict && !address_req && rwd_candidate_valid;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            conflict_passed <= 1'b0;
+            req_passed <= 1'b0;
+        end else begin
+            conflict_passed <= conflict_candidate_valid && !conflict_ok;
+            req_passed <= req_waits_for_slot;
+        end
+    end
+
+    // Arbiter: bubble, replay, then the chosen message if it gets its
+    // resources
+    wire decode_free = ready && !grant_bubble && !grant_replay;
 
     assign grant_bubble = ready && bubble_request && !s1_bubble;
     assign grant_replay = ready && !grant_bubble && replay_ok;
-    assign grant_conflict = ready && !grant_bubble && !grant_replay && conflict_ok;
-    assign grant_req = arbiter_free && req_ok && req_first;
-    assign grant_rwd = arbiter_free && rwd_ok && (!req_first || req_waits_for_slot);
+    assign grant_conflict = decode_free && address_conflict && conflict_ok;
+    assign grant_req = decode_free && address_req && req_ok;
+    assign grant_rwd = decode_free && address_rwd && rwd_ok;
+
+    // Chosen message
+    reg [1:0] chosen_class;
+    reg [1:0] chosen_meta;
+    reg [15:0] chosen_tag;
+    reg [3:0] chosen_ld;
+    reg [51:6] chosen_hpa;
+    reg chosen_poison;
+
+    always @(*) begin
+        chosen_class = CLASS_WRITE;
+        chosen_meta = rwd_meta;
+        chosen_tag = rwd_candidate[21:6];
+        chosen_ld = rwd_candidate[25:22];
+        chosen_hpa = rwd_candidate[71:26];
+        chosen_poison = rwd_candidate[72];
+        if (address_conflict) begin
+            chosen_class = CLASS_CONFLICT;
+            chosen_meta = conflict_meta;
+            chosen_tag = conflict_candidate[21:6];
+            chosen_ld = conflict_candidate[25:22];
+            chosen_hpa = conflict_candidate[71:26];
+            chosen_poison = 1'b0;
+        end else if (address_req) begin
+            chosen_class = req_class;
+            chosen_meta = req_meta;
+            chosen_tag = req_candidate[21:6];
+            chosen_ld = req_candidate[25:22];
+            chosen_hpa = req_candidate[71:26];
+            chosen_poison = 1'b0;
+        end
+    end
 
     // Selected message
     reg [1:0] pick_class;
@@ -449,12 +552,12 @@ module hdm_ingress #(
     reg pick_poison;
 
     always @(*) begin
-        pick_class = CLASS_READ;
-        pick_meta = 2'd0;
-        pick_tag = 16'd0;
-        pick_ld = 4'd0;
-        pick_hpa = 46'd0;
-        pick_poison = 1'b0;
+        pick_class = chosen_class;
+        pick_meta = chosen_meta;
+        pick_tag = chosen_tag;
+        pick_ld = chosen_ld;
+        pick_hpa = chosen_hpa;
+        pick_poison = chosen_poison;
         if (grant_replay) begin
             pick_class = replay_slot_class;
             pick_meta = replay_slot_meta;
@@ -462,36 +565,17 @@ module hdm_ingress #(
             pick_ld = replay_slot_ld;
             pick_hpa = {12'd0, replay_slot_line};
             pick_poison = replay_slot_poison;
-        end else if (grant_conflict) begin
-            pick_class = CLASS_CONFLICT;
-            pick_meta = conflict_meta;
-            pick_tag = conflict_candidate[21:6];
-            pick_ld = conflict_candidate[25:22];
-            pick_hpa = conflict_candidate[71:26];
-        end else if (grant_req) begin
-            pick_class = req_class;
-            pick_meta = req_meta;
-            pick_tag = req_candidate[21:6];
-            pick_ld = req_candidate[25:22];
-            pick_hpa = req_candidate[71:26];
-        end else if (grant_rwd) begin
-            pick_class = CLASS_WRITE;
-            pick_meta = rwd_meta;
-            pick_tag = rwd_candidate[21:6];
-            pick_ld = rwd_candidate[25:22];
-            pick_hpa = rwd_candidate[71:26];
-            pick_poison = rwd_candidate[72];
         end
     end
 
-    wire pick_valid = grant_replay || grant_conflict || grant_req || grant_rwd;
-    wire pick_lookup = pick_valid && lookup_of(pick_class, pick_meta);
     wire pick_new = grant_conflict || grant_req || grant_rwd;
+    wire pick_valid = grant_replay || pick_new;
+    wire pick_lookup = pick_valid && lookup_of(pick_class, pick_meta);
 
     // A replay keeps the DPA found at its first decode and skips the decoder
-    assign arb_valid = pick_valid && !grant_replay;
-    assign arb_hpa = pick_hpa;
-    assign arb_ld = pick_ld;
+    assign arb_valid = pick_new;
+    assign arb_hpa = chosen_hpa;
+    assign arb_ld = chosen_ld;
     assign arb_lookup_bank = pick_lookup ? (4'b0001 << pick_hpa[7:6]) : 4'b0000;
 
     // Message stages 1 to 4

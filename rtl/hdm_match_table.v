@@ -107,8 +107,10 @@ module hdm_match_table #(
     input bisnp_room,
 
     output reg [6:0] table_used,
-    output reg [6:0] table_req_used,
-    output reg [4:0] bi_used,
+    output [6:0] table_count,
+    output [6:0] request_count,
+    output [6:0] bi_count,
+    output reg birsp_freed,
     output reg [4:0] bi_pending,
     output decode_miss,
     output [51:6] decode_miss_hpa,
@@ -896,9 +898,10 @@ module hdm_match_table #(
         end
     end
 
-    // Counts for admission and STATUS, one cycle behind the entries. The
-    // entry count takes this edge's completion frees at once, because an
-    // extra cycle there would raise the table's overhead for writes.
+    // Counts for admission and STATUS. The admission registers its room
+    // flags from the counts of this cycle and corrects them with the frees
+    // registered at this edge, so it sees a completion free at once, because
+    // an extra cycle there would raise the table's overhead for writes.
     // Allocations stay covered by the ingress stage flags.
     // Count set bits by a tree of adders
     function [6:0] ones;
@@ -934,16 +937,18 @@ module hdm_match_table #(
             held_bi[e] = is_held_req[e] && meta_bits[2*e +: 2] != 2'd0;
     end
 
+    assign table_count = valid_count;
+    assign request_count = ones(is_pending | is_held_req);
+    assign bi_count = ones(is_pending | held_bi);
+
     always @(posedge clk) begin
         if (rst) begin
             table_used <= 7'd0;
-            table_req_used <= 7'd0;
-            bi_used <= 5'd0;
+            birsp_freed <= 1'b0;
             bi_pending <= 5'd0;
         end else begin
             table_used <= (cpl_take && birsp_match) ? valid_count - 7'd2 : (cpl_take || birsp_match) ? valid_count - 7'd1 : valid_count;
-            table_req_used <= ones(is_pending | is_held_req);
-            bi_used <= ones(is_pending | held_bi);
+            birsp_freed <= birsp_match;
             bi_pending <= ones(is_pending);
         end
     end

@@ -122,22 +122,45 @@ module hdm_sf_bank (
         set_s3 <= sram_addr;
     end
 
+    // Compare the queued sets with the set being looked up a cycle early.
+    // The slot that the stage-4 lookup writes at this edge is compared at
+    // its new set.
+    reg [WBQ_DEPTH-1:0] slot_same_set;
+    integer slot_index;
+
+    always @(posedge clk) begin
+        for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1)
+            slot_same_set[slot_index] <= ((lookup_s4 && wbq_write_pointer == slot_index) ? set_s4 : wbq_set[slot_index]) == sram_addr;
+    end
+
     // Same-set bypass: the newest queued update wins, then the set being
     // written, then the macro
+    reg [WBQ_DEPTH-1:0] slot_hit;
+    reg [WBQ_DEPTH-1:0] slot_newest;
+    reg [1:0] slot_age [0:WBQ_DEPTH-1];
+    reg [127:0] queued_ways;
     reg [127:0] ways;
-    integer age;
-    integer position;
+    integer newer;
 
     always @(*) begin
-        ways = sram_rdata;
-        if (sram_we && sram_addr == set_s3)
-            ways = sram_wdata;
-        for (age = 0; age < WBQ_DEPTH; age = age + 1) begin
-            position = (wbq_read_pointer + age) % WBQ_DEPTH;
-            if (age < wbq_count && wbq_set[position] == set_s3) begin
-                ways = wbq_data[position];
-            end
+        for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1) begin
+            slot_age[slot_index] = slot_index - wbq_read_pointer;
+            slot_hit[slot_index] = slot_age[slot_index] < wbq_count && slot_same_set[slot_index];
         end
+        queued_ways = 128'd0;
+        for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1) begin
+            slot_newest[slot_index] = slot_hit[slot_index];
+            for (newer = 0; newer < WBQ_DEPTH; newer = newer + 1)
+                if (slot_hit[newer] && slot_age[newer] > slot_age[slot_index])
+                    slot_newest[slot_index] = 1'b0;
+            queued_ways = queued_ways | (wbq_data[slot_index] & {128{slot_newest[slot_index]}});
+        end
+        if (|slot_hit)
+            ways = queued_ways;
+        else if (sram_we && sram_addr == set_s3)
+            ways = sram_wdata;
+        else
+            ways = sram_rdata;
     end
 
     // Tag compare and way select

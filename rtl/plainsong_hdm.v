@@ -266,17 +266,19 @@ module plainsong_hdm #(
     wire data_release;
     wire [575:0] release_data;
     wire [6:0] table_used;
-    wire [6:0] table_req_used;
-    wire [4:0] bi_used;
+    wire [6:0] table_count;
+    wire [6:0] request_count;
+    wire [6:0] bi_count;
+    wire birsp_freed;
     wire [4:0] bi_pending;
     wire [4:0] bi_cap;
     wire [1:0] subq_space;
     wire [1:0] wd_space;
     wire [4:1] subq_ahead;
     wire [4:1] wd_ahead;
-    wire [4:0] ndr_free;
+    wire [4:0] ndr_free_next;
     wire [11:0] wbq_free;
-    wire [2:0] tracker_free;
+    wire [2:0] tracker_free_next;
     wire pipeline_busy;
     wire dec_valid_d;
     wire [39:6] dec_dpa_d;
@@ -365,17 +367,19 @@ module plainsong_hdm #(
         .s4_poison(s4_poison),
         .data_release(data_release),
         .release_data(release_data),
-        .table_used(table_used),
-        .table_req_used(table_req_used),
-        .bi_used(bi_used),
+        .table_count(table_count),
+        .request_count(request_count),
+        .bi_count(bi_count),
+        .cpl_done(cpl_done),
+        .birsp_freed(birsp_freed),
         .bi_cap(bi_cap),
         .subq_space(subq_space),
         .wd_space(wd_space),
         .subq_ahead(subq_ahead),
         .wd_ahead(wd_ahead),
-        .ndr_free(ndr_free),
+        .ndr_free_next(ndr_free_next),
         .wbq_free(wbq_free),
-        .tracker_free(tracker_free)
+        .tracker_free_next(tracker_free_next)
     );
 
     // Register file and AHB-Lite slave
@@ -757,8 +761,10 @@ module plainsong_hdm #(
         .rev_due(rev_due),
         .bisnp_room(bisnp_room),
         .table_used(table_used),
-        .table_req_used(table_req_used),
-        .bi_used(bi_used),
+        .table_count(table_count),
+        .request_count(request_count),
+        .bi_count(bi_count),
+        .birsp_freed(birsp_freed),
         .bi_pending(bi_pending),
         .decode_miss(decode_miss),
         .decode_miss_hpa(decode_miss_hpa),
@@ -858,8 +864,8 @@ module plainsong_hdm #(
         .wd_space(wd_space),
         .subq_ahead(subq_ahead),
         .wd_ahead(wd_ahead),
-        .ndr_free(ndr_free),
-        .tracker_free(tracker_free),
+        .ndr_free_next(ndr_free_next),
+        .tracker_free_next(tracker_free_next),
         .stray_cpl(stray_cpl),
         .busy(egress_busy),
         .s2m_busy(s2m_busy)
