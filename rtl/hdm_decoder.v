@@ -292,9 +292,14 @@ module hdm_decoder (
     wire [26:0] sum = {operand, 1'b1} + {selected_quotient, carry};
     wire [25:0] upper = sum[26:1];
 
-    // carry the remainder into the low part
+    // Divide the low part for each remainder that the high part may leave,
+    // so that only a three-way select waits for the window terms
     wire [137:0] low_residue = suffix_mod3({24'd0, low1});
-    wire [21:0] lower = three1 ? low_div3(low1, low_residue[68:0], remainder) : low1;
+    wire [21:0] lower_by_0 = low_div3(low1, low_residue[68:0], 3'b001);
+    wire [21:0] lower_by_1 = low_div3(low1, low_residue[68:0], 3'b010);
+    wire [21:0] lower_by_2 = low_div3(low1, low_residue[68:0], 3'b100);
+    wire [21:0] lower_three = ({22{remainder[0]}} & lower_by_0) | ({22{remainder[1]}} & lower_by_1) | ({22{remainder[2]}} & lower_by_2);
+    wire [21:0] lower = three1 ? lower_three : low1;
 
     // divide by the power of two and put back the offset within the granule
     wire [47:0] quotient = {upper, lower} >> k1;
