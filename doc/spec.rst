@@ -465,10 +465,11 @@ entry into the victim's pending back-invalidate.
 
 A BISnp for a victim line waits while a held write to that line exists. The
 victim's HPA and ld come from the decoder's reverse path (DPA and window index
-back to HPA), which is pipelined and feeds the BISnp queue. The table reads
-its queued entry in two registered steps before that path, so with room and a
-credit the BISnp is on s2m_bisnp six cycles after the decision edge that
-queues it.
+back to HPA), which is pipelined and feeds the BISnp queue. The table
+registers an entry once more before it joins its BISnp queue, and reads the
+queued entry in two registered steps before that path, so with room and a
+credit the BISnp is on s2m_bisnp seven cycles after the decision edge that
+makes it ready.
 
 A replay is also chosen a cycle ahead. The table registers its choice and
 sends the entry's fields to the replay entry at the next edge.

@@ -129,8 +129,14 @@ module hdm_match_table #(
     localparam BISNP_DEPTH = 16;
 
     // Entry fields
-    reg [MT_DEPTH-1:0] valid;
-    reg [2*MT_DEPTH-1:0] kind;
+    // The kind is kept one-hot, one flag for each kind, so that no decode
+    // stands between the flags and the decision. An entry is valid while
+    // one of its flags is set.
+    reg [MT_DEPTH-1:0] is_write;
+    reg [MT_DEPTH-1:0] is_pending;
+    reg [MT_DEPTH-1:0] is_held_req;
+    reg [MT_DEPTH-1:0] is_held_write;
+    wire [MT_DEPTH-1:0] valid = is_write | is_pending | is_held_req | is_held_write;
     reg [34*MT_DEPTH-1:0] line_bits;
     reg [16*MT_DEPTH-1:0] tag_bits;
     reg [4*MT_DEPTH-1:0] ld_bits;
@@ -158,22 +164,7 @@ module hdm_match_table #(
     reg [MT_DEPTH-1:0] bisnp_ready;
     reg [MT_DEPTH-1:0] bisnp_sent;
 
-    // Kind vectors
-    reg [MT_DEPTH-1:0] is_write;
-    reg [MT_DEPTH-1:0] is_pending;
-    reg [MT_DEPTH-1:0] is_held_req;
-    reg [MT_DEPTH-1:0] is_held_write;
     integer e;
-
-    always @(*) begin
-        for (e = 0; e < MT_DEPTH; e = e + 1) begin
-            is_write[e] = valid[e] && kind[2*e +: 2] == KIND_WRITE;
-            is_pending[e] = valid[e] && kind[2*e +: 2] == KIND_PENDING;
-            is_held_req[e] = valid[e] && kind[2*e +: 2] == KIND_HELD_REQ;
-            is_held_write[e] = valid[e] && kind[2*e +: 2] == KIND_HELD_WRITE;
-        end
-    end
-
     wire [MT_DEPTH-1:0] is_held = is_held_req | is_held_write;
 
     // One-hot of the lowest set bit, from a parallel prefix OR of the bits
@@ -603,16 +594,37 @@ module hdm_match_table #(
     end
 
     wire release_push = |pending_release;
-    wire [5:0] release_entry = encode(pending_release);
     wire create_push = pending_create && !victim_waits;
     wire bisnp_pop = (bisnp_count != 5'd0) && bisnp_room;
     wire [5:0] bisnp_head = bisnp_queue[bisnp_read_pointer];
 
+    // Register the entries that become ready before they join the queue,
+    // so that the queue's pointers and slots are not behind the decision
+    reg create_queued;
+    reg release_queued;
+    reg [5:0] created_entry;
+    reg [5:0] released_entry;
+
     always @(posedge clk) begin
-        if (create_push)
-            bisnp_queue[bisnp_write_pointer] <= pending_new;
-        if (release_push)
-            bisnp_queue[bisnp_write_pointer + create_push] <= release_entry;
+        if (rst) begin
+            create_queued <= 1'b0;
+            release_queued <= 1'b0;
+        end else begin
+            create_queued <= create_push;
+            release_queued <= release_push;
+        end
+    end
+
+    always @(posedge clk) begin
+        created_entry <= pending_new;
+        released_entry <= encode(pending_release);
+    end
+
+    always @(posedge clk) begin
+        if (create_queued)
+            bisnp_queue[bisnp_write_pointer] <= created_entry;
+        if (release_queued)
+            bisnp_queue[bisnp_write_pointer + create_queued] <= released_entry;
     end
 
     always @(posedge clk) begin
@@ -621,9 +633,9 @@ module hdm_match_table #(
             bisnp_read_pointer <= 4'd0;
             bisnp_count <= 5'd0;
         end else begin
-            bisnp_write_pointer <= bisnp_write_pointer + create_push + release_push;
+            bisnp_write_pointer <= bisnp_write_pointer + create_queued + release_queued;
             bisnp_read_pointer <= bisnp_read_pointer + bisnp_pop;
-            bisnp_count <= bisnp_count + create_push + release_push - bisnp_pop;
+            bisnp_count <= bisnp_count + create_queued + release_queued - bisnp_pop;
         end
     end
 
@@ -656,7 +668,7 @@ module hdm_match_table #(
         end
     end
 
-    assign rev_due = (bisnp_count != 5'd0) || create_push || release_push || rev_issue;
+    assign rev_due = (bisnp_count != 5'd0) || create_queued || release_queued || rev_issue;
 
     // Replay choice
     reg [MT_DEPTH-1:0] eligible;
@@ -751,17 +763,12 @@ module hdm_match_table #(
     always @(posedge clk) begin
         for (e = 0; e < MT_DEPTH; e = e + 1) begin
             if (allocate && allocate_mask[e]) begin
-                kind[2*e +: 2] <= allocate_kind;
                 invalidate[e] <= is_inv_class;
                 poison[e] <= s4_poison;
                 pred[6*e +: 6] <= new_pred;
                 wait_index[6*e +: 6] <= pending_create ? victim_write_tail : write_entry;
                 pending_index[6*e +: 6] <= pending_entry;
             end
-
-            // a replayed write goes
-            if (write_goes && self[e])
-                kind[2*e +: 2] <= KIND_WRITE;
 
             // link updates
             if (append_valid && append_mask[e])
@@ -781,7 +788,10 @@ module hdm_match_table #(
     // Entry state flags
     always @(posedge clk) begin
         if (rst) begin
-            valid <= {MT_DEPTH{1'b0}};
+            is_write <= {MT_DEPTH{1'b0}};
+            is_pending <= {MT_DEPTH{1'b0}};
+            is_held_req <= {MT_DEPTH{1'b0}};
+            is_held_write <= {MT_DEPTH{1'b0}};
             replaying <= {MT_DEPTH{1'b0}};
             wait_valid <= {MT_DEPTH{1'b0}};
             pending_valid <= {MT_DEPTH{1'b0}};
@@ -805,8 +815,12 @@ module hdm_match_table #(
                     bisnp_ready[e] <= 1'b1;
 
                 // free
-                if (freed_now[e])
-                    valid[e] <= 1'b0;
+                if (freed_now[e]) begin
+                    is_write[e] <= 1'b0;
+                    is_pending[e] <= 1'b0;
+                    is_held_req[e] <= 1'b0;
+                    is_held_write[e] <= 1'b0;
+                end
 
                 // start a replay
                 if (replay_choose && replay_pick[e])
@@ -842,6 +856,8 @@ module hdm_match_table #(
 
                 // a replayed write goes
                 if (write_goes && self[e]) begin
+                    is_write[e] <= 1'b1;
+                    is_held_write[e] <= 1'b0;
                     replaying[e] <= 1'b0;
                     head[e] <= 1'b0;
                     next_valid[e] <= 1'b0;
@@ -852,7 +868,10 @@ module hdm_match_table #(
 
                 // whole entry written
                 if (allocate && allocate_mask[e]) begin
-                    valid[e] <= 1'b1;
+                    is_write[e] <= allocate_kind == KIND_WRITE;
+                    is_pending[e] <= allocate_kind == KIND_PENDING;
+                    is_held_req[e] <= allocate_kind == KIND_HELD_REQ;
+                    is_held_write[e] <= allocate_kind == KIND_HELD_WRITE;
                     if (renew)
                         gen[e] <= !gen[e];
                     replaying[e] <= 1'b0;
@@ -954,7 +973,8 @@ module hdm_match_table #(
     end
 
     assign writes_in_flight = |is_write;
-    assign busy = (|valid) || line_s3_valid || line_s4_valid || (bisnp_count != 5'd0) || rev_issue || replay_chosen_valid
+    assign busy = (|valid) || line_s3_valid || line_s4_valid || (bisnp_count != 5'd0) || create_queued || release_queued
+        || rev_issue || replay_chosen_valid
         || birsp_valid || cpl_check_valid;
 
 endmodule
