@@ -30,10 +30,10 @@ module hdm_match_table #(
     input [7:0] sf_allocate_way,
     input [95:0] sf_victim_tag,
     input [11:0] sf_victim_window,
-    output [3:0] sf_update_valid,
+    output reg [3:0] sf_update_valid,
     output [1:0] sf_update_way,
     output [31:0] sf_update_value,
-    output sf_update_evict,
+    output reg sf_update_evict,
 
     input extent_valid,
     input [1:0] extent_subchannel,
@@ -407,10 +407,20 @@ module hdm_match_table #(
     wire [1:0] filter_update_way = (allocating && !filter_hit) ? filter_way : filter_hit_way;
     wire [31:0] filter_update_value = removing ? 32'd0 : {3'd0, window_s4, wanted_state, line_s4[39:16]};
 
-    assign sf_update_valid = filter_update ? s4_bank : 4'b0000;
     assign sf_update_way = filter_update_way;
     assign sf_update_value = filter_update_value;
-    assign sf_update_evict = evicting;
+
+    // Register the update for the banks, which count it a cycle after its
+    // set entered their queue
+    always @(posedge clk) begin
+        if (rst) begin
+            sf_update_valid <= 4'b0000;
+            sf_update_evict <= 1'b0;
+        end else begin
+            sf_update_valid <= filter_update ? s4_bank : 4'b0000;
+            sf_update_evict <= evicting;
+        end
+    end
 
     // Entry that this decision writes
     wire [5:0] target = s4_replay ? self_index : free_entry;

@@ -46,7 +46,14 @@ module hdm_sf_bank (
     reg [1:0] wbq_read_pointer;
     reg [2:0] wbq_count;
 
-    assign wbq_free = WBQ_DEPTH - wbq_count;
+    // The decision's update arrives registered, a cycle after its set was
+    // written into the queue. Until the pointers move at the next edge, that
+    // slot counts as the newest queued update, the next set goes to the slot
+    // after it, and the victim pointer has moved on.
+    wire [1:0] write_slot = wbq_write_pointer + update_valid;
+    wire [2:0] queued = wbq_count + update_valid;
+
+    assign wbq_free = WBQ_DEPTH - queued;
 
     // SRAM inputs. Out of reset they write set 0, so the clear starts at
     // the edge on which the reset stage releases.
@@ -130,7 +137,7 @@ module hdm_sf_bank (
 
     always @(posedge clk) begin
         for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1)
-            slot_same_set[slot_index] <= ((lookup_s4 && wbq_write_pointer == slot_index) ? set_s4 : wbq_set[slot_index]) == sram_addr;
+            slot_same_set[slot_index] <= ((lookup_s4 && write_slot == slot_index) ? set_s4 : wbq_set[slot_index]) == sram_addr;
     end
 
     // Same-set bypass: the newest queued update wins, then the set being
@@ -145,7 +152,7 @@ module hdm_sf_bank (
     always @(*) begin
         for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1) begin
             slot_age[slot_index] = slot_index - wbq_read_pointer;
-            slot_hit[slot_index] = slot_age[slot_index] < wbq_count && slot_same_set[slot_index];
+            slot_hit[slot_index] = slot_age[slot_index] < queued && slot_same_set[slot_index];
         end
         queued_ways = 128'd0;
         for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1) begin
@@ -190,7 +197,8 @@ module hdm_sf_bank (
         end
     end
 
-    wire [1:0] chosen = (&way_valid) ? victim_pointer : lowest_free;
+    wire [1:0] victim_way = victim_pointer + (update_valid && update_evict);
+    wire [1:0] chosen = (&way_valid) ? victim_way : lowest_free;
     wire [31:0] hit_entry = ways[32*lowest_hit +: 32];
     wire [31:0] chosen_entry = ways[32*chosen +: 32];
 
@@ -228,8 +236,8 @@ module hdm_sf_bank (
     // moves the write pointer.
     always @(posedge clk) begin
         if (lookup_s4) begin
-            wbq_set[wbq_write_pointer] <= set_s4;
-            wbq_data[wbq_write_pointer] <= updated_ways;
+            wbq_set[write_slot] <= set_s4;
+            wbq_data[write_slot] <= updated_ways;
         end
     end
 
@@ -250,6 +258,6 @@ module hdm_sf_bank (
         end
     end
 
-    assign busy = select_s1 || lookup_s2 || lookup_s3 || sram_ce || clearing || update_valid || (wbq_count != 3'd0);
+    assign busy = select_s1 || lookup_s2 || lookup_s3 || lookup_s4 || sram_ce || clearing || update_valid || (wbq_count != 3'd0);
 
 endmodule
