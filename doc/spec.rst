@@ -640,11 +640,12 @@ few micrometres of y = 47 um (see Floorplan), so the spine runs at that height.
        access is pending, or an S2M queue is not empty
    * - u_gate_match
      - hdm_match_table
-     - an entry is valid or a lookup is in stages 3 to 5
+     - an entry is valid, a message waits for admission or is in stages 1
+       to 5
    * - u_gate_sf0 to u_gate_sf3
      - one hdm_sf_bank each, with its SRAM clock
-     - the bank's select is set in any stage in flight, its write-back queue
-       is not empty, or the clear runs
+     - a waiting message may look the bank up, its select is set in any stage
+       in flight, its write-back queue is not empty, or the clear runs
    * - u_gate_park
      - hdm_park_buffer
      - a held write is being written, parked or read out
@@ -660,10 +661,13 @@ hundred flops against many thousands, so by this count the share behind a gate
 is far above the specification's 85%. Note that the link holds its unused
 credits while idle, so u_gate_ingress stays open whenever credits are out.
 
-A bank's select is registered at edge 1 in the flop beside its gate, which
-opens the gate for edge 2. The select is carried through the bank's stages
-locally at edges 2, 3 and 4, so the gate also passes edges 3, 4 and 5, when the
-SRAM and the compare registers are clocked.
+A bank's gate opens for edge 2 on every waiting message that may look the
+bank up, because the enable cannot wait for the grant. The select itself is
+registered at edge 1 in the ingress and crosses to the bank in stage 1,
+beside the decoder's address. It is carried through the bank's stages locally
+at edges 2, 3 and 4, so the gate also passes edges 3, 4 and 5, when the SRAM
+and the compare registers are clocked. The park-buffer, match-table and
+egress gates likewise open on a waiting message rather than on the grant.
 
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -693,10 +697,10 @@ about 140 ps, inside its 150 ps segment. The 30 ps left under the target is
 margin. The trial clock tree on the first placed netlist will give the
 insertion delay and skew of each region with the gated-flop share.
 
-The enable and select flops sit on the spine, so their clock arrives about 130
-ps (gate plus the tree below it) before that of the gated flops that feed them.
-The path from the arbiter to a bank's select flop, a wire of up to about 250
-um, therefore has about 840 ps instead of 970 ps. Paths the other way, from an
+The enable flops sit on the spine, so their clock arrives about 130 ps (gate
+plus the tree below it) before that of the gated flops that feed them. The
+path from the waiting messages to a bank's enable flop, a wire of up to about
+250 um, therefore has about 840 ps instead of 970 ps. Paths the other way, from an
 ungated flop into a gated one, need about 130 ps more delay to meet hold, which
 hold repair adds. Every enable must meet its clock-gating check.
 

@@ -30,7 +30,8 @@ module hdm_ingress #(
     output arb_valid,
     output [51:6] arb_hpa,
     output [3:0] arb_ld,
-    output [3:0] arb_lookup_bank,
+    output reg [3:0] lookup_select,
+    output [3:0] lookup_due,
 
     input bubble_request,
     output reg s1_bubble,
@@ -576,7 +577,22 @@ module hdm_ingress #(
     assign arb_valid = pick_new;
     assign arb_hpa = chosen_hpa;
     assign arb_ld = chosen_ld;
-    assign arb_lookup_bank = pick_lookup ? (4'b0001 << pick_hpa[7:6]) : 4'b0000;
+    wire [3:0] arb_lookup_bank = pick_lookup ? (4'b0001 << pick_hpa[7:6]) : 4'b0000;
+
+    // Register each bank's select here and let it cross to the bank in
+    // stage 1, beside the decoder's address. The bank's gate opens a cycle
+    // earlier for every message that waits and may look the bank up, which
+    // does not wait for the grant.
+    always @(posedge clk_free) begin
+        if (rst)
+            lookup_select <= 4'b0000;
+        else
+            lookup_select <= arb_lookup_bank;
+    end
+
+    assign lookup_due = ((replay_valid && lookup_of(replay_slot_class, replay_slot_meta)) ? (4'b0001 << replay_bank) : 4'b0000)
+        | ((req_candidate_valid && lookup_of(req_class, req_meta)) ? (4'b0001 << req_bank) : 4'b0000)
+        | (rwd_candidate_valid ? (4'b0001 << rwd_bank) : 4'b0000);
 
     // Message stages 1 to 4
     reg [1:0] s1_class;
@@ -756,7 +772,11 @@ module hdm_ingress #(
     end
 
     // Clock needed next cycle
-    assign pipeline_busy = pick_valid || (stage_valid != 5'd0);
+    // A waiting message stands for the one that may be admitted, so that
+    // the gates do not wait for the grant
+    wire waiting = replay_valid || conflict_candidate_valid || req_candidate_valid || rwd_candidate_valid;
+
+    assign pipeline_busy = waiting || (stage_valid != 5'd0);
 
     assign busy = (link_req_credits != 4'd0) || (link_rwd_credits != 4'd0) || (link_birsp_credits != 3'd0)
         || req_port_valid || rwd_port_valid || birsp_valid

@@ -2,10 +2,9 @@
 
 module hdm_sf_bank (
     input clk,
-    input clk_free,
     input rst,
 
-    input select_next,
+    input select,
     input lookup_valid,
     input [39:8] lookup_dpa,
 
@@ -28,16 +27,6 @@ module hdm_sf_bank (
 );
 
     localparam WBQ_DEPTH = 4;
-
-    // Select beside the gate, on the free-running clock
-    reg select_s1;
-
-    always @(posedge clk_free) begin
-        if (rst)
-            select_s1 <= 1'b0;
-        else
-            select_s1 <= select_next;
-    end
 
     // Write-back queue of whole sets
     reg [7:0] wbq_set [0:WBQ_DEPTH-1];
@@ -76,7 +65,7 @@ module hdm_sf_bank (
     // A decode miss still reads its set, so that the adder behind the
     // decoder's overflow check stays off the SRAM address path. Its update
     // is never counted, because the decision drops it.
-    wire lookup = select_s1 && lookup_valid;
+    wire lookup = select && lookup_valid;
     wire drain = !lookup && !clearing && wbq_count != 3'd0;
 
     always @(posedge clk) begin
@@ -258,6 +247,6 @@ module hdm_sf_bank (
         end
     end
 
-    assign busy = select_s1 || lookup_s2 || lookup_s3 || lookup_s4 || sram_ce || clearing || update_valid || (wbq_count != 3'd0);
+    assign busy = select || lookup_s2 || lookup_s3 || lookup_s4 || sram_ce || clearing || update_valid || (wbq_count != 3'd0);
 
 endmodule

@@ -236,7 +236,8 @@ module plainsong_hdm #(
     wire arb_valid;
     wire [51:6] arb_hpa;
     wire [3:0] arb_ld;
-    wire [3:0] arb_lookup_bank;
+    wire [3:0] lookup_select;
+    wire [3:0] lookup_due;
     wire bubble_request;
     wire s1_bubble;
     wire s1_park_read;
@@ -327,7 +328,8 @@ module plainsong_hdm #(
         .arb_valid(arb_valid),
         .arb_hpa(arb_hpa),
         .arb_ld(arb_ld),
-        .arb_lookup_bank(arb_lookup_bank),
+        .lookup_select(lookup_select),
+        .lookup_due(lookup_due),
         .bubble_request(bubble_request),
         .s1_bubble(s1_bubble),
         .s1_park_read(s1_park_read),
@@ -532,9 +534,8 @@ module plainsong_hdm #(
 
     hdm_sf_bank u_sf_bank0 (
         .clk(clk_sf[0]),
-        .clk_free(clk_root),
         .rst(reset_sf[0]),
-        .select_next(arb_lookup_bank[0]),
+        .select(lookup_select[0]),
         .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[0]),
@@ -555,9 +556,8 @@ module plainsong_hdm #(
 
     hdm_sf_bank u_sf_bank1 (
         .clk(clk_sf[1]),
-        .clk_free(clk_root),
         .rst(reset_sf[1]),
-        .select_next(arb_lookup_bank[1]),
+        .select(lookup_select[1]),
         .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[1]),
@@ -578,9 +578,8 @@ module plainsong_hdm #(
 
     hdm_sf_bank u_sf_bank2 (
         .clk(clk_sf[2]),
-        .clk_free(clk_root),
         .rst(reset_sf[2]),
-        .select_next(arb_lookup_bank[2]),
+        .select(lookup_select[2]),
         .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[2]),
@@ -601,9 +600,8 @@ module plainsong_hdm #(
 
     hdm_sf_bank u_sf_bank3 (
         .clk(clk_sf[3]),
-        .clk_free(clk_root),
         .rst(reset_sf[3]),
-        .select_next(arb_lookup_bank[3]),
+        .select(lookup_select[3]),
         .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[3]),
@@ -872,16 +870,16 @@ module plainsong_hdm #(
     );
 
     // Gate enables, registered beside each gate, so every term asks for the
-    // clock one edge ahead. A bank's gate follows its select from stage 0,
-    // so it passes edge 2 for the bank's address flops. Pulses into the
-    // ingress region are covered by the terms of their sources: decode_miss
-    // by the stage flags in ingress_busy, birsp_error by the BIRsp port, the
-    // registered stray count by the completion ports in s2m_busy,
-    // rev_valid by rev_due, and a replay by replay_due.
+    // clock one edge ahead. A bank's gate follows the waiting messages that
+    // may look it up, so it passes edge 2 for the bank's address flops.
+    // Pulses into the ingress region are covered by the terms of their
+    // sources: decode_miss by the stage flags in ingress_busy, birsp_error by
+    // the BIRsp port, the registered stray count by the completion ports in
+    // s2m_busy, rev_valid by rev_due, and a replay by replay_due.
     always @(posedge clk_root) begin
         enable_ingress <= reset_ingress || ingress_busy || regs_active || s2m_busy || rev_due || rev_valid || replay_due || ext_req;
         enable_match <= reset_match || pipeline_busy || match_busy || birsp_valid || cpl_check_valid;
-        enable_sf <= reset_sf | arb_lookup_bank | sf_busy;
+        enable_sf <= reset_sf | lookup_due | sf_busy;
         enable_park <= reset_park || pipeline_busy || park_busy;
         enable_egress <= reset_egress || pipeline_busy || egress_busy || extent_busy || ext_req;
     end
