@@ -204,6 +204,24 @@ module hdm_ingress #(
         end
     end
 
+    // Keep a flag for each of these counts that is zero, so that the
+    // arbiter's choice does not wait for a compare
+    reg [7:0] rwd_ahead_none;
+    reg rwd_none_waiting;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rwd_ahead_none <= 8'hFF;
+        end else begin
+            for (ahead_slot = 0; ahead_slot < 8; ahead_slot = ahead_slot + 1) begin
+                if (req_to_slot && free_slot == ahead_slot)
+                    rwd_ahead_none[ahead_slot] <= rwd_ahead_port == 4'd0;
+                else if (grant_rwd && rwd_ahead[ahead_slot] != 4'd0)
+                    rwd_ahead_none[ahead_slot] <= rwd_ahead[ahead_slot] == 4'd1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             req_slot_used <= 8'd0;
@@ -220,7 +238,7 @@ module hdm_ingress #(
     // Req and BIConflict candidates, the queue bypassed when empty
     wire req_candidate_valid = req_order_not_empty || (req_port_valid && !req_port_conflict);
     wire [71:0] req_candidate = req_order_not_empty ? req_slot[req_order_head] : req_port;
-    wire [3:0] req_candidate_ahead = req_order_not_empty ? rwd_ahead[req_order_head] : rwd_waiting;
+    wire req_candidate_first = req_order_not_empty ? rwd_ahead_none[req_order_head] : rwd_none_waiting;
     wire conflict_candidate_valid = conflict_order_not_empty || (req_port_valid && req_port_conflict);
     wire [71:0] conflict_candidate = conflict_order_not_empty ? req_slot[conflict_order_head] : req_port;
 
@@ -248,6 +266,7 @@ module hdm_ingress #(
             rwd_admit_pointer <= 4'd0;
             rwd_release_pointer <= 4'd0;
             rwd_waiting <= 4'd0;
+            rwd_none_waiting <= 1'b1;
             rwd_occupied <= 4'd0;
         end else begin
             if (rwd_port_valid)
@@ -257,14 +276,15 @@ module hdm_ingress #(
             if (data_release)
                 rwd_release_pointer <= (rwd_release_pointer == RWD_SLOTS - 1) ? 4'd0 : rwd_release_pointer + 4'd1;
             rwd_waiting <= rwd_waiting + rwd_port_valid - grant_rwd;
+            rwd_none_waiting <= rwd_waiting + rwd_port_valid - grant_rwd == 4'd0;
             rwd_occupied <= rwd_occupied + rwd_port_valid - data_release;
         end
     end
 
     assign release_data = rwd_payload[rwd_release_pointer];
 
-    wire rwd_candidate_valid = (rwd_waiting != 4'd0) || rwd_port_valid;
-    wire [72:0] rwd_candidate = (rwd_waiting != 4'd0) ? rwd_header[rwd_admit_pointer] : rwd_port;
+    wire rwd_candidate_valid = !rwd_none_waiting || rwd_port_valid;
+    wire [72:0] rwd_candidate = !rwd_none_waiting ? rwd_header[rwd_admit_pointer] : rwd_port;
 
     // Replay entry
     reg replay_valid;
@@ -486,7 +506,7 @@ module hdm_ingress #(
     // because the write-back that frees it may be behind it.
     reg conflict_passed;
     reg req_passed;
-    wire req_first = req_candidate_valid && req_candidate_ahead == 4'd0;
+    wire req_first = req_candidate_valid && req_candidate_first;
     wire others_waiting = req_candidate_valid || rwd_candidate_valid;
     wire address_conflict = conflict_candidate_valid && !(conflict_passed && others_waiting);
     wire address_req = !address_conflict && req_first && !(req_passed && rwd_candidate_valid);
