@@ -271,6 +271,7 @@ module plainsong_hdm #(
     wire [6:0] request_count;
     wire [6:0] bi_count;
     wire birsp_freed;
+    wire cpl_done;
     wire [4:0] bi_pending;
     wire [4:0] bi_cap;
     wire [1:0] subq_space;
@@ -656,7 +657,6 @@ module plainsong_hdm #(
     wire [5:0] cpl_wtag;
     wire cpl_gen;
     wire ndr_spare;
-    wire cpl_done;
     wire [5:0] cpl_done_wtag;
     wire [15:0] cpl_tag;
     wire [3:0] cpl_ld;
