@@ -251,6 +251,13 @@ module hdm_match_table #(
         end
     endfunction
 
+    // Victim fields written a cycle after the decision
+    reg fix_valid;
+    reg [MT_DEPTH-1:0] fix_mask;
+    reg [23:0] fix_tag;
+    reg [2:0] fix_window;
+    reg [3:0] fix_ld;
+
     // Stage 3: line address from the decoder
     reg line_s3_valid;
     reg line_s3_hit;
@@ -290,7 +297,7 @@ module hdm_match_table #(
     always @(posedge clk) begin
         for (e = 0; e < MT_DEPTH; e = e + 1) begin
             low_match_s4[e] <= valid[e] && line_bits[34*e +: 10] == line_s3[15:6];
-            high_match_s4[e] <= line_bits[34*e + 10 +: 24] == line_s3[39:16];
+            high_match_s4[e] <= ((fix_valid && fix_mask[e]) ? fix_tag : line_bits[34*e + 10 +: 24]) == line_s3[39:16];
         end
         same_line_s4 <= line_s3_valid && line_s4_valid && line_s4 == line_s3;
         same_set_s4 <= line_s4[15:6] == line_s3[15:6];
@@ -748,33 +755,60 @@ module hdm_match_table #(
     wire [MT_DEPTH-1:0] allocate_mask = target_mask;
     wire [1:0] allocate_kind = pending_create ? KIND_PENDING : !hold_new ? KIND_WRITE
         : is_write_class ? KIND_HELD_WRITE : KIND_HELD_REQ;
-    wire [39:6] allocate_line = pending_create ? victim_line : line_s4;
-    wire [2:0] allocate_window = pending_create ? filter_victim_window : window_s4;
-    wire [3:0] allocate_ld = pending_create ? owner_ld : s4_ld;
     wire renew = allocate && !(pending_create && s4_replay);
 
+    // Fill the offered entry's fields on every new message, whether or not
+    // the decision takes the entry, so that these wide writes do not wait
+    // for the decision. An entry's fields are read only while it is valid. A
+    // new pending back-invalidate gets its victim's tag, window and owner at
+    // the next edge instead, and the compare of that cycle takes the
+    // victim's tag for it.
+    wire fill = new_message;
+
     always @(posedge clk) begin
-        for (e = 0; e < MT_DEPTH; e = e + 1)
-            if (allocate && allocate_mask[e]) begin
-                line_bits[34*e +: 34] <= allocate_line;
-                window_bits[3*e +: 3] <= allocate_window;
-                ld_bits[4*e +: 4] <= allocate_ld;
-                tag_bits[16*e +: 16] <= s4_tag;
-                meta_bits[2*e +: 2] <= s4_meta;
-            end
+        if (rst)
+            fix_valid <= 1'b0;
+        else
+            fix_valid <= pending_create;
     end
 
     always @(posedge clk) begin
+        fix_mask <= target_mask;
+        fix_tag <= filter_victim_tag;
+        fix_window <= filter_victim_window;
+        fix_ld <= owner_ld;
+    end
+
+    always @(posedge clk) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1) begin
+            if (fill && free_mask[e]) begin
+                line_bits[34*e +: 34] <= line_s4;
+                window_bits[3*e +: 3] <= window_s4;
+                ld_bits[4*e +: 4] <= s4_ld;
+                tag_bits[16*e +: 16] <= s4_tag;
+                meta_bits[2*e +: 2] <= s4_meta;
+                invalidate[e] <= is_inv_class;
+                poison[e] <= s4_poison;
+            end
+            if (fix_valid && fix_mask[e]) begin
+                line_bits[34*e + 10 +: 24] <= fix_tag;
+                window_bits[3*e +: 3] <= fix_window;
+                ld_bits[4*e +: 4] <= fix_ld;
+            end
+        end
+    end
+
+    // A replayed write's subchannel is written whether or not it goes,
+    // because a held write's subchannel is read only once it goes
+    always @(posedge clk) begin
         for (e = 0; e < MT_DEPTH; e = e + 1)
-            if ((allocate && allocate_mask[e]) || (!allocate && write_goes && self[e]))
+            if ((fill && free_mask[e]) || (deciding && s4_replay && is_write_class && self[e]))
                 channel_bits[2*e +: 2] <= extent_subchannel;
     end
 
     always @(posedge clk) begin
         for (e = 0; e < MT_DEPTH; e = e + 1) begin
             if (allocate && allocate_mask[e]) begin
-                invalidate[e] <= is_inv_class;
-                poison[e] <= s4_poison;
                 pred[6*e +: 6] <= new_pred;
                 wait_index[6*e +: 6] <= pending_create ? victim_write_tail : write_entry;
                 pending_index[6*e +: 6] <= pending_entry;
