@@ -422,16 +422,15 @@ module hdm_ingress #(
     wire tracker_room = tracker_fits[stage_tracker[1]];
 
     // Write-back room of each bank
-    reg [3:0] wbq_room;
+    // Write-back room of each bank, and no lookup into it admitted in the
+    // last cycle, so that lookups into one bank are spaced. The stage-1
+    // selects are lookup_select.
+    reg [3:0] bank_free;
 
     always @(*) begin
         for (bank = 0; bank < 4; bank = bank + 1)
-            wbq_room[bank] = wbq_free[3*bank +: 3] > lookups_ahead[bank] + (stage_lookup[1] && stage_bank[1] == bank);
+            bank_free[bank] = wbq_free[3*bank +: 3] > lookups_ahead[bank] + lookup_select[bank] && !lookup_select[bank];
     end
-
-    // Last admitted lookup, to space lookups into one bank
-    wire last_lookup = stage_valid[1] && stage_lookup[1];
-    wire [1:0] last_bank = stage_bank[1];
 
     function lookup_of;
         input [1:0] message_class;
@@ -465,9 +464,7 @@ module hdm_ingress #(
                 admit_of = 1'b0;
             if (message_class == CLASS_CONFLICT && !tracker_room)
                 admit_of = 1'b0;
-            if (lookup && !wbq_room[bank_select])
-                admit_of = 1'b0;
-            if (lookup && last_lookup && last_bank == bank_select)
+            if (lookup && !bank_free[bank_select])
                 admit_of = 1'b0;
         end
     endfunction
