@@ -362,7 +362,8 @@ module hdm_match_table #(
     wire [MT_DEPTH-1:0] moved_mask = previous_moved_valid ? previous_moved : {MT_DEPTH{1'b0}};
     wire [MT_DEPTH-1:0] ahead_entry = (same_line_s4 && previous_entry_valid) ? previous_entry : {MT_DEPTH{1'b0}};
     wire [MT_DEPTH-1:0] ahead_victim = (previous_victim_valid && previous_victim_on_line) ? previous_victim : {MT_DEPTH{1'b0}};
-    wire [MT_DEPTH-1:0] on_line = ((match_s4 & ~moved_mask) | ahead_entry | ahead_victim) & valid & ~self;
+    // The kind flags below also stand for the valid bit
+    wire [MT_DEPTH-1:0] on_line = ((match_s4 & ~moved_mask) | ahead_entry | ahead_victim) & ~self;
 
     wire [MT_DEPTH-1:0] line_writes = on_line & is_write;
     wire [MT_DEPTH-1:0] line_pending = on_line & is_pending;
@@ -447,8 +448,8 @@ module hdm_match_table #(
     end
 
     wire ahead_on_victim = previous_entry_valid && same_set_s4 && previous_line[39:16] == filter_victim_tag;
-    wire [MT_DEPTH-1:0] victim_match = ((low_match_s4 & victim_high & ~moved_mask)
-        | (ahead_on_victim ? previous_entry : {MT_DEPTH{1'b0}})) & valid;
+    wire [MT_DEPTH-1:0] victim_match = (low_match_s4 & victim_high & ~moved_mask)
+        | (ahead_on_victim ? previous_entry : {MT_DEPTH{1'b0}});
 
     wire [MT_DEPTH-1:0] victim_held = victim_match & is_held & ~self;
     wire [MT_DEPTH-1:0] victim_held_write = victim_match & is_held_write & ~self;
