@@ -268,8 +268,7 @@ module hdm_match_table #(
     reg [2:0] window_s4;
     reg [39:6] line_s4;
     reg [MT_DEPTH-1:0] low_match_s4;
-    reg [MT_DEPTH-1:0] high_match_s4;
-    reg same_line_s4;
+    reg [MT_DEPTH-1:0] line_entries;
     reg same_set_s4;
     reg [39:6] previous_line;
 
@@ -293,27 +292,29 @@ module hdm_match_table #(
     end
 
     // Stage 4: compare with every entry and with the request ahead. The set
-    // and bank half is kept apart, because a victim shares it.
-    always @(posedge clk) begin
+    // and bank half is also kept apart, because a victim shares it.
+    reg [MT_DEPTH-1:0] low_match_now;
+    reg [MT_DEPTH-1:0] high_match_now;
+    wire same_line_now = line_s3_valid && line_s4_valid && line_s4 == line_s3;
+
+    always @(*) begin
         for (e = 0; e < MT_DEPTH; e = e + 1) begin
-            low_match_s4[e] <= valid[e] && line_bits[34*e +: 10] == line_s3[15:6];
-            high_match_s4[e] <= ((fix_valid && fix_mask[e]) ? fix_tag : line_bits[34*e + 10 +: 24]) == line_s3[39:16];
+            low_match_now[e] = valid[e] && line_bits[34*e +: 10] == line_s3[15:6];
+            high_match_now[e] = ((fix_valid && fix_mask[e]) ? fix_tag : line_bits[34*e + 10 +: 24]) == line_s3[39:16];
         end
-        same_line_s4 <= line_s3_valid && line_s4_valid && line_s4 == line_s3;
+    end
+
+    always @(posedge clk) begin
+        low_match_s4 <= low_match_now;
         same_set_s4 <= line_s4[15:6] == line_s3[15:6];
         previous_line <= line_s4;
     end
-
-    wire [MT_DEPTH-1:0] match_s4 = low_match_s4 & high_match_s4;
 
     // Outcome of the decision ahead, which the compare above did not see
     reg previous_entry_valid;
     reg [MT_DEPTH-1:0] previous_entry;
     reg previous_moved_valid;
     reg [MT_DEPTH-1:0] previous_moved;
-    reg previous_victim_valid;
-    reg [MT_DEPTH-1:0] previous_victim;
-    reg previous_victim_on_line;
 
     // Decision inputs
     wire deciding = s4_valid;
@@ -358,12 +359,10 @@ module hdm_match_table #(
     wire [5:0] self_index = s4_index;
     wire [MT_DEPTH-1:0] self = s4_self;
 
-    // Entries on this line, with the decision ahead folded in
+    // Entries on this line, with the decision ahead folded in when they were
+    // registered. The kind flags below also stand for the valid bit.
     wire [MT_DEPTH-1:0] moved_mask = previous_moved_valid ? previous_moved : {MT_DEPTH{1'b0}};
-    wire [MT_DEPTH-1:0] ahead_entry = (same_line_s4 && previous_entry_valid) ? previous_entry : {MT_DEPTH{1'b0}};
-    wire [MT_DEPTH-1:0] ahead_victim = (previous_victim_valid && previous_victim_on_line) ? previous_victim : {MT_DEPTH{1'b0}};
-    // The kind flags below also stand for the valid bit
-    wire [MT_DEPTH-1:0] on_line = ((match_s4 & ~moved_mask) | ahead_entry | ahead_victim) & ~self;
+    wire [MT_DEPTH-1:0] on_line = line_entries & ~self;
 
     wire [MT_DEPTH-1:0] line_writes = on_line & is_write;
     wire [MT_DEPTH-1:0] line_pending = on_line & is_pending;
@@ -945,20 +944,28 @@ module hdm_match_table #(
         end
     end
 
+    // Register the entries on the next request's line. This decision's own
+    // entry joins them if the request is on the same line or on the victim
+    // line, and an entry that this decision moves to its victim line leaves.
+    // The terms wait for the decision only at the end of its cycle, so the
+    // next decision starts from one register.
+    always @(posedge clk) begin
+        for (e = 0; e < MT_DEPTH; e = e + 1)
+            line_entries[e] <= (low_match_now[e] && high_match_now[e] && !(s4_replay && evicting && self[e]))
+                || ((hold_new || hold_again || write_goes) && same_line_now && target_mask[e])
+                || (pending_create && victim_line == line_s3 && target_mask[e]);
+    end
+
     // Decision ahead, for the next message
     always @(posedge clk) begin
         if (rst) begin
             previous_entry_valid <= 1'b0;
             previous_moved_valid <= 1'b0;
-            previous_victim_valid <= 1'b0;
         end else begin
             previous_entry_valid <= hold_new || hold_again || write_goes;
             previous_entry <= target_mask;
             previous_moved_valid <= s4_replay && evicting;
             previous_moved <= self;
-            previous_victim_valid <= pending_create;
-            previous_victim <= target_mask;
-            previous_victim_on_line <= victim_line == line_s3;
         end
     end
 
