@@ -122,10 +122,6 @@ module hdm_match_table #(
     localparam CLASS_INV = 2'd1;
     localparam CLASS_CONFLICT = 2'd2;
     localparam CLASS_WRITE = 2'd3;
-    localparam KIND_WRITE = 2'd0;
-    localparam KIND_PENDING = 2'd1;
-    localparam KIND_HELD_REQ = 2'd2;
-    localparam KIND_HELD_WRITE = 2'd3;
     localparam BISNP_DEPTH = 16;
 
     // Entry fields
@@ -753,8 +749,15 @@ module hdm_match_table #(
     // flight, a new held message, or a pending back-invalidate
     wire allocate = (new_message && write_goes) || hold_new || pending_create;
     wire [MT_DEPTH-1:0] allocate_mask = target_mask;
-    wire [1:0] allocate_kind = pending_create ? KIND_PENDING : !hold_new ? KIND_WRITE
-        : is_write_class ? KIND_HELD_WRITE : KIND_HELD_REQ;
+
+    // Kind that each allocation gives its entry. Only a free entry or the
+    // replayed entry itself is allocated, so these terms can simply be
+    // added to the flags that stay.
+    wire [MT_DEPTH-1:0] becomes_write = (new_message && write_goes) ? free_mask : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] becomes_held_write = (hold_new && is_write_class) ? free_mask : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] becomes_held_req = (hold_new && is_request) ? free_mask : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] becomes_pending = pending_create ? target_mask : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] write_leaves_hold = write_goes ? self : {MT_DEPTH{1'b0}};
     wire renew = allocate && !(pending_create && s4_replay);
 
     // Fill the offered entry's fields on every new message, whether or not
@@ -846,6 +849,11 @@ module hdm_match_table #(
             bisnp_sent <= {MT_DEPTH{1'b0}};
             gen <= {MT_DEPTH{1'b0}};
         end else begin
+            is_write <= becomes_write | write_leaves_hold | (is_write & ~freed_now);
+            is_held_write <= becomes_held_write | (is_held_write & ~freed_now & ~write_leaves_hold);
+            is_held_req <= becomes_held_req | (is_held_req & ~freed_now & ~becomes_pending);
+            is_pending <= becomes_pending | (is_pending & ~freed_now);
+
             for (e = 0; e < MT_DEPTH; e = e + 1) begin
 
                 // clear links whose target goes
@@ -857,14 +865,6 @@ module hdm_match_table #(
                     pred_valid[e] <= 1'b0;
                 if (pending_release[e])
                     bisnp_ready[e] <= 1'b1;
-
-                // free
-                if (freed_now[e]) begin
-                    is_write[e] <= 1'b0;
-                    is_pending[e] <= 1'b0;
-                    is_held_req[e] <= 1'b0;
-                    is_held_write[e] <= 1'b0;
-                end
 
                 // start a replay
                 if (replay_choose && replay_pick[e])
@@ -900,8 +900,6 @@ module hdm_match_table #(
 
                 // a replayed write goes
                 if (write_goes && self[e]) begin
-                    is_write[e] <= 1'b1;
-                    is_held_write[e] <= 1'b0;
                     replaying[e] <= 1'b0;
                     head[e] <= 1'b0;
                     next_valid[e] <= 1'b0;
@@ -912,10 +910,6 @@ module hdm_match_table #(
 
                 // whole entry written
                 if (allocate && allocate_mask[e]) begin
-                    is_write[e] <= allocate_kind == KIND_WRITE;
-                    is_pending[e] <= allocate_kind == KIND_PENDING;
-                    is_held_req[e] <= allocate_kind == KIND_HELD_REQ;
-                    is_held_write[e] <= allocate_kind == KIND_HELD_WRITE;
                     if (renew)
                         gen[e] <= !gen[e];
                     replaying[e] <= 1'b0;
