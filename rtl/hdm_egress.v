@@ -74,10 +74,10 @@ module hdm_egress (
     output bisnp_room,
     input writes_in_flight,
 
-    input [4:1] subq_ahead,
-    input [4:1] wd_ahead,
-    output reg [1:0] subq_space,
-    output reg [1:0] wd_space,
+    input [4:2] subq_ahead,
+    input [4:2] wd_ahead,
+    output reg [2:0] subq_space,
+    output reg [2:0] wd_space,
     output [4:0] ndr_free_next,
     output [2:0] tracker_free_next,
     output reg [2:0] stray_cpl,
@@ -186,22 +186,24 @@ module hdm_egress (
     end
 
     // Decide the admission room a cycle early against the messages in
-    // stages 1 to 4. Bit 0 holds if the arbiter admits no message for the
-    // queue this cycle, bit 1 if it admits one. These flops run on the free
+    // stages 2 to 4. Bit k holds if the arbiter admits k messages for the
+    // queue in this cycle and the last one. These flops run on the free
     // clock because the stage flags move while this region's gate is closed.
-    wire [2:0] subq_ahead_count = subq_ahead[1] + subq_ahead[2] + subq_ahead[3] + subq_ahead[4];
-    wire [2:0] wd_ahead_count = wd_ahead[1] + wd_ahead[2] + wd_ahead[3] + wd_ahead[4];
+    wire [2:0] subq_ahead_count = subq_ahead[2] + subq_ahead[3] + subq_ahead[4];
+    wire [2:0] wd_ahead_count = wd_ahead[2] + wd_ahead[3] + wd_ahead[4];
     wire [3:0] wd_slots = WD_DEPTH - wd_count;
 
     always @(posedge clk_free) begin
         if (rst) begin
-            subq_space <= 2'b00;
-            wd_space <= 2'b00;
+            subq_space <= 3'b000;
+            wd_space <= 3'b000;
         end else begin
             subq_space[0] <= fewest > {1'b0, subq_ahead_count};
             subq_space[1] <= fewest > {1'b0, subq_ahead_count} + 4'd1;
+            subq_space[2] <= fewest > {1'b0, subq_ahead_count} + 4'd2;
             wd_space[0] <= wd_slots > {1'b0, wd_ahead_count};
             wd_space[1] <= wd_slots > {1'b0, wd_ahead_count} + 4'd1;
+            wd_space[2] <= wd_slots > {1'b0, wd_ahead_count} + 4'd2;
         end
     end
 

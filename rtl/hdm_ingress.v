@@ -83,10 +83,10 @@ module hdm_ingress #(
     input cpl_done,
     input birsp_freed,
     input [4:0] bi_cap,
-    input [1:0] subq_space,
-    input [1:0] wd_space,
-    output [4:1] subq_ahead,
-    output [4:1] wd_ahead,
+    input [2:0] subq_space,
+    input [2:0] wd_space,
+    output [4:2] subq_ahead,
+    output [4:2] wd_ahead,
     input [4:0] ndr_free_next,
     input [11:0] wbq_free,
     input [2:0] tracker_free_next
@@ -349,9 +349,12 @@ module hdm_ingress #(
         end
     endfunction
 
-    // Queue room comes from the egress, one cycle ahead
-    assign subq_ahead = stage_subq;
-    assign wd_ahead = stage_wd;
+    // Queue room comes from the egress, one cycle ahead. The egress sees
+    // stages 2 to 4 only, so that the grant's stage-1 flags stay here, and
+    // the room flag is chosen by the messages admitted in the last two
+    // cycles.
+    assign subq_ahead = stage_subq[4:2];
+    assign wd_ahead = stage_wd[4:2];
 
     // Decide the room for the table, back-invalidates, NDRs and the tracker
     // a cycle ahead, from the counts that the next edge will leave and the
@@ -416,8 +419,8 @@ module hdm_ingress #(
     wire table_room = table_fits[{1'b0, !stage_table[1]} + table_frees];
     wire table_req_room = request_fits[stage_req_table[1]];
     wire bi_room = bi_fits[stage_bi[1]];
-    wire subq_room = stage_subq[1] ? subq_space[1] : subq_space[0];
-    wire wd_room = stage_wd[1] ? wd_space[1] : wd_space[0];
+    wire subq_room = subq_space[{1'b0, stage_subq[1]} + {1'b0, stage_subq[2]}];
+    wire wd_room = wd_space[{1'b0, stage_wd[1]} + {1'b0, stage_wd[2]}];
     wire ndr_room = ndr_fits[stage_ndr[1]];
     wire tracker_room = tracker_fits[stage_tracker[1]];
 

@@ -274,10 +274,10 @@ module plainsong_hdm #(
     wire cpl_done;
     wire [4:0] bi_pending;
     wire [4:0] bi_cap;
-    wire [1:0] subq_space;
-    wire [1:0] wd_space;
-    wire [4:1] subq_ahead;
-    wire [4:1] wd_ahead;
+    wire [2:0] subq_space;
+    wire [2:0] wd_space;
+    wire [4:2] subq_ahead;
+    wire [4:2] wd_ahead;
     wire [4:0] ndr_free_next;
     wire [11:0] wbq_free;
     wire [2:0] tracker_free_next;
