@@ -426,13 +426,16 @@ module hdm_ingress #(
 
     // Write-back room of each bank
     // Write-back room of each bank, and no lookup into it admitted in the
-    // last cycle, so that lookups into one bank are spaced. The stage-1
-    // selects are lookup_select.
+    // last cycle, so that lookups into one bank are spaced. These use the
+    // stage flags rather than lookup_select, whose flops sit by the banks.
+    reg [3:0] last_lookup;
     reg [3:0] bank_free;
 
     always @(*) begin
-        for (bank = 0; bank < 4; bank = bank + 1)
-            bank_free[bank] = wbq_free[3*bank +: 3] > lookups_ahead[bank] + lookup_select[bank] && !lookup_select[bank];
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            last_lookup[bank] = stage_lookup[1] && stage_bank[1] == bank;
+            bank_free[bank] = wbq_free[3*bank +: 3] > lookups_ahead[bank] + last_lookup[bank] && !last_lookup[bank];
+        end
     end
 
     function lookup_of;
