@@ -26,11 +26,13 @@ module hdm_ingress #(
 
     output reg birsp_valid,
     output reg [19:0] birsp,
+    output reg birsp_port_valid,
 
     output arb_valid,
     output [51:6] arb_hpa,
     output [3:0] arb_ld,
-    output reg [3:0] lookup_select,
+    output lookup_stage,
+    output [1:0] lookup_bank,
     output [3:0] lookup_due,
 
     input bubble_request,
@@ -105,16 +107,17 @@ module hdm_ingress #(
     reg [72:0] rwd_port;
     reg [511:0] rwd_port_data;
     reg [63:0] rwd_port_mask;
+    reg [19:0] birsp_port;
 
     always @(posedge clk) begin
         if (rst) begin
             req_port_valid <= 1'b0;
             rwd_port_valid <= 1'b0;
-            birsp_valid <= 1'b0;
+            birsp_port_valid <= 1'b0;
         end else begin
             req_port_valid <= m2s_req_valid;
             rwd_port_valid <= m2s_rwd_valid;
-            birsp_valid <= m2s_birsp_valid;
+            birsp_port_valid <= m2s_birsp_valid;
         end
     end
 
@@ -123,8 +126,20 @@ module hdm_ingress #(
         rwd_port <= m2s_rwd_hdr;
         rwd_port_data <= m2s_rwd_data;
         rwd_port_mask <= m2s_rwd_mask;
-        birsp <= m2s_birsp;
+        birsp_port <= m2s_birsp;
     end
+
+    // Register the BIRsp once more, for the table, because its check and
+    // the frees behind it need a whole cycle on the table's side of the die
+    always @(posedge clk) begin
+        if (rst)
+            birsp_valid <= 1'b0;
+        else
+            birsp_valid <= birsp_port_valid;
+    end
+
+    always @(posedge clk)
+        birsp <= birsp_port;
 
     // Req header fields
     wire [3:0] req_port_opcode = req_port[3:0];
@@ -600,18 +615,13 @@ module hdm_ingress #(
     assign arb_valid = pick_new;
     assign arb_hpa = chosen_hpa;
     assign arb_ld = chosen_ld;
-    wire [3:0] arb_lookup_bank = pick_lookup ? (4'b0001 << pick_hpa[7:6]) : 4'b0000;
 
-    // Register each bank's select here and let it cross to the bank in
-    // stage 1, beside the decoder's address. The bank's gate opens a cycle
-    // earlier for every message that waits and may look the bank up, which
-    // does not wait for the grant.
-    always @(posedge clk_free) begin
-        if (rst)
-            lookup_select <= 4'b0000;
-        else
-            lookup_select <= arb_lookup_bank;
-    end
+    // The stage-1 lookup flag and bank cross to the banks in stage 1,
+    // beside the decoder's address, from flops that stay here with the
+    // grant. A bank's gate opens a cycle earlier for every message that
+    // waits and may look the bank up, which does not wait for the grant.
+    assign lookup_stage = stage_lookup[1];
+    assign lookup_bank = stage_bank[1];
 
     assign lookup_due = ((replay_valid && lookup_of(replay_slot_class, replay_slot_meta)) ? (4'b0001 << replay_bank) : 4'b0000)
         | ((req_candidate_valid && lookup_of(req_class, req_meta)) ? (4'b0001 << req_bank) : 4'b0000)
@@ -749,7 +759,7 @@ module hdm_ingress #(
     wire req_credit_event = grant_req || grant_conflict;
     wire req_credit_send = req_credit_event || (req_credit_due != 4'd0);
     wire rwd_credit_send = data_release || (rwd_credit_due != 4'd0);
-    wire birsp_credit_send = birsp_valid || (birsp_credit_due != 3'd0);
+    wire birsp_credit_send = birsp_port_valid || (birsp_credit_due != 3'd0);
 
     always @(posedge clk_free) begin
         if (rst) begin
@@ -769,7 +779,7 @@ module hdm_ingress #(
         end else begin
             req_credit_due <= req_credit_due + req_credit_event - req_credit_send;
             rwd_credit_due <= rwd_credit_due + data_release - rwd_credit_send;
-            birsp_credit_due <= birsp_credit_due + birsp_valid - birsp_credit_send;
+            birsp_credit_due <= birsp_credit_due + birsp_port_valid - birsp_credit_send;
             m2s_req_crd <= req_credit_send;
             m2s_rwd_crd <= rwd_credit_send;
             m2s_birsp_crd <= birsp_credit_send;
@@ -790,7 +800,7 @@ module hdm_ingress #(
         end else begin
             link_req_credits <= link_req_credits + m2s_req_crd - req_port_valid;
             link_rwd_credits <= link_rwd_credits + m2s_rwd_crd - rwd_port_valid;
-            link_birsp_credits <= link_birsp_credits + m2s_birsp_crd - birsp_valid;
+            link_birsp_credits <= link_birsp_credits + m2s_birsp_crd - birsp_port_valid;
         end
     end
 
@@ -802,7 +812,7 @@ module hdm_ingress #(
     assign pipeline_busy = waiting || (stage_valid != 5'd0);
 
     assign busy = (link_req_credits != 4'd0) || (link_rwd_credits != 4'd0) || (link_birsp_credits != 3'd0)
-        || req_port_valid || rwd_port_valid || birsp_valid
+        || req_port_valid || rwd_port_valid || birsp_port_valid || birsp_valid
         || (req_slot_used != 8'd0) || (rwd_occupied != 4'd0)
         || replay_valid || replay_push || bubble_request || s1_bubble || s1_park_read
         || (stage_valid != 5'd0);

@@ -529,7 +529,9 @@ module hdm_match_table #(
     wire cpl_take = cpl_match && ndr_spare;
     wire [MT_DEPTH-1:0] cpl_free = cpl_take ? cpl_select : {MT_DEPTH{1'b0}};
 
-    assign tracker_wait_valid = has_write && !(|(line_writes & cpl_free));
+    wire write_freed_now = cpl_check_valid && ndr_spare && (|(line_writes & cpl_select & cpl_fits));
+
+    assign tracker_wait_valid = has_write && !write_freed_now;
 
     // Register the Cmp for the egress, which pushes it a cycle later
     always @(posedge clk) begin
@@ -724,8 +726,10 @@ module hdm_match_table #(
     assign replay_poison = |(poison & replay_chosen);
 
     // Links set by this decision, cleared at once if their target goes now
-    wire set_wait = has_write && !(|(line_writes & freed_now));
-    wire set_pending = has_pending && !(|(line_pending & freed_now));
+    // Only a completion frees a write in flight and only a BIRsp frees a
+    // pending back-invalidate
+    wire set_wait = has_write && !write_freed_now;
+    wire set_pending = has_pending && !(birsp_valid && (|(line_pending & birsp_fits)));
     wire new_pred_valid = is_write_class ? (!has_pending && has_held_req) : has_held_write;
     wire [5:0] new_pred = is_write_class ? req_tail : write_tail;
     wire new_pred_self = |((is_write_class ? req_tail_mask : write_tail_mask) & self);

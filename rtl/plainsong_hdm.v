@@ -233,10 +233,12 @@ module plainsong_hdm #(
     wire ingress_busy;
     wire birsp_valid;
     wire [19:0] birsp;
+    wire birsp_port_valid;
     wire arb_valid;
     wire [51:6] arb_hpa;
     wire [3:0] arb_ld;
-    wire [3:0] lookup_select;
+    wire lookup_stage;
+    wire [1:0] lookup_bank;
     wire [3:0] lookup_due;
     wire bubble_request;
     wire s1_bubble;
@@ -326,10 +328,12 @@ module plainsong_hdm #(
         .pipeline_busy(pipeline_busy),
         .birsp_valid(birsp_valid),
         .birsp(birsp),
+        .birsp_port_valid(birsp_port_valid),
         .arb_valid(arb_valid),
         .arb_hpa(arb_hpa),
         .arb_ld(arb_ld),
-        .lookup_select(lookup_select),
+        .lookup_stage(lookup_stage),
+        .lookup_bank(lookup_bank),
         .lookup_due(lookup_due),
         .bubble_request(bubble_request),
         .s1_bubble(s1_bubble),
@@ -536,7 +540,7 @@ module plainsong_hdm #(
     hdm_sf_bank u_sf_bank0 (
         .clk(clk_sf[0]),
         .rst(reset_sf[0]),
-        .select(lookup_select[0]),
+        .select(lookup_stage && lookup_bank == 2'd0),
         .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[0]),
@@ -558,7 +562,7 @@ module plainsong_hdm #(
     hdm_sf_bank u_sf_bank1 (
         .clk(clk_sf[1]),
         .rst(reset_sf[1]),
-        .select(lookup_select[1]),
+        .select(lookup_stage && lookup_bank == 2'd1),
         .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[1]),
@@ -580,7 +584,7 @@ module plainsong_hdm #(
     hdm_sf_bank u_sf_bank2 (
         .clk(clk_sf[2]),
         .rst(reset_sf[2]),
-        .select(lookup_select[2]),
+        .select(lookup_stage && lookup_bank == 2'd2),
         .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[2]),
@@ -602,7 +606,7 @@ module plainsong_hdm #(
     hdm_sf_bank u_sf_bank3 (
         .clk(clk_sf[3]),
         .rst(reset_sf[3]),
-        .select(lookup_select[3]),
+        .select(lookup_stage && lookup_bank == 2'd3),
         .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[3]),
@@ -878,7 +882,7 @@ module plainsong_hdm #(
     // s2m_busy, rev_valid by rev_due, and a replay by replay_due.
     always @(posedge clk_root) begin
         enable_ingress <= reset_ingress || ingress_busy || regs_active || s2m_busy || rev_due || rev_valid || replay_due || ext_req;
-        enable_match <= reset_match || pipeline_busy || match_busy || birsp_valid || cpl_check_valid;
+        enable_match <= reset_match || pipeline_busy || match_busy || birsp_port_valid || birsp_valid || cpl_check_valid;
         enable_sf <= reset_sf | lookup_due | sf_busy;
         enable_park <= reset_park || pipeline_busy || park_busy;
         enable_egress <= reset_egress || pipeline_busy || egress_busy || extent_busy || ext_req;
