@@ -81,7 +81,109 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 112,577
      - 15,484
+   * - 07a
+     - commit 9a21521 (RTL of 3a63813)
+     - detailed placement
+     - -886.2
+     - -2,058.6
+     - \-
+     - \-
+     - \-
+     - 112,577
+     - 15,484
+   * - 07b
+     - commit 5bf4476
+     - detailed placement
+     - -831.2
+     - -1,840.4
+     - \-
+     - \-
+     - \-
+     - 112,289
+     - \-
+   * - 07c
+     - commit fb0e39a
+     - detailed placement
+     - -1,050.8
+     - -1,857.8
+     - \-
+     - \-
+     - \-
+     - 113,121
+     - \-
+   * - 07d
+     - commit d6f3083
+     - detailed placement
+     - -705.9
+     - -1,214.0
+     - \-
+     - \-
+     - \-
+     - 110,770
+     - \-
+   * - 07e
+     - commit 4e0bbcc
+     - detailed placement
+     - -982.1
+     - -1,787.6
+     - \-
+     - \-
+     - \-
+     - 109,986
+     - \-
+   * - 07f
+     - commit 00909de
+     - detailed placement
+     - -869.3
+     - -793.1
+     - \-
+     - \-
+     - \-
+     - 114,430
+     - \-
+   * - 07g
+     - commit 59dbebb
+     - detailed placement
+     - -934.6
+     - -1,173.6
+     - \-
+     - \-
+     - \-
+     - 114,296
+     - \-
+   * - 07h
+     - commit 19d4026
+     - detailed placement
+     - -656.0
+     - -1,075.6
+     - \-
+     - \-
+     - \-
+     - 114,604
+     - \-
+   * - 07i
+     - commit 961e158
+     - detailed placement
+     - -690.2
+     - -1,191.3
+     - \-
+     - \-
+     - \-
+     - 114,408
+     - \-
+   * - 07j
+     - commit 8c02395
+     - detailed placement
+     - -753.4
+     - -960.3
+     - \-
+     - \-
+     - \-
+     - 114,860
+     - 15,943
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
-05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst.
+05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst,
+07-rtl-timing-work.rst (runs 07a to 07j). The cell area of runs 07a and 07j
+is after synthesis, and the others were not recorded.
