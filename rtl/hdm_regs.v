@@ -109,6 +109,7 @@ module hdm_regs (
     // carried out again.
     reg armed;
     reg extent_pending;
+    reg extent_abandoned;
     reg extent_write;
     reg [13:0] extent_wdata;
     reg [3:0] window_settle;
@@ -125,6 +126,7 @@ module hdm_regs (
             rdata <= 32'd0;
             error <= 1'b0;
             extent_pending <= 1'b0;
+            extent_abandoned <= 1'b0;
             window_settle <= 4'd0;
         end else begin
             if (write_now && is_window)
@@ -140,9 +142,15 @@ module hdm_regs (
                 rdata <= write_async ? 32'd0 : read_data;
                 error <= !listed;
             end
+            // A reset of hclk alone drops req while an extent access runs.
+            // That access then ends without an acknowledge, which the next
+            // request would otherwise take as its own.
+            if (extent_pending && !request)
+                extent_abandoned <= 1'b1;
             if (extent_pending && ext_ack) begin
                 extent_pending <= 1'b0;
-                ack <= 1'b1;
+                extent_abandoned <= 1'b0;
+                ack <= request && !extent_abandoned;
                 rdata <= extent_write ? 32'd0 : {18'd0, ext_rdata & EXTENT_BITS};
                 error <= 1'b0;
             end
