@@ -148,20 +148,6 @@ module hdm_decoder (
     wire [26:0] reduced = {10'd0, scaled1, 1'b1} + {~{2'b00, divided1}, round_up1};
     wire [25:0] quotient_term = reduced[26:1];
 
-    // decode the window being finished
-    wire [19:0] term_ctrl = window_ctrl[20*refresh1 +: 20];
-    wire [23:0] term_base = window_base[24*refresh1 +: 24];
-    wire [23:0] term_size = window_size[24*refresh1 +: 24];
-    wire term_three = term_ctrl[7];
-    wire [2:0] term_k = term_three ? {1'b0, term_ctrl[5:4]} : term_ctrl[6:4];
-    wire [3:0] term_shift = 4'd2 + {1'b0, term_ctrl[10:8]} + {1'b0, term_k};
-    wire [3:0] term_position = term_ctrl[15:12] >> term_k;
-
-    // find the residue that the granule index must have, and the window end
-    wire [2:0] position_residue = {term_position == 4'd2, term_position == 4'd1, term_position == 4'd0};
-    wire [2:0] target = mod3_add(position_residue, term_shift[0] ? mod3_double(base_mod3_1) : base_mod3_1);
-    wire [24:0] limit = {1'b0, term_base} + {1'b0, term_size};
-
     wire [7:0] match;
     wire [8*7-1:0] window_field;
     wire [8*26-1:0] window_quotient;
@@ -191,20 +177,26 @@ module hdm_decoder (
             // Hold the constant terms, so that no path runs from a window
             // register through a divider into the stage registers. The
             // register file keeps this clock running for nine cycles after a
-            // window write, so every window is refreshed after it.
+            // window write, so every window is refreshed after it. Each window
+            // adds its own end, because a shared adder behind the refresh
+            // multiplexer is too slow.
             reg [25:0] quotient_held;
             reg [2:0] residue_held;
-            reg [2:0] target_held;
             reg [24:0] limit_held;
 
             always @(posedge clk) begin
                 if (refresh1 == w) begin
                     quotient_held <= quotient_term;
                     residue_held <= base_mod3_1;
-                    target_held <= target;
-                    limit_held <= limit;
                 end
             end
+
+            always @(posedge clk)
+                limit_held <= {1'b0, base} + {1'b0, window_size[24*w +: 24]};
+
+            // find the residue that the granule index must have
+            wire [2:0] position_residue = {position_high == 4'd2, position_high == 4'd1, position_high == 4'd0};
+            wire [2:0] target = mod3_add(position_residue, shift[0] ? mod3_double(residue_held) : residue_held);
 
             // check the address range
             wire in_range = (hpa_high >= base) && ({1'b0, hpa_high} < limit_held);
@@ -213,7 +205,7 @@ module hdm_decoder (
             wire [21:0] granule = hpa_low >> ({1'b0, ig} + 4'd2);
             wire low_ok = ((granule[3:0] ^ position) & ~(4'hf << k)) == 4'd0;
             wire [2:0] granule_mod3 = line_residue[3*shift +: 3];
-            wire residue_ok = !three || ((granule_mod3 & target_held) != 3'd0);
+            wire residue_ok = !three || ((granule_mod3 & target) != 3'd0);
 
             assign match[w] = config_ok && in_range && (ld == in_ld) && low_ok && residue_ok;
             assign window_field[7*w +: 7] = {ways_code, ig};
@@ -300,9 +292,14 @@ module hdm_decoder (
     wire [26:0] sum = {operand, 1'b1} + {selected_quotient, carry};
     wire [25:0] upper = sum[26:1];
 
-    // carry the remainder into the low part
+    // Divide the low part for each remainder that the high part may leave,
+    // so that only a three-way select waits for the window terms
     wire [137:0] low_residue = suffix_mod3({24'd0, low1});
-    wire [21:0] lower = three1 ? low_div3(low1, low_residue[68:0], remainder) : low1;
+    wire [21:0] lower_by_0 = low_div3(low1, low_residue[68:0], 3'b001);
+    wire [21:0] lower_by_1 = low_div3(low1, low_residue[68:0], 3'b010);
+    wire [21:0] lower_by_2 = low_div3(low1, low_residue[68:0], 3'b100);
+    wire [21:0] lower_three = ({22{remainder[0]}} & lower_by_0) | ({22{remainder[1]}} & lower_by_1) | ({22{remainder[2]}} & lower_by_2);
+    wire [21:0] lower = three1 ? lower_three : low1;
 
     // divide by the power of two and put back the offset within the granule
     wire [47:0] quotient = {upper, lower} >> k1;
@@ -331,17 +328,27 @@ module hdm_decoder (
         dpa_q <= dpa_d;
     end
 
-    // reverse path: look up the victim window
+    // Reverse path: subtract every window's DPA base while the victim
+    // window is looked up, so that the subtraction does not wait for the
+    // window multiplexer
+    reg [8*12-1:0] rev_offsets;
+    integer r;
+
+    always @(*) begin
+        for (r = 0; r < 8; r = r + 1)
+            rev_offsets[12*r +: 12] = rev_dpa[39:28] - window_dpa_base[12*r +: 12];
+    end
+
     wire [19:0] rev_ctrl = window_ctrl[20*rev_window +: 20];
     wire [23:0] rev_base = window_base[24*rev_window +: 24];
-    wire [11:0] rev_dpa_base = window_dpa_base[12*rev_window +: 12];
+    wire [11:0] rev_offset_high = rev_offsets[12*rev_window +: 12];
     wire rev_three = rev_ctrl[7];
     wire [2:0] rev_k = rev_three ? {1'b0, rev_ctrl[5:4]} : rev_ctrl[6:4];
     wire [2:0] rev_ig = rev_ctrl[10:8];
     wire [3:0] rev_position = rev_ctrl[15:12];
 
     // scale the device granule index by the way count, and put back the position
-    wire [33:0] device_offset = {rev_dpa[39:28] - rev_dpa_base, rev_dpa[27:6]};
+    wire [33:0] device_offset = {rev_offset_high, rev_dpa[27:6]};
     wire [7:0] rev_mask = ~(8'hff << ({1'b0, rev_ig} + 4'd2));
     wire [37:0] granule_term = {4'd0, device_offset[33:8], device_offset[7:0] & ~rev_mask} << rev_k;
     wire [11:0] position_term = ({8'd0, rev_position} << ({1'b0, rev_ig} + 4'd2)) | {4'd0, device_offset[7:0] & rev_mask};

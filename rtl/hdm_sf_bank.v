@@ -2,11 +2,10 @@
 
 module hdm_sf_bank (
     input clk,
-    input clk_free,
     input rst,
 
-    input select_next,
-    input lookup_hit,
+    input select,
+    input lookup_valid,
     input [39:8] lookup_dpa,
 
     output reg hit,
@@ -29,16 +28,6 @@ module hdm_sf_bank (
 
     localparam WBQ_DEPTH = 4;
 
-    // Select beside the gate, on the free-running clock
-    reg select_s1;
-
-    always @(posedge clk_free) begin
-        if (rst)
-            select_s1 <= 1'b0;
-        else
-            select_s1 <= select_next;
-    end
-
     // Write-back queue of whole sets
     reg [7:0] wbq_set [0:WBQ_DEPTH-1];
     reg [127:0] wbq_data [0:WBQ_DEPTH-1];
@@ -46,7 +35,14 @@ module hdm_sf_bank (
     reg [1:0] wbq_read_pointer;
     reg [2:0] wbq_count;
 
-    assign wbq_free = WBQ_DEPTH - wbq_count;
+    // The decision's update arrives registered, a cycle after its set was
+    // written into the queue. Until the pointers move at the next edge, that
+    // slot counts as the newest queued update, the next set goes to the slot
+    // after it, and the victim pointer has moved on.
+    wire [1:0] write_slot = wbq_write_pointer + update_valid;
+    wire [2:0] queued = wbq_count + update_valid;
+
+    assign wbq_free = WBQ_DEPTH - queued;
 
     // SRAM inputs. Out of reset they write set 0, so the clear starts at
     // the edge on which the reset stage releases.
@@ -66,7 +62,10 @@ module hdm_sf_bank (
         .rdata(sram_rdata)
     );
 
-    wire lookup = select_s1 && lookup_hit;
+    // A decode miss still reads its set, so that the adder behind the
+    // decoder's overflow check stays off the SRAM address path. Its update
+    // is never counted, because the decision drops it.
+    wire lookup = select && lookup_valid;
     wire drain = !lookup && !clearing && wbq_count != 3'd0;
 
     always @(posedge clk) begin
@@ -119,22 +118,45 @@ module hdm_sf_bank (
         set_s3 <= sram_addr;
     end
 
+    // Compare the queued sets with the set being looked up a cycle early.
+    // The slot that the stage-4 lookup writes at this edge is compared at
+    // its new set.
+    reg [WBQ_DEPTH-1:0] slot_same_set;
+    integer slot_index;
+
+    always @(posedge clk) begin
+        for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1)
+            slot_same_set[slot_index] <= ((lookup_s4 && write_slot == slot_index) ? set_s4 : wbq_set[slot_index]) == sram_addr;
+    end
+
     // Same-set bypass: the newest queued update wins, then the set being
     // written, then the macro
+    reg [WBQ_DEPTH-1:0] slot_hit;
+    reg [WBQ_DEPTH-1:0] slot_newest;
+    reg [1:0] slot_age [0:WBQ_DEPTH-1];
+    reg [127:0] queued_ways;
     reg [127:0] ways;
-    integer age;
-    integer position;
+    integer newer;
 
     always @(*) begin
-        ways = sram_rdata;
-        if (sram_we && sram_addr == set_s3)
-            ways = sram_wdata;
-        for (age = 0; age < WBQ_DEPTH; age = age + 1) begin
-            position = (wbq_read_pointer + age) % WBQ_DEPTH;
-            if (age < wbq_count && wbq_set[position] == set_s3) begin
-                ways = wbq_data[position];
-            end
+        for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1) begin
+            slot_age[slot_index] = slot_index - wbq_read_pointer;
+            slot_hit[slot_index] = slot_age[slot_index] < queued && slot_same_set[slot_index];
         end
+        queued_ways = 128'd0;
+        for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1) begin
+            slot_newest[slot_index] = slot_hit[slot_index];
+            for (newer = 0; newer < WBQ_DEPTH; newer = newer + 1)
+                if (slot_hit[newer] && slot_age[newer] > slot_age[slot_index])
+                    slot_newest[slot_index] = 1'b0;
+            queued_ways = queued_ways | (wbq_data[slot_index] & {128{slot_newest[slot_index]}});
+        end
+        if (|slot_hit)
+            ways = queued_ways;
+        else if (sram_we && sram_addr == set_s3)
+            ways = sram_wdata;
+        else
+            ways = sram_rdata;
     end
 
     // Tag compare and way select
@@ -164,7 +186,8 @@ module hdm_sf_bank (
         end
     end
 
-    wire [1:0] chosen = (&way_valid) ? victim_pointer : lowest_free;
+    wire [1:0] victim_way = victim_pointer + (update_valid && update_evict);
+    wire [1:0] chosen = (&way_valid) ? victim_way : lowest_free;
     wire [31:0] hit_entry = ways[32*lowest_hit +: 32];
     wire [31:0] chosen_entry = ways[32*chosen +: 32];
 
@@ -202,8 +225,8 @@ module hdm_sf_bank (
     // moves the write pointer.
     always @(posedge clk) begin
         if (lookup_s4) begin
-            wbq_set[wbq_write_pointer] <= set_s4;
-            wbq_data[wbq_write_pointer] <= updated_ways;
+            wbq_set[write_slot] <= set_s4;
+            wbq_data[write_slot] <= updated_ways;
         end
     end
 
@@ -224,6 +247,6 @@ module hdm_sf_bank (
         end
     end
 
-    assign busy = select_s1 || lookup_s2 || lookup_s3 || sram_ce || clearing || update_valid || (wbq_count != 3'd0);
+    assign busy = select || lookup_s2 || lookup_s3 || lookup_s4 || sram_ce || clearing || update_valid || (wbq_count != 3'd0);
 
 endmodule

@@ -233,16 +233,20 @@ module plainsong_hdm #(
     wire ingress_busy;
     wire birsp_valid;
     wire [19:0] birsp;
+    wire birsp_port_valid;
     wire arb_valid;
     wire [51:6] arb_hpa;
     wire [3:0] arb_ld;
-    wire [3:0] arb_lookup_bank;
+    wire lookup_stage;
+    wire [1:0] lookup_bank;
+    wire [3:0] lookup_due;
     wire bubble_request;
     wire s1_bubble;
     wire s1_park_read;
     wire [5:0] s1_index;
     wire replay_ready;
     wire replay_push;
+    wire replay_due;
     wire [5:0] replay_index;
     wire [1:0] replay_class;
     wire [1:0] replay_meta;
@@ -265,20 +269,22 @@ module plainsong_hdm #(
     wire data_release;
     wire [575:0] release_data;
     wire [6:0] table_used;
-    wire [6:0] table_req_used;
-    wire [4:0] bi_used;
+    wire [6:0] table_count;
+    wire [6:0] request_count;
+    wire [6:0] bi_count;
+    wire birsp_freed;
+    wire cpl_done;
     wire [4:0] bi_pending;
     wire [4:0] bi_cap;
-    wire [1:0] subq_space;
-    wire [1:0] wd_space;
-    wire [4:1] subq_ahead;
-    wire [4:1] wd_ahead;
-    wire [4:0] ndr_free;
+    wire [2:0] subq_space;
+    wire [2:0] wd_space;
+    wire [4:2] subq_ahead;
+    wire [4:2] wd_ahead;
+    wire [4:0] ndr_free_next;
     wire [11:0] wbq_free;
-    wire [2:0] tracker_free;
+    wire [2:0] tracker_free_next;
     wire pipeline_busy;
     wire dec_valid_d;
-    wire dec_hit_d;
     wire [39:6] dec_dpa_d;
     wire dec_valid_q;
     wire dec_hit_q;
@@ -287,6 +293,7 @@ module plainsong_hdm #(
     wire rev_valid;
     wire [39:6] rev_dpa;
     wire [2:0] rev_window;
+    wire rev_issue;
     wire [5:0] rev_tag;
     wire rev_due;
     wire rev_out_valid;
@@ -294,7 +301,6 @@ module plainsong_hdm #(
     wire [3:0] rev_ld;
 
     wire pipe_valid_d;
-    wire pipe_hit_d;
     wire [39:6] pipe_dpa_d;
     wire pipe_valid_q;
     wire pipe_hit_q;
@@ -322,10 +328,13 @@ module plainsong_hdm #(
         .pipeline_busy(pipeline_busy),
         .birsp_valid(birsp_valid),
         .birsp(birsp),
+        .birsp_port_valid(birsp_port_valid),
         .arb_valid(arb_valid),
         .arb_hpa(arb_hpa),
         .arb_ld(arb_ld),
-        .arb_lookup_bank(arb_lookup_bank),
+        .lookup_stage(lookup_stage),
+        .lookup_bank(lookup_bank),
+        .lookup_due(lookup_due),
         .bubble_request(bubble_request),
         .s1_bubble(s1_bubble),
         .s1_park_read(s1_park_read),
@@ -341,14 +350,12 @@ module plainsong_hdm #(
         .replay_window(replay_window),
         .replay_poison(replay_poison),
         .dec_valid_d(dec_valid_d),
-        .dec_hit_d(dec_hit_d),
         .dec_dpa_d(dec_dpa_d),
         .dec_valid_q(dec_valid_q),
         .dec_hit_q(dec_hit_q),
         .dec_window_q(dec_window_q),
         .dec_dpa_q(dec_dpa_q),
         .pipe_valid_d(pipe_valid_d),
-        .pipe_hit_d(pipe_hit_d),
         .pipe_dpa_d(pipe_dpa_d),
         .pipe_valid_q(pipe_valid_q),
         .pipe_hit_q(pipe_hit_q),
@@ -367,17 +374,19 @@ module plainsong_hdm #(
         .s4_poison(s4_poison),
         .data_release(data_release),
         .release_data(release_data),
-        .table_used(table_used),
-        .table_req_used(table_req_used),
-        .bi_used(bi_used),
+        .table_count(table_count),
+        .request_count(request_count),
+        .bi_count(bi_count),
+        .cpl_done(cpl_done),
+        .birsp_freed(birsp_freed),
         .bi_cap(bi_cap),
         .subq_space(subq_space),
         .wd_space(wd_space),
         .subq_ahead(subq_ahead),
         .wd_ahead(wd_ahead),
-        .ndr_free(ndr_free),
+        .ndr_free_next(ndr_free_next),
         .wbq_free(wbq_free),
-        .tracker_free(tracker_free)
+        .tracker_free_next(tracker_free_next)
     );
 
     // Register file and AHB-Lite slave
@@ -473,7 +482,7 @@ module plainsong_hdm #(
         .window_size(window_size),
         .window_dpa_base(window_dpa_base),
         .valid_d(dec_valid_d),
-        .hit_d(dec_hit_d),
+        .hit_d(),
         .window_d(),
         .dpa_d(dec_dpa_d),
         .valid_q(dec_valid_q),
@@ -497,7 +506,7 @@ module plainsong_hdm #(
     hdm_extent_map u_extent_map (
         .clk(clk_egress),
         .rst(reset_egress),
-        .lookup_valid(pipe_valid_d && pipe_hit_d),
+        .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:30]),
         .extent_valid(extent_valid),
         .extent_subchannel(extent_subchannel),
@@ -530,10 +539,9 @@ module plainsong_hdm #(
 
     hdm_sf_bank u_sf_bank0 (
         .clk(clk_sf[0]),
-        .clk_free(clk_root),
         .rst(reset_sf[0]),
-        .select_next(arb_lookup_bank[0]),
-        .lookup_hit(pipe_hit_d),
+        .select(lookup_stage && lookup_bank == 2'd0),
+        .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[0]),
         .hit_way(sf_hit_way[1:0]),
@@ -553,10 +561,9 @@ module plainsong_hdm #(
 
     hdm_sf_bank u_sf_bank1 (
         .clk(clk_sf[1]),
-        .clk_free(clk_root),
         .rst(reset_sf[1]),
-        .select_next(arb_lookup_bank[1]),
-        .lookup_hit(pipe_hit_d),
+        .select(lookup_stage && lookup_bank == 2'd1),
+        .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[1]),
         .hit_way(sf_hit_way[3:2]),
@@ -576,10 +583,9 @@ module plainsong_hdm #(
 
     hdm_sf_bank u_sf_bank2 (
         .clk(clk_sf[2]),
-        .clk_free(clk_root),
         .rst(reset_sf[2]),
-        .select_next(arb_lookup_bank[2]),
-        .lookup_hit(pipe_hit_d),
+        .select(lookup_stage && lookup_bank == 2'd2),
+        .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[2]),
         .hit_way(sf_hit_way[5:4]),
@@ -599,10 +605,9 @@ module plainsong_hdm #(
 
     hdm_sf_bank u_sf_bank3 (
         .clk(clk_sf[3]),
-        .clk_free(clk_root),
         .rst(reset_sf[3]),
-        .select_next(arb_lookup_bank[3]),
-        .lookup_hit(pipe_hit_d),
+        .select(lookup_stage && lookup_bank == 2'd3),
+        .lookup_valid(pipe_valid_d),
         .lookup_dpa(pipe_dpa_d[39:8]),
         .hit(sf_hit[3]),
         .hit_way(sf_hit_way[7:6]),
@@ -634,6 +639,8 @@ module plainsong_hdm #(
     wire [3:0] subq_ld;
     wire [5:0] subq_wtag;
     wire subq_gen;
+    wire subq_epoch;
+    wire [3:0] read_epoch;
     wire wd_push;
     wire wd_from_park;
     wire [7:0] wd_id;
@@ -653,11 +660,11 @@ module plainsong_hdm #(
     wire [1:0] cpl_channel;
     wire [5:0] cpl_wtag;
     wire cpl_gen;
-    wire cpl_match;
+    wire ndr_spare;
+    wire [5:0] cpl_done_wtag;
     wire [15:0] cpl_tag;
     wire [3:0] cpl_ld;
     wire [1:0] cpl_meta;
-    wire cpl_take;
     wire bisnp_room;
     wire writes_in_flight;
     wire match_busy;
@@ -700,6 +707,7 @@ module plainsong_hdm #(
         .park_index(park_index),
         .replay_ready(replay_ready),
         .replay_push(replay_push),
+        .replay_due(replay_due),
         .replay_index(replay_index),
         .replay_class(replay_class),
         .replay_meta(replay_meta),
@@ -708,6 +716,7 @@ module plainsong_hdm #(
         .replay_line(replay_line),
         .replay_window(replay_window),
         .replay_poison(replay_poison),
+        .read_epoch(read_epoch),
         .subq_push(subq_push),
         .subq_channel(subq_channel),
         .subq_write(subq_write),
@@ -717,6 +726,7 @@ module plainsong_hdm #(
         .subq_ld(subq_ld),
         .subq_wtag(subq_wtag),
         .subq_gen(subq_gen),
+        .subq_epoch(subq_epoch),
         .wd_push(wd_push),
         .wd_from_park(wd_from_park),
         .wd_id(wd_id),
@@ -736,23 +746,27 @@ module plainsong_hdm #(
         .cpl_channel(cpl_channel),
         .cpl_wtag(cpl_wtag),
         .cpl_gen(cpl_gen),
-        .cpl_match(cpl_match),
+        .ndr_spare(ndr_spare),
+        .cpl_done(cpl_done),
+        .cpl_done_wtag(cpl_done_wtag),
         .cpl_tag(cpl_tag),
         .cpl_ld(cpl_ld),
         .cpl_meta(cpl_meta),
-        .cpl_take(cpl_take),
         .birsp_valid(birsp_valid),
         .birsp(birsp),
         .birsp_error(birsp_error),
         .rev_valid(rev_valid),
         .rev_dpa(rev_dpa),
         .rev_window(rev_window),
+        .rev_issue(rev_issue),
         .rev_tag(rev_tag),
         .rev_due(rev_due),
         .bisnp_room(bisnp_room),
         .table_used(table_used),
-        .table_req_used(table_req_used),
-        .bi_used(bi_used),
+        .table_count(table_count),
+        .request_count(request_count),
+        .bi_count(bi_count),
+        .birsp_freed(birsp_freed),
         .bi_pending(bi_pending),
         .decode_miss(decode_miss),
         .decode_miss_hpa(decode_miss_hpa),
@@ -803,6 +817,7 @@ module plainsong_hdm #(
         .s2m_bisnp_valid(s2m_bisnp_valid),
         .s2m_bisnp(s2m_bisnp),
         .s2m_bisnp_crd(s2m_bisnp_crd),
+        .read_epoch(read_epoch),
         .subq_push(subq_push),
         .subq_channel(subq_channel),
         .subq_write(subq_write),
@@ -812,6 +827,7 @@ module plainsong_hdm #(
         .subq_ld(subq_ld),
         .subq_wtag(subq_wtag),
         .subq_gen(subq_gen),
+        .subq_epoch(subq_epoch),
         .wd_push(wd_push),
         .wd_from_park(wd_from_park),
         .wd_id(wd_id),
@@ -833,12 +849,13 @@ module plainsong_hdm #(
         .cpl_channel(cpl_channel),
         .cpl_wtag(cpl_wtag),
         .cpl_gen(cpl_gen),
-        .cpl_match(cpl_match),
+        .ndr_spare(ndr_spare),
+        .cpl_done(cpl_done),
+        .cpl_done_wtag(cpl_done_wtag),
         .cpl_tag(cpl_tag),
         .cpl_ld(cpl_ld),
         .cpl_meta(cpl_meta),
-        .cpl_take(cpl_take),
-        .rev_valid(rev_valid),
+        .rev_issue(rev_issue),
         .rev_tag(rev_tag),
         .rev_out_valid(rev_out_valid),
         .rev_hpa(rev_hpa),
@@ -849,24 +866,24 @@ module plainsong_hdm #(
         .wd_space(wd_space),
         .subq_ahead(subq_ahead),
         .wd_ahead(wd_ahead),
-        .ndr_free(ndr_free),
-        .tracker_free(tracker_free),
+        .ndr_free_next(ndr_free_next),
+        .tracker_free_next(tracker_free_next),
         .stray_cpl(stray_cpl),
         .busy(egress_busy),
         .s2m_busy(s2m_busy)
     );
 
     // Gate enables, registered beside each gate, so every term asks for the
-    // clock one edge ahead. A bank's gate follows its select from stage 0,
-    // so it passes edge 2 for the bank's address flops. Pulses into the
-    // ingress region are covered by the terms of their sources: decode_miss
-    // by the stage flags in ingress_busy, birsp_error by the BIRsp port, the
-    // registered stray count by the completion ports in s2m_busy, and
-    // rev_valid by rev_due.
+    // clock one edge ahead. A bank's gate follows the waiting messages that
+    // may look it up, so it passes edge 2 for the bank's address flops.
+    // Pulses into the ingress region are covered by the terms of their
+    // sources: decode_miss by the stage flags in ingress_busy, birsp_error by
+    // the BIRsp port, the registered stray count by the completion ports in
+    // s2m_busy, rev_valid by rev_due, and a replay by replay_due.
     always @(posedge clk_root) begin
-        enable_ingress <= reset_ingress || ingress_busy || regs_active || s2m_busy || rev_due || rev_valid || ext_req;
-        enable_match <= reset_match || pipeline_busy || match_busy || birsp_valid || cpl_check_valid;
-        enable_sf <= reset_sf | arb_lookup_bank | sf_busy;
+        enable_ingress <= reset_ingress || ingress_busy || regs_active || s2m_busy || rev_due || rev_valid || replay_due || ext_req;
+        enable_match <= reset_match || pipeline_busy || match_busy || birsp_port_valid || birsp_valid || cpl_check_valid;
+        enable_sf <= reset_sf | lookup_due | sf_busy;
         enable_park <= reset_park || pipeline_busy || park_busy;
         enable_egress <= reset_egress || pipeline_busy || egress_busy || extent_busy || ext_req;
     end
