@@ -81,7 +81,7 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 112,577
      - 15,484
-   * - 07a
+   * - 08a
      - commit 9a21521 (RTL of 3a63813)
      - detailed placement
      - -886.2
@@ -91,7 +91,7 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 112,577
      - 15,484
-   * - 07b
+   * - 08b
      - commit 5bf4476
      - detailed placement
      - -831.2
@@ -101,7 +101,7 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 112,289
      - \-
-   * - 07c
+   * - 08c
      - commit fb0e39a
      - detailed placement
      - -1,050.8
@@ -111,7 +111,7 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 113,121
      - \-
-   * - 07d
+   * - 08d
      - commit d6f3083
      - detailed placement
      - -705.9
@@ -121,7 +121,7 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 110,770
      - \-
-   * - 07e
+   * - 08e
      - commit 4e0bbcc
      - detailed placement
      - -982.1
@@ -131,7 +131,7 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 109,986
      - \-
-   * - 07f
+   * - 08f
      - commit 00909de
      - detailed placement
      - -869.3
@@ -141,7 +141,7 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 114,430
      - \-
-   * - 07g
+   * - 08g
      - commit 59dbebb
      - detailed placement
      - -934.6
@@ -151,7 +151,7 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 114,296
      - \-
-   * - 07h
+   * - 08h
      - commit 19d4026
      - detailed placement
      - -656.0
@@ -161,7 +161,7 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 114,604
      - \-
-   * - 07i
+   * - 08i
      - commit 961e158
      - detailed placement
      - -690.2
@@ -171,7 +171,7 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 114,408
      - \-
-   * - 07j
+   * - 08j
      - commit 8c02395
      - detailed placement
      - -753.4
@@ -185,5 +185,5 @@ the others. A dash means the stage that gives the figure was not reached.
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
 05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst,
-07-rtl-timing-work.rst (runs 07a to 07j). The cell area of runs 07a and 07j
+08-rtl-timing-work.rst (runs 08a to 08j). The cell area of runs 08a and 08j
 is after synthesis, and the others were not recorded.

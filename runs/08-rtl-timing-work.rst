@@ -28,61 +28,61 @@ The last run, on commit 8c02395:
      - TNS (ns)
      - Placed cells
      - Worst group
-   * - 07a
+   * - 08a
      - 9a21521 (RTL of 3a63813)
      - -886.2
      - -2,058.6
      - 112,577
      - BISnp queue read into the reverse path
-   * - 07b
+   * - 08b
      - 5bf4476
      - -831.2
      - -1,840.4
      - 112,289
      - admission into the decoder's window match
-   * - 07c
+   * - 08c
      - fb0e39a
      - -1,050.8
      - -1,857.8
      - 113,121
      - kind decode into the BISnp queue push
-   * - 07d
+   * - 08d
      - d6f3083
      - -705.9
      - -1,214.0
      - 110,770
      - grant into the gate enables
-   * - 07e
+   * - 08e
      - 4e0bbcc
      - -982.1
      - -1,787.6
      - 109,986
      - grant into the gate enables
-   * - 07f
+   * - 08f
      - 00909de
      - -869.3
      - -793.1
      - 114,430
      - decision into the entry flags
-   * - 07g
+   * - 08g
      - 59dbebb
      - -934.6
      - -1,173.6
      - 114,296
      - decision into the entry flags
-   * - 07h
+   * - 08h
      - 19d4026
      - -656.0
      - -1,075.6
      - 114,604
      - Req port into the decoder's window match
-   * - 07i
+   * - 08i
      - 961e158
      - -690.2
      - -1,191.3
      - 114,408
      - stage-1 bank into the grant and the bank selects
-   * - 07j
+   * - 08j
      - 8c02395
      - -753.4
      - -960.3
@@ -103,8 +103,8 @@ the admission, each where a later cycle was allowed, and the free entry,
 the gate enables and the decoder's message chosen a cycle ahead from
 registered state.
 
-The run-to-run spread is large. Between runs 07d and 07e the admission path
-itself did not change, yet it moved from -706 ps to -982 ps, and 07f to 07g
+The run-to-run spread is large. Between runs 08d and 08e the admission path
+itself did not change, yet it moved from -706 ps to -982 ps, and 08f to 08g
 moved by -65 ps with a change of a few gates. The WNS figures are therefore
 the worst of a few paths that shift between runs by up to about 250 ps, and
 TNS shows the trend better: it fell from -2,059 ns to -960 ns, while WNS
@@ -113,7 +113,7 @@ reached -656 ps at best and -753 ps on the last commit.
 Remaining paths
 ---------------
 
-The groups left after run 07j, worst first:
+The groups left after run 08j, worst first:
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ whose flags feed the next decision a cycle later by the ordering rules.
 Splitting it needs a change of those rules and a new run of the Murphi
 pipeline model.
 
-Runs 07c and 07f also showed the register read path from hclk to clk_core
+Runs 08c and 08f also showed the register read path from hclk to clk_core
 (ahb_word to regs_rdata) at -80 ps and -46 ps against its 1,000 ps bound.
 That RTL did not change, so placement moves it across the bound.
 

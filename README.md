@@ -31,8 +31,8 @@ freeze has not been declared: the RTL still has to close timing at placement.
 | Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 8c02395 |
 | Testbench | 12 runs pass | 12 of 12 | `make bench`, commit 8c02395 |
 | Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | `signoff --only mutants`, RTL of 3a63813 with the bench of this landing |
-| Placed cells | about 50,000, at most 100,000 | 114,860 (133,384 with a stock tree and hold repair on run 03's netlist) | runs 07j and 05 |
-| Setup slack at SS after placement | about -50 ps or better | -753 ps (TNS -960 ns); -656 ps at best | runs 07j and 07h |
+| Placed cells | about 50,000, at most 100,000 | 114,860 (133,384 with a stock tree and hold repair on run 03's netlist) | runs 08j and 05 |
+| Setup slack at SS after placement | about -50 ps or better | -753 ps (TNS -960 ns); -656 ps at best | runs 08j and 08h |
 | clk_core insertion delay | at most 350 ps | 485 to 614 ps | run 04 (trial tree) |
 | clk_core skew | at most 80 ps | 128.7 ps | run 04 (trial tree) |
 | clk_core flops behind a regional gate | at least 85% | 99.8% | run 04 (trial tree) |
