@@ -84,10 +84,14 @@ proc trace_net {net depth} {
     set inst [$driver getInst]
     set master [$inst getMaster]
     if {[string match ICG* [$master getName]]} {
-      set root [lindex [trace_net [[$inst findITerm CLK] getNet] [expr {$depth + 1}]] 1]
-      set gate other:[$inst getName]
+      # A storage gate belongs to the region of the regional gate above it
+      set upstream [trace_net [[$inst findITerm CLK] getNet] [expr {$depth + 1}]]
+      set root [lindex $upstream 1]
+      set gate [lindex $upstream 0]
       if {[regexp {(?:^|[./])u_gate_(\w+)[./]} [$inst getName] -> region]} {
         set gate $region
+      } elseif {$gate eq "none"} {
+        set gate other:[$inst getName]
       }
       set result [list $gate $root]
     } elseif {![$master isSequential] && ![$master isBlock]} {
