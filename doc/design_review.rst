@@ -144,8 +144,11 @@ First review
        spine, LVT clock cells, and a budget of 40 + 150 + 40 + 90 = 320 ps.
      - Trial clock tree on the first placed netlist, with insertion delay for
        each region at the slow corner with derates.
-     - Fail: the trial tree of run 02 gave 602 to 668 ps and 118.8 ps of skew
-       at SS. Open.
+     - Fail: the tree of run 07 gives a latest arrival of 962.3 ps and 192.1
+       ps of skew at SS after global routing. The trunk, the multiplexer and
+       the gates keep to their segments, and the trees below the gates take
+       170 to 605 ps against 90, because each storage gate adds a tree in
+       series (clock trunk document, measured insertion delay). Open.
    * - DR-11
      - A bank's enable flop goes high at edge 1 and the gate passes edge 2,
        but the next request's select closes it for edges 3 and 4, when the
@@ -156,8 +159,11 @@ First review
        write-back queue and the reset stage.
      - Testbench runs of single reads to each bank followed by hits on the
        same line. Clock-gating check at the slow corner.
-     - Pass in simulation: basic run, testbench, commit 1794e95. The gating
-       check at the slow corner has not been run on a built tree.
+     - Pass in simulation: basic run, testbench, commit 1794e95. Fail at the
+       slow corner on the routed run 07: the worst setup endpoint of all is a
+       storage gate's enable (-979 ps, from the match table), because the
+       flops that compute the enables are clocked several hundred
+       picoseconds after the storage gates that they drive. Open.
    * - DR-12
      - With entries allocated at acceptance, each write holds its entry for
        N + 10 cycles, so 48 entries give 83% of the link rate at a media
@@ -194,8 +200,10 @@ First review
        MT_DEPTH is set from the first synthesis.
      - Trial run through hold repair at the fast corner, recording the placed
        cell count.
-     - Measured: 109,554 cells after synthesis and 113,575 placed (run 03) at
-       MT_DEPTH 32, before the tree and hold repair. Over the plan.
+     - Measured in run 07 at MT_DEPTH 32: 108,666 cells after synthesis and
+       112,864 placed, 136,626 after the tree with 20,118 branch-balancing
+       buffers, and 153,974 after hold repair with 17,342 hold buffers. Most
+       hold endpoints are scan inputs. Over the plan, open.
 
 Second review
 -------------

@@ -74,8 +74,8 @@ data to the link layer, and present a write's completion once the write is
 ordered in media. The block counts reads in flight with 10-bit counters, so a
 subchannel must never have more than 1,023 reads outstanding. Writes run at the
 full link rate while every write completion returns within MT_DEPTH - 10
-cycles of the edge at which the controller sampled the write. MT_DEPTH is set
-after the first synthesis, within 32 to 52, and is not fixed yet.
+cycles of the edge at which the controller sampled the write. MT_DEPTH is 32,
+so that bound is 22 cycles.
 
 Port timing
 -----------
@@ -113,8 +113,11 @@ The budgets count from the mean clock arrival at the block's port registers,
 not from the clk_core or hclk pin. Your flops at the other end of each port
 must be clocked at that mean arrival, within the chip's own skew. The block's
 target for clk_core insertion delay is at most 350 ps with 80 ps of skew. The
-trial clock tree will give the first figure, and the mean arrival at the port
-registers comes with the final timing views, so neither is measured yet.
+first routed pass gives a latest clk_core arrival of 962 ps and 192 ps of skew
+at the slow corner after global routing (run 07), far over that target, so
+your tree must allow for about 900 ps of latency at the port registers until
+the block's tree is rebuilt. The clock trunk document gives each region's
+figure. The Liberty views carry the measured latency of each port.
 
 Pin order
 ---------
@@ -148,5 +151,11 @@ yet.
 Hand-off views
 --------------
 
-The Makefile builds the GDS, LEF, Liberty, netlist, SPEF and the SDC of both
-modes (``func`` and ``shift``). None of them has been built yet.
+``make views`` builds the GDS, LEF, netlist, SPEF and Liberty of the slow,
+typical and fast corners, and copies the SDC of both modes (``func`` and
+``shift``) with the shared ``common.tcl``, into ``build/views``. Each Liberty
+view is written in a session with only its own corner loaded, and from
+constraints without the port drivers, so that its clock-to-output times are
+the block's own. The kit has one set of extraction rules, so the three SPEF
+files are the same. Figures in the views that rest on the SRAMs' typical-only
+models are estimates at the other corners.

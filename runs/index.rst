@@ -81,6 +81,16 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 112,577
      - 15,484
+   * - 07
+     - commit 9a21521, flow of d28aa79
+     - GDS (trees, hold repair, global and detailed route, filler)
+     - -979.3 (routed, extracted)
+     - -3,176.0
+     - -66.7
+     - 0
+     - 0 (router)
+     - 153,974
+     - 22,722
    * - 08a
      - commit 9a21521 (RTL of 3a63813)
      - detailed placement
@@ -185,5 +195,5 @@ the others. A dash means the stage that gives the figure was not reached.
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
 05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst,
-08-rtl-timing-work.rst (runs 08a to 08j). The cell area of runs 08a and 08j
+07-first-full-pass.rst, 08-rtl-timing-work.rst (runs 08a to 08j). The cell area of runs 08a and 08j
 is after synthesis, and the others were not recorded.

@@ -71,3 +71,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each is the lockup latch where a scan chain passes from the hclk tree to the clk_core tree, inserted by the scan stitching stage"
+
+# Register handshake between hclk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ack_sync.d", "u_regs.request_sync.d"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-stage hdm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_wdata", "ahb_word", "ahb_write"]
+reason = "address, write flag and write data are held by the hclk side from before req rises until ack is seen, and the core side takes them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs_rdata"]
+to = ["hrdata"]
+reason = "read data is held by the core side while ack is high, and hclk captures it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs_error"]
+to = ["u_ahb.failed"]
+reason = "the error flag is held with the read data while ack is high, and hclk captures it on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_sync_hclk.stage1", "u_reset_sync_hclk.stage2"]
+reason = "asserted asynchronously and released through the two-stage reset synchronizer of hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2", "u_reset_sync_core_to_hclk.stage1", "u_reset_sync_core_to_hclk.stage2"]
+reason = "asserted asynchronously and released through the reset synchronizers of clk_core and, for the register port, of hclk"

@@ -1,0 +1,198 @@
+Plainsong-HDM clock trunk and trees
+===================================
+
+The clk_core tree of ``plainsong_hdm`` is built by ``flow/cts.tcl`` in three
+parts: a hand-placed trunk from the clock pin to the middle of the die, an
+east-west spine that feeds the eight regional clock gates, and the trees below
+each gate, which the OpenROAD tree builder makes. The hclk tree is small and is
+left to the tree builder alone.
+
+Trunk and spine
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cell
+     - Where it is placed
+     - Planned layers
+   * - root multiplexer u_clock_mux_core
+     - AO22x2_ASAP7_75t_L
+     - beside the clk_core pin, at the southwest corner
+     - M6 and M7, double width and spacing
+   * - trunk buffers clk_core_trunk_N
+     - BUFx24_ASAP7_75t_L
+     - along the south edge, then north, at most 200 um apart
+     - M6 and M7, double width and spacing
+   * - spine driver clk_core_spine
+     - BUFx24_ASAP7_75t_L
+     - at the centroid of the clk_core sinks, on the spine
+     - M6 and M7, double width and spacing
+   * - regional gates u_gate_*
+     - ICGx4_ASAP7_75t_L
+     - on the spine, at the centroid of their own sinks
+     - tree nets
+   * - ungated tap clk_core_tap_free
+     - BUFx16f_ASAP7_75t_L
+     - on the spine, at the centroid of the ungated flops
+     - tree nets
+
+The spine runs at the mean height of the eight SRAM clock pins, which lie on
+the boundary between the park-buffer macros and the macros above them. The
+script finds every object by query (the clock ports' cells, the instances named
+``u_gate_*`` and the SRAM clock pins), so it holds when the netlist changes.
+The trunk and spine nets get a non-default rule of double width and spacing.
+Clock nets above the leaves are routed on M4 to M7.
+
+On the placement of run 07 the sink centroid lies 113 um from the west edge, so
+the trunk is 155 um long and needs one buffer. The spine driver's net is 103
+um long.
+
+Trees below the gates
+---------------------
+
+The tree builder is given every net below a regional gate by name: the gate's
+output, the output of each of the 257 storage clock gates that synthesis put
+behind it, the ungated tap and the hclk root. It uses BUFx4, BUFx8 and BUFx12f
+in LVT, clusters of at most 30 sinks within 60 um, and M5 wire resistance for
+clock nets.
+
+The SRAM clock pins are taken off their nets before the tree is built, so that
+the tree builder does not put them on a branch of their own, and are hung
+afterwards on the nearest leaf of their own net's tree. Only nets reached
+through buffers are candidates, because a leaf behind a storage gate would
+clock the SRAM with that gate's enable.
+
+The tree builder balances each listed net by itself, so flops behind a storage
+gate arrive later than the flops beside them. Two balancing steps follow:
+
+1. Inside each region, every branch is delayed at its highest node with a chain
+   of BUFx4 cells (25.6 ps each at the slow corner) until its latest sink lines
+   up with the region's 99th percentile.
+2. Every region is then delayed in front of its gate until the midpoints of
+   the regions' arrivals line up with the latest one.
+
+Measured insertion delay
+------------------------
+
+Figures are late arrivals at the slow corner with the constraints' derates,
+from the clk_core port, on the routed and extracted database of run 07. The
+trunk column includes the delay buffers in front of each gate. The sink
+counts include the gates below the regional gate and the SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Sinks
+     - Multiplexer (ps)
+     - Trunk and spine (ps)
+     - Gate (ps)
+     - Below the gate (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - egress
+     - 8,254
+     - 35.8
+     - 173.9
+     - 56.7
+     - 629.6
+     - 918.1
+     - 158.1
+   * - ingress
+     - 10,750
+     - 35.8
+     - 404.7
+     - 38.8
+     - 400.0
+     - 901.4
+     - 73.0
+   * - match
+     - 3,465
+     - 35.8
+     - 445.7
+     - 34.3
+     - 350.1
+     - 887.9
+     - 58.4
+   * - park
+     - 592
+     - 35.8
+     - 604.4
+     - 28.3
+     - 194.6
+     - 885.1
+     - 50.2
+   * - sf0
+     - 924
+     - 35.8
+     - 523.5
+     - 37.1
+     - 278.3
+     - 896.7
+     - 71.7
+   * - sf1
+     - 924
+     - 35.8
+     - 527.4
+     - 34.0
+     - 270.0
+     - 889.2
+     - 66.5
+   * - sf2
+     - 924
+     - 35.8
+     - 524.5
+     - 41.1
+     - 322.6
+     - 946.1
+     - 185.6
+   * - sf3
+     - 924
+     - 35.8
+     - 528.6
+     - 34.4
+     - 230.7
+     - 851.5
+     - 35.3
+   * - ungated
+     - 58
+     - 35.8
+     - 631.8
+     - 23.2
+     - 167.1
+     - 879.9
+     - 42.5
+
+Over all 26,815 clk_core sinks the latest arrival is 946.1 ps and the skew is
+186.0 ps, against the specification's 350 ps and 80 ps. The project's clock
+report, which leaves out the 22 ps of the port's driver model, gives 924.0 ps
+and 186.0 ps, and 99.8% of the clk_core flops (26,749 of 26,807) behind a
+regional gate. The hclk tree has 85 sinks, a latest arrival of 233.4 ps and
+71.7 ps of skew. The snoop-filter bank 2 region has the largest skew, because
+its SRAM clock hangs on an upper net of the tree, 79.5 um from its driver.
+
+Against the plan's segment budget (multiplexer 40, trunk and spine 150, gate
+40, below the gate 90), the multiplexer and the gates keep to theirs, and the
+trunk and spine alone (the egress column, which has no delay buffers) take
+174 ps. The trees below the gates take two to seven times their 90 ps, because
+each storage gate adds a second tree in series below its regional gate's
+tree. The egress region, whose 8,254 sinks spread over the east third of the
+die, takes 630 ps, and every other region is delayed to match it.
+
+The trunk and spine kept their non-default rule but were routed on M4 and M5,
+because the clock layer range had to be widened to M4 for global routing to
+converge. The next run must hold those nets alone to M6 and M7.
+
+What the next tree must change
+------------------------------
+
+The insertion delay is set by the egress branch, so that is where the next
+change goes. Storage gates driving their flops through a tree of their own
+cost a gate and two or three levels each. Either larger storage gates placed
+at their flops' centroid, driving the leaves directly, or a tree builder run
+that sees every flop below a regional gate as one net, would cut the series
+trees. The 20,118 branch-balancing buffers and the 17,342 hold buffers both
+follow from the spread below the gates, so a faster tree also makes the design
+smaller.

@@ -9,37 +9,44 @@ issues BISnp, and orders requests that meet on one line in a match table. It
 is one flat level, `plainsong_hdm`, in ASAP7 at 1.0 GHz, with eight SRAM
 macros.
 
-![Placed design](runs/06-placement-after-timing-work.png)
+![Routed design](runs/07-first-full-pass.png)
 
-The picture shows the placed design of run 06: link ports on the west edge,
-the decoder and match table in the middle, the three macro columns (snoop
-filter over park buffer, extent map over the third park-buffer macro) and the
-subchannel ports on the east edge.
+The picture shows the cell density of the routed design of run 07 (darker is
+denser, filler left out): link ports on the west edge, the decoder and match
+table in the middle, the three macro columns (snoop filter over park buffer,
+extent map over the third park-buffer macro) and the subchannel ports and the
+egress queues on the east edge.
 
 ## Status
 
-The design is **not signed off**. It has been taken through placement, and a
-trial clock tree has been built on an earlier placement. It has not been
-routed, and no whole `signoff` run has been made. The open items are listed
-in `signoff/pending`, and the run records in `runs/` give the figures. RTL
-freeze has not been declared: the RTL still has to close timing at placement.
+The design is **not signed off**. The first full pass (run 07) took the RTL
+of commit 9a21521 through the clock trunk and trees, hold repair, global
+routing with no overflow and detailed routing; what it reached and what the
+sign-off found are in `runs/07-first-full-pass.rst` and `signoff/pending`.
+Since that pass, the RTL has been changed for timing (runs 08a to 08j) and to
+fix a fault that the testbench found (an access right after a one-edge hclk
+reset could take the abandoned extent-map write's acknowledge). That RTL is
+placed but not routed. RTL freeze has not been declared: placed setup is still
+about 700 ps short of the period, and closing it needs RTL changes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 8c02395 |
-| Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, commit 8c02395 |
-| Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 8c02395 |
-| Testbench | 12 runs pass | 12 of 12 | `make bench`, commit 8c02395 |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 15 of 20 | `signoff --only mutants`, RTL of 3a63813 with the bench of this landing |
-| Placed cells | about 50,000, at most 100,000 | 114,860 (133,384 with a stock tree and hold repair on run 03's netlist) | runs 08j and 05 |
+| M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 72bd67f |
+| Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, commit 72bd67f |
+| Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 72bd67f |
+| Testbench | 12 runs pass | 12 of 12 | `signoff --only bench`, commit 72bd67f |
+| Coverage | 90% of lines and branches | 99.84% and 99.82% | `signoff --only coverage`, RTL of 9a21521 with the bench of 7d344e8 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff --only mutants`, RTL of 9a21521 with the bench of 7d344e8 |
+| Placed cells | about 50,000, at most 100,000 | 114,860 placed (run 08j); 153,974 after the tree and hold repair (run 07) | runs 08j and 07 |
 | Setup slack at SS after placement | about -50 ps or better | -753 ps (TNS -960 ns); -656 ps at best | runs 08j and 08h |
-| clk_core insertion delay | at most 350 ps | 485 to 614 ps | run 04 (trial tree) |
-| clk_core skew | at most 80 ps | 128.7 ps | run 04 (trial tree) |
-| clk_core flops behind a regional gate | at least 85% | 99.8% | run 04 (trial tree) |
-| Scan chains | 16, balanced | 16 of 1,675 flops | run 03, `make check` |
-| SLVT share | at most 35% | not measured on the design | |
-| Static IR drop per rail | at most 2.5% | not measured | |
-| Setup and hold at SS and FF, routed | no violation | not measured | |
+| clk_core insertion delay | at most 350 ps | 924.0 ps | run 07, routed, `scripts/clock_report.tcl` at SS |
+| clk_core skew | at most 80 ps | 186.0 ps | run 07, routed, at SS |
+| clk_core flops behind a regional gate | at least 85% | 99.8% | run 07, routed |
+| Scan chains | 16, balanced | 16 of 1,679 or 1,680 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 07 |
+| SLVT share | at most 35% | 6.1% | run 07, routed, `scripts/vt_share.tcl` |
+| Static IR drop per rail | at most 2.5% | IR_DROP | run 07 |
+| Setup and hold at SS and FF, routed | no violation | setup -979 ps at SS, -63 ps at FF; hold -63 ps at SS, -60 ps at FF in func, -661 ps in shift | run 07, `signoff --only slack` |
+| Detailed routing | no violation | 0 violations from the router, LVS passes | run 07 |
 
 ## Using the repository
 
@@ -55,8 +62,9 @@ with apt-get when it is missing.
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 16 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan, placement and a slow-corner timing report, in `build/flow` |
-| `make cts`, `make route`, `make gds`, `make eco` | the clock trunk and tree, timing repair, routing, GDS and ECO stages (`flow/route.mk`), tried so far only on the first placement |
-| `make views` | the hand-off views from the routed database (`flow/views.mk`) |
+| `make cts`, `make global_route`, `make route`, `make gds`, `make eco` | the clock trunk and tree with hold repair, global and detailed routing, filler and GDS, and the ECO stage (`flow/route.mk`) |
+| `make views` | the hand-off views from the routed database (`flow/views.mk`): GDS, LEF, netlist, SPEF and Liberty for each corner, and the SDC of both modes |
+| `make signoff` | everything from a clean checkout to GDS and the views, the whole `signoff run` with `--record`, and the project's own scripts: four-state simulation, scan shift (and its broken-chain case), clock report and SLVT share |
 
 `build/` is where every run writes. Each flow stage saves its database and
 is redone only when the content of its inputs changes.
@@ -72,6 +80,8 @@ specification's limits in `signoff/plainsong_hdm.limits.toml`.
 - `doc/integration.rst`: resets, credits, port timing, pin order and the chip
   grid that the IR analysis assumes.
 - `doc/constraints.rst`: the timing constraints of both modes.
+- `doc/clock_tree.rst`: the clock trunk, spine, gates and trees, with the
+  measured insertion delay of each region.
 - `doc/design_review.rst`: the review findings and the test or run that covers
   each.
 - `doc/model_checking.rst`: the Murphi models and what they found.
