@@ -188,10 +188,13 @@ own checkout and was run there. Results, with the tool's own lines:
      - fail: 101 constant outputs and 143 unread inputs not listed under
        [[allow]]; the 3 lockup latches pass with the new entry
    * - crossings
-     - fail without [[crossing]] entries (9,527 crossings unlisted); see below
-       for the run with them
+     - fail without [[crossing]] entries (9,527 crossings unlisted); pass (8
+       of 8) with the entries of the register handshake and the resets
    * - placement, grid, macros, power
      - pass
+   * - ir
+     - fail: 3.75% on VDD and 4.51% on VSS against 2.5%, worst at the
+       northeast corner in the dense egress region
    * - lvs
      - pass (the kit has no LVS deck: metal and vias traced to the pins)
    * - corners, parasitics

@@ -29,6 +29,11 @@ reset could take the abandoned extent-map write's acknowledge). That RTL is
 placed but not routed. RTL freeze has not been declared: placed setup is still
 about 700 ps short of the period, and closing it needs RTL changes.
 
+`make signoff` has not yet been run in one piece. Run 07 made its steps one
+by one on the RTL of 9a21521 (flow of d28aa79), and ran the sign-off checks
+as five groups on the routed database rather than as one whole run, so no
+figures have been recorded in `runs/signoff.csv` yet.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 72bd67f |
@@ -44,7 +49,7 @@ about 700 ps short of the period, and closing it needs RTL changes.
 | clk_core flops behind a regional gate | at least 85% | 99.8% | run 07, routed |
 | Scan chains | 16, balanced | 16 of 1,679 or 1,680 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 07 |
 | SLVT share | at most 35% | 6.1% | run 07, routed, `scripts/vt_share.tcl` |
-| Static IR drop per rail | at most 2.5% | IR_DROP | run 07 |
+| Static IR drop per rail | at most 2.5% | 3.75% on VDD, 4.51% on VSS | run 07, `signoff --only ir` |
 | Setup and hold at SS and FF, routed | no violation | setup -979 ps at SS, -63 ps at FF; hold -63 ps at SS, -60 ps at FF in func, -661 ps in shift | run 07, `signoff --only slack` |
 | Detailed routing | no violation | 0 violations from the router, LVS passes | run 07 |
 
