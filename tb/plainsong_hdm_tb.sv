@@ -1409,6 +1409,41 @@ module plainsong_hdm_tb;
     wd_hold_low = 0;
     wait_quiet(step);
 
+    // Admit requests one, two and three cycles apart into one stalled
+    // subchannel, so that the queue fills with every mix of messages in
+    // the two stages ahead of its admission check
+    begin_step("requests at gaps of 1 to 3 cycles into a stalled subchannel");
+    for (int gap = 1; gap <= 3; gap++) begin
+      subchannel[2].hold_ready_low = 1;
+      for (int k = 0; k < 14; k++) begin
+        hpa = hpa0(2, k % 4, 40 + gap, 20 + k);
+        if (k % 4 == 3) message = write_message(hpa, 0, 0, 0, $sformatf("write %0d at gap %0d into stalled mem2", k, gap));
+        else message = read_message(hpa, 0, 0, $sformatf("read %0d at gap %0d into stalled mem2", k, gap));
+        send(message, cycle + 4 + gap * k);
+      end
+      ticks(200);
+      subchannel[2].hold_ready_low = 0;
+      wait_quiet(step);
+    end
+
+    // Hold writes behind a slow write, fill the write-data queue with the
+    // port stalled, then let the slow write complete so that the held
+    // writes come up for replay with no room for their data
+    begin_step("held writes replay while the write-data queue is full");
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 150;
+    hpa = hpa0(1, 2, 44, 3);
+    message = send_write(hpa, 0, 0, "slow write ahead of held writes");
+    wait_issued(message);
+    ticks(20);
+    wd_hold_low = 1;
+    for (int k = 0; k < 3; k++) send(write_message(hpa, 0, 0, k % 2, $sformatf("write %0d held while mem_wd stalls", k)));
+    ticks(10);
+    for (int k = 0; k < 16; k++) void'(send_write(hpa0(k % 4, (k + 1) % 4, 45 + k / 4, 3), 0, 0, "write that fills the write-data queue"));
+    ticks(400);
+    wd_hold_low = 0;
+    wait_quiet(step);
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+
     begin_step("random ready stalls");
     model.strict_bisnp_order = 0;
     for (int n = 0; n < 4; n++) subchannel[n].stall_percent = 40;
@@ -1491,6 +1526,17 @@ module plainsong_hdm_tb;
     reg_check(REG_DECODE_MISS_COUNT, "DR-9 counter while idle");
     link.stopped = 0;
     message = send_read(hpa0(2, 2, 243, 1), 2, 0, "DR-9 read after the idle period");
+    wait_quiet(step);
+
+    // Send single writes with the block idle in between, so that the
+    // ingress gate has closed each time the next write arrives
+    begin_step("single writes after idle periods");
+    for (int k = 0; k < 12; k++) begin
+      void'(send_write(hpa0(k % 4, k % 4, 244, 1 + k), 0, 0, $sformatf("write %0d after an idle period", k)));
+      wait_quiet(step);
+      ticks(40);
+    end
+    message = send_read(hpa0(3, 3, 244, 20), 2, 0, "read after the idle writes");
     wait_quiet(step);
   endtask
 
