@@ -24,6 +24,7 @@ module hdm_ahb_master (
   int errors = 0;
   bit noisy_controls = 0;
   bit noisy_idle = 0;
+  int idle_address = -1;
   event address_phase;
   int address_cycle;
   int hclk_cycle = 0;
@@ -56,6 +57,8 @@ module hdm_ahb_master (
     if (noisy_idle) begin
       haddr <= #(0.05) 12'($urandom);
       hwrite <= #(0.05) 1'($urandom);
+    end else if (idle_address >= 0) begin
+      haddr <= #(0.05) 12'(idle_address);
     end
   endtask
 

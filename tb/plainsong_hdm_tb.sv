@@ -1152,6 +1152,7 @@ module plainsong_hdm_tb;
   task automatic test_ordering();
     int chain_slow[8] = '{0, 8, 10, 18, 4, 2, 12, 6};
     int chain_fast[8] = '{4, 4, 6, 4, 20, 14, 12, 10};
+    hdm_message message;
     hdm_message first;
     hdm_message second;
     hdm_message write;
@@ -1305,6 +1306,34 @@ module plainsong_hdm_tb;
       wait_issued(write);
       ticks(50);
       send(second);
+      wait_quiet(step);
+    end
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+
+    // The table offers the lowest free entry a cycle ahead, so a fast write
+    // that completes before the first held message arrives leaves its entry
+    // as the next offer. The second held message then takes that entry,
+    // below the first, and both wait for the same slow write.
+    begin_step("held pairs with the second in an entry below the first");
+    subchannel[0].write_latency = 300;
+    subchannel[2].write_latency = 10;
+    for (int round = 0; round < 8; round++) begin
+      hdm_message fast;
+      string kinds;
+      kinds = round % 4 == 0 ? "RR" : round % 4 == 1 ? "WW" : round % 4 == 2 ? "RW" : "WR";
+      hpa = hpa0(0, round % 4, 200 + round, 4);
+      write = send_write(hpa, 0, 0, $sformatf("slow write ahead of held pair %s", kinds));
+      wait_sent(write);
+      fast = send_write(hpa0(2, round % 4, 210 + round, 4), 0, 0, "fast write that frees its entry");
+      wait_ndr(fast, step);
+      ticks(8);
+      for (int k = 0; k < 2; k++) begin
+        if (kinds[k] == "R") message = read_message(hpa, 0, 0, $sformatf("held read %0d of pair %s", k, kinds));
+        else message = write_message(hpa, 0, 0, k, $sformatf("held write %0d of pair %s", k, kinds));
+        send(message);
+        wait_sent(message);
+        ticks(10);
+      end
       wait_quiet(step);
     end
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
@@ -1894,7 +1923,9 @@ module plainsong_hdm_tb;
     reg_write(REG_EXTENT_DATA, 32'h0000_0303);
     reg_write(REG_EXTENT_INDEX, 40);
 
-    // abandon the write
+    // Abandon the write with another register's address on the idle bus,
+    // which the slave must not take while its reset holds it idle
+    ahb.idle_address = REG_WINDOW + 12'h68;
     fork
       ahb_access(1, REG_EXTENT_DATA, written, 2, read_data, result, cycles);
       begin
@@ -1905,6 +1936,7 @@ module plainsong_hdm_tb;
         hresetn = 1;
       end
     join
+    ahb.idle_address = -1;
 
     // read the next entry, or write a window register
     if (read_next) begin
@@ -1934,6 +1966,7 @@ module plainsong_hdm_tb;
       fail($sformatf("%s: entry 40 reads %h", where, read_data));
     model.extent_entry[40] = read_data & EXTENT_DATA_MASK;
     model.extent_index = 41;
+    reg_check(REG_WINDOW + 12'h68, $sformatf("%s: window 6 size, whose address was on the idle bus", where));
   endtask
 
   // check that the access after an abandoned extent-map write gets its own answer
