@@ -1152,6 +1152,7 @@ module plainsong_hdm_tb;
   task automatic test_ordering();
     int chain_slow[8] = '{0, 8, 10, 18, 4, 2, 12, 6};
     int chain_fast[8] = '{4, 4, 6, 4, 20, 14, 12, 10};
+    hdm_message message;
     hdm_message first;
     hdm_message second;
     hdm_message write;
@@ -1309,6 +1310,34 @@ module plainsong_hdm_tb;
     end
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
 
+    // The table offers the lowest free entry a cycle ahead, so a fast write
+    // that completes before the first held message arrives leaves its entry
+    // as the next offer. The second held message then takes that entry,
+    // below the first, and both wait for the same slow write.
+    begin_step("held pairs with the second in an entry below the first");
+    subchannel[0].write_latency = 300;
+    subchannel[2].write_latency = 10;
+    for (int round = 0; round < 8; round++) begin
+      hdm_message fast;
+      string kinds;
+      kinds = round % 4 == 0 ? "RR" : round % 4 == 1 ? "WW" : round % 4 == 2 ? "RW" : "WR";
+      hpa = hpa0(0, round % 4, 200 + round, 4);
+      write = send_write(hpa, 0, 0, $sformatf("slow write ahead of held pair %s", kinds));
+      wait_sent(write);
+      fast = send_write(hpa0(2, round % 4, 210 + round, 4), 0, 0, "fast write that frees its entry");
+      wait_ndr(fast, step);
+      ticks(8);
+      for (int k = 0; k < 2; k++) begin
+        if (kinds[k] == "R") message = read_message(hpa, 0, 0, $sformatf("held read %0d of pair %s", k, kinds));
+        else message = write_message(hpa, 0, 0, k, $sformatf("held write %0d of pair %s", k, kinds));
+        send(message);
+        wait_sent(message);
+        ticks(10);
+      end
+      wait_quiet(step);
+    end
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+
     // Replay messages of ld 3 from every entry, first held writes above the
     // writes in flight and then a second wave below them. Meta A on the
     // writes puts both meta bits in their Cmp.
@@ -1409,6 +1438,41 @@ module plainsong_hdm_tb;
     wd_hold_low = 0;
     wait_quiet(step);
 
+    // Admit requests one, two and three cycles apart into one stalled
+    // subchannel, so that the queue fills with every mix of messages in
+    // the two stages ahead of its admission check
+    begin_step("requests at gaps of 1 to 3 cycles into a stalled subchannel");
+    for (int gap = 1; gap <= 3; gap++) begin
+      subchannel[2].hold_ready_low = 1;
+      for (int k = 0; k < 14; k++) begin
+        hpa = hpa0(2, k % 4, 40 + gap, 20 + k);
+        if (k % 4 == 3) message = write_message(hpa, 0, 0, 0, $sformatf("write %0d at gap %0d into stalled mem2", k, gap));
+        else message = read_message(hpa, 0, 0, $sformatf("read %0d at gap %0d into stalled mem2", k, gap));
+        send(message, cycle + 4 + gap * k);
+      end
+      ticks(200);
+      subchannel[2].hold_ready_low = 0;
+      wait_quiet(step);
+    end
+
+    // Hold writes behind a slow write, fill the write-data queue with the
+    // port stalled, then let the slow write complete so that the held
+    // writes come up for replay with no room for their data
+    begin_step("held writes replay while the write-data queue is full");
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 150;
+    hpa = hpa0(1, 2, 44, 3);
+    message = send_write(hpa, 0, 0, "slow write ahead of held writes");
+    wait_issued(message);
+    ticks(20);
+    wd_hold_low = 1;
+    for (int k = 0; k < 3; k++) send(write_message(hpa, 0, 0, k % 2, $sformatf("write %0d held while mem_wd stalls", k)));
+    ticks(10);
+    for (int k = 0; k < 16; k++) void'(send_write(hpa0(k % 4, (k + 1) % 4, 45 + k / 4, 3), 0, 0, "write that fills the write-data queue"));
+    ticks(400);
+    wd_hold_low = 0;
+    wait_quiet(step);
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+
     begin_step("random ready stalls");
     model.strict_bisnp_order = 0;
     for (int n = 0; n < 4; n++) subchannel[n].stall_percent = 40;
@@ -1491,6 +1555,17 @@ module plainsong_hdm_tb;
     reg_check(REG_DECODE_MISS_COUNT, "DR-9 counter while idle");
     link.stopped = 0;
     message = send_read(hpa0(2, 2, 243, 1), 2, 0, "DR-9 read after the idle period");
+    wait_quiet(step);
+
+    // Send single writes with the block idle in between, so that the
+    // ingress gate has closed each time the next write arrives
+    begin_step("single writes after idle periods");
+    for (int k = 0; k < 12; k++) begin
+      void'(send_write(hpa0(k % 4, k % 4, 244, 1 + k), 0, 0, $sformatf("write %0d after an idle period", k)));
+      wait_quiet(step);
+      ticks(40);
+    end
+    message = send_read(hpa0(3, 3, 244, 20), 2, 0, "read after the idle writes");
     wait_quiet(step);
   endtask
 
@@ -1848,7 +1923,9 @@ module plainsong_hdm_tb;
     reg_write(REG_EXTENT_DATA, 32'h0000_0303);
     reg_write(REG_EXTENT_INDEX, 40);
 
-    // abandon the write
+    // Abandon the write with another register's address on the idle bus,
+    // which the slave must not take while its reset holds it idle
+    ahb.idle_address = REG_WINDOW + 12'h68;
     fork
       ahb_access(1, REG_EXTENT_DATA, written, 2, read_data, result, cycles);
       begin
@@ -1859,6 +1936,7 @@ module plainsong_hdm_tb;
         hresetn = 1;
       end
     join
+    ahb.idle_address = -1;
 
     // read the next entry, or write a window register
     if (read_next) begin
@@ -1888,6 +1966,7 @@ module plainsong_hdm_tb;
       fail($sformatf("%s: entry 40 reads %h", where, read_data));
     model.extent_entry[40] = read_data & EXTENT_DATA_MASK;
     model.extent_index = 41;
+    reg_check(REG_WINDOW + 12'h68, $sformatf("%s: window 6 size, whose address was on the idle bus", where));
   endtask
 
   // check that the access after an abandoned extent-map write gets its own answer
