@@ -182,6 +182,9 @@ own checkout and was run there. Results, with the tool's own lines:
      - fail: the hclk_reset run now includes the abandoned extent-map write,
        which this RTL gets wrong (fixed in commit 7d4557f), so coverage and
        mutants could not run
+   * - gatesim
+     - fail: 22 of 24 pass; hclk_reset fails on the synthesized and the
+       final netlist from every start, as on the RTL
    * - equiv
      - pass (6 of 6), with scan_en and test_mode at 0
    * - structure
