@@ -198,6 +198,8 @@ own checkout and was run there. Results, with the tool's own lines:
    * - ir
      - fail: 3.75% on VDD and 4.51% on VSS against 2.5%, worst at the
        northeast corner in the dense egress region
+   * - drc
+     - pass (3 of 3, 32 minutes)
    * - lvs
      - pass (the kit has no LVS deck: metal and vias traced to the pins)
    * - corners, parasitics
@@ -229,10 +231,13 @@ paths.
 
 The project's own scripts on this database: the scan shift simulation passes
 on all 16 chains and fails, as it must, when chain 3 is broken (15 passed, 1
-failed); the SLVT share is 6.1%; the clock report gives 924.0 ps of
-insertion and 186.0 ps of skew at SS with 99.8% of the flops behind a
-regional gate. It first reported 18.6%, because it stopped at the storage
+failed); the SLVT share is 6.1%; the clock report gives 924.0, 702.7 and
+573.0 ps of insertion and 186.0, 142.2 and 117.5 ps of skew at SS, TT and FF,
+with 99.8% of the flops behind a regional gate. It first reported 18.6%, because it stopped at the storage
 gates; that was corrected.
 
-Not run on this database: the ECO stage, the hand-off views, and a whole
-``signoff run`` with ``--record``, so ``runs/signoff.csv`` was not written.
+The hand-off views (``make views``) were written from this database: GDS, LEF,
+netlist, SPEF and Liberty at SS, TT and FF, and the SDC of both modes.
+
+Not run on this database: the ECO stage, and a whole ``signoff run`` with
+``--record``, so ``runs/signoff.csv`` was not written.

@@ -44,14 +44,14 @@ figures have been recorded in `runs/signoff.csv` yet.
 | Mutants caught | 26 of 30, 14 of 20 | 21 of 30, 16 of 20 (26 of 30 and 16 of 20 on the RTL of 9a21521) | `signoff --only mutants`, RTL of 72bd67f with the bench of a27347f |
 | Placed cells | about 50,000, at most 100,000 | 114,860 placed (run 08j); 153,974 after the tree and hold repair (run 07) | runs 08j and 07 |
 | Setup slack at SS after placement | about -50 ps or better | -753 ps (TNS -960 ns); -656 ps at best | runs 08j and 08h |
-| clk_core insertion delay | at most 350 ps | 924.0 ps | run 07, routed, `scripts/clock_report.tcl` at SS |
-| clk_core skew | at most 80 ps | 186.0 ps | run 07, routed, at SS |
+| clk_core insertion delay | at most 350 ps | 924.0 ps at SS, 573.0 ps at FF | run 07, routed, `make clock_report` |
+| clk_core skew | at most 80 ps | 186.0 ps at SS, 117.5 ps at FF | run 07, routed, `make clock_report` |
 | clk_core flops behind a regional gate | at least 85% | 99.8% | run 07, routed |
 | Scan chains | 16, balanced | 16 of 1,679 or 1,680 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 07 |
 | SLVT share | at most 35% | 6.1% | run 07, routed, `scripts/vt_share.tcl` |
 | Static IR drop per rail | at most 2.5% | 3.75% on VDD, 4.51% on VSS | run 07, `signoff --only ir` |
 | Setup and hold at SS and FF, routed | no violation | setup -979 ps at SS, -63 ps at FF; hold -63 ps at SS, -60 ps at FF in func, -661 ps in shift | run 07, `signoff --only slack` |
-| Detailed routing | no violation | 0 violations from the router, LVS passes | run 07 |
+| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` drc and lvs pass | run 07 |
 
 ## Using the repository
 
