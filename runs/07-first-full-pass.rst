@@ -193,8 +193,8 @@ own checkout and was run there. Results, with the tool's own lines:
    * - crossings
      - fail without [[crossing]] entries (9,527 crossings unlisted); pass (8
        of 8) with the entries of the register handshake and the resets
-   * - placement, grid, macros, power
-     - pass
+   * - placement, grid, macros, power, routing
+     - pass; 93.3 mW on the workload, 1,253,900 um of wire
    * - ir
      - fail: 3.75% on VDD and 4.51% on VSS against 2.5%, worst at the
        northeast corner in the dense egress region
@@ -241,3 +241,19 @@ netlist, SPEF and Liberty at SS, TT and FF, and the SDC of both modes.
 
 Not run on this database: the ECO stage, and a whole ``signoff run`` with
 ``--record``, so ``runs/signoff.csv`` was not written.
+
+What follows from this run
+--------------------------
+
+- Setup: the RTL still misses by 650 to 750 ps after placement (runs 08a to
+  08j), so the RTL comes first, and setup repair after the tree stays off
+  until it is close.
+- Clock: storage gates driving a tree of their own in series with the
+  regional tree set the insertion delay and, through branch balancing, cost
+  20,118 buffers; the storage gates' enables then miss their gating checks.
+  The next tree should reach the flops below a regional gate in one tree.
+- Shift mode: scan_clk reaches the hclk tree about 700 ps before the clk_core
+  tree, which the shift-mode hold misses follow from.
+- The trunk nets alone must be held to M6 and M7.
+- IR: the drop is read again with the feed points of this die.
+- Detailed routing at twelve threads needs more than the machine's 47 GB.
