@@ -196,8 +196,9 @@ own checkout and was run there. Results, with the tool's own lines:
    * - placement, grid, macros, power, routing
      - pass; 93.3 mW on the workload, 1,253,900 um of wire
    * - ir
-     - fail: 3.75% on VDD and 4.51% on VSS against 2.5%, worst at the
-       northeast corner in the dense egress region
+     - pass: 1.51% on VDD and 1.29% on VSS against 2.5%. The first reading,
+       3.75% and 4.51% at the east edge, used feed points from an earlier,
+       narrower placement that left out the M7 straps east of x = 280 um
    * - drc
      - pass (3 of 3, 32 minutes)
    * - lvs
@@ -255,5 +256,4 @@ What follows from this run
 - Shift mode: scan_clk reaches the hclk tree about 700 ps before the clk_core
   tree, which the shift-mode hold misses follow from.
 - The trunk nets alone must be held to M6 and M7.
-- IR: the drop is read again with the feed points of this die.
 - Detailed routing at twelve threads needs more than the machine's 47 GB.

@@ -49,7 +49,7 @@ figures have been recorded in `runs/signoff.csv` yet.
 | clk_core flops behind a regional gate | at least 85% | 99.8% | run 07, routed |
 | Scan chains | 16, balanced | 16 of 1,679 or 1,680 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 07 |
 | SLVT share | at most 35% | 6.1% | run 07, routed, `scripts/vt_share.tcl` |
-| Static IR drop per rail | at most 2.5% | 3.75% on VDD, 4.51% on VSS | run 07, `signoff --only ir` |
+| Static IR drop per rail | at most 2.5% | 1.51% on VDD, 1.29% on VSS | run 07, `signoff --only power,ir` with the feed points of commit d3e2f3e |
 | Setup and hold at SS and FF, routed | no violation | setup -979 ps at SS, -63 ps at FF; hold -63 ps at SS, -60 ps at FF in func, -661 ps in shift | run 07, `signoff --only slack` |
 | Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` drc and lvs pass | run 07 |
 
