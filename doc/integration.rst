@@ -145,8 +145,8 @@ scripts/power_sources.py writes from the block's database.
 The block's limit is 2.5% of the supply on each rail. It is the block's share
 of the chip's IR budget, because the drop in the chip's grid adds to it. The
 analysis takes 5 mW for each 256x128 SRAM and 3 mW for each 64x256, and the
-logic's power from the testbench's workload. No IR figure has been measured
-yet.
+logic's power from the testbench's workload. On the routed run 07 the block
+draws 93.3 mW, and its drop is 1.51% on VDD and 1.29% on VSS.
 
 Hand-off views
 --------------
