@@ -240,8 +240,12 @@ gates; that was corrected.
 The hand-off views (``make views``) were written from this database: GDS, LEF,
 netlist, SPEF and Liberty at SS, TT and FF, and the SDC of both modes.
 
-Not run on this database: the ECO stage, and a whole ``signoff run`` with
-``--record``, so ``runs/signoff.csv`` was not written.
+Stopped unfinished after 60 minutes, to land: the timing group's clocks,
+sdc, constrained and exceptions checks (still in a single-threaded audit of
+func at SS) and the logic group's rtl check. sdc, constrained and exceptions
+pass in ``signoff --early`` on the placed database in CI; clocks and rtl have
+no result. Not run on this database: the ECO stage, and a whole ``signoff
+run`` with ``--record``, so ``runs/signoff.csv`` was not written.
 
 What follows from this run
 --------------------------
