@@ -122,6 +122,91 @@ foreach {iterm net} $sram_clocks {
   $iterm disconnect
 }
 
+# Clone the large storage gates
+# A storage gate with hundreds of flops gets a tree of its own below it, in
+# series with the regional tree above, and its enable is checked at a clock
+# edge that the whole lower tree ahead of the flops. Each gate is split into
+# clones of at most 32 flops within 50 um that share its enable and test
+# enable, every clone at the centre of its own cluster, so that each clone
+# hangs on a leaf of the regional tree and drives its flops directly.
+set clone_limit 32
+set clone_span [expr {50 * $dbu}]
+set clone_count 0
+
+proc split_sinks {iterms} {
+  global clone_limit clone_span
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $clone_limit && $width + $height <= $clone_span} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [centre [$iterm getInst]] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set cut [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]]] [split_sinks [lrange $sorted $cut end]]
+}
+
+proc sink_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+foreach gate [$block getInsts] {
+  if {![is_gate $gate] || [string match u_gate_* [$gate getName]]} {
+    continue
+  }
+  set out_net [[output_iterm $gate] getNet]
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set clusters [split_sinks $sinks]
+  if {[llength $clusters] <= 1} {
+    continue
+  }
+  $gate setPlacementStatus PLACED
+  $gate setLocation {*}[sink_centre [lindex $clusters 0]]
+  foreach cluster [lrange $clusters 1 end] {
+    set name [$gate getName]_clone_[incr clone_count]
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation {*}[sink_centre $cluster]
+    $clone setPlacementStatus PLACED
+  }
+}
+note "cts: $clone_count storage gate clones of at most $clone_limit flops"
+
 # Centroid of all clk_core sinks
 set xs {}
 foreach {region gate} [regional_gates] {
@@ -210,7 +295,7 @@ global_connect
 detailed_placement
 set clock_cells [list $mux [port_cell hclk]]
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_core_(trunk|spine|tap)} [$inst getName]] || [is_gate $inst]} {
+  if {[regexp {^(clk_core_(trunk|spine|tap)|u_gate_)} [$inst getName]]} {
     lappend clock_cells $inst
   }
 }
@@ -226,15 +311,37 @@ foreach net $trunk_nets {
 
 # Trees below every gate, the ungated tap and the hclk root
 # Only the listed nets get a tree, so every gated net is named here, those of
-# clock gates below the regional ones too.
+# clock gates below the regional ones too. A storage gate whose flops lie
+# within 60 um needs no tree: the tree builder gave such a net three levels
+# of buffers (about 200 ps), while an ICGx4 drives 32 flops at once.
+set direct_span [expr {60 * $dbu}]
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set tree_nets {}
+set direct_gates 0
 foreach inst [$block getInsts] {
-  if {[is_gate $inst]} {
-    lappend tree_nets [[output_iterm $inst] getNet]
+  if {![is_gate $inst]} {
+    continue
+  }
+  set net [[output_iterm $inst] getNet]
+  if {![string match u_gate_* [$inst getName]] && [net_span $net] <= $direct_span} {
+    replace_cell [$inst getName] ICGx4_ASAP7_75t_L
+    incr direct_gates
+  } else {
+    lappend tree_nets $net
   }
 }
+note "cts: $direct_gates storage gates drive their flops directly"
 lappend tree_nets [$block findNet clk_core_free] [[output_iterm [port_cell hclk]] getNet]
 set tree_names {}
 foreach net $tree_nets {
@@ -458,6 +565,50 @@ dict for {region midpoint} [region_midpoints] {
   note [format "cts: region %-8s midpoint %6.1f ps before balancing, %6.1f ps after %d delay buffers" \
     $region [dict get $midpoints $region] $midpoint [dict get $added $region]]
 }
+
+# Delay the hclk tree to the clk_core tree
+# In shift mode scan_clk drives both trees, and the ports count from its mean
+# arrival, which the clk_core flops set. An hclk tree 600 ps shorter broke hold
+# from the hclk flops into the core side's synchronizers and at the AHB
+# outputs. Both clocks are asynchronous in func, where the AHB ports count from
+# hclk's own mean arrival, so a delay chain at the hclk root costs nothing there.
+proc midpoint {iterms} {
+  set times {}
+  foreach iterm $iterms {
+    lappend times [arrival $iterm max]
+  }
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+}
+set hclk_net [[output_iterm [port_cell hclk]] getNet]
+set hclk_midpoint [midpoint [sinks_below $hclk_net]]
+set core_midpoint [tcl::mathfunc::max {*}[dict values [region_midpoints]]]
+set hclk_delays [expr {int(($core_midpoint - $hclk_midpoint) / $branch_step + 0.5)}]
+if {$hclk_delays > 0} {
+  set loads {}
+  foreach iterm [$hclk_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [centre [port_cell hclk]] x y
+  set net $hclk_net
+  for {set index 1} {$index <= $hclk_delays} {incr index} {
+    set buffer [odb::dbInst_create $block $branch_master clk_hclk_delay_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clk_hclk_delay_${index}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+estimate_parasitics -placement
+note [format "cts: hclk midpoint %.1f ps against clk_core %.1f ps before, %.1f ps after %d delay buffers" \
+  $hclk_midpoint $core_midpoint [midpoint [sinks_below $hclk_net]] $hclk_delays]
 
 # Legalize the tree buffers
 global_connect

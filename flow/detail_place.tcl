@@ -24,6 +24,11 @@ foreach master [dict keys $tie_masters] {
   repair_tie_fanout -separation 2 $master/$port
 }
 
+# Buffer every input port
+# Each switching port needs a buffer of its own at the pin. The clock ports are
+# left out by buffer_ports.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+
 estimate_parasitics -placement
 repair_design
 

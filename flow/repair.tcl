@@ -22,7 +22,9 @@ foreach port {scan_en test_mode} {
 }
 
 # Repair slew and capacitance, scan nets included
-repair_design
+# Routing added up to 250 ps of slew on long nets in run 07, so the repair
+# keeps a fifth of the limit in hand.
+repair_design -slew_margin 20 -cap_margin 10
 
 # Repair hold with a small margin
 # Setup repair is left to the RTL. With the worst paths 700 ps short, one
