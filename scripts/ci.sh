@@ -34,10 +34,24 @@ signoff_step() {
 
 mkdir -p build/signoff
 
-step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+# Run the function checks beside the flow
+# The mutant run and placement each take about half an hour, and neither
+# reads the other's files, so the function checks run in the background and
+# their log is shown once they end.
+(
+  signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+) > build/signoff/ci-function.log 2>&1 &
+function_pid=$!
 step four_state bash tests/four_state/run.sh
 step unit bash tests/unit/run.sh
 step place make --no-print-directory place
+wait_function() {
+  local status=0
+  wait "$function_pid" || status=1
+  cat build/signoff/ci-function.log
+  return $status
+}
+step function wait_function
 step early signoff_step build/signoff/ci-early --early build/flow/detail_place.odb
 step floorplan make --no-print-directory check
 
