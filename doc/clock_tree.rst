@@ -52,11 +52,23 @@ um long.
 Trees below the gates
 ---------------------
 
-The tree builder is given every net below a regional gate by name: the gate's
-output, the output of each of the 257 storage clock gates that synthesis put
-behind it, the ungated tap and the hclk root. It uses BUFx4, BUFx8 and BUFx12f
-in LVT, clusters of at most 30 sinks within 60 um, and M5 wire resistance for
-clock nets.
+Synthesis puts 325 storage clock gates behind the regional gates, some of
+them with more than 600 flops. Before any tree is built, each storage gate is
+split into clones that share its enable and test enable, with at most 32
+flops within 50 um for each clone, and every clone is placed at the centre of
+its flops. A clone then hangs on a leaf of its regional gate's tree and drives
+its flops directly as an ICGx4, with no tree of its own. On the placement of
+commit 9b24bbb this gave 1,156 clones, and 1,481 storage gates in all drive
+their flops directly.
+
+Without the clones, a storage gate got a tree of its own in series with the
+regional tree above it. That added up to 400 ps below the gate, and the
+gate's enable was checked at an edge that came that much ahead of its flops.
+
+The tree builder is given the regional gates' outputs, any storage gate whose
+flops still spread over more than 60 um, the ungated tap and the hclk root. It
+uses BUFx4, BUFx8 and BUFx12f in LVT, clusters of at most 30 sinks within
+60 um, and M5 wire resistance for clock nets.
 
 The SRAM clock pins are taken off their nets before the tree is built, so that
 the tree builder does not put them on a branch of their own, and are hung
@@ -64,14 +76,20 @@ afterwards on the nearest leaf of their own net's tree. Only nets reached
 through buffers are candidates, because a leaf behind a storage gate would
 clock the SRAM with that gate's enable.
 
-The tree builder balances each listed net by itself, so flops behind a storage
-gate arrive later than the flops beside them. Two balancing steps follow:
+Two balancing steps follow:
 
 1. Inside each region, every branch is delayed at its highest node with a chain
    of BUFx4 cells (25.6 ps each at the slow corner) until its latest sink lines
    up with the region's 99th percentile.
 2. Every region is then delayed in front of its gate until the midpoints of
    the regions' arrivals line up with the latest one.
+
+Last, the hclk tree is delayed at its root until its midpoint lines up with
+that of clk_core. In shift mode scan_clk drives both trees and the ports count
+from its mean arrival, so an hclk tree that ends 500 ps early breaks hold from
+the hclk flops into the core side's synchronizers and at the AHB outputs. The
+two clocks are asynchronous in func, where the AHB ports count from hclk's own
+mean arrival, so the delay has no cost there.
 
 Measured insertion delay
 ------------------------
