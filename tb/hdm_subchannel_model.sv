@@ -17,6 +17,7 @@ package hdm_subchannel_model_pkg;
     int stall_percent;
     bit hold_ready_low;
     bit noisy_reserved;
+    bit hold_writes;
     int extra_latency[int];
 
     hdm_completion queue[$];
@@ -25,6 +26,7 @@ package hdm_subchannel_model_pkg;
     int request_cycle[int];
     int data_cycle[int];
     bit [23:0] pending_word[int];
+    hdm_completion parked[int];
     int errors;
     int taken_reads;
     int taken_writes;
@@ -35,6 +37,7 @@ package hdm_subchannel_model_pkg;
       write_latency = 30;
       stall_percent = 0;
       hold_ready_low = 0;
+      hold_writes = 0;
       noisy_reserved = 1;
       errors = 0;
       reset();
@@ -48,13 +51,14 @@ package hdm_subchannel_model_pkg;
       request_cycle.delete();
       data_cycle.delete();
       pending_word.delete();
+      parked.delete();
       extra_latency.delete();
       taken_reads = 0;
       taken_writes = 0;
     endfunction
 
     function bit idle();
-      return queue.size() == 0 && presenting == null && waiting_data.size() == 0 && data_cycle.size() == 0;
+      return queue.size() == 0 && presenting == null && waiting_data.size() == 0 && data_cycle.size() == 0 && parked.size() == 0;
     endfunction
 
     function void schedule(int due, bit [23:0] word, hdm_expect_req request);
@@ -64,6 +68,36 @@ package hdm_subchannel_model_pkg;
       completion.word = word;
       completion.request = request;
       queue.push_back(completion);
+    endfunction
+
+    // Write completion, kept back by wtag while hold_writes is set
+    function void schedule_write(int due, bit [23:0] word, hdm_expect_req request);
+      hdm_completion completion;
+      if (!hold_writes) begin
+        schedule(due, word, request);
+        return;
+      end
+      completion = new();
+      completion.due = due;
+      completion.word = word;
+      completion.request = request;
+      parked[int'(word[6:1])] = completion;
+    endfunction
+
+    // Present a kept-back write completion from now on
+    function void release_write(int wtag, int now);
+      if (!parked.exists(wtag)) return;
+      parked[wtag].due = now;
+      queue.push_back(parked[wtag]);
+      parked.delete(wtag);
+    endfunction
+
+    function void release_all(int now);
+      foreach (parked[wtag]) begin
+        parked[wtag].due = now;
+        queue.push_back(parked[wtag]);
+      end
+      parked.delete();
     endfunction
 
     function bit [23:0] noise();
@@ -96,7 +130,7 @@ package hdm_subchannel_model_pkg;
         errors++;
       end
       if (data_cycle.exists(wtag)) begin
-        schedule(max(now + write_latency, data_cycle[wtag] + 1), completion, request);
+        schedule_write(max(now + write_latency, data_cycle[wtag] + 1), completion, request);
         data_cycle.delete(wtag);
       end else begin
         waiting_data[wtag] = request;
@@ -111,7 +145,7 @@ package hdm_subchannel_model_pkg;
 
     function void take_data(int wtag, int now);
       if (waiting_data.exists(wtag)) begin
-        schedule(max(request_cycle[wtag] + write_latency, now + 1), pending_word[wtag], waiting_data[wtag]);
+        schedule_write(max(request_cycle[wtag] + write_latency, now + 1), pending_word[wtag], waiting_data[wtag]);
         waiting_data.delete(wtag);
         request_cycle.delete(wtag);
         pending_word.delete(wtag);

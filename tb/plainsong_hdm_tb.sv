@@ -1338,6 +1338,16 @@ module plainsong_hdm_tb;
     end
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
 
+    // Place two held messages of one line in chosen entries, the second
+    // below the first, with the write that blocks them in a third entry
+    begin_step("held pairs in chosen table entries");
+    held_pair_in_entries(30, 24, "WW", 0);
+    held_pair_in_entries(29, 24, "RR", 1);
+    held_pair_in_entries(12, 8, "WR", 2);
+    held_pair_in_entries(30, 28, "WR", 3);
+    held_pair_in_entries(31, 28, "RW", 4);
+    check_idle_status(step);
+
     // Replay messages of ld 3 from every entry, first held writes above the
     // writes in flight and then a second wave below them. Meta A on the
     // writes puts both meta bits in their Cmp.
@@ -1358,6 +1368,61 @@ module plainsong_hdm_tb;
     wait_quiet(step);
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
     check_idle_status(step);
+  endtask
+
+  // Fill the table with writes whose completions the subchannels keep
+  // back, so that each entry is freed when the test chooses. The entry of a
+  // write is its wtag.
+  task automatic held_pair_in_entries(int upper, int lower, string kinds, int round);
+    hdm_message fillers[$];
+    hdm_message message;
+    int entry[$];
+    int blocker;
+    longint hpa;
+
+    // occupy every entry
+    for (int n = 0; n < 4; n++) subchannel[n].hold_writes = 1;
+    for (int k = 0; k < MT_DEPTH; k++) begin
+      message = write_message(hpa0(k % 4, (k / 4) % 4, 230 + round, 40 + k), 0, 0, 0, $sformatf("pair %0d filler %0d", round, k));
+      send(message);
+      fillers.push_back(message);
+    end
+    foreach (fillers[k]) wait_issued(fillers[k]);
+    foreach (fillers[k]) entry.push_back(model.by_tag[fillers[k].tag()].wtag);
+    blocker = -1;
+    foreach (fillers[k])
+      if (blocker < 0 && entry[k] != upper && entry[k] != lower) blocker = k;
+
+    // free the upper entry, which goes on offer, then the lower one
+    foreach (fillers[k])
+      if (entry[k] == upper) begin
+        subchannel[k % 4].release_write(upper, cycle);
+        wait_ndr(fillers[k], step);
+      end
+    ticks(4);
+    foreach (fillers[k])
+      if (entry[k] == lower) begin
+        subchannel[k % 4].release_write(lower, cycle);
+        wait_ndr(fillers[k], step);
+      end
+    ticks(4);
+
+    // hold two messages behind the blocking write
+    hpa = fillers[blocker].hpa();
+    for (int k = 0; k < 2; k++) begin
+      if (kinds[k] == "R") message = read_message(hpa, 0, 0, $sformatf("pair %0d held read %0d for entry %0d", round, k, k == 0 ? upper : lower));
+      else message = write_message(hpa, 0, 0, k, $sformatf("pair %0d held write %0d for entry %0d", round, k, k == 0 ? upper : lower));
+      send(message);
+      wait_sent(message);
+      ticks(10);
+    end
+
+    // let everything complete
+    for (int n = 0; n < 4; n++) begin
+      subchannel[n].hold_writes = 0;
+      subchannel[n].release_all(cycle);
+    end
+    wait_quiet(step);
   endtask
 
   // Send messages to one line two cycles apart, in the order given (R MemRd, W MemWr, I MemInv)
