@@ -1141,6 +1141,25 @@ module plainsong_hdm_tb;
     wait_quiet(step);
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
 
+    // Back up the Req queue behind allocating reads to one bank of mem0,
+    // then send two BIConflicts on mem1 and reads behind them. Each
+    // BIConflict switches the mem1 epoch at once, so the second one must
+    // pass the waiting reads to put the later reads in the epoch it starts.
+    begin_step("two BIConflicts in a row pass a queue of waiting reads");
+    for (int k = 0; k < 6; k++) send(read_message(hpa0(0, 0, 90 + k, 2), 2, 0, $sformatf("allocating read %0d in bank 0", k)));
+    send(conflict_message(hpa0(1, 1, 96, 2), 0, "first of two BIConflicts on mem1"));
+    conflict = conflict_message(hpa0(1, 2, 97, 2), 0, "second of two BIConflicts on mem1");
+    send(conflict);
+    reads.delete();
+    for (int k = 0; k < 4; k++) begin
+      read = read_message(hpa0(1, k, 98 + k, 2), 0, 0, $sformatf("mem1 read %0d after the two BIConflicts", k));
+      send(read);
+      reads.push_back(read);
+    end
+    wait_quiet(step);
+    foreach (reads[k])
+      if (model.by_tag[reads[k].tag()].epoch < 0) fail($sformatf("%s: the model left its epoch open", reads[k].label));
+
     begin_step("BIConflict with nothing in flight");
     conflict = conflict_message(hpa0(2, 1, 170, 1), 0, "idle BIConflict");
     send(conflict);
