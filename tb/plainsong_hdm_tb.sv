@@ -1465,8 +1465,10 @@ module plainsong_hdm_tb;
     longint lines[$];
     longint victims[$];
     longint hpa;
+    hdm_message stream[$];
     bit [31:0] status;
     int held_reads;
+    int gap;
 
     begin_step("S2M credits at zero");
     fill_set(0, 1, 60, 0, 2, "fill before evictions with BISnp credits at zero");
@@ -1556,6 +1558,27 @@ module plainsong_hdm_tb;
     wd_hold_low = 0;
     wait_quiet(step);
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+
+    // Leave one free slot in the stalled mem3 queue. Reads to the other
+    // subchannels are then admitted one at a time. Each is written into its
+    // queue at the fifth edge after its admission, and the room is
+    // registered a cycle ahead, so they leave one every six cycles.
+    begin_step("reads beside a stalled queue with one free slot");
+    subchannel[3].hold_ready_low = 1;
+    for (int k = 0; k < 8; k++) void'(send_read(hpa0(3, k % 4, 46, 30 + k), 0, 0, $sformatf("read %0d left in stalled mem3", k)));
+    ticks(60);
+    stream.delete();
+    for (int k = 0; k < 30; k++) begin
+      message = read_message(hpa0(k % 3, k % 4, 47, 30 + k), 0, 0, $sformatf("read %0d beside the stalled queue", k));
+      send(message);
+      stream.push_back(message);
+    end
+    wait_issued(stream[$]);
+    gap = model.by_tag[stream[$].tag()].issued.cycle - model.by_tag[stream[0].tag()].issued.cycle;
+    $display("30 reads beside the stalled queue issued over %0d cycles", gap);
+    if (gap > 6 * 29) fail($sformatf("30 reads beside a queue with one free slot took %0d cycles, not %0d", gap, 6 * 29));
+    subchannel[3].hold_ready_low = 0;
+    wait_quiet(step);
 
     begin_step("random ready stalls");
     model.strict_bisnp_order = 0;
