@@ -36,12 +36,12 @@ figures have been recorded in `runs/signoff.csv` yet.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 72bd67f |
-| Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, commit 72bd67f |
-| Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 72bd67f |
-| Testbench | 12 runs pass | 12 of 12 | `signoff --only bench`, commit 72bd67f |
+| M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 93eded9 |
+| Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, commit 93eded9 |
+| Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 93eded9 |
+| Testbench | 12 runs pass | 12 of 12 | `signoff --only bench`, commit 93eded9 |
 | Coverage | 90% of lines and branches | 99.72% and 99.49% | `signoff --only coverage`, commit 72bd67f |
-| Mutants caught | 26 of 30, 14 of 20 | 21 of 30, 16 of 20 (26 of 30 and 16 of 20 on the RTL of 9a21521) | `signoff --only mutants`, RTL of 72bd67f with the bench of a27347f |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | `signoff --only mutants`, RTL of 81dd47c with the bench of 93eded9 |
 | Placed cells | about 50,000, at most 100,000 | 114,860 placed (run 08j); 153,974 after the tree and hold repair (run 07) | runs 08j and 07 |
 | Setup slack at SS after placement | about -50 ps or better | -753 ps (TNS -960 ns); -656 ps at best | runs 08j and 08h |
 | clk_core insertion delay | at most 350 ps | 924.0 ps at SS, 573.0 ps at FF | run 07, routed, `make clock_report` |
