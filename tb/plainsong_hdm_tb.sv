@@ -1141,6 +1141,25 @@ module plainsong_hdm_tb;
     wait_quiet(step);
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
 
+    // Back up the Req queue behind allocating reads to one bank of mem0,
+    // then send two BIConflicts on mem1 and reads behind them. Each
+    // BIConflict switches the mem1 epoch at once, so the second one must
+    // pass the waiting reads to put the later reads in the epoch it starts.
+    begin_step("two BIConflicts in a row pass a queue of waiting reads");
+    for (int k = 0; k < 6; k++) send(read_message(hpa0(0, 0, 90 + k, 2), 2, 0, $sformatf("allocating read %0d in bank 0", k)));
+    send(conflict_message(hpa0(1, 1, 96, 2), 0, "first of two BIConflicts on mem1"));
+    conflict = conflict_message(hpa0(1, 2, 97, 2), 0, "second of two BIConflicts on mem1");
+    send(conflict);
+    reads.delete();
+    for (int k = 0; k < 4; k++) begin
+      read = read_message(hpa0(1, k, 98 + k, 2), 0, 0, $sformatf("mem1 read %0d after the two BIConflicts", k));
+      send(read);
+      reads.push_back(read);
+    end
+    wait_quiet(step);
+    foreach (reads[k])
+      if (model.by_tag[reads[k].tag()].epoch < 0) fail($sformatf("%s: the model left its epoch open", reads[k].label));
+
     begin_step("BIConflict with nothing in flight");
     conflict = conflict_message(hpa0(2, 1, 170, 1), 0, "idle BIConflict");
     send(conflict);
@@ -1338,6 +1357,16 @@ module plainsong_hdm_tb;
     end
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
 
+    // Place two held messages of one line in chosen entries, the second
+    // below the first, with the write that blocks them in a third entry
+    begin_step("held pairs in chosen table entries");
+    held_pair_in_entries(30, 24, "WW", 0);
+    held_pair_in_entries(29, 24, "RR", 1);
+    held_pair_in_entries(12, 8, "WR", 2);
+    held_pair_in_entries(30, 28, "WR", 3);
+    held_pair_in_entries(31, 28, "RW", 4);
+    check_idle_status(step);
+
     // Replay messages of ld 3 from every entry, first held writes above the
     // writes in flight and then a second wave below them. Meta A on the
     // writes puts both meta bits in their Cmp.
@@ -1358,6 +1387,61 @@ module plainsong_hdm_tb;
     wait_quiet(step);
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
     check_idle_status(step);
+  endtask
+
+  // Fill the table with writes whose completions the subchannels keep
+  // back, so that each entry is freed when the test chooses. The entry of a
+  // write is its wtag.
+  task automatic held_pair_in_entries(int upper, int lower, string kinds, int round);
+    hdm_message fillers[$];
+    hdm_message message;
+    int entry[$];
+    int blocker;
+    longint hpa;
+
+    // occupy every entry
+    for (int n = 0; n < 4; n++) subchannel[n].hold_writes = 1;
+    for (int k = 0; k < MT_DEPTH; k++) begin
+      message = write_message(hpa0(k % 4, (k / 4) % 4, 230 + round, 40 + k), 0, 0, 0, $sformatf("pair %0d filler %0d", round, k));
+      send(message);
+      fillers.push_back(message);
+    end
+    foreach (fillers[k]) wait_issued(fillers[k]);
+    foreach (fillers[k]) entry.push_back(model.by_tag[fillers[k].tag()].wtag);
+    blocker = -1;
+    foreach (fillers[k])
+      if (blocker < 0 && entry[k] != upper && entry[k] != lower) blocker = k;
+
+    // free the upper entry, which goes on offer, then the lower one
+    foreach (fillers[k])
+      if (entry[k] == upper) begin
+        subchannel[k % 4].release_write(upper, cycle);
+        wait_ndr(fillers[k], step);
+      end
+    ticks(4);
+    foreach (fillers[k])
+      if (entry[k] == lower) begin
+        subchannel[k % 4].release_write(lower, cycle);
+        wait_ndr(fillers[k], step);
+      end
+    ticks(4);
+
+    // hold two messages behind the blocking write
+    hpa = fillers[blocker].hpa();
+    for (int k = 0; k < 2; k++) begin
+      if (kinds[k] == "R") message = read_message(hpa, 0, 0, $sformatf("pair %0d held read %0d for entry %0d", round, k, k == 0 ? upper : lower));
+      else message = write_message(hpa, 0, 0, k, $sformatf("pair %0d held write %0d for entry %0d", round, k, k == 0 ? upper : lower));
+      send(message);
+      wait_sent(message);
+      ticks(10);
+    end
+
+    // let everything complete
+    for (int n = 0; n < 4; n++) begin
+      subchannel[n].hold_writes = 0;
+      subchannel[n].release_all(cycle);
+    end
+    wait_quiet(step);
   endtask
 
   // Send messages to one line two cycles apart, in the order given (R MemRd, W MemWr, I MemInv)
@@ -1381,8 +1465,10 @@ module plainsong_hdm_tb;
     longint lines[$];
     longint victims[$];
     longint hpa;
+    hdm_message stream[$];
     bit [31:0] status;
     int held_reads;
+    int gap;
 
     begin_step("S2M credits at zero");
     fill_set(0, 1, 60, 0, 2, "fill before evictions with BISnp credits at zero");
@@ -1472,6 +1558,27 @@ module plainsong_hdm_tb;
     wd_hold_low = 0;
     wait_quiet(step);
     for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+
+    // Leave one free slot in the stalled mem3 queue. Reads to the other
+    // subchannels are then admitted one at a time. Each is written into its
+    // queue at the fifth edge after its admission, and the room is
+    // registered a cycle ahead, so they leave one every six cycles.
+    begin_step("reads beside a stalled queue with one free slot");
+    subchannel[3].hold_ready_low = 1;
+    for (int k = 0; k < 8; k++) void'(send_read(hpa0(3, k % 4, 46, 30 + k), 0, 0, $sformatf("read %0d left in stalled mem3", k)));
+    ticks(60);
+    stream.delete();
+    for (int k = 0; k < 30; k++) begin
+      message = read_message(hpa0(k % 3, k % 4, 47, 30 + k), 0, 0, $sformatf("read %0d beside the stalled queue", k));
+      send(message);
+      stream.push_back(message);
+    end
+    wait_issued(stream[$]);
+    gap = model.by_tag[stream[$].tag()].issued.cycle - model.by_tag[stream[0].tag()].issued.cycle;
+    $display("30 reads beside the stalled queue issued over %0d cycles", gap);
+    if (gap > 6 * 29) fail($sformatf("30 reads beside a queue with one free slot took %0d cycles, not %0d", gap, 6 * 29));
+    subchannel[3].hold_ready_low = 0;
+    wait_quiet(step);
 
     begin_step("random ready stalls");
     model.strict_bisnp_order = 0;
