@@ -202,8 +202,11 @@ First review
        cell count.
      - Measured in run 07 at MT_DEPTH 32: 108,666 cells after synthesis and
        112,864 placed, 136,626 after the tree with 20,118 branch-balancing
-       buffers, and 153,974 after hold repair with 17,342 hold buffers. Most
-       hold endpoints are scan inputs. Over the plan, open.
+       buffers, and 153,974 after hold repair with 17,342 hold buffers. Run 09,
+       with the storage gates cloned next to their flops: 115,519 placed,
+       121,168 after the tree with 3,900 branch-balancing buffers, and 130,854
+       after hold repair with 8,682 hold buffers. Most hold endpoints are scan
+       inputs. Over the plan, open.
 
 Second review
 -------------
