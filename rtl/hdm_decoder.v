@@ -112,17 +112,35 @@ module hdm_decoder (
     // stage 2 adds two quotients (HPA[51:28] / 3 and this one) and needs no
     // divider after its adder.
     reg [2:0] refresh;
+    reg [7:0] refresh_select;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             refresh <= 3'd0;
-        else
+            refresh_select <= 8'd1;
+        end else begin
             refresh <= refresh + 3'd1;
+            refresh_select <= {refresh_select[6:0], refresh_select[7]};
+        end
     end
 
-    wire [19:0] refresh_ctrl = window_ctrl[20*refresh +: 20];
-    wire [23:0] refresh_base = window_base[24*refresh +: 24];
-    wire [11:0] refresh_dpa_base = window_dpa_base[12*refresh +: 12];
+    // read the window in turn by a one-hot select
+    reg [19:0] refresh_ctrl;
+    reg [23:0] refresh_base;
+    reg [11:0] refresh_dpa_base;
+    integer t;
+
+    always @(*) begin
+        refresh_ctrl = 20'd0;
+        refresh_base = 24'd0;
+        refresh_dpa_base = 12'd0;
+        for (t = 0; t < 8; t = t + 1) begin
+            refresh_ctrl = refresh_ctrl | (window_ctrl[20*t +: 20] & {20{refresh_select[t]}});
+            refresh_base = refresh_base | (window_base[24*t +: 24] & {24{refresh_select[t]}});
+            refresh_dpa_base = refresh_dpa_base | (window_dpa_base[12*t +: 12] & {12{refresh_select[t]}});
+        end
+    end
+
     wire refresh_three = refresh_ctrl[7];
     wire [2:0] refresh_k = refresh_three ? {1'b0, refresh_ctrl[5:4]} : refresh_ctrl[6:4];
     wire [137:0] base_residue = suffix_mod3({22'd0, refresh_base});
@@ -355,7 +373,7 @@ module hdm_decoder (
 
     // register reverse stage 1
     reg rev_valid1;
-    reg rev_three1;
+    reg [38:0] tripled1;
     reg [37:0] granule_term1;
     reg [11:0] position_term1;
     reg [23:0] rev_base1;
@@ -369,7 +387,7 @@ module hdm_decoder (
     end
 
     always @(posedge clk) begin
-        rev_three1 <= rev_three;
+        tripled1 <= rev_three ? {granule_term, 1'b0} : 39'd0;
         granule_term1 <= granule_term;
         position_term1 <= position_term;
         rev_base1 <= rev_base;
@@ -377,8 +395,7 @@ module hdm_decoder (
     end
 
     // add the terms and the window base
-    wire [45:0] tripled = rev_three1 ? {7'd0, granule_term1, 1'b0} : 46'd0;
-    wire [45:0] hpa_sum = {8'd0, granule_term1} + tripled + {rev_base1, 10'd0, position_term1};
+    wire [45:0] hpa_sum = {8'd0, granule_term1} + {7'd0, tripled1} + {rev_base1, 10'd0, position_term1};
 
     // register reverse stage 2
     reg rev_valid2;

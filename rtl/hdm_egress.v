@@ -170,21 +170,6 @@ module hdm_egress (
     assign mem_wd = wd_out[575:0];
     assign mem_wd_id = wd_out[583:576];
 
-    // Free slots for admission, with the table's registered request counted
-    // against its queue
-    reg [3:0] fewest;
-    reg [3:0] queue_used;
-    integer i;
-
-    always @(*) begin
-        fewest = SUBQ_DEPTH;
-        for (i = 0; i < 4; i = i + 1) begin
-            queue_used = subq_count[i] + (subq_push && subq_channel == i);
-            if (SUBQ_DEPTH - queue_used < fewest)
-                fewest = SUBQ_DEPTH - queue_used;
-        end
-    end
-
     // Decide the admission room a cycle early against the messages in
     // stages 2 to 4. Bit k holds if the arbiter admits k messages for the
     // queue in this cycle and the last one. These flops run on the free
@@ -193,14 +178,30 @@ module hdm_egress (
     wire [2:0] wd_ahead_count = wd_ahead[2] + wd_ahead[3] + wd_ahead[4];
     wire [3:0] wd_slots = WD_DEPTH - wd_count;
 
+    // Check every subchannel queue on its own, with the table's registered
+    // request counted against its queue, so that the request waits only for
+    // the last multiplexer
+    reg [11:0] queue_room;
+    reg [4:0] queue_need;
+    integer i;
+    integer k;
+
+    always @(*) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            for (k = 0; k < 3; k = k + 1) begin
+                queue_need = {1'b0, subq_count[i]} + {2'b00, subq_ahead_count} + k;
+                queue_room[3*i + k] = (subq_push && subq_channel == i) ? (queue_need < SUBQ_DEPTH - 1) : (queue_need < SUBQ_DEPTH);
+            end
+        end
+    end
+
     always @(posedge clk_free) begin
         if (rst) begin
             subq_space <= 3'b000;
             wd_space <= 3'b000;
         end else begin
-            subq_space[0] <= fewest > {1'b0, subq_ahead_count};
-            subq_space[1] <= fewest > {1'b0, subq_ahead_count} + 4'd1;
-            subq_space[2] <= fewest > {1'b0, subq_ahead_count} + 4'd2;
+            for (k = 0; k < 3; k = k + 1)
+                subq_space[k] <= queue_room[k] && queue_room[3 + k] && queue_room[6 + k] && queue_room[9 + k];
             wd_space[0] <= wd_slots > {1'b0, wd_ahead_count};
             wd_space[1] <= wd_slots > {1'b0, wd_ahead_count} + 4'd1;
             wd_space[2] <= wd_slots > {1'b0, wd_ahead_count} + 4'd2;

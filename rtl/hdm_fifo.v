@@ -11,6 +11,7 @@ module hdm_fifo #(
     input [WIDTH-1:0] push_data,
     input pop,
     output [WIDTH-1:0] head,
+    output [WIDTH-1:0] head_after,
     output not_empty,
     output reg [COUNT_WIDTH-1:0] count
 );
@@ -23,6 +24,13 @@ module hdm_fifo #(
 
     assign head = slots[read_pointer];
     assign not_empty = (count != 0);
+
+    // Head after this edge, for a copy kept outside. A word pushed into an
+    // empty queue, or behind the last word popped, becomes the head.
+    wire [POINTER_WIDTH-1:0] read_pointer_following = (read_pointer == DEPTH - 1) ? 0 : read_pointer + 1'b1;
+    wire head_filled = (count == 0) || (count == 1 && pop);
+
+    assign head_after = head_filled ? push_data : pop ? slots[read_pointer_following] : head;
 
     // store
     always @(posedge clk) begin

@@ -64,6 +64,8 @@ module hdm_ingress #(
     output [2:0] pipe_window_q,
     output [39:6] pipe_dpa_q,
 
+    output reg s3_replay,
+    output reg [5:0] s3_index,
     output reg s4_valid,
     output reg [1:0] s4_class,
     output reg s4_replay,
@@ -168,8 +170,10 @@ module hdm_ingress #(
 
     wire req_order_not_empty;
     wire [2:0] req_order_head;
+    wire [2:0] req_order_head_after;
     wire conflict_order_not_empty;
     wire [2:0] conflict_order_head;
+    wire [2:0] conflict_order_head_after;
 
     wire req_bypass = !req_order_not_empty && grant_req;
     wire conflict_bypass = !conflict_order_not_empty && grant_conflict;
@@ -182,6 +186,7 @@ module hdm_ingress #(
         .push_data(free_slot),
         .pop(grant_req && req_order_not_empty),
         .head(req_order_head),
+        .head_after(req_order_head_after),
         .not_empty(req_order_not_empty),
         .count()
     );
@@ -193,6 +198,7 @@ module hdm_ingress #(
         .push_data(free_slot),
         .pop(grant_conflict && conflict_order_not_empty),
         .head(conflict_order_head),
+        .head_after(conflict_order_head_after),
         .not_empty(conflict_order_not_empty),
         .count()
     );
@@ -250,18 +256,44 @@ module hdm_ingress #(
         end
     end
 
+    // Keep each order queue's head slot one-hot in a register, so that the
+    // slot read does not wait for the queue's own read
+    reg [7:0] req_head_select;
+    reg [7:0] conflict_head_select;
+
+    always @(posedge clk) begin
+        req_head_select <= 8'd1 << req_order_head_after;
+        conflict_head_select <= 8'd1 << conflict_order_head_after;
+    end
+
+    reg [71:0] req_head_slot;
+    reg [71:0] conflict_head_slot;
+    reg req_head_first;
+    integer head_slot;
+
+    always @(*) begin
+        req_head_slot = 72'd0;
+        conflict_head_slot = 72'd0;
+        req_head_first = 1'b0;
+        for (head_slot = 0; head_slot < 8; head_slot = head_slot + 1) begin
+            req_head_slot = req_head_slot | (req_slot[head_slot] & {72{req_head_select[head_slot]}});
+            conflict_head_slot = conflict_head_slot | (req_slot[head_slot] & {72{conflict_head_select[head_slot]}});
+            req_head_first = req_head_first | (rwd_ahead_none[head_slot] & req_head_select[head_slot]);
+        end
+    end
+
     // Req and BIConflict candidates, the queue bypassed when empty
     wire req_candidate_valid = req_order_not_empty || (req_port_valid && !req_port_conflict);
-    wire [71:0] req_candidate = req_order_not_empty ? req_slot[req_order_head] : req_port;
-    wire req_candidate_first = req_order_not_empty ? rwd_ahead_none[req_order_head] : rwd_none_waiting;
+    wire [71:0] req_candidate = req_order_not_empty ? req_head_slot : req_port;
+    wire req_candidate_first = req_order_not_empty ? req_head_first : rwd_none_waiting;
     wire conflict_candidate_valid = conflict_order_not_empty || (req_port_valid && req_port_conflict);
-    wire [71:0] conflict_candidate = conflict_order_not_empty ? req_slot[conflict_order_head] : req_port;
+    wire [71:0] conflict_candidate = conflict_order_not_empty ? conflict_head_slot : req_port;
 
     // RwD slots hold header, data and mask until the decision frees them
     reg [72:0] rwd_header [0:RWD_SLOTS-1];
     reg [575:0] rwd_payload [0:RWD_SLOTS-1];
     reg [3:0] rwd_write_pointer;
-    reg [3:0] rwd_admit_pointer;
+    reg [RWD_SLOTS-1:0] rwd_admit_select;
     reg [3:0] rwd_release_pointer;
     reg [3:0] rwd_occupied;
 
@@ -278,7 +310,7 @@ module hdm_ingress #(
     always @(posedge clk) begin
         if (rst) begin
             rwd_write_pointer <= 4'd0;
-            rwd_admit_pointer <= 4'd0;
+            rwd_admit_select <= {{(RWD_SLOTS-1){1'b0}}, 1'b1};
             rwd_release_pointer <= 4'd0;
             rwd_waiting <= 4'd0;
             rwd_none_waiting <= 1'b1;
@@ -287,7 +319,7 @@ module hdm_ingress #(
             if (rwd_port_valid)
                 rwd_write_pointer <= (rwd_write_pointer == RWD_SLOTS - 1) ? 4'd0 : rwd_write_pointer + 4'd1;
             if (grant_rwd)
-                rwd_admit_pointer <= (rwd_admit_pointer == RWD_SLOTS - 1) ? 4'd0 : rwd_admit_pointer + 4'd1;
+                rwd_admit_select <= {rwd_admit_select[RWD_SLOTS-2:0], rwd_admit_select[RWD_SLOTS-1]};
             if (data_release)
                 rwd_release_pointer <= (rwd_release_pointer == RWD_SLOTS - 1) ? 4'd0 : rwd_release_pointer + 4'd1;
             rwd_waiting <= rwd_waiting + rwd_port_valid - grant_rwd;
@@ -296,10 +328,37 @@ module hdm_ingress #(
         end
     end
 
-    assign release_data = rwd_payload[rwd_release_pointer];
+    // Read the slot to be released next a cycle ahead, so that the wire to
+    // the egress and the park buffer starts from a register. A slot is
+    // written at least four cycles before its release, so the copy is
+    // always current when the decision takes it.
+    reg [3:0] rwd_release_after;
+    reg [575:0] release_head;
+
+    always @(posedge clk) begin
+        if (rst)
+            rwd_release_after <= 4'd1;
+        else if (data_release)
+            rwd_release_after <= (rwd_release_after == RWD_SLOTS - 1) ? 4'd0 : rwd_release_after + 4'd1;
+    end
+
+    always @(posedge clk)
+        release_head <= data_release ? rwd_payload[rwd_release_after] : rwd_payload[rwd_release_pointer];
+
+    assign release_data = release_head;
 
     wire rwd_candidate_valid = !rwd_none_waiting || rwd_port_valid;
-    wire [72:0] rwd_candidate = !rwd_none_waiting ? rwd_header[rwd_admit_pointer] : rwd_port;
+    // The admit pointer is one-hot, so the header read is one AND-OR
+    reg [72:0] rwd_head;
+    integer header_slot;
+
+    always @(*) begin
+        rwd_head = 73'd0;
+        for (header_slot = 0; header_slot < RWD_SLOTS; header_slot = header_slot + 1)
+            rwd_head = rwd_head | (rwd_header[header_slot] & {73{rwd_admit_select[header_slot]}});
+    end
+
+    wire [72:0] rwd_candidate = !rwd_none_waiting ? rwd_head : rwd_port;
 
     // Replay entry
     reg replay_valid;
@@ -646,8 +705,6 @@ module hdm_ingress #(
     reg [2:0] s2_window;
     reg s2_poison;
     reg [1:0] s3_class;
-    reg s3_replay;
-    reg [5:0] s3_index;
     reg [1:0] s3_meta;
     reg [15:0] s3_tag;
     reg [3:0] s3_ld;

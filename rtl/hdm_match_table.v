@@ -11,6 +11,8 @@ module hdm_match_table #(
     input [2:0] line_window,
     input [39:6] line_dpa,
 
+    input s3_replay,
+    input [5:0] s3_index,
     input s4_valid,
     input [1:0] s4_class,
     input s4_replay,
@@ -264,7 +266,6 @@ module hdm_match_table #(
     reg [2:0] window_s4;
     reg [39:6] line_s4;
     reg [MT_DEPTH-1:0] low_match_s4;
-    reg [MT_DEPTH-1:0] line_entries;
     reg same_set_s4;
     reg [39:6] previous_line;
 
@@ -324,7 +325,9 @@ module hdm_match_table #(
     reg [2:0] filter_victim_window;
     integer b;
 
-    // Select the bank's lookup by its one-hot select
+    // Merge the banks' lookups. Only the bank that the message looked up
+    // drives its result, and a message that looked up no bank never reads
+    // the result.
     always @(*) begin
         filter_hit = 1'b0;
         filter_hit_way = 2'd0;
@@ -333,16 +336,15 @@ module hdm_match_table #(
         filter_way = 2'd0;
         filter_victim_tag = 24'd0;
         filter_victim_window = 3'd0;
-        for (b = 0; b < 4; b = b + 1)
-            if (s4_bank[b]) begin
-                filter_hit = filter_hit | sf_hit[b];
-                filter_hit_way = filter_hit_way | sf_hit_way[2*b +: 2];
-                filter_hit_state = filter_hit_state | sf_hit_state[2*b +: 2];
-                filter_full = filter_full | sf_full[b];
-                filter_way = filter_way | sf_allocate_way[2*b +: 2];
-                filter_victim_tag = filter_victim_tag | sf_victim_tag[24*b +: 24];
-                filter_victim_window = filter_victim_window | sf_victim_window[3*b +: 3];
-            end
+        for (b = 0; b < 4; b = b + 1) begin
+            filter_hit = filter_hit | sf_hit[b];
+            filter_hit_way = filter_hit_way | sf_hit_way[2*b +: 2];
+            filter_hit_state = filter_hit_state | sf_hit_state[2*b +: 2];
+            filter_full = filter_full | sf_full[b];
+            filter_way = filter_way | sf_allocate_way[2*b +: 2];
+            filter_victim_tag = filter_victim_tag | sf_victim_tag[24*b +: 24];
+            filter_victim_window = filter_victim_window | sf_victim_window[3*b +: 3];
+        end
     end
 
     wire [39:6] victim_line = {filter_victim_tag, line_s4[15:6]};
@@ -355,15 +357,13 @@ module hdm_match_table #(
     wire [5:0] self_index = s4_index;
     wire [MT_DEPTH-1:0] self = s4_self;
 
-    // Entries on this line, with the decision ahead folded in when they were
-    // registered. The kind flags below also stand for the valid bit.
+    // Entries of each kind on this line other than the message's own, with
+    // the decision ahead folded in, registered at the last edge
     wire [MT_DEPTH-1:0] moved_mask = previous_moved_valid ? previous_moved : {MT_DEPTH{1'b0}};
-    wire [MT_DEPTH-1:0] on_line = line_entries & ~self;
-
-    wire [MT_DEPTH-1:0] line_writes = on_line & is_write;
-    wire [MT_DEPTH-1:0] line_pending = on_line & is_pending;
-    wire [MT_DEPTH-1:0] line_held_req = on_line & is_held_req;
-    wire [MT_DEPTH-1:0] line_held_write = on_line & is_held_write;
+    reg [MT_DEPTH-1:0] line_writes;
+    reg [MT_DEPTH-1:0] line_pending;
+    reg [MT_DEPTH-1:0] line_held_req;
+    reg [MT_DEPTH-1:0] line_held_write;
     wire has_write = |line_writes;
     wire has_pending = |line_pending;
     wire has_held_req = |line_held_req;
@@ -394,7 +394,9 @@ module hdm_match_table #(
     reg [MT_DEPTH-1:0] spare;
     reg offer_taken;
     wire [MT_DEPTH-1:0] free_mask = offer_taken ? spare : offered;
-    wire [5:0] free_entry = encode(free_mask);
+    wire [5:0] offered_entry = encode(offered);
+    wire [5:0] spare_entry = encode(spare);
+    wire [5:0] free_entry = offer_taken ? spare_entry : offered_entry;
 
     // Snoop-filter action
     wire allocating = is_request && s4_meta != 2'd0;
@@ -525,9 +527,11 @@ module hdm_match_table #(
         end
     end
 
+    // Only the selected entry can match, so each entry frees itself on its
+    // own check
     wire cpl_match = cpl_check_valid && (|(cpl_select & cpl_fits));
     wire cpl_take = cpl_match && ndr_spare;
-    wire [MT_DEPTH-1:0] cpl_free = cpl_take ? cpl_select : {MT_DEPTH{1'b0}};
+    wire [MT_DEPTH-1:0] cpl_free = (cpl_check_valid && ndr_spare) ? (cpl_select & cpl_fits) : {MT_DEPTH{1'b0}};
 
     wire write_freed_now = cpl_check_valid && ndr_spare && (|(line_writes & cpl_select & cpl_fits));
 
@@ -573,7 +577,7 @@ module hdm_match_table #(
 
     always @(*) begin
         for (e = 0; e < MT_DEPTH; e = e + 1)
-            freed_now[e] = cpl_free[e] || (birsp_match && birsp_entry == e) || (replay_frees && self[e]);
+            freed_now[e] = cpl_free[e] || (birsp_valid && birsp_fits[e]) || (replay_frees && self[e]);
     end
 
     // Pending back-invalidate created by this decision
@@ -709,8 +713,11 @@ module hdm_match_table #(
             replay_chosen_valid <= replay_choose;
     end
 
+    // Load the choice in every cycle in which none is being sent, so that
+    // the enable does not wait for the eligible entries. A choice loaded
+    // without replay_choose is never sent.
     always @(posedge clk) begin
-        if (replay_choose)
+        if (!replay_chosen_valid)
             replay_chosen <= replay_pick;
     end
 
@@ -763,6 +770,10 @@ module hdm_match_table #(
     wire [MT_DEPTH-1:0] becomes_pending = pending_create ? target_mask : {MT_DEPTH{1'b0}};
     wire [MT_DEPTH-1:0] write_leaves_hold = write_goes ? self : {MT_DEPTH{1'b0}};
     wire renew = allocate && !(pending_create && s4_replay);
+    wire [MT_DEPTH-1:0] is_write_next = becomes_write | write_leaves_hold | (is_write & ~freed_now);
+    wire [MT_DEPTH-1:0] is_held_write_next = becomes_held_write | (is_held_write & ~freed_now & ~write_leaves_hold);
+    wire [MT_DEPTH-1:0] is_held_req_next = becomes_held_req | (is_held_req & ~freed_now & ~becomes_pending);
+    wire [MT_DEPTH-1:0] is_pending_next = becomes_pending | (is_pending & ~freed_now);
 
     // Fill the offered entry's fields on every new message, whether or not
     // the decision takes the entry, so that these wide writes do not wait
@@ -853,10 +864,10 @@ module hdm_match_table #(
             bisnp_sent <= {MT_DEPTH{1'b0}};
             gen <= {MT_DEPTH{1'b0}};
         end else begin
-            is_write <= becomes_write | write_leaves_hold | (is_write & ~freed_now);
-            is_held_write <= becomes_held_write | (is_held_write & ~freed_now & ~write_leaves_hold);
-            is_held_req <= becomes_held_req | (is_held_req & ~freed_now & ~becomes_pending);
-            is_pending <= becomes_pending | (is_pending & ~freed_now);
+            is_write <= is_write_next;
+            is_held_write <= is_held_write_next;
+            is_held_req <= is_held_req_next;
+            is_pending <= is_pending_next;
 
             for (e = 0; e < MT_DEPTH; e = e + 1) begin
 
@@ -870,8 +881,9 @@ module hdm_match_table #(
                 if (pending_release[e])
                     bisnp_ready[e] <= 1'b1;
 
-                // start a replay
-                if (replay_choose && replay_pick[e])
+                // Mark the replay from the registered choice. No choice is
+                // made in the cycle between, so the flag is not missed.
+                if (replay_chosen_valid && replay_chosen[e])
                     replaying[e] <= 1'b1;
 
                 // successor becomes the head of its chain
@@ -942,16 +954,34 @@ module hdm_match_table #(
         end
     end
 
-    // Register the entries on the next request's line. This decision's own
-    // entry joins them if the request is on the same line or on the victim
-    // line, and an entry that this decision moves to its victim line leaves.
-    // The terms wait for the decision only at the end of its cycle, so the
-    // next decision starts from one register.
-    always @(posedge clk) begin
+    // Register the entries on the next request's line by kind. This
+    // decision's own entry joins them if the request is on the same line or
+    // on the victim line, an entry that this decision moves to its victim
+    // line leaves, and so does the next request's own entry. The terms wait
+    // for the decision only at the end of its cycle, so the next decision
+    // starts from registers.
+    reg [MT_DEPTH-1:0] line_entries_next;
+    wire [MT_DEPTH-1:0] self_next = s3_replay ? {{(MT_DEPTH-1){1'b0}}, 1'b1} << s3_index : {MT_DEPTH{1'b0}};
+
+    always @(*) begin
         for (e = 0; e < MT_DEPTH; e = e + 1)
-            line_entries[e] <= (low_match_now[e] && high_match_now[e] && !(s4_replay && evicting && self[e]))
+            line_entries_next[e] = (low_match_now[e] && high_match_now[e] && !(s4_replay && evicting && self[e]))
                 || ((hold_new || hold_again || write_goes) && same_line_now && target_mask[e])
                 || (pending_create && victim_line == line_s3 && target_mask[e]);
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            line_writes <= {MT_DEPTH{1'b0}};
+            line_pending <= {MT_DEPTH{1'b0}};
+            line_held_req <= {MT_DEPTH{1'b0}};
+            line_held_write <= {MT_DEPTH{1'b0}};
+        end else begin
+            line_writes <= line_entries_next & ~self_next & is_write_next;
+            line_pending <= line_entries_next & ~self_next & is_pending_next;
+            line_held_req <= line_entries_next & ~self_next & is_held_req_next;
+            line_held_write <= line_entries_next & ~self_next & is_held_write_next;
+        end
     end
 
     // Decision ahead, for the next message

@@ -8,13 +8,13 @@ module hdm_sf_bank (
     input lookup_valid,
     input [39:8] lookup_dpa,
 
-    output reg hit,
-    output reg [1:0] hit_way,
-    output reg [1:0] hit_state,
-    output reg full,
-    output reg [1:0] allocate_way,
-    output reg [23:0] victim_tag,
-    output reg [2:0] victim_window,
+    output hit,
+    output [1:0] hit_way,
+    output [1:0] hit_state,
+    output full,
+    output [1:0] allocate_way,
+    output [23:0] victim_tag,
+    output [2:0] victim_window,
 
     input update_valid,
     input [1:0] update_way,
@@ -118,45 +118,78 @@ module hdm_sf_bank (
         set_s3 <= sram_addr;
     end
 
-    // Compare the queued sets with the set being looked up a cycle early.
-    // The slot that the stage-4 lookup writes at this edge is compared at
-    // its new set.
-    reg [WBQ_DEPTH-1:0] slot_same_set;
+    // Find the queued updates on the set being looked up a cycle early,
+    // from the pointers and count that the next edge leaves. A slot counts
+    // if it is queued, or if it is the slot written at the last stage-4
+    // lookup and the decision's update arrives with the compare. That slot
+    // is the newest, so only the update decides between the two choices.
+    wire [1:0] read_pointer_next = wbq_read_pointer + drain;
+    wire [2:0] count_next = wbq_count + update_valid - drain;
+    reg [WBQ_DEPTH-1:0] same_set_next;
+    reg [WBQ_DEPTH-1:0] queued_hit_next;
+    reg [WBQ_DEPTH-1:0] queued_newest_next;
+    reg [WBQ_DEPTH-1:0] arriving_hit_next;
+    reg [1:0] age_next [0:WBQ_DEPTH-1];
+    reg [WBQ_DEPTH-1:0] queued_hit;
+    reg [WBQ_DEPTH-1:0] queued_newest;
+    reg [WBQ_DEPTH-1:0] arriving_hit;
+    reg write_same_set;
     integer slot_index;
-
-    always @(posedge clk) begin
-        for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1)
-            slot_same_set[slot_index] <= ((lookup_s4 && write_slot == slot_index) ? set_s4 : wbq_set[slot_index]) == sram_addr;
-    end
-
-    // Same-set bypass: the newest queued update wins, then the set being
-    // written, then the macro
-    reg [WBQ_DEPTH-1:0] slot_hit;
-    reg [WBQ_DEPTH-1:0] slot_newest;
-    reg [1:0] slot_age [0:WBQ_DEPTH-1];
-    reg [127:0] queued_ways;
-    reg [127:0] ways;
     integer newer;
 
     always @(*) begin
         for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1) begin
-            slot_age[slot_index] = slot_index - wbq_read_pointer;
-            slot_hit[slot_index] = slot_age[slot_index] < queued && slot_same_set[slot_index];
+            same_set_next[slot_index] = ((lookup_s4 && write_slot == slot_index) ? set_s4 : wbq_set[slot_index]) == sram_addr;
+            age_next[slot_index] = slot_index - read_pointer_next;
+            queued_hit_next[slot_index] = same_set_next[slot_index] && {1'b0, age_next[slot_index]} < count_next;
+            arriving_hit_next[slot_index] = same_set_next[slot_index] && {1'b0, age_next[slot_index]} == count_next;
         end
+        for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1) begin
+            queued_newest_next[slot_index] = queued_hit_next[slot_index];
+            for (newer = 0; newer < WBQ_DEPTH; newer = newer + 1)
+                if (queued_hit_next[newer] && age_next[newer] > age_next[slot_index])
+                    queued_newest_next[slot_index] = 1'b0;
+        end
+    end
+
+    // The write to the macro in the next cycle is a drain, which never
+    // shares a cycle with a lookup
+    always @(posedge clk) begin
+        if (rst) begin
+            queued_hit <= {WBQ_DEPTH{1'b0}};
+            queued_newest <= {WBQ_DEPTH{1'b0}};
+            arriving_hit <= {WBQ_DEPTH{1'b0}};
+            write_same_set <= sram_addr == 8'd0;
+        end else begin
+            queued_hit <= queued_hit_next;
+            queued_newest <= queued_newest_next;
+            arriving_hit <= arriving_hit_next;
+            write_same_set <= drain && wbq_set[wbq_read_pointer] == sram_addr;
+        end
+    end
+
+    // Same-set bypass: the newest queued update wins, then the set being
+    // written, then the macro
+    wire use_arriving = update_valid && (|arriving_hit);
+    reg [127:0] arriving_ways;
+    reg [127:0] queued_ways;
+    reg [127:0] stored_ways;
+    reg [127:0] ways;
+
+    always @(*) begin
+        arriving_ways = 128'd0;
         queued_ways = 128'd0;
         for (slot_index = 0; slot_index < WBQ_DEPTH; slot_index = slot_index + 1) begin
-            slot_newest[slot_index] = slot_hit[slot_index];
-            for (newer = 0; newer < WBQ_DEPTH; newer = newer + 1)
-                if (slot_hit[newer] && slot_age[newer] > slot_age[slot_index])
-                    slot_newest[slot_index] = 1'b0;
-            queued_ways = queued_ways | (wbq_data[slot_index] & {128{slot_newest[slot_index]}});
+            arriving_ways = arriving_ways | (wbq_data[slot_index] & {128{arriving_hit[slot_index]}});
+            queued_ways = queued_ways | (wbq_data[slot_index] & {128{queued_newest[slot_index]}});
         end
-        if (|slot_hit)
-            ways = queued_ways;
-        else if (sram_we && sram_addr == set_s3)
-            ways = sram_wdata;
+        if (|queued_hit)
+            stored_ways = queued_ways;
+        else if (write_same_set)
+            stored_ways = sram_wdata;
         else
-            ways = sram_rdata;
+            stored_ways = sram_rdata;
+        ways = use_arriving ? arriving_ways : stored_ways;
     end
 
     // Tag compare and way select
@@ -191,19 +224,37 @@ module hdm_sf_bank (
     wire [31:0] hit_entry = ways[32*lowest_hit +: 32];
     wire [31:0] chosen_entry = ways[32*chosen +: 32];
 
+    reg found_hit;
+    reg [1:0] found_way;
+    reg [1:0] found_state;
+    reg found_full;
+    reg [1:0] found_free_way;
+    reg [23:0] found_victim_tag;
+    reg [2:0] found_victim_window;
+
     always @(posedge clk) begin
         if (lookup_s3) begin
-            hit <= |way_hit;
-            hit_way <= lowest_hit;
-            hit_state <= hit_entry[25:24];
-            full <= &way_valid;
-            allocate_way <= chosen;
-            victim_tag <= chosen_entry[23:0];
-            victim_window <= chosen_entry[28:26];
+            found_hit <= |way_hit;
+            found_way <= lowest_hit;
+            found_state <= hit_entry[25:24];
+            found_full <= &way_valid;
+            found_free_way <= chosen;
+            found_victim_tag <= chosen_entry[23:0];
+            found_victim_window <= chosen_entry[28:26];
             ways_s4 <= ways;
             set_s4 <= set_s3;
         end
     end
+
+    // Drive the result only in the cycle of this bank's own decision, so
+    // that the table can merge the banks without the message's bank select
+    assign hit = found_hit && lookup_s4;
+    assign hit_way = found_way & {2{lookup_s4}};
+    assign hit_state = found_state & {2{lookup_s4}};
+    assign full = found_full && lookup_s4;
+    assign allocate_way = found_free_way & {2{lookup_s4}};
+    assign victim_tag = found_victim_tag & {24{lookup_s4}};
+    assign victim_window = found_victim_window & {3{lookup_s4}};
 
     // Update from the decision, queued for write-back
     // The way is written through constant part-selects, because Yosys turns

@@ -255,6 +255,8 @@ module plainsong_hdm #(
     wire [39:6] replay_line;
     wire [2:0] replay_window;
     wire replay_poison;
+    wire s3_replay;
+    wire [5:0] s3_index;
     wire s4_valid;
     wire [1:0] s4_class;
     wire s4_replay;
@@ -361,6 +363,8 @@ module plainsong_hdm #(
         .pipe_hit_q(pipe_hit_q),
         .pipe_window_q(pipe_window_q),
         .pipe_dpa_q(pipe_dpa_q),
+        .s3_replay(s3_replay),
+        .s3_index(s3_index),
         .s4_valid(s4_valid),
         .s4_class(s4_class),
         .s4_replay(s4_replay),
@@ -676,6 +680,8 @@ module plainsong_hdm #(
         .line_hit(pipe_hit_q),
         .line_window(pipe_window_q),
         .line_dpa(pipe_dpa_q),
+        .s3_replay(s3_replay),
+        .s3_index(s3_index),
         .s4_valid(s4_valid),
         .s4_class(s4_class),
         .s4_replay(s4_replay),
