@@ -6,6 +6,9 @@ module hdm_decoder (
     input in_valid,
     input [51:6] in_hpa,
     input [3:0] in_ld,
+    input [51:6] in_hpa_rwd,
+    input [3:0] in_ld_rwd,
+    input in_take_rwd,
     input [8*20-1:0] window_ctrl,
     input [8*24-1:0] window_base,
     input [8*24-1:0] window_size,
@@ -98,15 +101,6 @@ module hdm_decoder (
         end
     endfunction
 
-    // split the line address at the 256 MB boundary
-    wire [23:0] hpa_high = in_hpa[51:28];
-    wire [21:0] hpa_low = in_hpa[27:6];
-
-    // take the residues of the line address above each bit
-    wire [137:0] line_residue = suffix_mod3(in_hpa);
-    wire [77:0] high_residue = {3'b001, 3'b001, line_residue[137:66]};
-    wire [25:0] high_quotient = div3({2'b00, hpa_high}, high_residue);
-
     // Work out the constant terms of one window a cycle, in turn, with a
     // single divider. For 3, 6 and 12 ways the base is divided by 3, so that
     // stage 2 adds two quotients (HPA[51:28] / 3 and this one) and needs no
@@ -166,7 +160,10 @@ module hdm_decoder (
     wire [26:0] reduced = {10'd0, scaled1, 1'b1} + {~{2'b00, divided1}, round_up1};
     wire [25:0] quotient_term = reduced[26:1];
 
-    wire [7:0] match;
+    wire [7:0] window_ok;
+    wire [8*4-1:0] window_shift;
+    wire [8*3-1:0] window_target;
+    wire [8*25-1:0] window_limit;
     wire [8*7-1:0] window_field;
     wire [8*26-1:0] window_quotient;
     wire [8*3-1:0] window_residue;
@@ -181,7 +178,6 @@ module hdm_decoder (
             wire [3:0] ways_code = ctrl[7:4];
             wire [2:0] ig = ctrl[10:8];
             wire [3:0] position = ctrl[15:12];
-            wire [3:0] ld = ctrl[19:16];
 
             // decode the way count as 2^k or 3 * 2^k
             wire three = ways_code[3];
@@ -216,21 +212,73 @@ module hdm_decoder (
             wire [2:0] position_residue = {position_high == 4'd2, position_high == 4'd1, position_high == 4'd0};
             wire [2:0] target = mod3_add(position_residue, shift[0] ? mod3_double(residue_held) : residue_held);
 
-            // check the address range
-            wire in_range = (hpa_high >= base) && ({1'b0, hpa_high} < limit_held);
-
-            // compare the granule index modulo the way count with the position
-            wire [21:0] granule = hpa_low >> ({1'b0, ig} + 4'd2);
-            wire low_ok = ((granule[3:0] ^ position) & ~(4'hf << k)) == 4'd0;
-            wire [2:0] granule_mod3 = line_residue[3*shift +: 3];
-            wire residue_ok = !three || ((granule_mod3 & target) != 3'd0);
-
-            assign match[w] = config_ok && in_range && (ld == in_ld) && low_ok && residue_ok;
-            assign window_field[7*w +: 7] = {ways_code, ig};
+            assign window_ok[w] = config_ok;
+            assign window_shift[4*w +: 4] = shift;
+            assign window_target[3*w +: 3] = shift[0] ? mod3_double(target) : target;
+            assign window_limit[25*w +: 25] = limit_held;
+            assign window_field[7*w +: 7] = {three, k, ig};
             assign window_quotient[26*w +: 26] = quotient_held;
             assign window_residue[3*w +: 3] = residue_held;
         end
     endgenerate
+
+    // Match the Req side's message (a BIConflict or a Req, on in_hpa) and
+    // the RwD side's in two copies of the front end, so that the arbiter's
+    // choice between them waits only for the stage registers
+    wire [2*46-1:0] side_hpa = {in_hpa_rwd, in_hpa};
+    wire [2*4-1:0] side_ld = {in_ld_rwd, in_ld};
+    wire [2*8-1:0] side_match;
+    wire [2*24-1:0] side_quotient;
+    wire [2*3-1:0] side_mod3;
+    genvar side;
+    genvar x;
+
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : front
+            // split the line address at the 256 MB boundary
+            wire [51:6] hpa = side_hpa[46*side +: 46];
+            wire [23:0] hpa_high = hpa[51:28];
+            wire [21:0] hpa_low = hpa[27:6];
+
+            // take the residues of the line address above each bit
+            wire [137:0] line_residue = suffix_mod3(hpa);
+            wire [77:0] high_residue = {3'b001, 3'b001, line_residue[137:66]};
+            wire [25:0] high_quotient = div3({2'b00, hpa_high}, high_residue);
+
+            for (x = 0; x < 8; x = x + 1) begin : check
+                wire [2:0] ig = window_field[7*x +: 3];
+                wire [2:0] k = window_field[7*x + 3 +: 3];
+                wire three = window_field[7*x + 6];
+                wire [3:0] position = window_ctrl[20*x + 12 +: 4];
+                wire [3:0] ld = window_ctrl[20*x + 16 +: 4];
+
+                // The granule index is the line address shifted down, so
+                // its residue times 2^shift is the residue of the address
+                // less that of the bits shifted out. Only the short
+                // reduction of those bits depends on the window, which keeps
+                // a per-window select off the address path.
+                wire [15:0] below_mask = ~(16'hffff << window_shift[4*x +: 4]);
+                wire [137:0] below_residue = suffix_mod3({30'd0, hpa[21:6] & below_mask});
+                wire [2:0] expected_residue = mod3_add(below_residue[2:0], window_target[3*x +: 3]);
+
+                // check the address range
+                wire in_range = (hpa_high >= window_base[24*x +: 24]) && ({1'b0, hpa_high} < window_limit[25*x +: 25]);
+
+                // compare the granule index modulo the way count with the position
+                wire [21:0] granule = hpa_low >> ({1'b0, ig} + 4'd2);
+                wire low_ok = ((granule[3:0] ^ position) & ~(4'hf << k)) == 4'd0;
+                wire residue_ok = !three || ((line_residue[2:0] & expected_residue) != 3'd0);
+
+                assign side_match[8*side + x] = window_ok[x] && in_range && (ld == side_ld[4*side +: 4]) && low_ok && residue_ok;
+            end
+
+            assign side_quotient[24*side +: 24] = high_quotient[23:0];
+            assign side_mod3[3*side +: 3] = line_residue[68:66];
+        end
+    endgenerate
+
+    wire [7:0] match = in_take_rwd ? side_match[15:8] : side_match[7:0];
+    wire [51:6] chosen_hpa = in_take_rwd ? in_hpa_rwd : in_hpa;
 
     // register stage 1
     reg valid1;
@@ -277,12 +325,12 @@ module hdm_decoder (
     always @(posedge clk) begin
         first1 <= first;
         three1 <= first_field[6];
-        k1 <= first_field[6] ? {1'b0, first_field[4:3]} : first_field[5:3];
+        k1 <= first_field[5:3];
         ig1 <= first_field[2:0];
-        high1 <= hpa_high;
-        high_quotient1 <= high_quotient[23:0];
-        high_mod3_1 <= line_residue[68:66];
-        low1 <= hpa_low;
+        high1 <= chosen_hpa[51:28];
+        high_quotient1 <= in_take_rwd ? side_quotient[47:24] : side_quotient[23:0];
+        high_mod3_1 <= in_take_rwd ? side_mod3[5:3] : side_mod3[2:0];
+        low1 <= chosen_hpa[27:6];
     end
 
     // select the window terms
@@ -394,8 +442,14 @@ module hdm_decoder (
         rev_ld1 <= rev_ctrl[19:16];
     end
 
-    // add the terms and the window base
-    wire [45:0] hpa_sum = {8'd0, granule_term1} + {7'd0, tripled1} + {rev_base1, 10'd0, position_term1};
+    // Add the terms and the window base, first reducing the three to a sum
+    // and a carry word so that one carry chain is left
+    wire [45:0] term_a = {8'd0, granule_term1};
+    wire [45:0] term_b = {7'd0, tripled1};
+    wire [45:0] term_c = {rev_base1, 10'd0, position_term1};
+    wire [45:0] partial_sum = term_a ^ term_b ^ term_c;
+    wire [45:0] partial_carry = (term_a & term_b) | (term_a & term_c) | (term_b & term_c);
+    wire [45:0] hpa_sum = partial_sum + {partial_carry[44:0], 1'b0};
 
     // register reverse stage 2
     reg rev_valid2;

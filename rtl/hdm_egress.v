@@ -38,7 +38,7 @@ module hdm_egress (
     input subq_epoch,
     output [3:0] read_epoch,
     input wd_push,
-    input wd_from_park,
+    input wd_replay_next,
     input [7:0] wd_id,
     input [575:0] release_data,
     input [575:0] park_data,
@@ -145,7 +145,15 @@ module hdm_egress (
     wire [3:0] wd_count;
     wire [583:0] wd_out;
 
-    hdm_fifo #(.WIDTH(584), .DEPTH(WD_DEPTH), .COUNT_WIDTH(4)) u_wd_queue (
+    // Register here whether the next decision is a replay, whose write data
+    // comes from the park buffer. The ingress has its own copy of the flag,
+    // and this one drives only the data select, near the queue.
+    reg wd_from_park;
+
+    always @(posedge clk)
+        wd_from_park <= wd_replay_next;
+
+    hdm_fifo #(.WIDTH(584), .DEPTH(WD_DEPTH), .COUNT_WIDTH(4), .ONE_HOT_READ(1)) u_wd_queue (
         .clk(clk),
         .rst(rst),
         .push(wd_push),

@@ -3,7 +3,8 @@
 module hdm_fifo #(
     parameter WIDTH = 8,
     parameter DEPTH = 4,
-    parameter COUNT_WIDTH = 3
+    parameter COUNT_WIDTH = 3,
+    parameter ONE_HOT_READ = 0
 ) (
     input clk,
     input rst,
@@ -12,7 +13,7 @@ module hdm_fifo #(
     input pop,
     output [WIDTH-1:0] head,
     output [WIDTH-1:0] head_after,
-    output not_empty,
+    output reg not_empty,
     output reg [COUNT_WIDTH-1:0] count
 );
 
@@ -22,8 +23,26 @@ module hdm_fifo #(
     reg [POINTER_WIDTH-1:0] write_pointer;
     reg [POINTER_WIDTH-1:0] read_pointer;
 
-    assign head = slots[read_pointer];
-    assign not_empty = (count != 0);
+    // A wide queue reads its head by a one-hot copy of the read pointer,
+    // which takes one AND-OR level instead of a tree of multiplexers
+    reg [DEPTH-1:0] read_select;
+    reg [WIDTH-1:0] selected;
+    integer slot;
+
+    always @(posedge clk) begin
+        if (rst)
+            read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+        else if (pop)
+            read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+
+    always @(*) begin
+        selected = {WIDTH{1'b0}};
+        for (slot = 0; slot < DEPTH; slot = slot + 1)
+            selected = selected | (slots[slot] & {WIDTH{read_select[slot]}});
+    end
+
+    assign head = ONE_HOT_READ ? selected : slots[read_pointer];
 
     // Head after this edge, for a copy kept outside. A word pushed into an
     // empty queue, or behind the last word popped, becomes the head.
@@ -54,6 +73,17 @@ module hdm_fifo #(
             else if (pop && !push)
                 count <= count - 1'b1;
         end
+    end
+
+    // Keep the empty flag in a flop of its own, so that the readers do not
+    // wait for a compare of the count
+    always @(posedge clk) begin
+        if (rst)
+            not_empty <= 1'b0;
+        else if (push && !pop)
+            not_empty <= 1'b1;
+        else if (pop && !push)
+            not_empty <= (count != 1);
     end
 
 endmodule

@@ -29,8 +29,11 @@ module hdm_ingress #(
     output reg birsp_port_valid,
 
     output arb_valid,
-    output [51:6] arb_hpa,
-    output [3:0] arb_ld,
+    output [51:6] arb_hpa_req,
+    output [3:0] arb_ld_req,
+    output [51:6] arb_hpa_rwd,
+    output [3:0] arb_ld_rwd,
+    output arb_take_rwd,
     output lookup_stage,
     output [1:0] lookup_bank,
     output [3:0] lookup_due,
@@ -672,8 +675,11 @@ module hdm_ingress #(
 
     // A replay keeps the DPA found at its first decode and skips the decoder
     assign arb_valid = pick_new;
-    assign arb_hpa = chosen_hpa;
-    assign arb_ld = chosen_ld;
+    assign arb_hpa_req = address_conflict ? conflict_candidate[71:26] : req_candidate[71:26];
+    assign arb_ld_req = address_conflict ? conflict_candidate[25:22] : req_candidate[25:22];
+    assign arb_hpa_rwd = rwd_candidate[71:26];
+    assign arb_ld_rwd = rwd_candidate[25:22];
+    assign arb_take_rwd = !address_conflict && !address_req;
 
     // The stage-1 lookup flag and bank cross to the banks in stage 1,
     // beside the decoder's address, from flops that stay here with the

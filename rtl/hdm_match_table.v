@@ -70,7 +70,6 @@ module hdm_match_table #(
     output reg subq_gen,
     output reg subq_epoch,
     output wd_push,
-    output wd_from_park,
     output [7:0] wd_id,
     output reg ndr_push,
     output reg [3:0] ndr_opcode,
@@ -480,7 +479,6 @@ module hdm_match_table #(
 
     // Write data
     assign wd_push = write_goes;
-    assign wd_from_park = s4_replay;
     assign wd_id = {target, extent_subchannel};
     assign data_release = new_message && is_write_class;
     assign park_write = hold_new && is_write_class;

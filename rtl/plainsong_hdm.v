@@ -235,8 +235,11 @@ module plainsong_hdm #(
     wire [19:0] birsp;
     wire birsp_port_valid;
     wire arb_valid;
-    wire [51:6] arb_hpa;
-    wire [3:0] arb_ld;
+    wire [51:6] arb_hpa_req;
+    wire [3:0] arb_ld_req;
+    wire [51:6] arb_hpa_rwd;
+    wire [3:0] arb_ld_rwd;
+    wire arb_take_rwd;
     wire lookup_stage;
     wire [1:0] lookup_bank;
     wire [3:0] lookup_due;
@@ -332,8 +335,11 @@ module plainsong_hdm #(
         .birsp(birsp),
         .birsp_port_valid(birsp_port_valid),
         .arb_valid(arb_valid),
-        .arb_hpa(arb_hpa),
-        .arb_ld(arb_ld),
+        .arb_hpa_req(arb_hpa_req),
+        .arb_ld_req(arb_ld_req),
+        .arb_hpa_rwd(arb_hpa_rwd),
+        .arb_ld_rwd(arb_ld_rwd),
+        .arb_take_rwd(arb_take_rwd),
         .lookup_stage(lookup_stage),
         .lookup_bank(lookup_bank),
         .lookup_due(lookup_due),
@@ -479,8 +485,11 @@ module plainsong_hdm #(
         .clk(clk_ingress),
         .rst(reset_ingress),
         .in_valid(arb_valid),
-        .in_hpa(arb_hpa),
-        .in_ld(arb_ld),
+        .in_hpa(arb_hpa_req),
+        .in_ld(arb_ld_req),
+        .in_hpa_rwd(arb_hpa_rwd),
+        .in_ld_rwd(arb_ld_rwd),
+        .in_take_rwd(arb_take_rwd),
         .window_ctrl(window_ctrl),
         .window_base(window_base),
         .window_size(window_size),
@@ -646,7 +655,6 @@ module plainsong_hdm #(
     wire subq_epoch;
     wire [3:0] read_epoch;
     wire wd_push;
-    wire wd_from_park;
     wire [7:0] wd_id;
     wire ndr_push;
     wire [3:0] ndr_opcode;
@@ -734,7 +742,6 @@ module plainsong_hdm #(
         .subq_gen(subq_gen),
         .subq_epoch(subq_epoch),
         .wd_push(wd_push),
-        .wd_from_park(wd_from_park),
         .wd_id(wd_id),
         .ndr_push(ndr_push),
         .ndr_opcode(ndr_opcode),
@@ -835,7 +842,7 @@ module plainsong_hdm #(
         .subq_gen(subq_gen),
         .subq_epoch(subq_epoch),
         .wd_push(wd_push),
-        .wd_from_park(wd_from_park),
+        .wd_replay_next(s3_replay),
         .wd_id(wd_id),
         .release_data(release_data),
         .park_data(park_data),
