@@ -270,7 +270,10 @@ stage 1 (a bubble) when it is pending.
 
 The decoder's window match does not fit behind the resource checks in one
 cycle, so the message whose address the decoder sees is chosen from
-registered state alone, and the resource checks then only admit it or not. A
+registered state alone, and the resource checks then only admit it or not.
+The decoder matches the Req side's candidate (a BIConflict or a Req) and the
+RwD side's in two copies of its front end, and the choice between the two
+sides selects the results at its stage-1 registers. A
 BIConflict that could not get its resources, and a Req head that waited for a
 table entry or a back-invalidate slot, are therefore passed over from the
 cycle after the one in which they were refused. The room flags for the table,

@@ -191,9 +191,50 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 114,860
      - 15,943
+   * - 09a
+     - commit 9b24bbb, setup repair at detailed placement
+     - detailed placement
+     - -243.9
+     - -294.5
+     - \-
+     - \-
+     - \-
+     - 115,180
+     - \-
+   * - 09b
+     - commit 0c5112b
+     - detailed placement
+     - -94.5
+     - -4.7
+     - \-
+     - \-
+     - \-
+     - 116,482
+     - \-
+   * - 09c
+     - 0c5112b and changes not committed
+     - detailed placement
+     - -98.5
+     - -41.6
+     - \-
+     - \-
+     - \-
+     - 114,627
+     - 16,333
+   * - 09d
+     - commit 5e34561
+     - detailed placement
+     - -41.9
+     - -3.7
+     - \-
+     - \-
+     - \-
+     - 116,489
+     - 16,500
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
 05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst,
-07-first-full-pass.rst, 08-rtl-timing-work.rst (runs 08a to 08j). The cell area of runs 08a and 08j
-is after synthesis, and the others were not recorded.
+07-first-full-pass.rst, 08-rtl-timing-work.rst (runs 08a to 08j),
+09-rtl-timing-work.rst (runs 09a to 09d). The cell area of runs 08a, 08j,
+09c and 09d is after synthesis, and the others were not recorded.

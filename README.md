@@ -26,8 +26,10 @@ sign-off found are in `runs/07-first-full-pass.rst` and `signoff/pending`.
 Since that pass, the RTL has been changed for timing (runs 08a to 08j) and to
 fix a fault that the testbench found (an access right after a one-edge hclk
 reset could take the abandoned extent-map write's acknowledge). That RTL is
-placed but not routed. RTL freeze has not been declared: placed setup is still
-about 700 ps short of the period, and closing it needs RTL changes.
+placed but not routed. RTL freeze has not been declared. With the setup repair
+at detailed placement and the second RTL timing pass (runs 09a to 09d), placed
+setup at SS is -41.9 ps, inside the -50 ps allowed at placement, but the
+clock tree and routing have not been run on that RTL.
 
 `make signoff` has not yet been run in one piece. Run 07 made its steps one
 by one on the RTL of 9a21521 (flow of d28aa79), and ran the sign-off checks
@@ -42,8 +44,8 @@ figures have been recorded in `runs/signoff.csv` yet.
 | Testbench | 12 runs pass | 12 of 12 | `signoff --only bench`, commit 72bd67f |
 | Coverage | 90% of lines and branches | 99.72% and 99.49% | `signoff --only coverage`, commit 72bd67f |
 | Mutants caught | 26 of 30, 14 of 20 | 21 of 30, 16 of 20 (26 of 30 and 16 of 20 on the RTL of 9a21521) | `signoff --only mutants`, RTL of 72bd67f with the bench of a27347f |
-| Placed cells | about 50,000, at most 100,000 | 114,860 placed (run 08j); 153,974 after the tree and hold repair (run 07) | runs 08j and 07 |
-| Setup slack at SS after placement | about -50 ps or better | -753 ps (TNS -960 ns); -656 ps at best | runs 08j and 08h |
+| Placed cells | about 50,000, at most 100,000 | 116,489 placed (run 09d); 153,974 after the tree and hold repair (run 07) | runs 09d and 07 |
+| Setup slack at SS after placement | about -50 ps or better | -41.9 ps (TNS -3.7 ns) | run 09d, commit 5e34561 |
 | clk_core insertion delay | at most 350 ps | 924.0 ps at SS, 573.0 ps at FF | run 07, routed, `make clock_report` |
 | clk_core skew | at most 80 ps | 186.0 ps at SS, 117.5 ps at FF | run 07, routed, `make clock_report` |
 | clk_core flops behind a regional gate | at least 85% | 99.8% | run 07, routed |
