@@ -39,7 +39,7 @@ mkdir -p build/signoff
 # reads the other's files, so the function checks run in the background and
 # their log is shown once they end.
 (
-  signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+  signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
 ) > build/signoff/ci-function.log 2>&1 &
 function_pid=$!
 step four_state bash tests/four_state/run.sh
