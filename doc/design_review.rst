@@ -148,7 +148,10 @@ First review
        ps of skew at SS after global routing. The trunk, the multiplexer and
        the gates keep to their segments, and the trees below the gates take
        170 to 605 ps against 90, because each storage gate adds a tree in
-       series (clock trunk document, measured insertion delay). Open.
+       series (clock trunk document, measured insertion delay). Run 10, with
+       the storage gates cloned next to their flops and no tree below them:
+       735.0 ps and 149.5 ps of skew at SS, routed and extracted, and 180 to
+       390 ps below the gates. Still over the budget, open.
    * - DR-11
      - A bank's enable flop goes high at edge 1 and the gate passes edge 2,
        but the next request's select closes it for edges 3 and 4, when the
@@ -163,7 +166,10 @@ First review
        slow corner on the routed run 07: the worst setup endpoint of all is a
        storage gate's enable (-979 ps, from the match table), because the
        flops that compute the enables are clocked several hundred
-       picoseconds after the storage gates that they drive. Open.
+       picoseconds after the storage gates that they drive. Run 10 clocks the
+       storage gates about 150 ps ahead of those flops, and storage-gate
+       enables are still 350 of the 1,242 endpoints worse than -200 ps after
+       hold repair. Open.
    * - DR-12
      - With entries allocated at acceptance, each write holds its entry for
        N + 10 cycles, so 48 entries give 83% of the link rate at a media
@@ -188,7 +194,11 @@ First review
        netlist.
      - Fail: run 03 misses setup by up to 1,257 ps after placement, in the
        completion intake, the decision stage and the admission terms. The
-       decoder's own stages met 1.0 ns in a pre-placement check. Open.
+       decoder's own stages met 1.0 ns in a pre-placement check. Run 09d
+       (commit 5e34561), with two copies of the decoder's front end and
+       setup repair at placement, gives -41.9 ps at SS after placement, the
+       worst group being the decoder's stage 2 into the banks' tags. Within
+       the -50 ps allowed at placement; not yet routed.
    * - DR-14
      - The 1,290 SRAM inputs need about 63 ps of hold each, and a scan flop's
        fast clock to output leaves each about 25 ps short. At two to six hold

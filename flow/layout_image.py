@@ -69,6 +69,8 @@ def main():
     bin_size = 4.0
     bins = {}
     for name, master, x, y, orient in components:
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         width, height = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width

@@ -10,13 +10,15 @@ export FLOW_BUILD := $(BUILD)
 # Detailed routing repeats exactly only at one thread count, so the count is
 # fixed here and is part of every stage's hash.
 THREADS  ?= 8
-CPUS     ?= 7-14
+CPUS     ?= 0-7
 export ROUTE_THREADS := $(THREADS)
 OPENROAD := taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -no_splash -exit
 
-# Detailed routing takes most of the run, so it gets twelve threads of its own
-ROUTE_CPUS    ?= 0-11
-ROUTE_THREADS_DRT ?= 12
+# Detailed routing
+# On twelve threads it peaked at 47.5 GB, all the memory of a 48 GB machine,
+# and on eight at 45.4 GB in 92 minutes (run 10), so eight is the default.
+ROUTE_CPUS    ?= 0-7
+ROUTE_THREADS_DRT ?= 8
 DRT_OPENROAD := env ROUTE_THREADS=$(ROUTE_THREADS_DRT) taskset -c $(ROUTE_CPUS) openroad -threads $(ROUTE_THREADS_DRT) -no_init -no_splash -exit
 
 # Inputs

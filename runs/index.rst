@@ -231,10 +231,21 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 116,489
      - 16,500
+   * - 10
+     - commit 81dd47c, flow of 6815c54
+     - GDS (storage gate clones, trees, hold repair, global and detailed
+       route, filler)
+     - -689.9 (routed, extracted)
+     - -767.4
+     - -52.3
+     - 0
+     - 0 (router)
+     - 130,854
+     - 20,529
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
 05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst,
 07-first-full-pass.rst, 08-rtl-timing-work.rst (runs 08a to 08j),
-09-rtl-timing-work.rst (runs 09a to 09d). The cell area of runs 08a, 08j,
+09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst. The cell area of runs 08a, 08j,
 09c and 09d is after synthesis, and the others were not recorded.
