@@ -585,6 +585,19 @@ module plainsong_hdm_tb;
     return WINDOW1_BASE + ((((offset >> 9) * 2) + 1) << 9) + (offset & 511);
   endfunction
 
+  // HPA of a DPA in an interleaved window
+  function automatic longint window_hpa(longint base, int ways, int ig, int position, longint dpa_base, longint dpa);
+    longint offset;
+    offset = dpa - dpa_base;
+    return base + ((((offset >> (8 + ig)) * ways) + position) << (8 + ig)) + (offset & ((longint'(1) << (8 + ig)) - 1));
+  endfunction
+
+  function automatic longint random_below(longint limit);
+    longint value;
+    value = {$urandom, $urandom};
+    return (value & 64'h7FFF_FFFF_FFFF_FFFF) % limit;
+  endfunction
+
   // Messages
 
   function automatic hdm_message read_message(longint hpa, int meta, int ld, string label);
@@ -895,6 +908,16 @@ module plainsong_hdm_tb;
       reg_write(REG_DECODE_MISS_COUNT, 0);
     end
 
+    begin_step("extent map in full for wide windows");
+    program_extents(40, 984);
+    for (int round = 0; round < 4; round++) begin
+      begin_step($sformatf("wide windows round %0d", round));
+      wide_windows(round, codes);
+    end
+
+    begin_step("reverse path with long carries");
+    reverse_carries();
+
     begin_step("disabled windows and overlap priority");
     program_window(0, window_control(5, 0, 0, 0), 64'h1_0000_0000, 64'h1000_0000, 0);
     program_window(1, window_control(0, 7, 0, 0), 64'h1_1000_0000, 64'h1000_0000, 0);
@@ -915,6 +938,112 @@ module plainsong_hdm_tb;
     wait_quiet(step);
     reg_check(REG_DECODE_MISS_COUNT, "disabled windows");
     for (int i = 0; i < 8; i++) reg_check(REG_WINDOW + 12'(i * 16), "window control read back");
+  endtask
+
+  // Place each window in its own eighth of the HPA space with random base,
+  // size and DPA base, then decode reads and writes across it and fill one
+  // filter set per window to send victims through the reverse path
+  task automatic wide_windows(int round, int codes[8]);
+    int ways[8];
+    int ig[8];
+    int position[8];
+    longint base[8];
+    longint size[8];
+    longint dpa_base[8];
+    longint span;
+    longint dpa;
+    longint hpa;
+    string label;
+
+    for (int i = 0; i < 8; i++) begin
+      ways[i] = ways_of_code(codes[(i + round) % 8]);
+      ig[i] = $urandom_range(6);
+      position[i] = $urandom_range(ways[i] - 1);
+      dpa_base[i] = longint'($urandom_range(4095)) << 28;
+      span = (longint'(1) << 40) - dpa_base[i];
+      // Make one window per round reach past DPA bit 39, so its top decodes as a miss
+      if (i == round) span = span + (longint'($urandom_range(64, 1)) << 28);
+      else span = longint'($urandom_range(int'(span >> 28), 1)) << 28;
+      size[i] = span * ways[i];
+      base[i] = (longint'(i) << 49) + (random_below(((longint'(1) << 49) - size[i]) >> 28) << 28);
+      program_window(i, window_control(codes[(i + round) % 8], ig[i], position[i], i % 4), base[i], size[i], dpa_base[i]);
+    end
+
+    // decode across the window and just outside it
+    for (int i = 0; i < 8; i++) begin
+      label = $sformatf("wide window %0d, %0d ways ig %0d", i, ways[i], ig[i]);
+      for (int k = 0; k < 24; k++) begin
+        case (k)
+          0: hpa = base[i];
+          1: hpa = base[i] + size[i] - 64;
+          2: hpa = base[i] - 64;
+          3: hpa = base[i] + size[i];
+          4: hpa = window_hpa(base[i], ways[i], ig[i], position[i], dpa_base[i], dpa_base[i] + size[i] / ways[i] - 64);
+          default: begin
+            if (k % 2 == 0) hpa = base[i] + random_below(size[i]);
+            else hpa = window_hpa(base[i], ways[i], ig[i], position[i], dpa_base[i], dpa_base[i] + random_below(size[i] / ways[i]));
+          end
+        endcase
+        if (hpa < 0 || hpa >= (longint'(1) << 52)) hpa = base[i];
+        hpa = hpa & ~longint'(63);
+        if (k % 3 == 2) send(write_message(hpa, 0, i % 4, 0, {label, " write"}));
+        else void'(send_read(hpa, 0, i % 4, {label, " read"}));
+      end
+    end
+    wait_quiet(step);
+
+    // fill a set per window and evict two of its lines
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < 6; k++) begin
+        span = size[i] / ways[i];
+        if (dpa_base[i] + span > (longint'(1) << 40)) span = (longint'(1) << 40) - dpa_base[i];
+        dpa = dpa_base[i] + random_below(span);
+        dpa = (dpa & ~longint'(16'hFFFF)) | (longint'(32 + round * 8 + i) << 8) | (longint'(i % 4) << 6);
+        hpa = window_hpa(base[i], ways[i], ig[i], position[i], dpa_base[i], dpa);
+        void'(send_read(hpa, 2, i % 4, $sformatf("wide window %0d, %0d ways, fill and evict %0d", i, ways[i], k)));
+      end
+    wait_quiet(step);
+    reg_check(REG_DECODE_MISS_COUNT, "wide window misses");
+    reg_check(REG_DECODE_MISS_ADDR_LO, "wide window first miss");
+    reg_check(REG_DECODE_MISS_ADDR_HI, "wide window first miss, upper bits");
+    reg_write(REG_DECODE_MISS_COUNT, 0);
+  endtask
+
+  // Send victims whose HPA sum carries through DPA bit 39 into the window
+  // base, in windows of 1, 3 and 12 ways with runs of ones in the base
+  task automatic reverse_carries();
+    int codes[3] = '{0, 8, 10};
+    longint bases[3] = '{64'h0000_0FFF_F000_0000, 64'h0007_F7FF_F000_0000, 64'h000A_AFFF_F000_0000};
+    int ways;
+    longint dpa;
+    longint hpa;
+
+    for (int i = 0; i < 3; i++) begin
+      ways = ways_of_code(codes[i]);
+      program_window(i, window_control(codes[i], i, ways - 1, i), bases[i], (longint'(1) << 40) * ways, 0);
+    end
+    for (int i = 3; i < 8; i++) program_window(i, 0, 0, 0, 0);
+    for (int i = 0; i < 3; i++) begin
+      ways = ways_of_code(codes[i]);
+      for (int k = 0; k < 16; k++) begin
+        dpa = (longint'(1) << 39) | (random_below(longint'(1) << 39) & ~longint'(16'hFFFF)) | (longint'(80 + i) << 8) | (longint'(k % 4) << 6);
+        if (k < 4) dpa = dpa | (longint'(24'hFF_FFFF) << 16);
+        hpa = window_hpa(bases[i], ways, i, ways - 1, 0, dpa);
+        void'(send_read(hpa, 3, i, $sformatf("carry window %0d, %0d ways, line %0d", i, ways, k)));
+      end
+    end
+    wait_quiet(step);
+    for (int i = 0; i < 3; i++) begin
+      ways = ways_of_code(codes[i]);
+      for (int bank = 0; bank < 4; bank++)
+        for (int k = 0; k < 2; k++) begin
+          dpa = (longint'(1) << 39) | (random_below(longint'(1) << 39) & ~longint'(16'hFFFF)) | (longint'(80 + i) << 8) | (longint'(bank) << 6);
+          hpa = window_hpa(bases[i], ways, i, ways - 1, 0, dpa);
+          void'(send_read(hpa, 2, i, $sformatf("carry window %0d, %0d ways, evict in bank %0d", i, ways, bank)));
+        end
+    end
+    wait_quiet(step);
+    reg_check(REG_DECODE_MISS_COUNT, "carry window misses");
   endtask
 
   task automatic test_filter();
