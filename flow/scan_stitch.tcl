@@ -171,6 +171,32 @@ proc output_net {inst pin} {
   return $net
 }
 
+# Put a buffer between a scan port and its logic
+# Every switching port needs a buffer of its own, and buffer_ports left the
+# scan ports out. The buffer sits at the port and drives the port's old net.
+proc port_buffer {name} {
+  global block db
+  set port [$block findBTerm $name]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set tag [string map {\[ _ \] {}} $name]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "${tag}_buffer"]
+  set inner [odb::dbNet_create $block "${tag}_inner"]
+  set outer [$port getNet]
+  foreach iterm [$outer getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $outer
+  }
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 # Stitch each chain
 set test_mode [port_net test_mode]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
@@ -224,6 +250,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   note [format "scan_stitch: chain %2d, %5d flops, %d lockup latch" $chain [llength $members] $lockups]
 }
 close $report
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  port_buffer "scan_in\[$chain\]"
+  port_buffer "scan_out\[$chain\]"
+}
 
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 if {$spread > 1} {
