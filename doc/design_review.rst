@@ -214,7 +214,7 @@ First review
        112,864 placed, 136,626 after the tree with 20,118 branch-balancing
        buffers, and 153,974 after hold repair with 17,342 hold buffers. Run 09,
        with the storage gates cloned next to their flops: 115,519 placed,
-       121,168 after the tree with 3,900 branch-balancing buffers, and 130,854
+       121,168 after the tree with 3,568 balancing buffers, and 130,854
        after hold repair with 8,682 hold buffers. Most hold endpoints are scan
        inputs. Over the plan, open.
 

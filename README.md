@@ -19,22 +19,27 @@ egress queues on the east edge.
 
 ## Status
 
-The design is **not signed off**. The first full pass (run 07) took the RTL
-of commit 9a21521 through the clock trunk and trees, hold repair, global
-routing with no overflow and detailed routing; what it reached and what the
-sign-off found are in `runs/07-first-full-pass.rst` and `signoff/pending`.
-Since that pass, the RTL has been changed for timing (runs 08a to 08j) and to
-fix a fault that the testbench found (an access right after a one-edge hclk
-reset could take the abandoned extent-map write's acknowledge). That RTL is
-placed but not routed. RTL freeze has not been declared. With the setup repair
-at detailed placement and the second RTL timing pass (runs 09a to 09d), placed
-setup at SS is -41.9 ps, inside the -50 ps allowed at placement, but the
-clock tree and routing have not been run on that RTL.
+The design is **not signed off**. The second full pass (run 10) took the RTL
+of commit 81dd47c through placement with setup repair, the clock trunk and
+trees with the storage gates cloned next to their flops, hold repair, global
+routing with no overflow, detailed routing with no violation and the GDS, and
+ran the whole `signoff run --record` on it from a checkout of commit aad5b8b.
+What it reached is in `runs/10-second-full-pass.rst`, and every miss stands
+in `signoff/pending` with its figure. Routed setup at SS is still about 700 ps
+short, most of it in the storage gates' enables.
 
-`make signoff` has not yet been run in one piece. Run 07 made its steps one
-by one on the RTL of 9a21521 (flow of d28aa79), and ran the sign-off checks
-as five groups on the routed database rather than as one whole run, so no
-figures have been recorded in `runs/signoff.csv` yet.
+RTL freeze is declared at commit 922e7c0, the second RTL timing work (runs
+09a to 09d), which brings placed setup at SS to -41.9 ps, inside the -50 ps
+allowed at placement. From here on an RTL change needs a reason from a
+report, a review or a failing test, and CI runs coverage with the testbench
+and mutants. The frozen RTL keeps the behaviour of 81dd47c at the ports
+cycle for cycle, but it has only been placed: its clock tree and routing are
+the next pass.
+
+`make signoff` has not yet been run in one piece. Run 10 ran its steps one by
+one (`make place`, `make cts`, `make global_route`, `make route`, `make gds`,
+the views and the project's own scripts), and the sign-off from a separate
+checkout, so that the new RTL could be merged while it ran.
 
 Seven mutants survive the testbench, and each is reasoned, not proved, to
 change nothing that the interface defines. The extent map's lookup flag held
@@ -60,18 +65,18 @@ empty when traffic starts.
 | Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, commit 93eded9 |
 | Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 93eded9 |
 | Testbench | 12 runs pass | 12 of 12, 12.1 s of simulation | `signoff --only bench`, commit 941921a |
-| Coverage | 90% of lines and branches | 99.72% and 99.49% | `signoff --only coverage`, commit 72bd67f |
+| Coverage | 90% of lines and branches | 99.74% and 99.52% | `signoff --only coverage`, RTL of 922e7c0 with the bench of 93eded9 |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants`, RTL of 922e7c0 with the bench of 941921a |
-| Placed cells | about 50,000, at most 100,000 | 116,489 placed (run 09d); 153,974 after the tree and hold repair (run 07) | runs 09d and 07 |
+| Placed cells | about 50,000, at most 100,000 | 116,489 placed (run 09d); 130,854 after the tree and hold repair (run 10) | runs 09d and 10 |
 | Setup slack at SS after placement | about -50 ps or better | -41.9 ps (TNS -3.7 ns) | run 09d, commit 5e34561 |
-| clk_core insertion delay | at most 350 ps | 924.0 ps at SS, 573.0 ps at FF | run 07, routed, `make clock_report` |
-| clk_core skew | at most 80 ps | 186.0 ps at SS, 117.5 ps at FF | run 07, routed, `make clock_report` |
-| clk_core flops behind a regional gate | at least 85% | 99.8% | run 07, routed |
-| Scan chains | 16, balanced | 16 of 1,679 or 1,680 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 07 |
-| SLVT share | at most 35% | 6.1% | run 07, routed, `scripts/vt_share.tcl` |
+| clk_core insertion delay | at most 350 ps | 712.9 ps at SS, 472.9 ps at FF | run 10, routed, `make clock_report` |
+| clk_core skew | at most 80 ps | 149.5 ps at SS, 123.8 ps at FF | run 10, routed, `make clock_report` |
+| clk_core flops behind a regional gate | at least 85% | 99.8% | run 10, routed, `make clock_report` |
+| Scan chains | 16, balanced | 16 of 1,706 or 1,707 cells; the shift simulation passes on the routed netlist and fails on a broken chain | run 10, `make scan_shift scan_shift_broken` |
+| SLVT share | at most 35% | 9.4% | run 10, routed, `scripts/vt_share.tcl` |
 | Static IR drop per rail | at most 2.5% | 1.51% on VDD, 1.29% on VSS | run 07, `signoff --only power,ir` with the feed points of commit d3e2f3e |
-| Setup and hold at SS and FF, routed | no violation | setup -979 ps at SS, -63 ps at FF; hold -63 ps at SS, -60 ps at FF in func, -661 ps in shift | run 07, `signoff --only slack` |
-| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` drc and lvs pass | run 07 |
+| Setup and hold at SS and FF, routed | no violation | setup -690 ps at SS, met at FF; hold -40 ps at SS, -52 ps at FF in func, -142 ps in shift | run 10, `signoff run` |
+| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` drc and lvs pass | run 10 |
 
 ## Using the repository
 
