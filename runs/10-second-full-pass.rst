@@ -111,3 +111,67 @@ report, from the extracted SPEF at SS:
 
 The trunk and spine kept their non-default rule, but were again routed mostly
 on M4 and M5 (spine 127.6 um on M4, 57.7 on M5 and 124.4 on M6).
+
+Sign-off
+--------
+
+The whole ``signoff run --record -j 8`` ran on cores 0 to 7 in 99 minutes,
+from a checkout of commit aad5b8b (the RTL of 81dd47c, the testbench of
+93eded9) with copies of the synthesized netlist, the final database and the
+GDS. The lock check had no locked copy to compare with in that checkout and
+reported N/A; it passes in the project's own checkout. The figures went to
+``runs/signoff.csv``. The verdict:
+
+::
+
+   SIGNOFF FAIL plainsong_hdm (not signed off): 23 passed; failed: clocks; open: mutants, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size, design, structure, placement, grid, macros, corners, parasitics
+     - pass
+   * - bench, coverage, goals
+     - pass: 12 of 12 runs, 1.0 message and 64 bytes a cycle, read latency 7
+   * - gatesim, equiv, rtl
+     - pass: 24 of 24 gate-level runs; 27,328 registers and 1,064 outputs
+       proved equal to the synthesized netlist
+   * - crossings, sdc, constrained, exceptions
+     - pass (13 exceptions, each with its reason)
+   * - routing, drc, lvs
+     - pass: 133,097 nets, no open, short or rule violation
+   * - power, ir
+     - pass: 98.3 mW on the workload at TT; 1.28% drop on VDD and 1.10% on
+       VSS against 2.5%
+   * - slack
+     - open: func setup -690 ps at SS (5,631 of 57,390 endpoints), -171 ps at
+       TT, met at FF; func hold -40, -47 and -52 ps at SS, TT and FF; shift
+       hold -142, -115 and -103 ps from the scan_in ports
+   * - electrical
+     - open: 280 pins over the slew limit at SS, and the 32 scan ports with
+       no port buffer (fixed in the scan stitching after this run)
+   * - clocks
+     - fail: clock-pin slew at TT up to 169 ps against 60, at the clones
+       that drive 32 flops with no tree; port registers up to 71 ps from the
+       mean against 50 at SS
+   * - mutants
+     - open on this testbench: 25 of 30 (the testbench of 941921a catches
+       26 of 30 on the frozen RTL)
+
+The project's own scripts on the same database: the clock report gives
+712.9, 562.1 and 472.9 ps of insertion and 149.5, 132.6 and 123.8 ps of skew
+at SS, TT and FF (fail against 350 and 80), with 99.8% of the flops behind a
+regional gate; the SLVT share is 9.4% (LVT 28.5%, RVT 62.1%); the scan shift
+simulation passes on all 16 chains (1,706 or 1,707 cells each) and fails on
+a broken one; the four-state simulation passes. The views (GDS, LEF,
+netlist, SPEF and Liberty of each corner, each written in a session of its
+own) were written by ``make views``.
+
+The ECO stage was not run: the sign-off ended too late in the session to
+route an ECO and check it. The next pass should build the tree on the frozen
+RTL, repair setup after the tree (the storage gates' enables), give the
+clones a small tree or a larger drive where the clock slew limit of 60 ps at
+TT needs it, repair hold in shift mode for the scan_in ports, and then run the
+ECO stage.

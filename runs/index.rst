@@ -242,10 +242,20 @@ the others. A dash means the stage that gives the figure was not reached.
      - 0 (router)
      - 130,854
      - 20,529
+   * - 11
+     - commit 0a80781 (frozen RTL of 922e7c0)
+     - detailed placement
+     - -41.2
+     - -3.7
+     - \-
+     - \-
+     - \-
+     - 116,825
+     - 27,932
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
 05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst,
 07-first-full-pass.rst, 08-rtl-timing-work.rst (runs 08a to 08j),
-09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst. The cell area of runs 08a, 08j,
-09c and 09d is after synthesis, and the others were not recorded.
+09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst, 11-frozen-rtl-placement.rst. The cell area of runs 08a, 08j,
+09c, 09d and 11 is after synthesis, and the others were not recorded.

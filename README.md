@@ -24,8 +24,11 @@ of commit 81dd47c through placement with setup repair, the clock trunk and
 trees with the storage gates cloned next to their flops, hold repair, global
 routing with no overflow, detailed routing with no violation and the GDS, and
 ran the whole `signoff run --record` on it from a checkout of commit aad5b8b.
-What it reached is in `runs/10-second-full-pass.rst`, and every miss stands
-in `signoff/pending` with its figure. Routed setup at SS is still about 700 ps
+The verdict was SIGNOFF FAIL: 23 checks passed, the clocks check failed on
+clock-pin slew and port-register skew, and slack, electrical and mutants
+stayed open. What it reached is in `runs/10-second-full-pass.rst`, every miss
+stands in `signoff/pending` with its figure, and `signoff run --record` wrote
+the run's figures to `runs/signoff.csv`. The ECO stage has not been run yet. Routed setup at SS is still about 700 ps
 short, most of it in the storage gates' enables.
 
 RTL freeze is declared at commit 922e7c0, the second RTL timing work (runs
@@ -74,7 +77,7 @@ empty when traffic starts.
 | clk_core flops behind a regional gate | at least 85% | 99.8% | run 10, routed, `make clock_report` |
 | Scan chains | 16, balanced | 16 of 1,706 or 1,707 cells; the shift simulation passes on the routed netlist and fails on a broken chain | run 10, `make scan_shift scan_shift_broken` |
 | SLVT share | at most 35% | 9.4% | run 10, routed, `scripts/vt_share.tcl` |
-| Static IR drop per rail | at most 2.5% | 1.51% on VDD, 1.29% on VSS | run 07, `signoff --only power,ir` with the feed points of commit d3e2f3e |
+| Static IR drop per rail | at most 2.5% | 1.28% on VDD, 1.10% on VSS | run 10, `signoff run` with the feed points of commit d3e2f3e |
 | Setup and hold at SS and FF, routed | no violation | setup -690 ps at SS, met at FF; hold -40 ps at SS, -52 ps at FF in func, -142 ps in shift | run 10, `signoff run` |
 | Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` drc and lvs pass | run 10 |
 
