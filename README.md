@@ -68,10 +68,10 @@ empty when traffic starts.
 | Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, commit 93eded9 |
 | Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 93eded9 |
 | Testbench | 12 runs pass | 12 of 12, 12.1 s of simulation | `signoff --only bench`, commit 941921a |
-| Coverage | 90% of lines and branches | 99.74% and 99.52% | `signoff --only coverage`, RTL of 922e7c0 with the bench of 93eded9 |
+| Coverage | 90% of lines and branches | 99.74% and 99.52% | `signoff --only coverage`, commit c5c07db (RTL of 922e7c0, bench of 941921a) |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants`, RTL of 922e7c0 with the bench of 941921a |
 | Placed cells | about 50,000, at most 100,000 | 116,489 placed (run 09d); 130,854 after the tree and hold repair (run 10) | runs 09d and 10 |
-| Setup slack at SS after placement | about -50 ps or better | -41.9 ps (TNS -3.7 ns) | run 09d, commit 5e34561 |
+| Setup slack at SS after placement | about -50 ps or better | -41.2 ps (TNS -3.7 ns); -41.9 ps in run 09d | run 11, commit 0a80781 |
 | clk_core insertion delay | at most 350 ps | 712.9 ps at SS, 472.9 ps at FF | run 10, routed, `make clock_report` |
 | clk_core skew | at most 80 ps | 149.5 ps at SS, 123.8 ps at FF | run 10, routed, `make clock_report` |
 | clk_core flops behind a regional gate | at least 85% | 99.8% | run 10, routed, `make clock_report` |
