@@ -313,7 +313,10 @@ foreach net $trunk_nets {
 # Only the listed nets get a tree, so every gated net is named here, those of
 # clock gates below the regional ones too. A storage gate whose flops lie
 # within 60 um needs no tree: the tree builder gave such a net three levels
-# of buffers (about 200 ps), while an ICGx4 drives 32 flops at once.
+# of buffers (about 200 ps), while one gate drives 32 flops at once.
+# An ICGx4 gave up to 169 ps of clock-pin slew at TT on 32 flops (run 10),
+# against the limit of 60. ICGx8DC rises in 46 ps into 46 fF at TT and
+# ICGx5 in 40 ps into 23 fF, so gates with more than 16 flops get the first.
 set direct_span [expr {60 * $dbu}]
 proc net_span {net} {
   set xs {}
@@ -335,7 +338,8 @@ foreach inst [$block getInsts] {
   }
   set net [[output_iterm $inst] getNet]
   if {![string match u_gate_* [$inst getName]] && [net_span $net] <= $direct_span} {
-    replace_cell [$inst getName] ICGx4_ASAP7_75t_L
+    set flops [expr {[llength [$net getITerms]] - 1}]
+    replace_cell [$inst getName] [expr {$flops > 16 ? "ICGx8DC_ASAP7_75t_L" : "ICGx5_ASAP7_75t_L"}]
     incr direct_gates
   } else {
     lappend tree_nets $net

@@ -14,8 +14,11 @@ if {![grt::have_routes]} {
 # The top layer is the specification's. The layer ranges are those of the
 # global route, whose guides the router reads from the database.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/maze.log \
-  -droute_end_iter 40 -verbose 1
+
+# Route without the maze log
+# With -output_maze the router's memory grew from 4.8 to 43 GB during its
+# first iteration in run 10, and no maze log was ever read.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 40 -verbose 1
 
 write_db $build/detail_route.odb
 

@@ -90,24 +90,29 @@ note "eco: $swapped cells swapped to SLVT on failing setup paths, SLVT share [fo
 # A HB1xp67 adds about 12 ps at the fast corner and 35 ps at the slow one.
 # An endpoint gets no more cells than its setup slack allows.
 set index 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
-  set pin [get_property $path_end endpoint]
-  if {[$pin is_top_level_port]} {
-    continue
+proc add_hold_cells {mode} {
+  global added index
+  set before [llength $added]
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set hold [get_property $path_end slack]
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+    set count [expr {min(int(ceil((5.0 - $hold) / 12.0)), int(($setup - 10.0) / 35.0))}]
+    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+    for {set step 0} {$step < $count} {incr step} {
+      incr index
+      set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+        -buffer_name eco_hold_$index -net_name eco_hold_$index]
+      lappend added [sta::sta_to_db_inst $buffer]
+    }
   }
-  set hold [get_property $path_end slack]
-  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
-  set count [expr {min(int(ceil((5.0 - $hold) / 12.0)), int(($setup - 10.0) / 35.0))}]
-  set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-  for {set step 0} {$step < $count} {incr step} {
-    incr index
-    set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
-      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-      -buffer_name eco_hold_$index -net_name eco_hold_$index]
-    lappend added [sta::sta_to_db_inst $buffer]
-  }
+  note "eco: [expr {[llength $added] - $before}] hold cells added in $mode mode"
 }
-note "eco: [llength $added] hold cells added"
+add_hold_cells func
 
 # Legalize the new cells alone
 set locked {}

@@ -7,7 +7,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set reports $build/reports
 
 set ::clock_tree_built 1
-load_design $build/repair.odb {slow fast}
+load_design $build/repair_shift.odb {slow fast}
 
 # Routing layers
 # Signals stay on M2 to M7, since M8 and M9 belong to the chip's grid. The

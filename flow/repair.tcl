@@ -26,11 +26,16 @@ foreach port {scan_en test_mode} {
 # keeps a fifth of the limit in hand.
 repair_design -slew_margin 20 -cap_margin 10
 
-# Repair hold with a small margin
-# Setup repair is left to the RTL. With the worst paths 700 ps short, one
-# pass over a tenth of the failing endpoints ran for 20 minutes and gained
-# 180 ps on the worst path alone.
-repair_timing -hold -hold_margin 5
+# Repair setup on the worst fifth of the failing endpoints
+# Cloning leaves each storage gate's enable driving up to 40 clones, and the
+# buffer trees that repair_design builds on those nets are timed only here.
+repair_timing -setup -skip_last_gasp -repair_tns 20
+report_stage_timing repair_setup $reports/repair_setup.rpt
+
+# Repair hold with a margin for routing
+# Routing took up to 57 ps of hold slack at FF from the 5 ps left here in
+# run 10, so the margin is 15 ps, and the rest goes to the ECO stage.
+repair_timing -hold -hold_margin 15
 
 # Legalize
 detailed_placement

@@ -23,21 +23,24 @@ DRT_OPENROAD := env ROUTE_THREADS=$(ROUTE_THREADS_DRT) taskset -c $(ROUTE_CPUS) 
 
 # Inputs
 export SDC_FILE ?= $(ROOT)/constraints/func.sdc
+export SHIFT_SDC_FILE ?= $(ROOT)/constraints/shift.sdc
 PLACED ?= $(ROOT)/build/flow/detail_place.odb
 export PLACED_DB := $(abspath $(PLACED))
 LOAD := $(FLOW)/load.tcl $(FLOW)/clock_regions.tcl $(FLOW)/route_reports.tcl \
-        $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+        $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 
 .PHONY: cts global_route route final gds eco
 
-# Clock tree, then repair with both corners
+# Clock tree, then repair with both corners in each mode
 cts:
 	@mkdir -p $(BUILD)/reports
 	@$(STAGE) cts $(BUILD)/cts.odb $(PLACED) $(FLOW)/cts.tcl $(LOAD) -- $(OPENROAD) $(FLOW)/cts.tcl
 	@$(STAGE) repair $(BUILD)/repair.odb $(BUILD)/cts.odb $(FLOW)/repair.tcl $(LOAD) -- $(OPENROAD) $(FLOW)/repair.tcl
+	@$(STAGE) repair_shift $(BUILD)/repair_shift.odb $(BUILD)/repair.odb $(FLOW)/repair_shift.tcl $(LOAD) -- \
+	  $(OPENROAD) $(FLOW)/repair_shift.tcl
 
 global_route: cts
-	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/repair.odb $(FLOW)/global_route.tcl $(LOAD) -- \
+	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/repair_shift.odb $(FLOW)/global_route.tcl $(LOAD) -- \
 	  $(OPENROAD) $(FLOW)/global_route.tcl
 
 route: global_route
