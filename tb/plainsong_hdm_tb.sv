@@ -2090,6 +2090,55 @@ module plainsong_hdm_tb;
     reset_traffic(100, 60, "traffic after the register-write resets");
     wait_quiet(step);
     check_idle_status(step);
+
+    completions_after_clear();
+  endtask
+
+  // A completion may arrive before any message or register access has
+  // followed the clear, so memN_cpl_ready must not wait for traffic.
+  task automatic completions_after_clear();
+    bit [23:0] word;
+    int edges;
+    int taken;
+
+    begin_step("completion ready after the clear, with no traffic");
+    core_reset(20);
+    edges = 0;
+    while (!m2s_req_crd) begin
+      @(posedge clk_core);
+      edges++;
+      for (int n = 0; n < 4; n++)
+        if (rst_core_n && mem_cpl_ready[n] && !m2s_req_crd) fail($sformatf("mem%0d_cpl_ready high before the initial credits", n));
+      if (edges > 320) begin
+        fail("no credit after the clear");
+        abort_run();
+      end
+    end
+    ticks(2);
+    for (int n = 0; n < 4; n++)
+      if (!mem_cpl_ready[n]) fail($sformatf("mem%0d_cpl_ready still 0 two cycles after the first credit", n));
+
+    begin_step("stray completions in the first cycles after the clear");
+    for (int n = 0; n < 4; n++) begin
+      word = 0;
+      word[0] = 1'(n % 2);
+      word[6:1] = 6'(5 + n);
+      word[8] = 1'(n / 2);
+      subchannel[n].inject(word, cycle);
+    end
+    edges = 0;
+    taken = 0;
+    while (taken < 4 && edges < 20) begin
+      @(posedge clk_core);
+      edges++;
+      taken = 0;
+      for (int n = 0; n < 4; n++) taken += subchannel[n].idle();
+    end
+    if (taken < 4) fail($sformatf("%0d of 4 stray completions taken within 20 cycles of the clear", taken));
+    wait_core_ready("after the stray completions");
+    wait_quiet(step);
+    reg_check(REG_STRAY_CPL_COUNT, "stray completions after the clear");
+    check_idle_status(step);
   endtask
 
   task automatic test_hclk_reset();
