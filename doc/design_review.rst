@@ -132,7 +132,11 @@ First review
      - Testbench runs that stop the link with messages in flight and make
        register accesses while the link is idle. Gated-flop share report.
      - Pass: backpressure run, testbench, commit 1794e95. The gated-flop share
-       is 99.8% (run 02).
+       is 99.8% (run 02). The egress gate also stayed closed from the end of
+       the clear to the first message or extent-map access, so
+       memN_cpl_ready waited for traffic. It now opens on STATUS.ready as
+       well. Pass: core_reset run, which takes a stray completion on every
+       subchannel in the first cycles after the clear.
    * - DR-10
      - At the slow corner the insertion delay comes to 375 ps, 394 ps with
        OCV (multiplexer 50, 390 um of wire 175, gate 45, three levels below a

@@ -77,6 +77,10 @@ full link rate while every write completion returns within MT_DEPTH - 10
 cycles of the edge at which the controller sampled the write. MT_DEPTH is 32,
 so that bound is 22 cycles.
 
+memN_cpl_ready is 0 through a core reset and the filter clear. After the clear
+it is 1 whenever the block can take a completion, with no message or register
+access needed first, so a controller may present a completion at any time.
+
 Port timing
 -----------
 

@@ -180,6 +180,14 @@ The subchannel and write-data ports use valid and ready. A valid output stays
 number of cycles. A controller may accept a write request and its write data in
 either order, and pairs them by subchannel and write tag.
 
+memN_cpl_ready is 1 in every cycle in which the block can take a completion
+from subchannel N. It is 0 while that subchannel's completion register and the
+slot behind it are both full, for example while write completions wait for room
+in the NDR queue, and through a core reset and the filter clear after it. It
+rises in the second cycle after the first credit pulse that ends the clear,
+whether or not a message or register access has arrived, so a controller may
+present a completion in any cycle from then on.
+
 From the second clk_core edge after rst_core_n falls, and for as long as it
 stays 0, every credit output, every valid output and every memN_cpl_ready is
 0, and no input transfer is taken. The clock must run during a core reset. A core reset also resets

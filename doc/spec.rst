@@ -444,6 +444,10 @@ from the first clk_core edge at which rst_core_n is high:
      - sets 0 to 255 are written, one a cycle in every bank
    * - 260
      - STATUS.ready and the first credit pulses are registered
+   * - 261
+     - the egress gate's enable is registered from STATUS.ready
+   * - 262
+     - memN_cpl_ready is registered as 1 on every subchannel
 
 The clear therefore takes at most 260 cycles. The initial credits then come one
 a cycle on each channel in parallel, so the tenth RwD credit is registered at
@@ -520,6 +524,11 @@ in flight. A read completion is taken only if its subchannel's count for that
 epoch is not zero. Any other completion is taken, dropped and counted. The
 block holds memN_cpl_ready low while it cannot take a completion, for example
 while the NDR queue is full.
+
+A completion can arrive in any cycle after the clear, also before the first
+message, so the completion registers must be clocked whenever memN_cpl_ready
+may be 1. The egress gate therefore also opens on STATUS.ready (see Clocking),
+and memN_cpl_ready rises at edge 262 of the clear without waiting for traffic.
 
 Model checking
 --------------
@@ -654,8 +663,8 @@ few micrometres of y = 47 um (see Floorplan), so the spine runs at that height.
      - a held write is being written, parked or read out
    * - u_gate_egress
      - hdm_egress, hdm_extent_map
-     - a request, write data or completion is queued or outstanding, or an
-       extent-map access is pending
+     - a request, write data or completion is queued or outstanding, an
+       extent-map access is pending, or STATUS.ready is set
 
 Each region's reset stage also opens its gate. Every enable is registered in an
 ungated flop beside its gate. The only other ungated clk_core flops are the
@@ -663,6 +672,8 @@ reset stages, the credit counters and the synchronizers. That is about a
 hundred flops against many thousands, so by this count the share behind a gate
 is far above the specification's 85%. Note that the link holds its unused
 credits while idle, so u_gate_ingress stays open whenever credits are out.
+Likewise u_gate_egress stays open from the end of the clear to the next core
+reset, because memN_cpl_ready is then 1 whenever a completion slot is free.
 
 A bank's gate opens for edge 2 on every waiting message that may look the
 bank up, because the enable cannot wait for the grant. The select itself is

@@ -892,13 +892,15 @@ module plainsong_hdm #(
     // Pulses into the ingress region are covered by the terms of their
     // sources: decode_miss by the stage flags in ingress_busy, birsp_error by
     // the BIRsp port, the registered stray count by the completion ports in
-    // s2m_busy, rev_valid by rev_due, and a replay by replay_due.
+    // s2m_busy, rev_valid by rev_due, and a replay by replay_due. The egress
+    // gate also follows ready, so that memN_cpl_ready rises after the clear
+    // without waiting for the first message or extent-map access.
     always @(posedge clk_root) begin
         enable_ingress <= reset_ingress || ingress_busy || regs_active || s2m_busy || rev_due || rev_valid || replay_due || ext_req;
         enable_match <= reset_match || pipeline_busy || match_busy || birsp_port_valid || birsp_valid || cpl_check_valid;
         enable_sf <= reset_sf | lookup_due | sf_busy;
         enable_park <= reset_park || pipeline_busy || park_busy;
-        enable_egress <= reset_egress || pipeline_busy || egress_busy || extent_busy || ext_req;
+        enable_egress <= reset_egress || ready || pipeline_busy || egress_busy || extent_busy || ext_req;
     end
 
 endmodule

@@ -37,7 +37,10 @@ allowed at placement. From here on an RTL change needs a reason from a
 report, a review or a failing test, and CI runs coverage with the testbench
 and mutants. The frozen RTL keeps the behaviour of 81dd47c at the ports
 cycle for cycle, but it has only been placed: its clock tree and routing are
-the next pass.
+the next pass. The egress gate has since been opened on STATUS.ready as well,
+because memN_cpl_ready stayed 0 after the clear until the first message or
+extent-map access, against the interface description, which a new step of the
+core_reset run showed failing.
 
 `make signoff` has not yet been run in one piece. Run 10 ran its steps one by
 one (`make place`, `make cts`, `make global_route`, `make route`, `make gds`,
