@@ -3,6 +3,7 @@
   "files": [
     "rtl/hdm_sync.v",
     "rtl/hdm_reset_sync.v",
+    "rtl/hdm_reset_stage.v",
     "rtl/hdm_clock_gate.v",
     "rtl/hdm_clock_mux.v",
     "rtl/hdm_sram_256x128.v",

@@ -50,9 +50,10 @@ unrestricted, and clock cells and the decoder use LVT.
 Units and size
 --------------
 
-Each unit is one module. SRAMs, clock gates, clock multiplexers and
-synchronizers sit behind the wrappers hdm_sram_256x128, hdm_sram_64x256,
-hdm_clock_gate, hdm_clock_mux, hdm_sync and hdm_reset_sync.
+Each unit is one module. SRAMs, clock gates, clock multiplexers,
+synchronizers and reset stages sit behind the wrappers hdm_sram_256x128,
+hdm_sram_64x256, hdm_clock_gate, hdm_clock_mux, hdm_sync, hdm_reset_sync and
+hdm_reset_stage.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +577,21 @@ synchronizer through one registered reset stage per region, because ASAP7 has
 no scan flop with an asynchronous reset. A region's gate opens while its reset
 stage is asserted. The clock must run during reset, since the flops reset at
 the second edge after the assertion.
+
+The eight stages (u_reset_ingress, u_reset_match, u_reset_sf0 to u_reset_sf3,
+u_reset_park and u_reset_egress) are each one kit flop in an hdm_reset_stage.
+Synthesis merges inferred flops that share their input, and the eight stages
+all take core_reset_n, so inferred stages became one flop whose reset net
+crossed the die. In the placed database of run 11 that flop sat at x = 38.6 um
+and reached 2,034 loads from x = 15.8 to 300.9 um through 313 buffers in up to
+12 levels, and the farthest load had its reset 357 ps after the clock edge
+with ideal clocks, a third of the cycle before any logic. The worst reset path
+still met setup there with 356 ps of slack, so the merge cost margin rather
+than failing a path. With a stage in each
+region, the wire across the die is on core_reset_n, which has eight loads, no
+logic behind them and a whole cycle, and each stage can sit in its region and
+drive a tree inside it. The flow's synthesis keeps all eight stages, but no
+placement of them has been made yet.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

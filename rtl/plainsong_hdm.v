@@ -119,45 +119,61 @@ module plainsong_hdm #(
         .sync_reset_n(core_reset_n_hclk)
     );
 
-    // Regional reset stages. Each is kept as its own flop, so that it can
-    // sit in its region, although all eight have the same input.
-    reg reset_ingress;
-    reg reset_match;
-    reg [3:0] reset_sf;
-    reg reset_park;
-    reg reset_egress;
+    // Regional reset stages, one flop for each region so that each can sit
+    // in its region, although all eight have the same input
+    wire reset_ingress;
+    wire reset_match;
+    wire [3:0] reset_sf;
+    wire reset_park;
+    wire reset_egress;
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_ingress <= !core_reset_n;
+    hdm_reset_stage u_reset_ingress (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_ingress)
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_match <= !core_reset_n;
+    hdm_reset_stage u_reset_match (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_match)
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_sf[0] <= !core_reset_n;
+    hdm_reset_stage u_reset_sf0 (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_sf[0])
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_sf[1] <= !core_reset_n;
+    hdm_reset_stage u_reset_sf1 (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_sf[1])
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_sf[2] <= !core_reset_n;
+    hdm_reset_stage u_reset_sf2 (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_sf[2])
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_sf[3] <= !core_reset_n;
+    hdm_reset_stage u_reset_sf3 (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_sf[3])
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_park <= !core_reset_n;
+    hdm_reset_stage u_reset_park (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_park)
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_egress <= !core_reset_n;
+    hdm_reset_stage u_reset_egress (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_egress)
+    );
 
     // Regional clock gates
     reg enable_ingress;

@@ -7,12 +7,14 @@ module cells_tb;
     reg clk = 1'b0;
     reg clk_test = 1'b0;
     reg reset_n = 1'b0;
+    reg stage_reset_n = 1'b1;
     reg enable = 1'b0;
     reg test_enable = 1'b0;
     reg select = 1'b0;
     reg rst = 1'b1;
     reg [3:0] d = 4'd0;
     wire sync_reset_n;
+    wire stage_reset;
     wire gated_clk;
     wire clk_out;
     wire [3:0] q;
@@ -29,6 +31,12 @@ module cells_tb;
         .clk(clk),
         .reset_n(reset_n),
         .sync_reset_n(sync_reset_n)
+    );
+
+    hdm_reset_stage reset_stage (
+        .clk(clk),
+        .reset_n(stage_reset_n),
+        .reset(stage_reset)
     );
 
     hdm_clock_gate clock_gate (
@@ -90,6 +98,18 @@ module cells_tb;
         check(sync_reset_n === 1'b0, "sync_reset_n did not assert at once");
         reset_n = 1'b1;
         $display("cells: reset synchronizer checked");
+
+        // reset stage: its input inverted, one edge later
+        @(negedge clk);
+        stage_reset_n = 1'b0;
+        @(negedge clk);
+        check(stage_reset === 1'b1, "reset stage not asserted one edge after its input");
+        stage_reset_n = 1'b1;
+        #0.2;
+        check(stage_reset === 1'b1, "reset stage released before an edge");
+        @(negedge clk);
+        check(stage_reset === 1'b0, "reset stage not released one edge after its input");
+        $display("cells: reset stage checked");
 
         // clock gate: closed, open, and open for test
         @(negedge clk);

@@ -73,7 +73,7 @@ run_verilator sram sram_tb tests/unit/sram_tb.sv rtl/hdm_sram_256x128.v rtl/hdm_
 run_icarus sram sram_icarus sram_tb tests/unit/sram_tb.sv rtl/hdm_sram_256x128.v rtl/hdm_sram_64x256.v models/fakeram_256x128.v models/fakeram7_64x256.v
 
 # the kit's cell models simulate in Icarus only
-run_icarus cells cells cells_tb tests/unit/cells_tb.v rtl/hdm_reset_sync.v rtl/hdm_clock_gate.v rtl/hdm_clock_mux.v rtl/hdm_sync.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v
+run_icarus cells cells cells_tb tests/unit/cells_tb.v rtl/hdm_reset_sync.v rtl/hdm_reset_stage.v rtl/hdm_clock_gate.v rtl/hdm_clock_mux.v rtl/hdm_sync.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v
 
 echo "unit: $passed passed, $failed failed"
 [ $failed -eq 0 ]

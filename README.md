@@ -40,7 +40,9 @@ cycle for cycle, but it has only been placed: its clock tree and routing are
 the next pass. The egress gate has since been opened on STATUS.ready as well,
 because memN_cpl_ready stayed 0 after the clear until the first message or
 extent-map access, against the interface description, which a new step of the
-core_reset run showed failing.
+core_reset run showed failing. Each regional reset stage is now one kit flop
+in hdm_reset_stage, because synthesis merged the eight inferred stages into
+one flop whose reset net crossed the die through up to 12 buffer levels.
 
 `make signoff` has not yet been run in one piece. Run 10 ran its steps one by
 one (`make place`, `make cts`, `make global_route`, `make route`, `make gds`,
