@@ -260,11 +260,17 @@ last Req credit for BIConflict. It belongs to the finding below.
 Results
 -------
 
-These figures come from one run of ``model/run.sh`` on a busy machine, so
-the times vary with its load. Each time is that of the checker alone, which
-includes the liveness check. Generating and compiling a checker adds about
-half a minute, and the whole run took 16 minutes. A pass holds only at the
-sizes shown.
+These figures come from one run of ``model/run.sh`` with Rumur 2025.02.02, on
+cores shared with a synthesis and a testbench run, so the times vary with the
+load. Each time is that of the checker alone, which includes the liveness
+check. Generating and compiling a checker adds about half a minute, and the
+whole run took 11 minutes 23 seconds. Every outcome and state count equals
+that of the first run of the models. A pass holds only at the sizes shown.
+
+The models were run again for two RTL changes made after the freeze: the egress
+gate opens on STATUS.ready, and each regional reset stage is its own kit flop.
+Neither needs a change to the models, which leave out clock gating, resets and
+stray completions.
 
 .. list-table::
    :header-rows: 1
@@ -278,32 +284,32 @@ sizes shown.
      - defaults
      - pass
      - 115,107
-     - 2.7
+     - 2.2
    * - messages-fixed-three-lines
      - LINES=3
      - pass
      - 1,090,319
-     - 46.5
+     - 44.3
    * - messages-fixed-two-ways
      - LINES=3, WAYS=2
      - pass
      - 319,756
-     - 11.7
+     - 9.7
    * - messages-fixed-four-requests
      - REQUESTS=4
      - pass
      - 911,747
-     - 27.2
+     - 24.7
    * - messages-dr1
      - FIX_DR1=false
      - deadlock
      - 51,833
-     - 0.7
+     - 0.6
    * - messages-dr2
      - FIX_DR2=false
      - deadlock
      - 45,553
-     - 0.7
+     - 0.5
    * - messages-dr3
      - FIX_DR3=false
      - assertion: BIConflictAck overtakes a completion it must follow
@@ -313,17 +319,17 @@ sizes shown.
      - FIX_U9=false, LINES=3
      - assertion: BIConflictAck overtakes a completion it must follow
      - 62,516
-     - 1.1
+     - 0.9
    * - messages-u10
      - FIX_U10=false
      - deadlock
      - 23,673
-     - 0.3
+     - 0.2
    * - pipeline-fixed
      - defaults
      - pass
      - 111,693
-     - 7.2
+     - 6.7
    * - pipeline-fixed-depth-two
      - MT_DEPTH=2, BI_CAP=1
      - pass
@@ -333,27 +339,27 @@ sizes shown.
      - LINES=3
      - pass
      - 758,374
-     - 84.9
+     - 76.7
    * - pipeline-fixed-three-lines-cap-one
      - LINES=3, BI_CAP=1
      - pass
      - 231,382
-     - 21.4
+     - 20.3
    * - pipeline-fixed-four-requests
      - REQUESTS=4
      - pass
      - 800,353
-     - 67.8
+     - 60.1
    * - pipeline-fixed-two-versions
      - VERSIONS=2
      - pass
      - 268,467
-     - 17.9
+     - 16.9
    * - pipeline-dr3
      - FIX_DR3=false
      - assertion: BIConflictAck overtakes a completion it must follow
      - 7,515
-     - 0.2
+     - 0.1
    * - pipeline-dr4-storage
      - FIX_DR4_STORAGE=false
      - invariant: no credited message is lost
@@ -363,12 +369,12 @@ sizes shown.
      - FIX_DR4_PASS=false, MT_DEPTH=2, BI_CAP=1
      - deadlock
      - 14,697
-     - 0.4
+     - 0.3
    * - pipeline-u1
      - FIX_U1=false, LINES=3, BI_CAP=1
      - deadlock
      - 49,727
-     - 1.9
+     - 1.4
    * - pipeline-u6
      - FIX_U6=false
      - assertion: request issued to a line under BISnp
@@ -378,17 +384,17 @@ sizes shown.
      - FIX_U10=false
      - deadlock
      - 50,128
-     - 2.3
+     - 1.3
    * - pipeline-open-credit
      - MT_DEPTH=2, BI_CAP=1, REQUESTS=4
      - deadlock
      - 15,504
-     - 0.5
+     - 0.3
    * - pipeline-open-credit-kept
      - MT_DEPTH=2, BI_CAP=1, REQUESTS=4, HOST_KEEPS_CONFLICT_CREDIT=true
      - pass
      - 197,605
-     - 15.8
+     - 12.3
 
 Counterexamples
 ---------------
