@@ -580,18 +580,17 @@ the second edge after the assertion.
 
 The eight stages (u_reset_ingress, u_reset_match, u_reset_sf0 to u_reset_sf3,
 u_reset_park and u_reset_egress) are each one kit flop in an hdm_reset_stage.
-Synthesis merges inferred flops that share their input, and the eight stages
-all take core_reset_n, so inferred stages became one flop whose reset net
-crossed the die. In the placed database of run 11 that flop sat at x = 38.6 um
-and reached 2,034 loads from x = 15.8 to 300.9 um through 313 buffers in up to
-12 levels, and the farthest load had its reset 357 ps after the clock edge
-with ideal clocks, a third of the cycle before any logic. The worst reset path
-still met setup there with 356 ps of slack, so the merge cost margin rather
-than failing a path. With a stage in each
-region, the wire across the die is on core_reset_n, which has eight loads, no
-logic behind them and a whole cycle, and each stage can sit in its region and
-drive a tree inside it. The flow's synthesis keeps all eight stages, but no
-placement of them has been made yet.
+Synthesis merges inferred flops that share their input, and all eight stages
+take core_reset_n, so inferred stages became one flop whose reset net crossed
+the die. In the placed database of run 11 that flop sat at x = 38.6 um and
+reached 2,034 loads from x = 15.8 to 300.9 um through 313 buffers in up to 12
+levels, and the path to the farthest load arrived 357 ps after the clock edge
+with ideal clocks, a third of the cycle spent before any logic. The worst reset
+path still met setup there with 356 ps of slack, so the merge cost margin
+rather than failing a path. With a stage in each region, the wire across the
+die is on core_reset_n, which has eight loads, no logic behind them and a whole
+cycle, and each stage can sit in its region and drive a tree inside it. The
+flow's synthesis keeps all eight stages, but they have not been placed yet.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
