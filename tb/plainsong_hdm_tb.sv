@@ -2114,7 +2114,12 @@ module plainsong_hdm_tb;
         abort_run();
       end
     end
-    ticks(2);
+    for (int n = 0; n < 4; n++)
+      if (mem_cpl_ready[n]) fail($sformatf("mem%0d_cpl_ready high in the cycle of the first credit", n));
+    ticks(1);
+    for (int n = 0; n < 4; n++)
+      if (mem_cpl_ready[n]) fail($sformatf("mem%0d_cpl_ready high one cycle after the first credit, the interface gives two", n));
+    ticks(1);
     for (int n = 0; n < 4; n++)
       if (!mem_cpl_ready[n]) fail($sformatf("mem%0d_cpl_ready still 0 two cycles after the first credit", n));
 
