@@ -50,9 +50,10 @@ unrestricted, and clock cells and the decoder use LVT.
 Units and size
 --------------
 
-Each unit is one module. SRAMs, clock gates, clock multiplexers and
-synchronizers sit behind the wrappers hdm_sram_256x128, hdm_sram_64x256,
-hdm_clock_gate, hdm_clock_mux, hdm_sync and hdm_reset_sync.
+Each unit is one module. SRAMs, clock gates, clock multiplexers,
+synchronizers and reset stages sit behind the wrappers hdm_sram_256x128,
+hdm_sram_64x256, hdm_clock_gate, hdm_clock_mux, hdm_sync, hdm_reset_sync and
+hdm_reset_stage.
 
 .. list-table::
    :header-rows: 1
@@ -444,6 +445,10 @@ from the first clk_core edge at which rst_core_n is high:
      - sets 0 to 255 are written, one a cycle in every bank
    * - 260
      - STATUS.ready and the first credit pulses are registered
+   * - 261
+     - the egress gate's enable is registered from STATUS.ready
+   * - 262
+     - memN_cpl_ready is registered as 1 on every subchannel
 
 The clear therefore takes at most 260 cycles. The initial credits then come one
 a cycle on each channel in parallel, so the tenth RwD credit is registered at
@@ -521,6 +526,11 @@ epoch is not zero. Any other completion is taken, dropped and counted. The
 block holds memN_cpl_ready low while it cannot take a completion, for example
 while the NDR queue is full.
 
+A completion can arrive in any cycle after the clear, also before the first
+message, so the completion registers must be clocked whenever memN_cpl_ready
+may be 1. The egress gate therefore also opens on STATUS.ready (see Clocking),
+and memN_cpl_ready rises at edge 262 of the clear without waiting for traffic.
+
 Model checking
 --------------
 
@@ -567,6 +577,20 @@ synchronizer through one registered reset stage per region, because ASAP7 has
 no scan flop with an asynchronous reset. A region's gate opens while its reset
 stage is asserted. The clock must run during reset, since the flops reset at
 the second edge after the assertion.
+
+The eight stages (u_reset_ingress, u_reset_match, u_reset_sf0 to u_reset_sf3,
+u_reset_park and u_reset_egress) are each one kit flop in an hdm_reset_stage.
+Synthesis merges inferred flops that share their input, and all eight stages
+take core_reset_n, so inferred stages became one flop whose reset net crossed
+the die. In the placed database of run 11 that flop sat at x = 38.6 um and
+reached 2,034 loads from x = 15.8 to 300.9 um through 313 buffers in up to 12
+levels, and the path to the farthest load arrived 357 ps after the clock edge
+with ideal clocks, a third of the cycle spent before any logic. The worst reset
+path still met setup there with 356 ps of slack, so the merge cost margin
+rather than failing a path. With a stage in each region, the wire across the
+die is on core_reset_n, which has eight loads, no logic behind them and a whole
+cycle, and each stage can sit in its region and drive a tree inside it. The
+flow's synthesis keeps all eight stages, but they have not been placed yet.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -654,8 +678,8 @@ few micrometres of y = 47 um (see Floorplan), so the spine runs at that height.
      - a held write is being written, parked or read out
    * - u_gate_egress
      - hdm_egress, hdm_extent_map
-     - a request, write data or completion is queued or outstanding, or an
-       extent-map access is pending
+     - a request, write data or completion is queued or outstanding, an
+       extent-map access is pending, or STATUS.ready is set
 
 Each region's reset stage also opens its gate. Every enable is registered in an
 ungated flop beside its gate. The only other ungated clk_core flops are the
@@ -663,6 +687,8 @@ reset stages, the credit counters and the synchronizers. That is about a
 hundred flops against many thousands, so by this count the share behind a gate
 is far above the specification's 85%. Note that the link holds its unused
 credits while idle, so u_gate_ingress stays open whenever credits are out.
+Likewise u_gate_egress stays open from the end of the clear to the next core
+reset, because memN_cpl_ready is then 1 whenever a completion slot is free.
 
 A bank's gate opens for edge 2 on every waiting message that may look the
 bank up, because the enable cannot wait for the grant. The select itself is

@@ -119,45 +119,61 @@ module plainsong_hdm #(
         .sync_reset_n(core_reset_n_hclk)
     );
 
-    // Regional reset stages. Each is kept as its own flop, so that it can
-    // sit in its region, although all eight have the same input.
-    reg reset_ingress;
-    reg reset_match;
-    reg [3:0] reset_sf;
-    reg reset_park;
-    reg reset_egress;
+    // Regional reset stages, one flop for each region so that each can sit
+    // in its region, although all eight have the same input
+    wire reset_ingress;
+    wire reset_match;
+    wire [3:0] reset_sf;
+    wire reset_park;
+    wire reset_egress;
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_ingress <= !core_reset_n;
+    hdm_reset_stage u_reset_ingress (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_ingress)
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_match <= !core_reset_n;
+    hdm_reset_stage u_reset_match (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_match)
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_sf[0] <= !core_reset_n;
+    hdm_reset_stage u_reset_sf0 (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_sf[0])
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_sf[1] <= !core_reset_n;
+    hdm_reset_stage u_reset_sf1 (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_sf[1])
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_sf[2] <= !core_reset_n;
+    hdm_reset_stage u_reset_sf2 (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_sf[2])
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_sf[3] <= !core_reset_n;
+    hdm_reset_stage u_reset_sf3 (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_sf[3])
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_park <= !core_reset_n;
+    hdm_reset_stage u_reset_park (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_park)
+    );
 
-    (* keep *)
-    always @(posedge clk_root)
-        reset_egress <= !core_reset_n;
+    hdm_reset_stage u_reset_egress (
+        .clk(clk_root),
+        .reset_n(core_reset_n),
+        .reset(reset_egress)
+    );
 
     // Regional clock gates
     reg enable_ingress;
@@ -892,13 +908,15 @@ module plainsong_hdm #(
     // Pulses into the ingress region are covered by the terms of their
     // sources: decode_miss by the stage flags in ingress_busy, birsp_error by
     // the BIRsp port, the registered stray count by the completion ports in
-    // s2m_busy, rev_valid by rev_due, and a replay by replay_due.
+    // s2m_busy, rev_valid by rev_due, and a replay by replay_due. The egress
+    // gate also follows ready, so that memN_cpl_ready rises after the clear
+    // without waiting for the first message or extent-map access.
     always @(posedge clk_root) begin
         enable_ingress <= reset_ingress || ingress_busy || regs_active || s2m_busy || rev_due || rev_valid || replay_due || ext_req;
         enable_match <= reset_match || pipeline_busy || match_busy || birsp_port_valid || birsp_valid || cpl_check_valid;
         enable_sf <= reset_sf | lookup_due | sf_busy;
         enable_park <= reset_park || pipeline_busy || park_busy;
-        enable_egress <= reset_egress || pipeline_busy || egress_busy || extent_busy || ext_req;
+        enable_egress <= reset_egress || ready || pipeline_busy || egress_busy || extent_busy || ext_req;
     end
 
 endmodule
