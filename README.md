@@ -50,31 +50,32 @@ the views and the project's own scripts), and the sign-off from a separate
 checkout, so that the new RTL could be merged while it ran.
 
 Seven mutants survive the testbench, and each is reasoned, not proved, to
-change nothing that the interface defines. The extent map's lookup flag held
-on through reset (6) reloads registers that no decision reads, so it moves
-the memN_req payload only while memN_req_valid is 0, and raises
-memN_cpl_ready earlier after the clear. The match-table gate enable held on
-(9) and the table's stage-4 line flag reset to 1 (101) only add clock edges,
-because that flag is used only together with the stage-3 flag, which is 0
-through reset, and is reloaded with 0 at the first edge after it. Bank 2's
-SRAM enable held on (13) only adds idle reads and rewrites set 0 with the
-zeros of the clear. An entry held again without its pending flag (21) needs a
-held read whose flag is clear on a line with a pending back-invalidate, and
-every back-invalidate created while a read is held or replaying sets that
-flag through the victim's held entries. The AHB word register loaded in
-every idle cycle (92) still holds the access's own address once the request
-leaves idle. The ingress NDR reservation flags left out of reset (93) shift
-in zeros, because no message is picked before the clear ends, so they are
-empty when traffic starts.
+change nothing that the interface defines. The egress reset stage clocked on
+the falling edge (10) asserts and releases that region's reset one cycle
+ahead of the others, and no message or completion reaches the egress region
+in the cycles around either edge, because the filter clear that follows a
+reset lasts hundreds of cycles. The match-table gate enable held on (9) and
+the table's stage-4 line flag reset to 1 (101) only add clock edges, because
+that flag is used only together with the stage-3 flag, which is 0 through
+reset, and is reloaded with 0 at the first edge after it. Bank 2's SRAM
+enable held on (14) only adds idle reads and rewrites set 0 with the zeros of
+the clear. An entry held again without its pending flag (22) needs a held
+read whose flag is clear on a line with a pending back-invalidate, and every
+back-invalidate created while a read is held or replaying sets that flag
+through the victim's held entries. The AHB word register loaded in every
+idle cycle (92) still holds the access's own address once the request leaves
+idle. The ingress NDR reservation flags left out of reset (93) shift in
+zeros, because no message is picked before the clear ends, so they are empty
+when traffic starts.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 93eded9 |
 | Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, commit 93eded9 |
 | Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 93eded9 |
-| Testbench | 12 runs pass | 12 of 12, 12.1 s of simulation | `signoff --only bench`, commit 941921a |
-| Coverage | 90% of lines and branches | 99.74% and 99.52% | `signoff --only coverage`, commit c5c07db (RTL of 922e7c0, bench of 941921a) |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants`, RTL of 922e7c0 with the bench of 941921a |
+| Testbench | 12 runs pass | 12 of 12 | `signoff --only bench`, commit 3cf8e7d |
+| Coverage | 90% of lines and branches | 99.73% and 99.52% | `signoff --only coverage`, commit 3cf8e7d |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants`, commit 3cf8e7d |
 | Placed cells | about 50,000, at most 100,000 | 116,489 placed (run 09d); 130,854 after the tree and hold repair (run 10) | runs 09d and 10 |
 | Setup slack at SS after placement | about -50 ps or better | -41.2 ps (TNS -3.7 ns); -41.9 ps in run 09d | run 11, commit 0a80781 |
 | clk_core insertion delay | at most 350 ps | 712.9 ps at SS, 472.9 ps at FF | run 10, routed, `make clock_report` |
