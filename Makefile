@@ -5,7 +5,7 @@ CONFIG := signoff/plainsong_hdm.toml
 FLOW_MAKE := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: all ci model bench function unit four_state synth place early check image \
-        cts global_route route final gds eco views signoff clean
+        place_ci check_ci cts global_route route final gds eco views signoff clean
 
 all: place
 
@@ -34,6 +34,13 @@ synth floorplan macros pins taps pdn scan_swap global_place scan_stitch detail_p
 
 check:
 	$(FLOW_MAKE) check
+
+# CI placement without the slew and setup repairs, and its checks
+place_ci:
+	$(FLOW_MAKE) detail_place_ci
+
+check_ci:
+	$(FLOW_MAKE) $@
 
 # Clock tree, repair, routing, GDS and ECO, from the placed database
 cts global_route route final gds eco:

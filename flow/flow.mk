@@ -24,7 +24,7 @@ export SDC_FILE ?= $(ROOT)/constraints/func.sdc
 RTL := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))" 2>/dev/null)))
 
 .PHONY: synth floorplan macros pins taps pdn scan_swap global_place scan_stitch \
-        detail_place timing place cts_trial check image
+        detail_place timing place cts_trial check image detail_place_ci check_ci
 
 # Storage clock gates first, then ORFS maps the gated design
 GATED := $(BUILD)/synth/gated.v
@@ -77,9 +77,19 @@ place: timing
 cts_trial: detail_place
 	@$(STAGE) cts_trial $(BUILD)/cts_trial.odb $(BUILD)/detail_place.odb $(FLOW)/cts_trial.tcl $(LOAD) -- $(OPENROAD) $(FLOW)/cts_trial.tcl
 
+# CI placement without the slew and setup repairs
+# The stage has its own database, script and command line, so its hash never
+# matches the release stage and neither cache stands in for the other.
+detail_place_ci: scan_stitch
+	@$(STAGE) detail_place_ci $(BUILD)/detail_place_ci.odb $(BUILD)/scan_stitch.odb $(FLOW)/detail_place_ci.tcl \
+	  $(FLOW)/detail_place.tcl $(LOAD) -- $(OPENROAD) $(FLOW)/detail_place_ci.tcl
+
 # Checks and pictures
 check: detail_place
 	$(OPENROAD) $(ROOT)/tests/check_floorplan.tcl
+
+check_ci: detail_place_ci
+	PLACED=detail_place_ci.odb $(OPENROAD) $(ROOT)/tests/check_floorplan.tcl
 
 image: detail_place
 	$(PYTHON_EXE) $(FLOW)/layout_image.py $(BUILD)/detail_place.def $(BUILD)/reports/placed.png
