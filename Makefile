@@ -5,7 +5,7 @@ CONFIG := signoff/plainsong_hdm.toml
 FLOW_MAKE := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: all ci model bench function unit four_state synth place early check image \
-        place_ci check_ci cts global_route route final gds eco views signoff clean
+        place_ci check_ci check_ci_fault cts global_route route final gds eco views signoff clean
 
 all: place
 
@@ -39,7 +39,7 @@ check:
 place_ci:
 	$(FLOW_MAKE) detail_place_ci
 
-check_ci:
+check_ci check_ci_fault:
 	$(FLOW_MAKE) $@
 
 # Clock tree, repair, routing, GDS and ECO, from the placed database

@@ -24,7 +24,7 @@ export SDC_FILE ?= $(ROOT)/constraints/func.sdc
 RTL := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(addprefix $(ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))" 2>/dev/null)))
 
 .PHONY: synth floorplan macros pins taps pdn scan_swap global_place scan_stitch \
-        detail_place timing place cts_trial check image detail_place_ci check_ci
+        detail_place timing place cts_trial check image detail_place_ci check_ci check_ci_fault
 
 # Storage clock gates first, then ORFS maps the gated design
 GATED := $(BUILD)/synth/gated.v
@@ -90,6 +90,18 @@ check: detail_place
 
 check_ci: detail_place_ci
 	PLACED=detail_place_ci.odb $(OPENROAD) $(ROOT)/tests/check_floorplan.tcl
+
+# Turn one snoop-filter macro to R0 in memory and require the check to fail
+# on it, with its summary line. A run that stops early is no failure found.
+FAULT_LOG := $(BUILD)/reports/check_fault.log
+
+check_ci_fault: detail_place_ci
+	@mkdir -p $(BUILD)/reports
+	@PLACED=detail_place_ci.odb FAULT=rotate_macro $(OPENROAD) $(ROOT)/tests/check_floorplan.tcl > $(FAULT_LOG) 2>&1; \
+	status=$$?; cat $(FAULT_LOG); \
+	test $$status -ne 0 && grep -q '^FAIL u_sf_bank0\..* clock pin at its bottom' $(FAULT_LOG) && \
+	  grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(FAULT_LOG)
+	@echo "check_ci_fault: the check fails on the turned macro, as it must"
 
 image: detail_place
 	$(PYTHON_EXE) $(FLOW)/layout_image.py $(BUILD)/detail_place.def $(BUILD)/reports/placed.png
