@@ -106,9 +106,10 @@ start unit taskset -c "$cpus" bash tests/unit/run.sh
 # repair_design and repair_timing left out, into a database of its own. The
 # early sign-off and the floorplan check judge constraints, taps, macros,
 # pins, rows, keep-outs, layers and scan chains, and gave the same items on
-# the databases with and without the repairs, which took 16 of the 17
-# minutes of detailed placement. Placed slack, slew and capacitance are
-# therefore judged by make place alone, and CI writes no timing report.
+# the databases with and without the repairs. Without them detailed
+# placement takes half a minute instead of sixteen. Placed slack, slew and
+# capacitance are therefore judged by make place alone, and CI writes no
+# timing report.
 placed=0
 step place make --no-print-directory place_ci || placed=1
 

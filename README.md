@@ -91,7 +91,7 @@ with apt-get when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench and mutants through `signoff`, the four-state and unit simulations, the flow to detailed placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command (see Continuous integration): testbench, coverage and mutants through `signoff`, the four-state and unit simulations, the flow to detailed placement without its repairs, `signoff --early` on that database, and the floorplan and scan check with its fault case |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 16 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan, placement and a slow-corner timing report, in `build/flow` |
@@ -104,6 +104,42 @@ is redone only when the content of its inputs changes.
 
 The sign-off configuration is `signoff/plainsong_hdm.toml`, which includes the
 specification's limits in `signoff/plainsong_hdm.limits.toml`.
+
+## Continuous integration
+
+CI runs `.ci/run` on every landing. It installs make, Python and util-linux
+with apt-get, gives the tools an empty home folder and runs `make ci`, which
+is `scripts/ci.sh`. Set `CPUS` to a list of cores in taskset syntax (for
+example `CPUS=8-14 bash .ci/run`) to keep every step on those cores, or
+leave it unset to use every core that CI may run on. OpenROAD runs eight
+threads, the function checks get one job fewer than there are cores, and the
+early sign-off one job a core.
+
+| Step | What it runs | Starts |
+|---|---|---|
+| function | `signoff run --only lock,design,bench,coverage,mutants` | at once |
+| four_state, unit | `tests/four_state/run.sh` and `tests/unit/run.sh` | at once |
+| place | `make place_ci`: synthesis, floorplan, macros, pins, taps, power grid, scan, global placement, scan stitching and detailed placement without its repairs | at once |
+| early | `signoff run --early build/flow/detail_place_ci.odb` | when place ends |
+| floorplan | `make check_ci`: `tests/check_floorplan.tcl` on the CI database | when place ends |
+| floorplan_fault | `make check_ci_fault`: the same check with one snoop-filter macro turned to R0, which must fail | when place ends |
+
+CI fails when any step fails. After a failed placement the three steps that
+judge its database fail without running. Each step that runs beside another
+writes its log to `build/ci/`, and CI prints that log once the step has
+ended.
+
+CI's detailed placement (`flow/detail_place_ci.tcl`) is that of `make place`
+with its two repairs left out: `repair_design` (slew, capacitance and fanout)
+and `repair_timing -setup`. Without them detailed placement takes 28 s,
+against 978 s in run 11. The early sign-off and the floorplan check do
+not depend on them, because they judge constraints, taps, macros, pins, rows,
+keep-outs, routing layers and scan chains. They gave the same items and
+figures on databases with both repairs, with `repair_design` alone and with
+neither. The CI database is `build/flow/detail_place_ci.odb`, written by a
+stage of its own, so it never stands in for the database of `make place` or
+the other way round. Placed slack, slew and capacitance are judged by
+`make place` alone, and CI writes no timing report.
 
 ## Documents
 
