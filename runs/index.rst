@@ -257,5 +257,6 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
 05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst,
 07-first-full-pass.rst, 08-rtl-timing-work.rst (runs 08a to 08j),
-09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst, 11-frozen-rtl-placement.rst. The cell area of runs 08a, 08j,
+09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst, 11-frozen-rtl-placement.rst, and ci-time.rst
+(the time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.

@@ -1,0 +1,128 @@
+CI time
+=======
+
+The last CI run on the CI machine passed in 2,048 s. Apart from the function
+checks, which ran in the background, its steps ran one after another: the
+four-state and unit simulations, ``make place``, a wait for the function
+checks, ``signoff run --early`` and the floorplan check. The stage logs of
+run 11 show where the placement went:
+
+::
+
+   clock_gating: done in 182 s
+   synth: done in 327 s
+   pdn: done in 127 s
+   global_place: done in 87 s
+   detail_place: done in 978 s
+   timing: done in 22 s
+
+Detailed placement was more than half of it, and almost all of that was its
+two repairs. Run on the scan-stitched database of run 11, detailed placement
+took 476 s with ``repair_design`` alone and 34 s with neither repair. The
+early sign-off took 392 s because its two audits ran one after the other.
+
+Fix
+---
+
+CI now places with ``flow/detail_place_ci.tcl``, which runs
+``flow/detail_place.tcl`` with ``repair_design`` and ``repair_timing -setup``
+left out and writes ``build/flow/detail_place_ci.odb`` from a stage of its
+own. Every stage before it is the release stage. The simulations start beside
+the flow, and the early sign-off, the floorplan check and its fault case
+start together when placement ends, without waiting for the function checks.
+The early sign-off gets one job a core (``-j 7``), which runs its six timing
+sessions and both audits at once.
+
+The early sign-off and the floorplan check gave the same result on the
+database of run 11, with both repairs, and on the two CI databases. Apart from
+the lock check, which had no lock folder to compare in the CI worktree, every
+item and figure was equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11 (both repairs)
+     - ``repair_design`` alone
+     - No repair
+   * - placed cells
+     - 116,825
+     - 116,676
+     - 113,447
+   * - early: placement, sdc, constrained, exceptions
+     - 2, 22, 19, 3 items pass
+     - 2, 22, 19, 3 items pass
+     - 2, 22, 19, 3 items pass
+   * - timed endpoints, exceptions, excepted endpoints
+     - 117,604, 13, 1,740
+     - 117,604, 13, 1,740
+     - 117,604, 13, 1,740
+   * - floorplan check
+     - 51 pass
+     - 51 pass
+     - 51 pass
+
+With ``FAULT=rotate_macro`` the check failed on the CI database as it must,
+with three items:
+
+::
+
+   FAIL u_sf_bank0.u_sram.memory clock pin at its bottom (R0)
+   FAIL u_sf_bank0.u_sram.memory clock pin on an M4 track
+   FAIL no cell within 0.8 um of a macro (1774)
+   48 passed, 3 failed
+
+Result
+------
+
+``CPUS=8-14 bash .ci/run`` from an empty build folder on commit 0866fb2
+passed every step in 1,012 s, 1,009 s of them in ``scripts/ci.sh``, on seven
+cores of this machine that other jobs shared. The CI machine's 2,048 s came
+from another machine, so the two totals compare only roughly.
+
+::
+
+   === place: passed in 783 s
+   === early: passed in 226 s
+   === floorplan_fault: passed in 15 s
+   === function: passed in 649 s
+   7 passed, 0 failed in 1009 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before (s)
+     - After (s)
+   * - four-state and unit simulations
+     - about 90, ahead of placement
+     - 1 and 140, beside it
+   * - clock gating and synthesis
+     - 509 (run 11)
+     - 489
+   * - floorplan to scan stitching
+     - 277 (run 11)
+     - 255
+   * - detailed placement
+     - 978 (run 11)
+     - 37
+   * - timing report
+     - 22 (run 11)
+     - not run
+   * - function checks, in the background
+     - about 660
+     - 649
+   * - early sign-off, after placement
+     - 392 (run 11), after the function checks
+     - 226, beside the floorplan check
+   * - floorplan check and its fault case
+     - about 10
+     - 13 and 15
+   * - whole CI
+     - 2,048 (CI machine)
+     - 1,012
+
+Placement is now the longest path at 783 s and the function checks end
+before it. What is left of placement is the release flow up to scan
+stitching, mostly synthesis (489 s), the power grid (121 s) and global
+placement (67 s). The lock check passed in this run.

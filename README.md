@@ -141,6 +141,9 @@ stage of its own, so it never stands in for the database of `make place` or
 the other way round. Placed slack, slew and capacitance are judged by
 `make place` alone, and CI writes no timing report.
 
+A whole CI run on seven cores took 1,012 s (`runs/ci-time.rst`), against
+2,048 s for the last run before these changes on the CI machine.
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with the floorplan and clocking.
