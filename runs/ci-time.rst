@@ -95,7 +95,7 @@ from another machine, so the two totals compare only roughly.
      - Before (s)
      - After (s)
    * - four-state and unit simulations
-     - about 90, ahead of placement
+     - 1 and 88, ahead of placement
      - 1 and 140, beside it
    * - clock gating and synthesis
      - 509 (run 11)
@@ -110,7 +110,7 @@ from another machine, so the two totals compare only roughly.
      - 22 (run 11)
      - not run
    * - function checks, in the background
-     - about 660
+     - 628 (commit 922e7c0)
      - 649
    * - early sign-off, after placement
      - 392 (run 11), after the function checks
