@@ -57,9 +57,15 @@ them with more than 600 flops. Before any tree is built, each storage gate is
 split into clones that share its enable and test enable, with at most 32
 flops within 50 um for each clone, and every clone is placed at the centre of
 its flops. A clone then hangs on a leaf of its regional gate's tree and drives
-its flops directly as an ICGx4, with no tree of its own. On the placement of
+its flops directly, with no tree of its own. On the placement of
 commit 9b24bbb this gave 1,156 clones, and 1,481 storage gates in all drive
-their flops directly.
+their flops directly. On the frozen RTL (run 12) there are 1,068 clones and
+1,393 such gates.
+
+A gate that drives more than 16 flops is an ICGx8DC and a smaller one an
+ICGx5. As ICGx4 cells they gave up to 169 ps of clock-pin slew at TT in run
+10, against the limit of 60 ps. The kit's tables give ICGx8DC a rise of 46 ps
+into 46 fF at TT and ICGx5 one of 40 ps into 23 fF.
 
 Without the clones, a storage gate got a tree of its own in series with the
 regional tree above it. That added up to 400 ps below the gate, and the

@@ -42,7 +42,7 @@ set added {}
 # Swap cells on failing setup paths to SLVT
 # The flavours share one footprint, so the wires stay as they are. The share
 # of SLVT cells is held under the specification's 35%.
-proc slvt_share {} {
+proc slvt_count {} {
   set slvt 0
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -54,9 +54,10 @@ proc slvt_share {} {
       }
     }
   }
-  expr {double($slvt) / $cells}
+  list $slvt $cells
 }
 
+lassign [slvt_count] slvt cells
 set swapped 0
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
   foreach point [get_property $path_end points] {
@@ -75,16 +76,37 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
     if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
       continue
     }
-    if {[slvt_share] > 0.34} {
+    if {$slvt + 1 > 0.34 * $cells} {
       break
     }
     if {[[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
       replace_cell [$inst getName] ${stem}SL
       incr swapped
+      incr slvt
     }
   }
 }
-note "eco: $swapped cells swapped to SLVT on failing setup paths, SLVT share [format %.1f [expr {100 * [slvt_share]}]]%"
+note "eco: $swapped cells swapped to SLVT on failing setup paths, SLVT share [format %.1f [expr {100.0 * $slvt / $cells}]]%"
+
+# Repair slew and capacitance
+# Routed wires left the clones' test enables and some long data nets up to
+# 66 ps over the 320 ps slew limit at SS in run 12. Every cell that
+# repair_design adds or resizes is legalized and routed again below.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 10 -cap_margin 10
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend added $inst
+    incr repaired
+  }
+}
+unset masters
+note "eco: $repaired cells added or resized by repair_design"
 
 # Add delay cells in front of failing hold endpoints
 # A HB1xp67 adds about 12 ps at the fast corner and 35 ps at the slow one.
