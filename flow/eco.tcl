@@ -57,33 +57,39 @@ proc slvt_count {} {
   list $slvt $cells
 }
 
-lassign [slvt_count] slvt cells
-set swapped 0
+# The candidates are listed before any swap, because a swap invalidates the
+# path ends that find_timing_paths returned.
+set candidates {}
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[$pin is_top_level_port]} {
-      continue
+    if {![$pin is_top_level_port]} {
+      dict set candidates [[sta::sta_to_db_inst [$pin instance]] getName] 1
     }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[$inst isFixed]} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
-      continue
-    }
-    if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
-      continue
-    }
-    if {$slvt + 1 > 0.34 * $cells} {
-      break
-    }
-    if {[[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
-      replace_cell [$inst getName] ${stem}SL
-      incr swapped
-      incr slvt
-    }
+  }
+}
+
+lassign [slvt_count] slvt cells
+set swapped 0
+foreach name [dict keys $candidates] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst isFixed]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+    continue
+  }
+  if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+    continue
+  }
+  if {$slvt + 1 > 0.34 * $cells} {
+    break
+  }
+  if {[[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
+    replace_cell $name ${stem}SL
+    incr swapped
+    incr slvt
   }
 }
 note "eco: $swapped cells swapped to SLVT on failing setup paths, SLVT share [format %.1f [expr {100.0 * $slvt / $cells}]]%"
@@ -115,12 +121,22 @@ set index 0
 proc add_hold_cells {mode} {
   global added index
   set before [llength $added]
+
+  # List the endpoints first, because each insertion invalidates the path
+  # ends that find_timing_paths returned (run 12 crashed on them)
+  set endpoints {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
     set pin [get_property $path_end endpoint]
-    if {[$pin is_top_level_port]} {
-      continue
+    if {![$pin is_top_level_port]} {
+      set iterm [sta::sta_to_db_pin $pin]
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend endpoints [list $name [get_property $path_end slack]]
     }
-    set hold [get_property $path_end slack]
+  }
+
+  foreach endpoint $endpoints {
+    lassign $endpoint name hold
+    set pin [sta::find_pin $name]
     set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
     set count [expr {min(int(ceil((5.0 - $hold) / 12.0)), int(($setup - 10.0) / 35.0))}]
     set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
