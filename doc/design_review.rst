@@ -155,7 +155,10 @@ First review
        series (clock trunk document, measured insertion delay). Run 10, with
        the storage gates cloned next to their flops and no tree below them:
        735.0 ps and 149.5 ps of skew at SS, routed and extracted, and 180 to
-       390 ps below the gates. Still over the budget, open.
+       390 ps below the gates. Run 12, with the clones sized by their load:
+       688.8 ps and 110.0 ps of skew at SS, routed and extracted
+       (``make clock_report``), and 170 to 375 ps below the gates. Still over
+       the budget, open.
    * - DR-11
      - A bank's enable flop goes high at edge 1 and the gate passes edge 2,
        but the next request's select closes it for edges 3 and 4, when the
@@ -173,7 +176,11 @@ First review
        picoseconds after the storage gates that they drive. Run 10 clocks the
        storage gates about 150 ps ahead of those flops, and storage-gate
        enables are still 350 of the 1,242 endpoints worse than -200 ps after
-       hold repair. Open.
+       hold repair. Run 12 repairs setup after the tree, which buffers the
+       enables that fan out to the clones: the worst slack went from -859 ps,
+       on the enables, to -43 ps, on a decoder path, in the repair stage, and
+       the worst routed endpoints are data paths (-73.3 ps at SS in the flow's own report). Open until sign-off
+       timing passes.
    * - DR-12
      - With entries allocated at acceptance, each write holds its entry for
        N + 10 cycles, so 48 entries give 83% of the link rate at a media
@@ -202,7 +209,9 @@ First review
        (commit 5e34561), with two copies of the decoder's front end and
        setup repair at placement, gives -41.9 ps at SS after placement, the
        worst group being the decoder's stage 2 into the banks' tags. Within
-       the -50 ps allowed at placement; not yet routed.
+       the -50 ps allowed at placement. Run 12 routed the frozen RTL (922e7c0)
+       to -73.3 ps at SS, with the decoder's key registers among the worst
+       endpoints after the banks' victim tags.
    * - DR-14
      - The 1,290 SRAM inputs need about 63 ps of hold each, and a scan flop's
        fast clock to output leaves each about 25 ps short. At two to six hold
@@ -220,7 +229,10 @@ First review
        with the storage gates cloned next to their flops: 115,519 placed,
        121,168 after the tree with 3,568 balancing buffers, and 130,854
        after hold repair with 8,682 hold buffers. Most hold endpoints are scan
-       inputs. Over the plan, open.
+       inputs. Run 12, on the frozen RTL: 116,825 placed, 124,542 after the
+       tree with 5,522 balancing buffers, and 146,729 after setup repair and
+       hold repair at a 15 ps margin, which added 21,431 cells. Over the plan,
+       open.
 
 Second review
 -------------

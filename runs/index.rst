@@ -253,10 +253,23 @@ the others. A dash means the stage that gives the figure was not reached.
      - 116,825
      - 27,932
 
+   * - 12
+     - frozen RTL of 922e7c0, flow of 5e84901
+     - GDS (storage gates sized by load, setup and hold repair after the
+       tree, shift-mode hold repair, global and detailed route, filler)
+     - -73.3 (routed, extracted)
+     - -12.5
+     - -42.6
+     - 0
+     - 0 (router)
+     - 146,729
+     - 23,031
+
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
 05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst,
 07-first-full-pass.rst, 08-rtl-timing-work.rst (runs 08a to 08j),
-09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst, 11-frozen-rtl-placement.rst, and ci-time.rst
-(the time of CI). The cell area of runs 08a, 08j,
+09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst,
+11-frozen-rtl-placement.rst, 12-third-full-pass.rst, and ci-time.rst (the
+time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.

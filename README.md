@@ -9,9 +9,9 @@ issues BISnp, and orders requests that meet on one line in a match table. It
 is one flat level, `plainsong_hdm`, in ASAP7 at 1.0 GHz, with eight SRAM
 macros.
 
-![Routed design](runs/07-first-full-pass.png)
+![Routed design](runs/12-third-full-pass.png)
 
-The picture shows the cell density of the routed design of run 07 (darker is
+The picture shows the cell density of the routed design of run 12 (darker is
 denser, filler left out): link ports on the west edge, the decoder and match
 table in the middle, the three macro columns (snoop filter over park buffer,
 extent map over the third park-buffer macro) and the subchannel ports and the
@@ -19,35 +19,46 @@ egress queues on the east edge.
 
 ## Status
 
-The design is **not signed off**. The second full pass (run 10) took the RTL
-of commit 81dd47c through placement with setup repair, the clock trunk and
-trees with the storage gates cloned next to their flops, hold repair, global
-routing with no overflow, detailed routing with no violation and the GDS, and
-ran the whole `signoff run --record` on it from a checkout of commit aad5b8b.
-The verdict was SIGNOFF FAIL: 23 checks passed, the clocks check failed on
-clock-pin slew and port-register skew, and slack, electrical and mutants
-stayed open. What it reached is in `runs/10-second-full-pass.rst`, every miss
-stands in `signoff/pending` with its figure, and `signoff run --record` wrote
-the run's figures to `runs/signoff.csv`. The ECO stage has not been run yet. Routed setup at SS is still about 700 ps
-short, most of it in the storage gates' enables.
+The design is **not signed off**. The third full pass (run 12) took the
+frozen RTL of commit 922e7c0 from its placement (run 11) through the clock
+trunk and trees, setup and hold repair after the tree in both modes, global
+routing with no overflow, detailed routing with no violation, filler and the
+GDS, with the flow of commit 5e84901, and ran the whole `signoff run
+--record` on it from a checkout of that commit. The verdict was SIGNOFF
+FAIL: 24 checks passed, the drc check failed on one V1 spacing marker, and
+slack, clocks (clock-pin slew at TT) and electrical (slew) stayed open. What it
+reached is in `runs/12-third-full-pass.rst`, every miss stands in
+`signoff/pending` with its figure, and `signoff run --record` wrote the run's
+figures to `runs/signoff.csv`. Routed setup at SS is -73.3 ps in the flow's
+own report, against -689.9 ps in run 10, and the clock tree is still about
+340 ps over its insertion target and 30 ps over its skew target.
+
+The ECO stage ran for the first time on the routed database of run 12 as a
+trial and did not finish: the first attempt crashed on stale path ends, and
+the second was stopped when its detailed route outgrew the 18 GB it was
+given beside the sign-off. It is not yet part of the signed-off chain, whose files are
+still `build/route/final.odb` and `final.gds`.
 
 RTL freeze is declared at commit 922e7c0, the second RTL timing work (runs
 09a to 09d), which brings placed setup at SS to -41.9 ps, inside the -50 ps
 allowed at placement. From here on an RTL change needs a reason from a
 report, a review or a failing test, and CI runs coverage with the testbench
 and mutants. The frozen RTL keeps the behaviour of 81dd47c at the ports
-cycle for cycle, but it has only been placed: its clock tree and routing are
-the next pass. The egress gate has since been opened on STATUS.ready as well,
+cycle for cycle, and run 12 took it to GDS. Two RTL changes came after run
+12's inputs and have not been placed yet. The egress gate has been opened on
+STATUS.ready as well,
 because memN_cpl_ready stayed 0 after the clear until the first message or
 extent-map access, against the interface description, which a new step of the
 core_reset run showed failing. Each regional reset stage is now one kit flop
 in hdm_reset_stage, because synthesis merged the eight inferred stages into
 one flop whose reset net crossed the die through up to 12 buffer levels.
 
-`make signoff` has not yet been run in one piece. Run 10 ran its steps one by
-one (`make place`, `make cts`, `make global_route`, `make route`, `make gds`,
-the views and the project's own scripts), and the sign-off from a separate
-checkout, so that the new RTL could be merged while it ran.
+`make signoff` has not yet been run in one piece. Run 12 ran its steps one by
+one (`make cts`, `make global_route`, `make route`, `make gds` on the placement
+of run 11, then `make clock_report vt_share scan_shift scan_shift_broken`),
+and the sign-off from a separate checkout, so that the RTL changes above could
+be merged while it ran. The hand-off views (`make views`) were not written
+from run 12; those of run 10 are the last.
 
 Seven mutants survive the testbench, and each is reasoned, not proved, to
 change nothing that the interface defines. The egress reset stage clocked on
@@ -76,16 +87,16 @@ when traffic starts.
 | Testbench | 12 runs pass | 12 of 12 | `signoff --only bench`, commit 3cf8e7d |
 | Coverage | 90% of lines and branches | 99.73% and 99.52% | `signoff --only coverage`, commit 3cf8e7d |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants`, commit 3cf8e7d |
-| Placed cells | about 50,000, at most 100,000 | 116,489 placed (run 09d); 130,854 after the tree and hold repair (run 10) | runs 09d and 10 |
+| Placed cells | about 50,000, at most 100,000 | 116,825 placed (run 11); 146,729 after the tree, setup repair and hold repair (run 12) | runs 11 and 12 |
 | Setup slack at SS after placement | about -50 ps or better | -41.2 ps (TNS -3.7 ns); -41.9 ps in run 09d | run 11, commit 0a80781 |
-| clk_core insertion delay | at most 350 ps | 712.9 ps at SS, 472.9 ps at FF | run 10, routed, `make clock_report` |
-| clk_core skew | at most 80 ps | 149.5 ps at SS, 123.8 ps at FF | run 10, routed, `make clock_report` |
-| clk_core flops behind a regional gate | at least 85% | 99.8% | run 10, routed, `make clock_report` |
-| Scan chains | 16, balanced | 16 of 1,706 or 1,707 cells; the shift simulation passes on the routed netlist and fails on a broken chain | run 10, `make scan_shift scan_shift_broken` |
-| SLVT share | at most 35% | 9.4% | run 10, routed, `scripts/vt_share.tcl` |
-| Static IR drop per rail | at most 2.5% | 1.28% on VDD, 1.10% on VSS | run 10, `signoff run` with the feed points of commit d3e2f3e |
-| Setup and hold at SS and FF, routed | no violation | setup -690 ps at SS, met at FF; hold -40 ps at SS, -52 ps at FF in func, -142 ps in shift | run 10, `signoff run` |
-| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` drc and lvs pass | run 10 |
+| clk_core insertion delay | at most 350 ps | 688.8 ps at SS, 455.3 ps at FF | run 12, routed, `make clock_report` |
+| clk_core skew | at most 80 ps | 110.0 ps at SS, 98.7 ps at FF | run 12, routed, `make clock_report` |
+| clk_core flops behind a regional gate | at least 85% | 99.8% | run 12, routed, `make clock_report` |
+| Scan chains | 16, balanced | 16 of 1,756 or 1,757 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 12, `make scan_shift scan_shift_broken` |
+| SLVT share | at most 35% | 10.3% | run 12, routed, `scripts/vt_share.tcl` |
+| Static IR drop per rail | at most 2.5% | 1.24% on VDD, 1.37% on VSS | run 12, `signoff run` with the feed points of commit d3e2f3e |
+| Setup and hold at SS and FF, routed | no violation | setup -73.3 ps at SS, met at TT and FF; hold -37.5 ps at SS, -42.6 ps at FF in func, -68.4 ps at SS in shift (scan_in) | run 12, `signoff run` |
+| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` lvs and routing pass, drc finds one V1.S.2 marker in its sampled windows | run 12 |
 
 ## Using the repository
 
@@ -101,7 +112,7 @@ with apt-get when it is missing.
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 16 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan, placement and a slow-corner timing report, in `build/flow` |
-| `make cts`, `make global_route`, `make route`, `make gds`, `make eco` | the clock trunk and tree with hold repair, global and detailed routing, filler and GDS, and the ECO stage (`flow/route.mk`) |
+| `make cts`, `make global_route`, `make route`, `make gds`, `make eco` | the clock trunk and tree, setup and hold repair in both modes, global and detailed routing, filler and GDS, and the ECO stage (`flow/route.mk`) |
 | `make views` | the hand-off views from the routed database (`flow/views.mk`): GDS, LEF, netlist, SPEF and Liberty for each corner, and the SDC of both modes |
 | `make signoff` | everything from a clean checkout to GDS and the views, the whole `signoff run` with `--record`, and the project's own scripts: four-state simulation, scan shift (and its broken-chain case), clock report and SLVT share |
 
