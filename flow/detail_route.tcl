@@ -15,9 +15,10 @@ if {![grt::have_routes]} {
 # global route, whose guides the router reads from the database.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Route without the maze log
-# With -output_maze the router's memory grew from 4.8 to 43 GB during its
-# first iteration in run 10, and no maze log was ever read.
+# Route
+# The router's memory grows from about 5 to 48 GB in its first iteration,
+# with or without a maze log (runs 10 and 12), so nothing else large may run
+# beside it on a 48 GB machine.
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 40 -verbose 1
 
 write_db $build/detail_route.odb
