@@ -235,12 +235,25 @@ it does on a new one. The edits it had made:
    [03:40:14] eco: 238 hold cells added in func mode
    [03:40:19] eco: 709 nets routed again
 
-The ECO stage needs the machine to itself, as detailed routing does.
+A third trial ran after the sign-off with the machine to itself, on cores 0
+to 7 with eight threads. It made the same edits, and its detailed route
+stopped 10 minutes into the first iteration, at 46.9 GB, on a pin that it
+could not reach:
+
+::
+
+   [ERROR DRT-1231] Pin u_park_buffer.sram_wdata\[333\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 186 DRT-1231
+
+That test-enable pin sits on a scan-enable net that ``repair_design`` had
+buffered. The stage needs to destroy the wires of such nets as well and route
+again, and it needs the machine to itself, as detailed routing does. No ECO
+database was written.
 
 What comes next
 ---------------
 
-The remaining timing is small enough for the ECO stage, once it runs with the
-machine to itself: hold on scan inputs, slew on the clones' test enables, and
+The remaining timing is small enough for the ECO stage, once it gets past
+the unreachable pins: hold on scan inputs, slew on the clones' test enables, and
 setup on about 600 endpoints. The clock tree stays over its insertion and skew
 targets, and the V1 marker has not been traced yet.

@@ -34,9 +34,11 @@ own report, against -689.9 ps in run 10, and the clock tree is still about
 340 ps over its insertion target and 30 ps over its skew target.
 
 The ECO stage ran for the first time on the routed database of run 12 as a
-trial and did not finish: the first attempt crashed on stale path ends, and
-the second was stopped when its detailed route outgrew the 18 GB it was
-given beside the sign-off. It is not yet part of the signed-off chain, whose files are
+trial and did not finish. The first attempt crashed on stale path ends, the
+second was stopped when its detailed route outgrew the 18 GB it was given
+beside the sign-off, and the third, with the machine to itself, stopped in
+detailed routing on a test-enable pin with no access point (DRT-1231). It is
+not yet part of the signed-off chain, whose files are
 still `build/route/final.odb` and `final.gds`.
 
 RTL freeze is declared at commit 922e7c0, the second RTL timing work (runs
