@@ -245,10 +245,11 @@ could not reach:
    [ERROR DRT-1231] Pin u_park_buffer.sram_wdata\[333\]$_DFF_P_/SE does not have access point
    Error: eco.tcl, 186 DRT-1231
 
-That test-enable pin sits on a scan-enable net that ``repair_design`` had
-buffered. The stage needs to destroy the wires of such nets as well and route
-again, and it needs the machine to itself, as detailed routing does. No ECO
-database was written.
+That test-enable pin is on the scan-enable distribution, whose nets
+``repair_design`` buffers for slew, but which net the stage had changed near
+it was not traced, because no ECO database was written. The stage needs to
+destroy the wires of the nets at such pins as well and route again, and it
+needs the machine to itself, as detailed routing does.
 
 What comes next
 ---------------
