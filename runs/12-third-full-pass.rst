@@ -33,8 +33,9 @@ parasitics:
    clk_core: 28039 sinks, latest 712.4 ps, earliest 614.6 ps, skew 97.8 ps
 
 The same script with ICGx4 clones gave 713.3 ps and 79.4 ps of skew on this
-placement, because the faster ICGx8DC clones leave more spread for the branch
-balancing to close. A second balancing pass that first stopped two buffers
+placement. The faster ICGx8DC clones leave more spread for the branch
+balancing to close, which is the likely cause, but the branches were not
+compared one by one. A second balancing pass that first stopped two buffers
 short of the target was tried and gave 718.0 ps and 103.2 ps, with 5,000 more
 buffers, so it was dropped.
 
