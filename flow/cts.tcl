@@ -126,11 +126,13 @@ foreach {iterm net} $sram_clocks {
 # A storage gate with hundreds of flops gets a tree of its own below it, in
 # series with the regional tree above, and its enable is checked at a clock
 # edge that the whole lower tree ahead of the flops. Each gate is split into
-# clones of at most 32 flops within 50 um that share its enable and test
+# clones of at most 20 flops within 40 um that share its enable and test
 # enable, every clone at the centre of its own cluster, so that each clone
 # hangs on a leaf of the regional tree and drives its flops directly.
-set clone_limit 32
-set clone_span [expr {50 * $dbu}]
+# Clones of 32 flops within 50 um reached 105 ps of clock-pin slew at SS on
+# ICGx8DC in run 12, against the limit of 60 ps at TT.
+set clone_limit 20
+set clone_span [expr {40 * $dbu}]
 set clone_count 0
 
 proc split_sinks {iterms} {
@@ -316,7 +318,7 @@ foreach net $trunk_nets {
 # of buffers (about 200 ps), while one gate drives 32 flops at once.
 # An ICGx4 gave up to 169 ps of clock-pin slew at TT on 32 flops (run 10),
 # against the limit of 60. ICGx8DC rises in 46 ps into 46 fF at TT and
-# ICGx5 in 40 ps into 23 fF, so gates with more than 16 flops get the first.
+# ICGx5 in 40 ps into 23 fF, so gates with more than 12 flops get the first.
 set direct_span [expr {60 * $dbu}]
 proc net_span {net} {
   set xs {}
@@ -339,7 +341,7 @@ foreach inst [$block getInsts] {
   set net [[output_iterm $inst] getNet]
   if {![string match u_gate_* [$inst getName]] && [net_span $net] <= $direct_span} {
     set flops [expr {[llength [$net getITerms]] - 1}]
-    replace_cell [$inst getName] [expr {$flops > 16 ? "ICGx8DC_ASAP7_75t_L" : "ICGx5_ASAP7_75t_L"}]
+    replace_cell [$inst getName] [expr {$flops > 12 ? "ICGx8DC_ASAP7_75t_L" : "ICGx5_ASAP7_75t_L"}]
     incr direct_gates
   } else {
     lappend tree_nets $net
@@ -352,9 +354,11 @@ foreach net $tree_nets {
   lappend tree_names [$net getName]
 }
 note "cts: building trees on $tree_names"
+# Leaves of 30 flops within 60 um on BUFx8 reached 100 ps of clock-pin slew
+# at SS in run 12, so clusters are now 20 flops within 45 um.
 clock_tree_synthesis -clk_nets $tree_names -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 45 \
   -repair_clock_nets
 
 # Hang each SRAM clock on the nearest leaf of its own gate's tree
