@@ -417,6 +417,66 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# Buffer far flops on slow clock nets
+# The ungated tree is shallow, so its branch buffers drive up to ten flops
+# straight across the die, and these reached 178 ps of clock-pin slew at SS
+# (110 ps at TT in run 12, against 60). On a net with a flop over 85 ps, the
+# flops are grouped within 20 um, and each group more than 15 um from the
+# driver gets a BUFx8 at its centre. Storage gates count as flops here.
+set far_buffers 0
+set slow_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 85.0} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set slow_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach name [dict keys $slow_nets] {
+  set net [$block findNet $name]
+  set driver NULL
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isSequential] && ![string match u_gate_* [[$iterm getInst] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  lassign [centre $driver] driver_x driver_y
+  set groups {}
+  foreach iterm $flops {
+    lassign [centre [$iterm getInst]] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      if {abs($x - $group_x) + abs($y - $group_y) <= 20 * $dbu} {
+        lset groups $index [list $group_x $group_y [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lassign $group group_x group_y members
+    set point [sink_centre $members]
+    if {abs([lindex $point 0] - $driver_x) + abs([lindex $point 1] - $driver_y) <= 15 * $dbu} {
+      continue
+    }
+    buffer_loads BUFx8_ASAP7_75t_L clk_core_far_[incr far_buffers] $members [free_spot {*}$point]
+  }
+}
+note "cts: [dict size $slow_nets] clock nets with a flop over 85 ps, $far_buffers buffers at far flops"
+estimate_parasitics -placement
+
 # Midpoint of the late sink arrivals below each region's root
 proc region_midpoints {} {
   set roots [regional_gates]
