@@ -5,7 +5,7 @@ CONFIG := signoff/plainsong_hdm.toml
 FLOW_MAKE := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: all ci model bench function unit four_state synth place early check image \
-        place_ci check_ci check_ci_fault cts global_route route final gds eco views signoff clean
+        place_ci check_ci check_ci_fault cts global_route route final gds eco_route views signoff clean
 
 all: place
 
@@ -42,8 +42,8 @@ place_ci:
 check_ci check_ci_fault:
 	$(FLOW_MAKE) $@
 
-# Clock tree, repair, routing, GDS and ECO, from the placed database
-cts global_route route final gds eco:
+# Clock tree, repair, routing, ECO and GDS, from the placed database
+cts global_route route final gds eco_route:
 	$(MAKE) --no-print-directory -f flow/route.mk $@
 
 early: place

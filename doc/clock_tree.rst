@@ -54,18 +54,17 @@ Trees below the gates
 
 Synthesis puts 325 storage clock gates behind the regional gates, some of
 them with more than 600 flops. Before any tree is built, each storage gate is
-split into clones that share its enable and test enable, with at most 32
-flops within 50 um for each clone, and every clone is placed at the centre of
+split into clones that share its enable and test enable, with at most 20
+flops within 40 um for each clone, and every clone is placed at the centre of
 its flops. A clone then hangs on a leaf of its regional gate's tree and drives
-its flops directly, with no tree of its own. On the placement of
-commit 9b24bbb this gave 1,156 clones, and 1,481 storage gates in all drive
-their flops directly. On the frozen RTL (run 12) there are 1,068 clones and
-1,393 such gates.
+its flops directly, with no tree of its own. Run 13 has 1,355 clones.
 
-A gate that drives more than 16 flops is an ICGx8DC and a smaller one an
-ICGx5. As ICGx4 cells they gave up to 169 ps of clock-pin slew at TT in run
-10, against the limit of 60 ps. The kit's tables give ICGx8DC a rise of 46 ps
-into 46 fF at TT and ICGx5 one of 40 ps into 23 fF.
+A gate that drives more than 12 flops is an ICGx8DC and a smaller one an
+ICGx5. As ICGx4 cells with up to 32 flops they gave up to 169 ps of
+clock-pin slew at TT in run 10, against the limit of 60 ps, and as ICGx8DC
+cells with up to 32 flops still up to 105 ps at SS in run 12. The kit's
+tables give ICGx8DC a rise of 46 ps into 46 fF at TT and ICGx5 one of 40 ps
+into 23 fF.
 
 Without the clones, a storage gate got a tree of its own in series with the
 regional tree above it. That added up to 400 ps below the gate, and the
@@ -73,8 +72,18 @@ gate's enable was checked at an edge that came that much ahead of its flops.
 
 The tree builder is given the regional gates' outputs, any storage gate whose
 flops still spread over more than 60 um, the ungated tap and the hclk root. It
-uses BUFx4, BUFx8 and BUFx12f in LVT, clusters of at most 30 sinks within
-60 um, and M5 wire resistance for clock nets.
+uses BUFx4, BUFx8 and BUFx12f in LVT, clusters of at most 20 sinks within
+45 um, and M5 wire resistance for clock nets. Clusters of 30 sinks within 60
+um on BUFx8 gave up to 111 ps of clock-pin slew at SS in run 12.
+
+The ungated tree has only 68 sinks across the die, so the tree builder ends
+it at branch buffers that drive up to ten flops each over long wires, up to
+178 ps of clock-pin slew at SS. After the tree is built, every clock net with
+a flop over 85 ps at SS gets its flops grouped within 20 um, and each group
+more than 15 um from the driver gets a BUFx8 at its centre. On the placement
+of run 12 this took 24 buffers on 10 nets and left no clock pin over 80 ps
+at SS with placement parasitics, against 116 pins before the smaller clones
+and clusters.
 
 The SRAM clock pins are taken off their nets before the tree is built, so that
 the tree builder does not put them on a branch of their own, and are hung

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database
+# Cell ECO on the routed database
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_regions.tcl]
@@ -38,61 +38,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 set touched {}
 set added {}
-
-# Swap cells on failing setup paths to SLVT
-# The flavours share one footprint, so the wires stay as they are. The share
-# of SLVT cells is held under the specification's 35%.
-proc slvt_count {} {
-  set slvt 0
-  set cells 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match *_ASAP7_75t_* $name] && ![string match TAPCELL* $name] && ![string match FILLER* $name]} {
-      incr cells
-      if {[string match *_SL $name]} {
-        incr slvt
-      }
-    }
-  }
-  list $slvt $cells
-}
-
-# The candidates are listed before any swap, because a swap invalidates the
-# path ends that find_timing_paths returned.
-set candidates {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {![$pin is_top_level_port]} {
-      dict set candidates [[sta::sta_to_db_inst [$pin instance]] getName] 1
-    }
-  }
-}
-
-lassign [slvt_count] slvt cells
-set swapped 0
-foreach name [dict keys $candidates] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst isFixed]} {
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
-    continue
-  }
-  if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
-    continue
-  }
-  if {$slvt + 1 > 0.34 * $cells} {
-    break
-  }
-  if {[[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
-    replace_cell $name ${stem}SL
-    incr swapped
-    incr slvt
-  }
-}
-note "eco: $swapped cells swapped to SLVT on failing setup paths, SLVT share [format %.1f [expr {100.0 * $slvt / $cells}]]%"
 
 # Repair slew and capacitance
 # Routed wires left the clones' test enables and some long data nets up to
@@ -175,6 +120,29 @@ foreach inst $added {
     }
   }
 }
+
+# Open the nets of unreachable pins
+# The router can stop with DRT-1231 on a pin of a net that the edits did not
+# touch (a test enable in run 12). eco_route.sh lists those pins after each
+# failed attempt, and their nets are routed again from their guides.
+if {[info exists ::env(ECO_UNREACHABLE)] && [file exists $::env(ECO_UNREACHABLE)]} {
+  set handle [open $::env(ECO_UNREACHABLE)]
+  foreach line [split [read $handle] \n] {
+    set name [string map {\\ {}} [string trim $line]]
+    if {$name eq ""} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the unreachable pin $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    dict set touched [$net getName] $net
+  }
+  close $handle
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -194,17 +162,17 @@ foreach vt {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement
-write_db $build/eco.odb
-write_def $build/eco.def
+write_db $build/eco_route.odb
+write_def $build/eco_route.def
 
 # Check and report
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef -corner slow $build/eco.spef
-read_spef -corner fast $build/eco.spef
-report_stage_timing eco $reports/eco.rpt
-report_clock_regions $reports/eco_regions.rpt
+write_spef $build/eco_route.spef
+read_spef -corner slow $build/eco_route.spef
+read_spef -corner fast $build/eco_route.spef
+report_stage_timing eco_route $reports/eco_route.rpt
+report_clock_regions $reports/eco_route_regions.rpt
 note "eco: $markers violations left by the router"
 if {$markers > 0 || ![design_is_routed]} {
   error "the ECO routing is not clean, see $reports/eco_drc.rpt"

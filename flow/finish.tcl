@@ -29,20 +29,20 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 report_trunk_layers $reports/final_trunk.rpt
-note "final: trunk and spine wires\n[exec cat $reports/final_trunk.rpt]"
+note "routed: trunk and spine wires\n[exec cat $reports/final_trunk.rpt]"
 
 # Write the database before extraction, which drops the router's patches
-write_db $build/final.odb
-write_def $build/final.def
+write_db $build/routed.odb
+write_def $build/routed.def
 
 # Extract and report both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
-report_stage_timing final $reports/final.rpt
-report_clock_regions $reports/final_regions.rpt
-note "final: insertion delay\n[exec cat $reports/final_regions.rpt]"
+write_spef $build/routed.spef
+read_spef -corner slow $build/routed.spef
+read_spef -corner fast $build/routed.spef
+report_stage_timing routed $reports/routed.rpt
+report_clock_regions $reports/routed_regions.rpt
+note "routed: insertion delay\n[exec cat $reports/routed_regions.rpt]"
 grt::report_layer_wire_lengths 0 1
-note "final database written"
+note "routed database written"

@@ -29,7 +29,7 @@ export PLACED_DB := $(abspath $(PLACED))
 LOAD := $(FLOW)/load.tcl $(FLOW)/clock_regions.tcl $(FLOW)/route_reports.tcl \
         $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 
-.PHONY: cts global_route route final gds eco
+.PHONY: cts global_route route final gds eco_route
 
 # Clock tree, then repair with both corners in each mode
 cts:
@@ -48,16 +48,18 @@ route: global_route
 	  $(DRT_OPENROAD) $(FLOW)/detail_route.tcl
 
 final: route
-	@$(STAGE) finish $(BUILD)/final.odb $(BUILD)/detail_route.odb $(FLOW)/finish.tcl $(LOAD) -- \
+	@$(STAGE) finish $(BUILD)/routed.odb $(BUILD)/detail_route.odb $(FLOW)/finish.tcl $(LOAD) -- \
 	  $(OPENROAD) $(FLOW)/finish.tcl
+	@$(STAGE) eco $(BUILD)/final.odb $(BUILD)/routed.odb $(FLOW)/eco.tcl $(LOAD) -- \
+	  $(OPENROAD) $(FLOW)/eco.tcl
 
 gds: final
 	@$(STAGE) gds $(BUILD)/final.gds $(BUILD)/final.def $(FLOW)/stream_gds.py -- \
 	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/final.def $(BUILD)/final.gds
 
-# Scripted ECO on the routed database, with its own stream
-eco: final
-	@$(STAGE) eco $(BUILD)/eco.odb $(BUILD)/final.odb $(FLOW)/eco.tcl $(LOAD) -- \
-	  $(OPENROAD) $(FLOW)/eco.tcl
-	@$(STAGE) eco_gds $(BUILD)/eco.gds $(BUILD)/eco.def $(FLOW)/stream_gds.py -- \
-	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/eco.def $(BUILD)/eco.gds
+# Cell ECO on the final database, routed again, with its own stream
+eco_route: final
+	@$(STAGE) eco_route $(BUILD)/eco_route.odb $(BUILD)/final.odb $(FLOW)/eco_route.tcl $(FLOW)/eco_route.sh $(LOAD) -- \
+	  $(FLOW)/eco_route.sh $(DRT_OPENROAD) $(FLOW)/eco_route.tcl
+	@$(STAGE) eco_route_gds $(BUILD)/eco_route.gds $(BUILD)/eco_route.def $(FLOW)/stream_gds.py -- \
+	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/eco_route.def $(BUILD)/eco_route.gds

@@ -114,7 +114,8 @@ with apt-get when it is missing.
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 16 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan, placement and a slow-corner timing report, in `build/flow` |
-| `make cts`, `make global_route`, `make route`, `make gds`, `make eco` | the clock trunk and tree, setup and hold repair in both modes, global and detailed routing, filler and GDS, and the ECO stage (`flow/route.mk`) |
+| `make cts`, `make global_route`, `make route`, `make gds` | the clock trunk and tree, setup and hold repair in both modes, global and detailed routing, filler, the threshold-voltage ECO that writes `build/route/final.odb`, and the GDS (`flow/route.mk`) |
+| `make eco_route` | the cell ECO on the final database (slew repair and hold cells, routed again), written to `build/route/eco_route.odb` and `eco_route.gds`, outside the signed-off chain |
 | `make views` | the hand-off views from the routed database (`flow/views.mk`): GDS, LEF, netlist, SPEF and Liberty for each corner, and the SDC of both modes |
 | `make signoff` | everything from a clean checkout to GDS and the views, the whole `signoff run` with `--record`, and the project's own scripts: four-state simulation, scan shift (and its broken-chain case), clock report and SLVT share |
 
