@@ -63,11 +63,11 @@ note "eco: $clock_cells cells drive clock nets and keep their flavour"
 # routing, only a new GDS. Clock gates and clock buffers keep their flavour.
 # A cell whose output has less than 20 ps of hold slack is left alone, and
 # the SLVT share stays under the specification's 35%. Each round after the
-# second gained under 5 ps on run 12, so there are four.
+# second gained under 5 ps on run 12, so there are three.
 lassign [slvt_count] slvt cells
 set limit [expr {int(0.34 * $cells)}]
 set swapped 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
 
   # List the candidates first, because a swap invalidates the path ends
   set candidates {}
@@ -121,9 +121,10 @@ note "eco: $swapped cells swapped to SLVT, SLVT share [format %.1f [expr {100.0 
 # Most of these paths run from one flop's output straight into the next
 # flop's scan input, where routing moved the two clock arrivals apart. The
 # launching flop and any buffer on the path are slowed where their outputs
-# keep 60 ps of setup slack.
+# keep 60 ps of setup slack. A second round slowed two more cells on run 12,
+# so the loop runs once.
 set slowed 0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 1} {incr round} {
   set candidates {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
     foreach point [get_property $path_end points] {
