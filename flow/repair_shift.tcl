@@ -26,6 +26,21 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_stage_timing repair_shift_before $reports/repair_shift_before.rpt
 
+# Leave the functional inputs to the functional repair
+# Here they count from scan_clk's mean arrival with both corners loaded.
+# The first run 13 repair put a hold buffer of 138 ps at SS on mem_wd_ready,
+# which drives storage-gate enables, so func setup fell from -49.6 to
+# -203.8 ps. Sign-off found no functional input short of hold in shift mode
+# in run 12.
+set functional_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  set name [get_full_name $port]
+  if {![string match scan_* $name] && $name ni {clk_core hclk test_mode}} {
+    lappend functional_inputs $port
+  }
+}
+set_false_path -hold -from $functional_inputs
+
 # Repair hold with the margin of the functional repair
 # Setup in this mode has 10 ns to spare.
 repair_timing -hold -hold_margin 15
