@@ -58,6 +58,69 @@ foreach inst [$block getInsts] {
 }
 note "eco: $clock_cells cells drive clock nets and keep their flavour"
 
+# Swap the drivers of slow nets to SLVT
+# Sign-off found data pins over the Liberty's 320 ps slew limit on run 12
+# (the storage-gate clones' test enables and long nets into the release
+# registers). A faster flavour steepens the driver's edge without new wires.
+# The test enables are constant in each mode, so test_mode and scan_en are
+# freed while the nets are listed, and a limit 30 ps under the Liberty's
+# leaves room for sign-off's own extraction.
+proc slew_violators {file} {
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set pins {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return $pins
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_max_transition 290 [current_design]
+set slow_pins [slew_violators $reports/eco_slew_before.rpt]
+set drivers {}
+foreach pin_name $slow_pins {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    set pin [get_ports -quiet $pin_name]
+  }
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach net_pin [get_pins -quiet -of_objects $net] {
+      if {![$net_pin is_top_level_port] && [get_property $net_pin direction] eq "output"} {
+        dict set drivers [[sta::sta_to_db_inst [$net_pin instance]] getName] [get_full_name $net_pin]
+      }
+    }
+  }
+}
+set slew_swapped 0
+set slew_kept 0
+dict for {name pin_name} $drivers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem] || [string match ICG* $master] || [clock_driver $inst]} {
+    incr slew_kept
+    continue
+  }
+  if {[get_property [sta::find_pin $pin_name] slack_min] < 20.0} {
+    incr slew_kept
+    continue
+  }
+  if {[[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
+    replace_cell $name ${stem}SL
+    incr slew_swapped
+  }
+}
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+set slow_after [slew_violators $reports/eco_slew_after.rpt]
+note "eco: [llength $slow_pins] pins over 290 ps on [dict size $drivers] nets; $slew_swapped drivers swapped to SLVT, $slew_kept kept; [llength $slow_after] pins over 290 ps after"
+set_max_transition 320 [current_design]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 # Swap cells on failing setup paths to SLVT
 # The three flavours of a cell share one layout, so a swap needs no new
 # routing, only a new GDS. Clock gates and clock buffers keep their flavour.
