@@ -231,8 +231,12 @@ First review
        after hold repair with 8,682 hold buffers. Most hold endpoints are scan
        inputs. Run 12, on the frozen RTL: 116,825 placed, 124,542 after the
        tree with 5,522 balancing buffers, and 146,729 after setup repair and
-       hold repair at a 15 ps margin, which added 21,431 cells. Over the plan,
-       open.
+       hold repair at a 15 ps margin, which added 21,431 cells. Run 13, with
+       the reset stages apart and storage-gate clones of 20 flops: 112,509
+       cells after synthesis, 117,137 placed, 129,526 after the tree with
+       9,517 balancing buffers, and 150,929 after setup repair and hold
+       repair at a 15 ps margin, which added 20,390 cells; 151,409 after the
+       shift-mode hold repair. Over the plan, open.
 
 Second review
 -------------

@@ -264,12 +264,25 @@ the others. A dash means the stage that gives the figure was not reached.
      - 0 (router)
      - 146,729
      - 23,031
+   * - 13
+     - RTL of 8044ac8, flow of 05b3d6f
+     - GDS (clones of 20 flops, far-flop clock buffers, shift-mode repair
+       off the functional inputs, detailed route on twelve threads,
+       threshold-voltage ECO)
+     - -66.1 (routed, extracted)
+     - -6.6
+     - -21.0
+     - 0
+     - 0 (router)
+     - 151,409
+     - 23,632
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
 05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst,
 07-first-full-pass.rst, 08-rtl-timing-work.rst (runs 08a to 08j),
 09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst,
-11-frozen-rtl-placement.rst, 12-third-full-pass.rst, and ci-time.rst (the
+11-frozen-rtl-placement.rst, 12-third-full-pass.rst, 13-fourth-full-pass.rst, and
+ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.
