@@ -157,8 +157,11 @@ First review
        735.0 ps and 149.5 ps of skew at SS, routed and extracted, and 180 to
        390 ps below the gates. Run 12, with the clones sized by their load:
        688.8 ps and 110.0 ps of skew at SS, routed and extracted
-       (``make clock_report``), and 170 to 375 ps below the gates. Still over
-       the budget, open.
+       (``make clock_report``), and 170 to 375 ps below the gates. Run 13,
+       with clones of 20 flops and buffers at far flops: 649.2 ps and 104.6
+       ps of skew at SS, 441.1 ps and 101.5 ps at FF, routed and extracted
+       (``make clock_report``), and 167 to 352 ps below the gates in the
+       flow's report. Still over the budget, open.
    * - DR-11
      - A bank's enable flop goes high at edge 1 and the gate passes edge 2,
        but the next request's select closes it for edges 3 and 4, when the

@@ -9,9 +9,9 @@ issues BISnp, and orders requests that meet on one line in a match table. It
 is one flat level, `plainsong_hdm`, in ASAP7 at 1.0 GHz, with eight SRAM
 macros.
 
-![Routed design](runs/12-third-full-pass.png)
+![Routed design](runs/13-fourth-full-pass.png)
 
-The picture shows the cell density of the routed design of run 12 (darker is
+The picture shows the cell density of the routed design of run 13 (darker is
 denser, filler left out): link ports on the west edge, the decoder and match
 table in the middle, the three macro columns (snoop filter over park buffer,
 extent map over the third park-buffer macro) and the subchannel ports and the
@@ -19,27 +19,26 @@ egress queues on the east edge.
 
 ## Status
 
-The design is **not signed off**. The third full pass (run 12) took the
-frozen RTL of commit 922e7c0 from its placement (run 11) through the clock
-trunk and trees, setup and hold repair after the tree in both modes, global
-routing with no overflow, detailed routing with no violation, filler and the
-GDS, with the flow of commit 5e84901, and ran the whole `signoff run
---record` on it from a checkout of that commit. The verdict was SIGNOFF
-FAIL: 24 checks passed, the drc check failed on one V1 spacing marker, and
-slack, clocks (clock-pin slew at TT) and electrical (slew) stayed open. What it
-reached is in `runs/12-third-full-pass.rst`, every miss stands in
-`signoff/pending` with its figure, and `signoff run --record` wrote the run's
-figures to `runs/signoff.csv`. Routed setup at SS is -73.3 ps in the flow's
-own report, against -689.9 ps in run 10, and the clock tree is still about
-340 ps over its insertion target and 30 ps over its skew target.
+The design is **not signed off**. The fourth full pass (run 13) took the RTL
+of commit 8044ac8 from synthesis through placement, the clock trunk and
+trees, setup and hold repair after the tree in both modes, global routing
+with no overflow, detailed routing with no violation, filler, the
+threshold-voltage ECO on the routed database and the GDS, with the flow of
+commit 05b3d6f, all in one chain (`make place`, then `make gds`). Routed
+setup at SS is -66.1 ps and hold -21.0 ps in the flow's own report, against
+-73.3 ps and -42.6 ps in run 12, and the clock tree is still about 320 ps
+over its insertion target and 25 ps over its skew target. What it reached is
+in `runs/13-fourth-full-pass.rst`.
 
-The ECO stage ran for the first time on the routed database of run 12 as a
-trial and did not finish. The first attempt crashed on stale path ends, the
-second was stopped when its detailed route outgrew the 18 GB it was given
-beside the sign-off, and the third, with the machine to itself, stopped in
-detailed routing on a test-enable pin with no access point (DRT-1231). It is
-not yet part of the signed-off chain, whose files are
-still `build/route/final.odb` and `final.gds`.
+Run 13's sign-off ran from a checkout of commit 05b3d6f in five runs of
+`signoff run --only` side by side, since a whole run would not have ended
+within its session; what each part gave is in the run's record. Every miss
+stands in `signoff/pending` with its figure. `runs/signoff.csv` holds the
+figures of run 12's whole `signoff run --record`, the last whole run.
+
+The cell ECO (`make eco_route`), which would repair slew and add hold cells
+on the final database and route it again, has not yet run to its end; it is
+not part of the signed-off chain.
 
 RTL freeze is declared at commit 922e7c0, the second RTL timing work (runs
 09a to 09d), which brings placed setup at SS to -41.9 ps, inside the -50 ps
@@ -47,20 +46,20 @@ allowed at placement. From here on an RTL change needs a reason from a
 report, a review or a failing test, and CI runs coverage with the testbench
 and mutants. The frozen RTL keeps the behaviour of 81dd47c at the ports
 cycle for cycle, and run 12 took it to GDS. Two RTL changes came after run
-12's inputs and have not been placed yet. The egress gate has been opened on
-STATUS.ready as well,
-because memN_cpl_ready stayed 0 after the clear until the first message or
-extent-map access, against the interface description, which a new step of the
-core_reset run showed failing. Each regional reset stage is now one kit flop
-in hdm_reset_stage, because synthesis merged the eight inferred stages into
-one flop whose reset net crossed the die through up to 12 buffer levels.
+12's inputs, and run 13 is the first to place and route them. The egress
+gate has been opened on STATUS.ready as well, because memN_cpl_ready stayed 0
+after the clear until the first message or extent-map access, against the
+interface description, which a new step of the core_reset run showed
+failing. Each regional reset stage is now one kit flop in hdm_reset_stage,
+because synthesis merged the eight inferred stages into one flop whose reset
+net crossed the die through up to 12 buffer levels; in run 13 the eight
+stages sit in their regions (`scripts/reset_tree.tcl`).
 
-`make signoff` has not yet been run in one piece. Run 12 ran its steps one by
-one (`make cts`, `make global_route`, `make route`, `make gds` on the placement
-of run 11, then `make clock_report vt_share scan_shift scan_shift_broken`),
-and the sign-off from a separate checkout, so that the RTL changes above could
-be merged while it ran. The hand-off views (`make views`) were not written
-from run 12; those of run 10 are the last.
+`make signoff` has not yet been run in one piece. Run 13 ran `make place`
+and `make gds` from a clean checkout, then the sign-off from a separate
+checkout and `make clock_report vt_share scan_shift scan_shift_broken` beside
+it. The hand-off views (`make views`) were not written from run 13; those of
+run 10 are the last.
 
 Seven mutants survive the testbench, and each is reasoned, not proved, to
 change nothing that the interface defines. The egress reset stage clocked on
@@ -89,13 +88,13 @@ when traffic starts.
 | Testbench | 12 runs pass | 12 of 12 | `signoff --only bench`, commit 3cf8e7d |
 | Coverage | 90% of lines and branches | 99.73% and 99.52% | `signoff --only coverage`, commit 3cf8e7d |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants`, commit 3cf8e7d |
-| Placed cells | about 50,000, at most 100,000 | 116,825 placed (run 11); 146,729 after the tree, setup repair and hold repair (run 12) | runs 11 and 12 |
+| Placed cells | about 50,000, at most 100,000 | 117,137 placed; 150,929 after the tree, setup repair and hold repair, 151,409 after the shift-mode hold repair | run 13, commit 05b3d6f |
 | Setup slack at SS after placement | about -50 ps or better | -41.2 ps (TNS -3.7 ns); -41.9 ps in run 09d | run 11, commit 0a80781 |
-| clk_core insertion delay | at most 350 ps | 688.8 ps at SS, 455.3 ps at FF | run 12, routed, `make clock_report` |
-| clk_core skew | at most 80 ps | 110.0 ps at SS, 98.7 ps at FF | run 12, routed, `make clock_report` |
-| clk_core flops behind a regional gate | at least 85% | 99.8% | run 12, routed, `make clock_report` |
-| Scan chains | 16, balanced | 16 of 1,756 or 1,757 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 12, `make scan_shift scan_shift_broken` |
-| SLVT share | at most 35% | 10.3% | run 12, routed, `scripts/vt_share.tcl` |
+| clk_core insertion delay | at most 350 ps | 649.2 ps at SS, 441.1 ps at FF | run 13, routed, `make clock_report` |
+| clk_core skew | at most 80 ps | 104.6 ps at SS, 101.5 ps at FF | run 13, routed, `make clock_report` |
+| clk_core flops behind a regional gate | at least 85% | 99.7% | run 13, routed, `make clock_report` |
+| Scan chains | 16, balanced | 16 of 1,756 or 1,757 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 13, `make scan_shift scan_shift_broken` |
+| SLVT share | at most 35% | 11.2% | run 13, routed, after the ECO, `scripts/vt_share.tcl` |
 | Static IR drop per rail | at most 2.5% | 1.24% on VDD, 1.37% on VSS | run 12, `signoff run` with the feed points of commit d3e2f3e |
 | Setup and hold at SS and FF, routed | no violation | setup -73.3 ps at SS, met at TT and FF; hold -37.5 ps at SS, -42.6 ps at FF in func, -68.4 ps at SS in shift (scan_in) | run 12, `signoff run` |
 | Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` lvs and routing pass, drc finds one V1.S.2 marker in its sampled windows | run 12 |
