@@ -47,10 +47,26 @@ on the placed database, slow corner, placement parasitics, ideal clocks):
    u_reset_sf2.stage                     208.4     58.0     168      663.9     266.0
    u_reset_sf3.stage                     250.3     84.2     168      572.8     364.0
 
+On the final database, with its extraction and the built tree, the same
+script gives:
+
+::
+
+   stage                                  x_um     y_um   loads arrival_ps  slack_ps
+   u_reset_egress.stage                  249.9    145.3     238     1243.0     191.3
+   u_reset_ingress.stage                  39.5    143.6    1105     1513.8       9.9
+   u_reset_match.stage                   111.0    144.7     657     1322.5     159.6
+   u_reset_park.stage                    140.2    126.4       5      897.0     601.4
+   u_reset_sf0.stage                     137.9     89.9     168     1236.3     323.7
+   u_reset_sf1.stage                     198.7     45.4     168     1397.1     188.1
+   u_reset_sf2.stage                     208.4     58.0     168     1233.0     331.6
+   u_reset_sf3.stage                     250.3     84.2     168     1148.8     400.8
+
 "loads" counts the register inputs that each stage reaches, and the arrival
 is that of the latest path from the stage's clock pin, through the reset
-terms of the logic, to one of them. Every such path meets setup at
-placement. Run 11's merged stage reached 2,034 loads.
+terms of the logic, to one of them (with the clock's insertion delay once
+the tree is built). Every such path meets setup, at placement and routed.
+Run 11's merged stage reached 2,034 loads.
 
 Clock tree
 ----------

@@ -53,7 +53,8 @@ interface description, which a new step of the core_reset run showed
 failing. Each regional reset stage is now one kit flop in hdm_reset_stage,
 because synthesis merged the eight inferred stages into one flop whose reset
 net crossed the die through up to 12 buffer levels; in run 13 the eight
-stages sit in their regions (`scripts/reset_tree.tcl`).
+stages sit in their regions, and every path from them meets setup routed
+(worst +9.9 ps at SS, `scripts/reset_tree.tcl`).
 
 `make signoff` has not yet been run in one piece. Run 13 ran `make place`
 and `make gds` from a clean checkout, then the sign-off from a separate
