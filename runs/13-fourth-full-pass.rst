@@ -266,7 +266,48 @@ and this one ran the repair half as long again. Their results are below as
 far as they had ended when this record was written; a run split so cannot
 use ``--record``, so ``runs/signoff.csv`` keeps run 12's figures.
 
-None of the five runs had ended when this record was first committed.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, gatesim, mutants, goals, record
+     - pass: 17 of 17 bench items, 99.73% of lines and 99.52% of branches,
+       24 of 24 gate-level runs, 26 of 30 and 17 of 20 mutants caught; 1.0
+       message and 64 bytes a cycle, read latency 7 (the function and
+       project run ended, SIGNOFF PARTIAL, in 3,073 s)
+   * - size, structure, equiv, crossings, rtl
+     - pass (the logic run ended, SIGNOFF PARTIAL, in 1,899 s)
+   * - placement, grid, macros, power, ir
+     - pass: 1.81% drop on VDD and 1.62% on VSS against 2.5%
+   * - lvs
+     - pass
+   * - corners, parasitics
+     - pass
+   * - slack
+     - open: func setup -66.1 ps at SS on 279 endpoints (6.4 ns in all),
+       248 of them in the match table, from bank 2's lookup stage into its
+       bisnp_ready and wait_valid flags, and the worst from the ingress
+       conflict-order flag into the decoder; met at TT and FF. Func hold
+       -9.9, -19.1 and -27.6 ps at SS, TT and FF (6, 29 and 405 endpoints,
+       392 of the last from input ports, m2s_rwd_data into the ingress
+       write-data registers the worst); shift hold -13.6, -20.2 and -27.1 ps
+       on the same paths
+   * - electrical
+     - open: 34 pins over the 320 ps slew limit at SS and TT and 58 at FF
+       (worst 372 and 392 ps), all at SS on storage gates' test enables; one
+       pin 0.07 fF over its capacitance limit at FF
+
+The flow's own final report gave the same worst setup slack, -66.1 ps, but
+a different worst hold endpoint (-21.0 ps on a scan input in the egress),
+because it times both corners in one session and its port budgets count
+from a clock arrival that mixes them. The input-port hold misses are new:
+in run 12 the misses were scan inputs and scan_in ports. The shift-mode
+repair now leaves the functional inputs to the functional repair; what
+slack these paths had after that repair and after the shift-mode repair was
+not read, so which step or routing took it is not known.
+
+REMAININGRESULTS
 
 What comes next
 ---------------

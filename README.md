@@ -96,8 +96,8 @@ when traffic starts.
 | clk_core flops behind a regional gate | at least 85% | 99.7% | run 13, routed, `make clock_report` |
 | Scan chains | 16, balanced | 16 of 1,756 or 1,757 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 13, `make scan_shift scan_shift_broken` |
 | SLVT share | at most 35% | 11.2% | run 13, routed, after the ECO, `scripts/vt_share.tcl` |
-| Static IR drop per rail | at most 2.5% | 1.24% on VDD, 1.37% on VSS | run 12, `signoff run` with the feed points of commit d3e2f3e |
-| Setup and hold at SS and FF, routed | no violation | setup -73.3 ps at SS, met at TT and FF; hold -37.5 ps at SS, -42.6 ps at FF in func, -68.4 ps at SS in shift (scan_in) | run 12, `signoff run` |
+| Static IR drop per rail | at most 2.5% | 1.81% on VDD, 1.62% on VSS | run 13, `signoff run --only layout` with the feed points of commit d3e2f3e |
+| Setup and hold at SS and FF, routed | no violation | setup -66.1 ps at SS, met at TT and FF; hold -9.9 ps at SS and -27.6 ps at FF in func, -27.1 ps at FF in shift (input ports into the ingress write-data registers) | run 13, `signoff run --only timing` |
 | Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` lvs and routing pass, drc finds one V1.S.2 marker in its sampled windows | run 12 |
 
 ## Using the repository
