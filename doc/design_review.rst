@@ -182,7 +182,10 @@ First review
        hold repair. Run 12 repairs setup after the tree, which buffers the
        enables that fan out to the clones: the worst slack went from -859 ps,
        on the enables, to -43 ps, on a decoder path, in the repair stage, and
-       the worst routed endpoints are data paths (-73.3 ps at SS in the flow's own report). Open until sign-off
+       the worst routed endpoints are data paths (-73.3 ps at SS in the flow's own report). Run 13, in
+       sign-off's timing after the threshold-voltage ECO: 20 storage-gate
+       enables among the 279 failing endpoints at SS, the worst at -32.9
+       ps, against -66.1 ps on the worst data path. Open until sign-off
        timing passes.
    * - DR-12
      - With entries allocated at acceptance, each write holds its entry for
@@ -214,7 +217,11 @@ First review
        worst group being the decoder's stage 2 into the banks' tags. Within
        the -50 ps allowed at placement. Run 12 routed the frozen RTL (922e7c0)
        to -73.3 ps at SS, with the decoder's key registers among the worst
-       endpoints after the banks' victim tags.
+       endpoints after the banks' victim tags. Run 13 (RTL of 8044ac8),
+       routed, extracted and after the threshold-voltage ECO: -66.1 ps at SS
+       in sign-off's timing, the worst path ending in the decoder's stage-1
+       register ig1 and most failing endpoints in the match table's flags
+       fed from the banks' lookup stage.
    * - DR-14
      - The 1,290 SRAM inputs need about 63 ps of hold each, and a scan flop's
        fast clock to output leaves each about 25 ps short. At two to six hold

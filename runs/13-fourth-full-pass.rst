@@ -280,8 +280,13 @@ use ``--record``, so ``runs/signoff.csv`` keeps run 12's figures.
      - pass (the logic run ended, SIGNOFF PARTIAL, in 1,899 s)
    * - placement, grid, macros, power, ir
      - pass: 1.81% drop on VDD and 1.62% on VSS against 2.5%
-   * - lvs
+   * - routing, lvs
      - pass
+   * - drc
+     - pass in the deck: no marker in the 116 of the die's 578 windows that
+       it sampled (run 12's sample had one V1.S.2 marker). The check itself
+       failed only on the open item kept for run 12's marker, under which
+       nothing failed, and that item is now removed
    * - corners, parasitics
      - pass
    * - slack
@@ -307,7 +312,31 @@ repair now leaves the functional inputs to the functional repair; what
 slack these paths had after that repair and after the shift-mode repair was
 not read, so which step or routing took it is not known.
 
-REMAININGRESULTS
+When this record was last written (17:25), the timing run had not yet
+judged clocks, sdc, constrained and exceptions; its audit of the slow
+corner's constraints had been running for about 50 minutes on one thread.
+Those four checks are not judged for run 13 here, and the open item on
+clock-pin slew keeps run 12's figure. The hand-off views were not written
+from this run, and the four-state simulation, which reads the RTL, was not
+rerun.
+
+The project's own scripts ran on the final database on cores 13 and 14
+(``make clock_report vt_share scan_shift scan_shift_broken``):
+
+::
+
+   PASS SLVT share 11.2%, limit 35%
+   FAIL SS insertion: largest insertion delay 649.2 ps, limit 350 ps
+   FAIL SS skew: overall skew 104.6 ps (largest in a region 86.2 ps, ingress and decode), limit 80 ps
+   PASS SS gated_share: gated share 99.7%, limit 85%
+   FAIL TT insertion: largest insertion delay 517.3 ps, limit 350 ps
+   FAIL TT skew: overall skew 99.2 ps (largest in a region 84.0 ps, ingress and decode), limit 80 ps
+   FAIL FF insertion: largest insertion delay 441.1 ps, limit 350 ps
+   FAIL FF skew: overall skew 101.5 ps (largest in a region 83.2 ps, ingress and decode), limit 80 ps
+   PASS FF gated_share: gated share 99.7%, limit 85%
+   trace_chains: 28108 scan flops, lengths 1756 to 1757
+   scan: PASS, every chain shifts
+   scan: FAIL, 15 passed, 1 failed        (the broken-chain case, as expected)
 
 What comes next
 ---------------
@@ -321,3 +350,9 @@ What comes next
 - Setup is -66.1 ps at SS in the flow's report, on the match table's
   wait_valid flags, and hold -21.0 ps on scan inputs.
 - The trunk and spine are still routed partly on M4 and M5.
+- Hold at FF misses on 392 paths from input ports into the ingress
+  registers. The cell ECO (``make eco_route``), which adds hold cells and
+  routes again, has not yet run to its end on any database.
+- A whole ``signoff run --record`` needs about two hours on this machine
+  beside nothing else, so it has to start within the first four hours of a
+  session that begins from the placed database, or in a session of its own.

@@ -98,7 +98,7 @@ when traffic starts.
 | SLVT share | at most 35% | 11.2% | run 13, routed, after the ECO, `scripts/vt_share.tcl` |
 | Static IR drop per rail | at most 2.5% | 1.81% on VDD, 1.62% on VSS | run 13, `signoff run --only layout` with the feed points of commit d3e2f3e |
 | Setup and hold at SS and FF, routed | no violation | setup -66.1 ps at SS, met at TT and FF; hold -9.9 ps at SS and -27.6 ps at FF in func, -27.1 ps at FF in shift (input ports into the ingress write-data registers) | run 13, `signoff run --only timing` |
-| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` lvs and routing pass, drc finds one V1.S.2 marker in its sampled windows | run 12 |
+| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` lvs and routing pass, and the DRC deck finds no marker in the 116 of 578 windows that it sampled (run 12's sample had one V1.S.2 marker) | run 13 |
 
 ## Using the repository
 
