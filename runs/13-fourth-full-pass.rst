@@ -3,14 +3,17 @@ Fourth full pass
 
 This run took the RTL of commit 8044ac8 (the frozen RTL with the two changes
 made after run 12: the egress gate opened on STATUS.ready, and each regional
-reset stage a kit flop) from synthesis to GDS and ran the whole sign-off on
-it. It started twice. The first attempt reached detailed routing, where it
-was lost when its machine was restarted. The second ran every stage again
-from a clean checkout on a new machine, ``make place`` and then ``make gds``
-with the flow of commit FLOWCOMMIT, on cores 0 to 7 with eight threads, the
-defaults. Both attempts gave the same figures at every stage that both ran,
-to the cell and the tenth of a picosecond, so the figures below are those of
-the second.
+reset stage a kit flop) from synthesis to GDS and ran the sign-off on it in
+five parts. It started twice. The first attempt reached detailed routing,
+where it was lost when its machine was restarted. The second ran every stage
+again from a clean checkout on a new machine, ``make place`` and then ``make
+gds``, on cores 0 to 7 with eight threads, the defaults, except for detailed
+routing (below). Every stage ran the scripts of commit e23f3be, whose flow
+differs from that of 5b73b20 only in the ECO stage, and the sign-off ran
+from commit 05b3d6f, whose flow is the same. Both attempts gave the same
+figures at every stage that both ran (placement, the tree, repair, the
+shift-mode repair and global routing), to the cell and the tenth of a
+picosecond, so the figures below are those of the second.
 
 .. image:: 13-fourth-full-pass.png
    :width: 100%

@@ -265,7 +265,7 @@ the others. A dash means the stage that gives the figure was not reached.
      - 146,729
      - 23,031
    * - 13
-     - RTL of 8044ac8, flow of 05b3d6f
+     - RTL of 8044ac8, flow of e23f3be
      - GDS (clones of 20 flops, far-flop clock buffers, shift-mode repair
        off the functional inputs, detailed route on twelve threads,
        threshold-voltage ECO)

@@ -24,15 +24,19 @@ of commit 8044ac8 from synthesis through placement, the clock trunk and
 trees, setup and hold repair after the tree in both modes, global routing
 with no overflow, detailed routing with no violation, filler, the
 threshold-voltage ECO on the routed database and the GDS, with the flow of
-commit 05b3d6f, all in one chain (`make place`, then `make gds`). Routed
-setup at SS is -66.1 ps and hold -21.0 ps in the flow's own report, against
--73.3 ps and -42.6 ps in run 12, and the clock tree is still about 320 ps
+commit e23f3be (the same as that of 05b3d6f), all in one chain (`make
+place`, then `make gds`). Routed setup at SS is -66.1 ps in sign-off's
+timing, against -73.3 ps in run 12, and hold -27.6 ps at FF, now on input
+ports into the ingress registers rather than on scan inputs; the clock tree is still about 320 ps
 over its insertion target and 25 ps over its skew target. What it reached is
 in `runs/13-fourth-full-pass.rst`.
 
 Run 13's sign-off ran from a checkout of commit 05b3d6f in five runs of
 `signoff run --only` side by side, since a whole run would not have ended
-within its session; what each part gave is in the run's record. Every miss
+within its session; what each part gave is in the run's record. Every check
+that ended passed except slack and electrical (slew on storage gates' test
+enables), which stay open; clocks, sdc, constrained and exceptions had not
+ended when this was written, and are not judged for run 13. Every miss
 stands in `signoff/pending` with its figure. `runs/signoff.csv` holds the
 figures of run 12's whole `signoff run --record`, the last whole run.
 
