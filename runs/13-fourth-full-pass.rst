@@ -302,9 +302,11 @@ use ``--record``, so ``runs/signoff.csv`` keeps run 12's figures.
        write-data registers the worst); shift hold -13.6, -20.2 and -27.1 ps
        on the same paths
    * - electrical
-     - open: 34 pins over the 320 ps slew limit at SS and TT and 58 at FF
-       (worst 372 and 392 ps), all at SS on storage gates' test enables; one
-       pin 0.07 fF over its capacitance limit at FF
+     - open: 33 pins over the 320 ps slew limit at SS and TT and 57 at FF
+       (worst 372 and 392 ps), all at SS on storage gates' test enables (28
+       clones and 5 gates); one pin 0.07 fF over its capacitance limit at
+       FF. This row first said 34 and 58, counting the first pin of the
+       report twice
 
 The flow's own final report gave the same worst setup slack, -66.1 ps, but
 a different worst hold endpoint (-21.0 ps on a scan input in the egress),
@@ -318,10 +320,45 @@ not read, so which step or routing took it is not known.
 When this record was last written (17:25), the timing run had not yet
 judged clocks, sdc, constrained and exceptions; its audit of the slow
 corner's constraints had been running for about 50 minutes on one thread.
-Those four checks are not judged for run 13 here, and the open item on
-clock-pin slew keeps run 12's figure. The hand-off views were not written
-from this run, and the four-state simulation, which reads the RTL, was not
-rerun.
+Those four checks are judged in the whole run below. The four-state
+simulation, which reads the RTL, was not rerun.
+
+Whole sign-off run
+------------------
+
+A whole ``signoff run signoff/plainsong_hdm.toml --record -j 10`` ran in
+the next session on the same database, the same GDS and the same
+synthesized netlist, from a checkout of commit 923d51c (the flow and
+constraints of 05b3d6f), on cores 0 to 9. It took 11,385 s, beside the cell
+ECO of run 14 for most of that time, and wrote ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF OPEN plainsong_hdm (not signed off): 25 passed; open: slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 2359 s
+   OPEN  electrical   5 of 13 items passed, 2379 s
+   OPEN  slack        35 of 42 items passed, 2391 s
+   PASS  exceptions   3 of 3 items passed, 8299 s
+   OPEN  clocks       11 of 13 items passed, 8299 s
+           fail slew/func/TT: 69.243 ps (at most 60), u_park_buffer.sram_wdata[511]$_DFF_P_/CLK; 15 of 28123 pins over
+   PASS  constrained  19 of 19 items passed, 8300 s
+   PASS  sdc          22 of 22 items passed, 8303 s
+   PASS  ir           2 of 2 items passed, 8863 s
+   PASS  routing      6 of 6 items passed, 11287 s
+
+Every check gave the figures of the five-part run, and the four that had not
+ended there are now judged: sdc, constrained and exceptions pass, and clocks
+is open on clock-pin slew at TT alone, 15 of 28,123 pins over the 60 ps
+limit, the worst 69.2 ps, against 219 pins and 110.0 ps in run 12. The audits
+of the slow corner's constraints, one thread each, ended about 98 minutes
+after the slack check, and the routing check ended last, at 11,287 s. The DRC deck sampled the same
+116 windows and found no marker. The hand-off views (``make views``) were
+written from the final database in the same session, in 15 minutes on five
+cores.
+
+Project scripts
+---------------
 
 The project's own scripts ran on the final database on cores 13 and 14
 (``make clock_report vt_share scan_shift scan_shift_broken``):
@@ -356,6 +393,6 @@ What comes next
 - Hold at FF misses on 392 paths from input ports into the ingress
   registers. The cell ECO (``make eco_route``), which adds hold cells and
   routes again, has not yet run to its end on any database.
-- A whole ``signoff run --record`` needs about two hours on this machine
-  beside nothing else, so it has to start within the first four hours of a
-  session that begins from the placed database, or in a session of its own.
+- A whole ``signoff run --record`` took 190 minutes on ten cores beside the
+  cell ECO, its routing check and the audits of the slow corner last, so it
+  has to start early in a session.

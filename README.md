@@ -31,14 +31,13 @@ ports into the ingress registers rather than on scan inputs; the clock tree is s
 over its insertion target and 25 ps over its skew target. What it reached is
 in `runs/13-fourth-full-pass.rst`.
 
-Run 13's sign-off ran from a checkout of commit 05b3d6f in five runs of
-`signoff run --only` side by side, since a whole run would not have ended
-within its session; what each part gave is in the run's record. Every check
-that ended passed except slack and electrical (slew on storage gates' test
-enables), which stay open; clocks, sdc, constrained and exceptions had not
-ended when this was written, and are not judged for run 13. Every miss
-stands in `signoff/pending` with its figure. `runs/signoff.csv` holds the
-figures of run 12's whole `signoff run --record`, the last whole run.
+Run 13's sign-off ran first from a checkout of commit 05b3d6f in five runs
+of `signoff run --only` side by side, then as one whole `signoff run
+--record` from commit 923d51c (the same flow and constraints), which ended
+SIGNOFF OPEN: 25 checks pass, and slack, clocks (clock-pin slew at TT, 15
+pins up to 69.2 ps against 60) and electrical (slew on storage gates' test
+enables) stay open. `runs/signoff.csv` holds that run's figures. Every miss
+stands in `signoff/pending` with its figure.
 
 The cell ECO (`make eco_route`), which would repair slew and add hold cells
 on the final database and route it again, has not yet run to its end; it is
@@ -62,9 +61,8 @@ stages sit in their regions, and every path from them meets setup routed
 
 `make signoff` has not yet been run in one piece. Run 13 ran `make place`
 and `make gds` from a clean checkout, then the sign-off from a separate
-checkout and `make clock_report vt_share scan_shift scan_shift_broken` beside
-it. The hand-off views (`make views`) were not written from run 13; those of
-run 10 are the last.
+checkout, `make clock_report vt_share scan_shift scan_shift_broken` and
+`make views`, each on its own.
 
 Seven mutants survive the testbench, and each is reasoned, not proved, to
 change nothing that the interface defines. The egress reset stage clocked on
@@ -103,6 +101,7 @@ when traffic starts.
 | Static IR drop per rail | at most 2.5% | 1.81% on VDD, 1.62% on VSS | run 13, `signoff run --only layout` with the feed points of commit d3e2f3e |
 | Setup and hold at SS and FF, routed | no violation | setup -66.1 ps at SS, met at TT and FF; hold -9.9 ps at SS and -27.6 ps at FF in func, -27.1 ps at FF in shift (input ports into the ingress write-data registers) | run 13, `signoff run --only timing` |
 | Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` lvs and routing pass, and the DRC deck finds no marker in the 116 of 578 windows that it sampled (run 12's sample had one V1.S.2 marker) | run 13 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks and electrical open | run 13, `signoff run --record`, commit 923d51c |
 
 ## Using the repository
 
