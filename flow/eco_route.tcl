@@ -47,7 +47,21 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# The test enables are constant in each mode, so test_mode and scan_en are
+# freed while repair_design runs, or it sees no slew on those nets. The
+# limit is 30 ps under the Liberty's 320 ps, which leaves room for
+# sign-off's own extraction (run 13: 355 ps at global route, 394 routed).
+# The flow's list of cells kept out of synthesis and repair holds here too.
+# Without it, run 14's repair_design used hold cells (HB1xp67) as repeaters,
+# about 100 ps each at SS, and routed setup fell from -66.1 to -119.7 ps.
+set dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
+set_dont_use $dont_use
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_max_transition 290 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
+set_max_transition 320 [current_design]
+unset_dont_use $dont_use
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 set repaired 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -61,7 +75,10 @@ note "eco: $repaired cells added or resized by repair_design"
 
 # Add delay cells in front of failing hold endpoints
 # A HB1xp67 adds about 12 ps at the fast corner and 35 ps at the slow one.
-# An endpoint gets no more cells than its setup slack allows.
+# Each endpoint is taken to 15 ps of hold slack in this session's own
+# extraction, which read hold about 7 ps better than sign-off's in run 13
+# (-21.0 against -27.6 ps at FF). An endpoint gets no more cells than its
+# setup slack allows.
 set index 0
 proc add_hold_cells {mode} {
   global added index
@@ -83,7 +100,7 @@ proc add_hold_cells {mode} {
     lassign $endpoint name hold
     set pin [sta::find_pin $name]
     set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
-    set count [expr {min(int(ceil((5.0 - $hold) / 12.0)), int(($setup - 10.0) / 35.0))}]
+    set count [expr {min(int(ceil((15.0 - $hold) / 12.0)), int(($setup - 10.0) / 35.0))}]
     set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
     for {set step 0} {$step < $count} {incr step} {
       incr index
@@ -110,6 +127,28 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# Count the added and resized cells by master
+foreach inst $added {
+  set master [[$inst getMaster] getName]
+  if {[info exists kinds($master)]} {
+    incr kinds($master)
+  } else {
+    set kinds($master) 1
+  }
+}
+foreach master [lsort [array names kinds]] {
+  note "eco: $kinds($master) x $master"
+}
+
+# A dry run (ECO_DRY_RUN=1) reports the edits' timing and stops before
+# routing. The old nets keep their extracted parasitics and the new nets have
+# none, so its figures are only a guide.
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+  report_stage_timing eco_dry $reports/eco_dry.rpt
+  note "eco: dry run, nothing routed or written"
+  exit 0
+}
 
 # Route the touched nets again
 foreach inst $added {

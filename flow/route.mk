@@ -21,6 +21,13 @@ ROUTE_CPUS    ?= 0-7
 ROUTE_THREADS_DRT ?= 8
 DRT_OPENROAD := env ROUTE_THREADS=$(ROUTE_THREADS_DRT) taskset -c $(ROUTE_CPUS) openroad -threads $(ROUTE_THREADS_DRT) -no_init -no_splash -exit
 
+# Cell ECO
+# Its own thread count, so that it can run beside other work without
+# changing the hashes of the stages before it.
+ECO_CPUS    ?= 0-7
+ECO_THREADS ?= 8
+ECO_OPENROAD := env ROUTE_THREADS=$(ECO_THREADS) taskset -c $(ECO_CPUS) openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
+
 # Inputs
 export SDC_FILE ?= $(ROOT)/constraints/func.sdc
 export SHIFT_SDC_FILE ?= $(ROOT)/constraints/shift.sdc
@@ -60,6 +67,6 @@ gds: final
 # Cell ECO on the final database, routed again, with its own stream
 eco_route: final
 	@$(STAGE) eco_route $(BUILD)/eco_route.odb $(BUILD)/final.odb $(FLOW)/eco_route.tcl $(FLOW)/eco_route.sh $(LOAD) -- \
-	  $(FLOW)/eco_route.sh $(DRT_OPENROAD) $(FLOW)/eco_route.tcl
+	  $(FLOW)/eco_route.sh $(ECO_OPENROAD) $(FLOW)/eco_route.tcl
 	@$(STAGE) eco_route_gds $(BUILD)/eco_route.gds $(BUILD)/eco_route.def $(FLOW)/stream_gds.py -- \
 	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/eco_route.def $(BUILD)/eco_route.gds

@@ -276,13 +276,24 @@ the others. A dash means the stage that gives the figure was not reached.
      - 0 (router)
      - 151,409
      - 23,632
+   * - 14a
+     - as 13, cell ECO without the flow's dont-use list
+     - cell ECO on run 13's final database, routed again (not used)
+     - -119.7 (routed, extracted)
+     - -23.7
+     - -3.3
+     - 0
+     - 0 (router)
+     - 152,340
+     - 23,691
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
 05-gated-clock-tree-trial.rst, 06-placement-after-timing-work.rst,
 07-first-full-pass.rst, 08-rtl-timing-work.rst (runs 08a to 08j),
 09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst,
-11-frozen-rtl-placement.rst, 12-third-full-pass.rst, 13-fourth-full-pass.rst, and
+11-frozen-rtl-placement.rst, 12-third-full-pass.rst, 13-fourth-full-pass.rst,
+14-cell-eco.rst (runs 14a and 14b), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.
