@@ -39,9 +39,13 @@ pins up to 69.2 ps against 60) and electrical (slew on storage gates' test
 enables) stay open. `runs/signoff.csv` holds that run's figures. Every miss
 stands in `signoff/pending` with its figure.
 
-The cell ECO (`make eco_route`), which would repair slew and add hold cells
-on the final database and route it again, has not yet run to its end; it is
-not part of the signed-off chain.
+The cell ECO (`make eco_route`), which repairs slew and adds hold cells on
+the final database and routes it again, ran to its end for the first time
+in run 14a: the router left no violation and hold in the flow's extraction
+came from -21.0 to -3.3 ps, but setup fell to -119.7 ps, because
+repair_design took hold cells as repeaters in a session without the flow's
+dont-use list, which the ECO now sets (`runs/14-cell-eco.rst`). It is not
+part of the signed-off chain.
 
 RTL freeze is declared at commit 922e7c0, the second RTL timing work (runs
 09a to 09d), which brings placed setup at SS to -41.9 ps, inside the -50 ps
