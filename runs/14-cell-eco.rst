@@ -104,5 +104,59 @@ Attempt b: the flow's cell list held in the ECO
 
 The ECO now sets the same list as dont-use around repair_design, frees it
 again for the delay cells, and logs the added cells by master in every run.
-It started at 21:57 alone on twelve threads (cores 0 to 11); its result
-had not come when this was written.
+It ran alone on twelve threads (cores 0 to 11) from 21:57 to 23:26:
+pin access and two full iterations of the router took 17, 26 and about 25
+minutes, and the router left no violation (6,427, 322, 146, 1, 0).
+
+::
+
+   [22:04:02] eco: 296 cells added or resized by repair_design
+   [22:04:40] eco: 655 hold cells added in func mode
+   [22:04:50] eco: 161 x BUFx2_ASAP7_75t_L
+   [22:04:50] eco: 55 x BUFx2_ASAP7_75t_SL
+   [22:04:50] eco: 655 x HB1xp67_ASAP7_75t_L
+   [22:04:50] eco: 1458 nets routed again
+
+   stage eco_route
+   cells 152350, sequential 29811, cell area 23696.0 um2
+   setup wns -66.3 ps, tns -6457.7 ps
+   hold worst -2.8 ps, tns -5.3 ps
+   _171052_/SE                           320.00  702.37 -382.37 (VIOLATED)
+   clk_core: 28046 sinks, latest 668.5 ps, earliest 562.7 ps, skew 105.8 ps
+
+In the flow's own extraction, setup is as before (-66.3 against -66.1 ps,
+TNS -6.5 ns against -6.6), and hold is -2.8 ps against -21.0 ps, with the
+input paths into the ingress registers at -2.0 ps at worst. But the test
+enables are far worse: 163 lines of the slew report are over 320 ps, the
+worst 702 ps, on storage gates that were not over before. repair_design
+buffered those nets with small buffers (BUFx2 is most of what it added).
+The likely cause, not yet traced, is that the session times the old nets
+from the extracted SPEF while the nets that repair_design creates have no
+parasitics at all, so it sizes their drivers for no wire; the router then
+gave them real wires. This database is not used either.
+
+Sign-off's slack and electrical checks then ran on this database, copied in
+place of the final database in a separate checkout of commit bc68934
+(``signoff run --only slack,electrical``, 1,713 s):
+
+::
+
+   fail setup/func/SS: -0.066311 ns, u_ingress.conflict_order_not_empty to u_decoder.ig1[1]; 281 endpoints
+   fail hold/func/FF: -0.011116 ns, m2s_rwd_data[78] to u_ingress.rwd_port_data[78]; 100 of 59167 endpoints miss
+   fail slew/func/SS: 116 pins over; worst _171052_/SE 0.6846 ns (at most 0.32)
+   fail slew/func/FF: 148 pins over; worst _171052_/SE 0.7024 ns (at most 0.32)
+
+Hold at FF went from -27.6 ps on 405 endpoints to -11.1 ps on 100, and
+setup is unchanged, but slew is far worse, so the signed-off chain keeps
+run 13's database.
+
+What comes next
+---------------
+
+- The slew repair of the test enables belongs before routing, with global
+  route parasitics, not in the ECO: on a routed database repair_design saw
+  no wire on the nets it made. The hold cells, which fixed the input paths,
+  can stay in the ECO with no slew repair beside them.
+- Every ECO that adds cells costs a full detailed route here (about 70
+  minutes alone on twelve threads, 47.7 GB at its peak), so a dry run
+  should be read for setup TNS and the new cells' masters before routing.

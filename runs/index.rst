@@ -286,6 +286,16 @@ the others. A dash means the stage that gives the figure was not reached.
      - 0 (router)
      - 152,340
      - 23,691
+   * - 14b
+     - as 14a, with the dont-use list
+     - cell ECO on run 13's final database, routed again (not used: test-enable slew up to 702 ps)
+     - -66.3 (routed, extracted)
+     - -6.5
+     - -2.8
+     - 0
+     - 0 (router)
+     - 152,350
+     - 23,696
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,

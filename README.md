@@ -44,8 +44,11 @@ the final database and routes it again, ran to its end for the first time
 in run 14a: the router left no violation and hold in the flow's extraction
 came from -21.0 to -3.3 ps, but setup fell to -119.7 ps, because
 repair_design took hold cells as repeaters in a session without the flow's
-dont-use list, which the ECO now sets (`runs/14-cell-eco.rst`). It is not
-part of the signed-off chain.
+dont-use list, which the ECO now sets. Run 14b, with that list, kept setup
+at -66.3 ps and took sign-off's hold at FF from -27.6 to -11.1 ps, but left
+test-enable slew up to 702 ps, since repair_design on the routed database
+sized the new nets' drivers without wires (`runs/14-cell-eco.rst`). It is
+not part of the signed-off chain.
 
 RTL freeze is declared at commit 922e7c0, the second RTL timing work (runs
 09a to 09d), which brings placed setup at SS to -41.9 ps, inside the -50 ps
