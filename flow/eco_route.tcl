@@ -29,95 +29,489 @@ read_spef -corner fast $fast_spef
 note "eco: parasitics from $slow_spef and $fast_spef"
 report_stage_timing eco_before $reports/eco_before.rpt
 
+# Read the one-corner lists
+# flow/eco_list.tcl timed the final database at each corner in each mode
+# alone, as sign-off does, and listed hold endpoints, slow clock pins, slow
+# data pins and overloaded drivers. Each of the six lists must be whole.
+if {![info exists ::env(ECO_LIST)] || ![file readable $::env(ECO_LIST)]} {
+  error "eco: ECO_LIST does not name a readable list"
+}
+set list_hold {}
+set list_clock_pins {}
+set list_slew {}
+set list_load {}
+set ends 0
+set handle [open $::env(ECO_LIST)]
+foreach line [split [read $handle] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign [split $line \t] kind mode corner pin value extra
+  switch -- $kind {
+    hold {
+      set key [list $pin $corner]
+      if {![dict exists $list_hold $key] || $value < [dict get $list_hold $key]} {
+        dict set list_hold $key $value
+      }
+    }
+    clock_slew {
+      if {$corner eq "TT"} {
+        if {![dict exists $list_clock_pins $pin] || $value > [dict get $list_clock_pins $pin]} {
+          dict set list_clock_pins $pin $value
+        }
+      }
+    }
+    slew {
+      dict set list_slew $pin 1
+    }
+    capacitance {
+      dict set list_load $pin $value
+    }
+    end {
+      incr ends
+    }
+    default {
+      error "eco: cannot read the list line '$line'"
+    }
+  }
+}
+close $handle
+if {$ends != 6} {
+  error "eco: the list holds $ends of the six modes and corners"
+}
+note "eco: lists hold [dict size $list_hold] hold endpoints and corners, [dict size $list_clock_pins] slow clock pins at TT, [dict size $list_slew] slow data pins and [dict size $list_load] overloaded drivers"
+
 # Open the routes for change
-# repair_timing is not used here. On a routed database it stopped with
-# RSZ-0074 once the global router was loaded, and crashed in
-# GlobalRouter::addDirtyNet without it, so the edits are made by hand.
+# repair_timing and repair_design are not used here. On a routed database
+# repair_timing stopped with RSZ-0074 once the global router was loaded, and
+# crashed in GlobalRouter::addDirtyNet without it. repair_design sized the
+# drivers of the nets that it made for no wire in run 14b, because those nets
+# have no extracted parasitics, and left test-enable slew up to 702 ps. The
+# edits are made by hand below, from the routed geometry.
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 set touched {}
 set added {}
 
-# Repair slew and capacitance
-# Routed wires left the clones' test enables and some long data nets up to
-# 66 ps over the 320 ps slew limit at SS in run 12. Every cell that
-# repair_design adds or resizes is legalized and routed again below.
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-# The test enables are constant in each mode, so test_mode and scan_en are
-# freed while repair_design runs, or it sees no slew on those nets. The
-# limit is 30 ps under the Liberty's 320 ps, which leaves room for
-# sign-off's own extraction (run 13: 355 ps at global route, 394 routed).
-# The flow's list of cells kept out of synthesis and repair holds here too.
-# Without it, run 14's repair_design used hold cells (HB1xp67) as repeaters,
-# about 100 ps each at SS, and routed setup fell from -66.1 to -119.7 ps.
-set dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
-set_dont_use $dont_use
-unset_case_analysis [get_ports {test_mode scan_en}]
-set_max_transition 290 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
-set_max_transition 320 [current_design]
-unset_dont_use $dont_use
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-set repaired 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend added $inst
-    incr repaired
+proc touch_inst {inst} {
+  global touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
   }
 }
-unset masters
-note "eco: $repaired cells added or resized by repair_design"
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The database keeps escaped names and the lists hold the timer's, so pins
+# are found through the timer
+proc db_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    return NULL
+  }
+  sta::sta_to_db_pin $pin
+}
+
+proc worst_setup {pin} {
+  set ends [find_timing_paths -to $pin -path_delay max]
+  if {[llength $ends] == 0} {
+    return 1000.0
+  }
+  get_property [lindex $ends 0] slack
+}
+
+# Step up a buffer by one drive strength, keeping its flavour
+set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc stronger {master} {
+  global buffer_ladder
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
+    return ""
+  }
+  set index [lsearch -exact $buffer_ladder $size]
+  foreach next [lrange $buffer_ladder [expr {$index + 1}] end] {
+    if {[[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour] ne "NULL"} {
+      return ${next}_ASAP7_75t_$flavour
+    }
+  }
+  return ""
+}
+
+# Clock pins with a slow edge
+# Sign-off checks register clock pins at TT against 60 ps; run 13 had 15
+# pins up to 69.2 ps at the far ends of five leaf nets (park buffer, match
+# table and snoop-filter bank 3). Those slews come from the wire: a stronger
+# leaf driver took the extent map's far SRAM pin only from 65.0 to 57.4 ps
+# with a BUFx16f in place of a BUFx8, and bank 3's from 89.9 to 87.7. So each
+# leaf's pins over 57 ps in the TT list move to a new leaf buffer of the same
+# master at their centre, fed from the old leaf's own input net, which keeps
+# their arrival close to their neighbours'. SRAM clock pins are left out: the
+# clock-pin slew limit is not theirs.
+set list_leaves {}
+dict for {pin slew} $list_clock_pins {
+  if {$slew <= 57.0} {
+    continue
+  }
+  set iterm [db_pin $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin"
+  }
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  dict lappend list_leaves [[$iterm getNet] getName] $iterm
+}
+set leaf_index 0
+dict for {name iterms} $list_leaves {
+  set net [$block findNet $name]
+  set driver [driver_inst $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    note "eco: clock net $name has no buffer driving it and stays"
+    continue
+  }
+  set parent [[clock_input $driver] getNet]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  incr leaf_index
+  set buffer [odb::dbInst_create $block [$driver getMaster] eco_leaf_$leaf_index]
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set leaf [odb::dbNet_create $block eco_leaf_${leaf_index}_clock]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  dict set touched $name $net
+  lappend added $buffer
+  note "eco: clock net $name, [llength $iterms] slow pins moved to a [[$driver getMaster] getName] fed from [$parent getName]"
+}
+
+# Drivers over their capacitance limit step up by one drive strength
+set resized 0
+dict for {pin load} $list_load {
+  set iterm [db_pin $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin"
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set next [stronger $master]
+  if {$next eq ""} {
+    note "eco: overloaded driver [$inst getName] ($master) is not a buffer and stays"
+    continue
+  }
+  replace_cell [$inst getName] $next
+  lappend added $inst
+  touch_inst $inst
+  incr resized
+  note "eco: overloaded driver [$inst getName], $load fF, $master to $next"
+}
+
+# A swap drops the parasitics of its nets, so they are read again
+if {$resized > 0} {
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $fast_spef
+}
+
+# Test-enable nets over the slew limit
+# Run 13's slow pins were the test enables of storage-gate clones at the far
+# ends of two nets, each of 56 and 73 sinks over about 50 by 60 um, driven by
+# a BUFx24. Each net's slow sinks get a buffer of their own at their centre,
+# so the long wire to them carries one pin and their own wire is short.
+set split_nets {}
+foreach pin [dict keys $list_slew] {
+  set iterm [db_pin $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin"
+  }
+  dict lappend split_nets [[$iterm getNet] getName] $iterm
+}
+set split_index 0
+dict for {name iterms} $split_nets {
+  set x 0
+  set y 0
+  set pins {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set x [expr {$x / [llength $iterms] / 1000.0}]
+  set y [expr {$y / [llength $iterms] / 1000.0}]
+  incr split_index
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_split_$split_index -net_name eco_split_$split_index]
+  set inst [sta::sta_to_db_inst $buffer]
+  lappend added $inst
+  touch_inst $inst
+  note "eco: net $name, [llength $iterms] slow pins moved to a BUFx6f at ($x, $y)"
+}
+
+# Launch registers ahead of their clock
+# Run 13's worst setup paths start at a few registers whose clock arrives
+# late in their region: bank 2's lookup stage at 622 ps at SS starts 248 of
+# the 279 failing paths into the match table, whose registers are clocked at
+# about 513 ps, and the ingress conflict-order flag at 621 ps starts the worst
+# path into the decoder, clocked at 546 ps. Such a register's clock pin moves
+# up its own branch: a BUFx4 beside it, fed from a net higher in the same
+# tree below the same gates, clocks it earlier. The gain is what its failing
+# paths need and 10 ps more, and no more than its own setup slack less 15 ps;
+# the hold cells below then cover the paths that it now launches earlier.
+set skew_index 0
+set moved {}
+proc clock_earlier {name slack} {
+  global block skew_index touched added
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  set now [arrival $clock_pin max]
+  set data_pin [sta::find_pin $name/D]
+  set own [expr {$data_pin eq "" ? 1000.0 : [worst_setup $data_pin]}]
+  set want [expr {10.0 - $slack}]
+  set most [expr {$own - 15.0}]
+  set chosen ""
+  set gain 0.0
+
+  # Climb through buffers only, never past a clock gate
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [clock_input $driver]
+    set tap [expr {[arrival $input max] + 28.0}]
+    set step [expr {$now - $tap}]
+    if {$step > $most} {
+      break
+    }
+    set chosen [$input getNet]
+    set gain $step
+    if {$step >= $want} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {$chosen eq "" || $gain < 10.0} {
+    note [format "eco: launch register %s, setup %.1f ps, own setup %.1f ps: no earlier tap" $name $slack $own]
+    return
+  }
+
+  incr skew_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] eco_skew_$skew_index]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set touched [[$clock_pin getNet] getName] [$clock_pin getNet]
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $chosen
+  set net [odb::dbNet_create $block eco_skew_${skew_index}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  lappend added $buffer
+  note [format "eco: launch register %s, setup %.1f ps, own setup %.1f ps: clocked from %s, about %.1f ps earlier" \
+    $name $slack $own [$chosen getName] $gain]
+}
+
+# Delay a capture register's clock by a chain of BUFx4 at its clock pin
+# Each BUFx4 adds about 25 ps at SS. The chain is as long as its failing
+# paths need and 10 ps more, and leaves 15 ps of setup on the paths that it
+# launches.
+set delayed {}
+proc clock_later {name slack} {
+  global block skew_index touched added
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  set sta_clock [sta::find_pin $name/CLK]
+  set ends [find_timing_paths -from $sta_clock -path_delay max]
+  set own [expr {[llength $ends] == 0 ? 1000.0 : [get_property [lindex $ends 0] slack]}]
+  set want [expr {int(ceil((10.0 - $slack) / 25.0))}]
+  set most [expr {int(($own - 15.0) / 25.0)}]
+  set count [expr {min($want, $most)}]
+  if {$count < 1} {
+    note [format "eco: capture register %s, setup %.1f ps, launching %.1f ps: no later clock" $name $slack $own]
+    return
+  }
+  set net [$clock_pin getNet]
+  dict set touched [$net getName] $net
+  $clock_pin disconnect
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    incr skew_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] eco_skew_$skew_index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block eco_skew_${skew_index}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend added $buffer
+  }
+  $clock_pin connect $net
+  note [format "eco: capture register %s, setup %.1f ps, launching %.1f ps: clock delayed by %d BUFx4" \
+    $name $slack $own $count]
+}
+
+proc failing_ends {} {
+  find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1
+}
+
+proc register_of {pin} {
+  if {[$pin is_top_level_port]} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL" || [is_gate $inst]} {
+    return ""
+  }
+  $inst getName
+}
+
+# A register clocked earlier can leave the next register of its region as
+# the latest launch, so the search runs again until no new register starts a
+# failing path, three rounds at most. Then the registers that still capture
+# a failing path get a later clock, in two rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set launch {}
+  foreach path_end [failing_ends] {
+    set name [register_of [get_property $path_end startpoint]]
+    if {$name eq "" || [dict exists $moved $name]} {
+      continue
+    }
+    set slack [get_property $path_end slack]
+    if {![dict exists $launch $name] || $slack < [dict get $launch $name]} {
+      dict set launch $name $slack
+    }
+  }
+  if {[dict size $launch] == 0} {
+    break
+  }
+  dict for {name slack} $launch {
+    dict set moved $name 1
+    clock_earlier $name $slack
+  }
+  note [format "eco: launch round %d, setup %.1f ps" $round [picoseconds [sta::worst_slack_cmd max]]]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set capture {}
+  foreach path_end [failing_ends] {
+    set name [register_of [get_property $path_end endpoint]]
+    if {$name eq "" || [dict exists $delayed $name] || [dict exists $moved $name]} {
+      continue
+    }
+    set slack [get_property $path_end slack]
+    if {![dict exists $capture $name] || $slack < [dict get $capture $name]} {
+      dict set capture $name $slack
+    }
+  }
+  if {[dict size $capture] == 0} {
+    break
+  }
+  dict for {name slack} $capture {
+    dict set delayed $name 1
+    clock_later $name $slack
+  }
+  note [format "eco: capture round %d, setup %.1f ps" $round [picoseconds [sta::worst_slack_cmd max]]]
+}
+note "eco: [dict size $moved] launch registers looked at, [dict size $delayed] capture registers looked at, $skew_index clock buffers added"
+note [format "eco: after the clock edits, setup %.1f ps, hold %.1f ps in this session" \
+  [picoseconds [sta::worst_slack_cmd max]] [picoseconds [sta::worst_slack_cmd min]]]
 
 # Add delay cells in front of failing hold endpoints
-# A HB1xp67 adds about 12 ps at the fast corner and 35 ps at the slow one.
-# Each endpoint is taken to 15 ps of hold slack in this session's own
-# extraction, which read hold about 7 ps better than sign-off's in run 13
-# (-21.0 against -27.6 ps at FF). An endpoint gets no more cells than its
-# setup slack allows.
-set index 0
-proc add_hold_cells {mode} {
-  global added index
-  set before [llength $added]
-
-  # List the endpoints first, because each insertion invalidates the path
-  # ends that find_timing_paths returned (run 12 crashed on them)
-  set endpoints {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    if {![$pin is_top_level_port]} {
-      set iterm [sta::sta_to_db_pin $pin]
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      lappend endpoints [list $name [get_property $path_end slack]]
-    }
+# A HB1xp67 adds about 35 ps at SS, 15 at TT and 12 at FF. Each endpoint gets
+# what the one-corner lists need for 8 ps of hold slack at every corner, or
+# what this session needs for 15 ps at the fast corner on the paths that the
+# clock edits changed, whichever is more: the lists match sign-off, and this
+# session sees the clock edits above. An
+# endpoint gets no more cells than its setup slack allows.
+set hold_step {SS 35.0 TT 15.0 FF 12.0}
+set need {}
+dict for {key slack} $list_hold {
+  lassign $key pin corner
+  set count [expr {int(ceil((8.0 - $slack) / [dict get $hold_step $corner]))}]
+  if {$count > 0 && (![dict exists $need $pin] || $count > [dict get $need $pin])} {
+    dict set need $pin $count
   }
-
-  foreach endpoint $endpoints {
-    lassign $endpoint name hold
-    set pin [sta::find_pin $name]
-    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
-    set count [expr {min(int(ceil((15.0 - $hold) / 12.0)), int(($setup - 10.0) / 35.0))}]
-    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-    for {set step 0} {$step < $count} {incr step} {
-      incr index
-      set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
-        -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-        -buffer_name eco_hold_$index -net_name eco_hold_$index]
-      lappend added [sta::sta_to_db_inst $buffer]
-    }
-  }
-  note "eco: [expr {[llength $added] - $before}] hold cells added in $mode mode"
 }
-add_hold_cells func
+# This session's own hold is read only on the paths that the clock edits
+# changed: from the registers clocked earlier and into those clocked later.
+# Elsewhere the lists stand, because the port budgets here count from a
+# register chosen for both corners at once.
+# Each search frees the path ends of the one before, so every result is read
+# into names and slacks at once.
+proc need_cells {path_ends} {
+  global need
+  foreach path_end $path_ends {
+    set pin [get_full_name [get_property $path_end endpoint]]
+    set count [expr {int(ceil((15.0 - [get_property $path_end slack]) / 12.0))}]
+    if {$count > 0 && (![dict exists $need $pin] || $count > [dict get $need $pin])} {
+      dict set need $pin $count
+    }
+  }
+}
+foreach name [dict keys $moved] {
+  need_cells [find_timing_paths -from [sta::find_pin $name/CLK] -path_delay min -slack_max 15 \
+    -group_path_count 1000 -endpoint_path_count 1]
+}
+foreach name [dict keys $delayed] {
+  need_cells [find_timing_paths -to [sta::find_pin $name/D] -path_delay min -slack_max 15 \
+    -group_path_count 10 -endpoint_path_count 1]
+}
+set index 0
+set hold_cells 0
+set short 0
+dict for {name count} $need {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || [$pin is_top_level_port]} {
+    continue
+  }
+  set setup [worst_setup $pin]
+  set allowed [expr {int(($setup - 10.0) / 35.0)}]
+  if {$allowed < $count} {
+    incr short
+    set count [expr {max($allowed, 0)}]
+  }
+  set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+  for {set step 0} {$step < $count} {incr step} {
+    incr index
+    set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_$index]
+    set inst [sta::sta_to_db_inst $buffer]
+    lappend added $inst
+    touch_inst $inst
+    incr hold_cells
+  }
+}
+note "eco: $hold_cells hold cells at [dict size $need] endpoints, $short of them short of setup slack for all they need"
 
 # Legalize the new cells alone
+set moving {}
+foreach inst $added {
+  dict set moving [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -146,18 +540,30 @@ foreach master [lsort [array names kinds]] {
 # none, so its figures are only a guide.
 if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
   report_stage_timing eco_dry $reports/eco_dry.rpt
+  sta::redirect_file_begin $reports/eco_dry_paths.rpt
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 40 -endpoint_path_count 1] {
+    puts [format "%8.1f %s -> %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 40 -endpoint_path_count 1] {
+    puts [format "%8.1f hold %s -> %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  foreach name [dict keys $moved] {
+    set pin [sta::find_pin $name/QN]
+    if {$pin ne ""} {
+      report_checks -through $pin -path_delay max -fields {slew cap fanout} -digits 1
+    }
+  }
+  sta::redirect_file_end
   note "eco: dry run, nothing routed or written"
   exit 0
 }
 
 # Route the touched nets again
+# Every net of a new or resized cell, and the leaf nets that lost a clock pin
 foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
+  touch_inst $inst
 }
 
 # Open the nets of unreachable pins

@@ -65,8 +65,14 @@ gds: final
 	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/final.def $(BUILD)/final.gds
 
 # Cell ECO on the final database, routed again, with its own stream
+# The lists come first: each mode and corner timed alone, as sign-off does.
+ECO_LIST_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(FLOW)/eco_list.tcl $(FLOW)/eco_list.sh \
+                   $(ROOT)/scripts/corner_liberty.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 eco_route: final
-	@$(STAGE) eco_route $(BUILD)/eco_route.odb $(BUILD)/final.odb $(FLOW)/eco_route.tcl $(FLOW)/eco_route.sh $(LOAD) -- \
-	  $(FLOW)/eco_route.sh $(ECO_OPENROAD) $(FLOW)/eco_route.tcl
+	@$(STAGE) eco_list $(BUILD)/eco_list.tsv $(ECO_LIST_INPUTS) -- \
+	  $(FLOW)/eco_list.sh $(BUILD)/eco_list.tsv $(BUILD)/final.odb $(BUILD)/final.spef $(SDC_FILE) $(SHIFT_SDC_FILE) $(ECO_CPUS)
+	@$(STAGE) eco_route $(BUILD)/eco_route.odb $(BUILD)/final.odb $(BUILD)/eco_list.tsv $(FLOW)/eco_route.tcl \
+	  $(FLOW)/eco_route.sh $(LOAD) -- \
+	  env ECO_LIST=$(BUILD)/eco_list.tsv $(FLOW)/eco_route.sh $(ECO_OPENROAD) $(FLOW)/eco_route.tcl
 	@$(STAGE) eco_route_gds $(BUILD)/eco_route.gds $(BUILD)/eco_route.def $(FLOW)/stream_gds.py -- \
 	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/eco_route.def $(BUILD)/eco_route.gds
