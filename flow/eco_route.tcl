@@ -172,6 +172,7 @@ dict for {pin slew} $list_clock_pins {
   dict lappend list_leaves [[$iterm getNet] getName] $iterm
 }
 set leaf_index 0
+set leaf_registers {}
 dict for {name iterms} $list_leaves {
   set net [$block findNet $name]
   set driver [driver_inst $net]
@@ -198,6 +199,7 @@ dict for {name iterms} $list_leaves {
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $leaf
+    lappend leaf_registers [[$iterm getInst] getName]
   }
   dict set touched $name $net
   lappend added $buffer
@@ -335,20 +337,40 @@ proc clock_earlier {name slack} {
 # Delay a capture register's clock by a chain of BUFx4 at its clock pin
 # Each BUFx4 adds about 25 ps at SS. The chain is as long as its failing
 # paths need and 10 ps more, and leaves 15 ps of setup on the paths that it
-# launches.
+# launches. A storage gate whose enable misses its check (the write-data
+# queue's gates from mem_wd_ready in run 13) is delayed the same way, and
+# then the paths that it launches are those of its registers.
 set delayed {}
+set gate_sinks {}
 proc clock_later {name slack} {
-  global block skew_index touched added
+  global block skew_index touched added gate_sinks
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm CLK]
-  set sta_clock [sta::find_pin $name/CLK]
-  set ends [find_timing_paths -from $sta_clock -path_delay max]
-  set own [expr {[llength $ends] == 0 ? 1000.0 : [get_property [lindex $ends 0] slack]}]
+  set launch_pins [list [sta::find_pin $name/CLK]]
+  set kind register
+  if {[is_gate $inst]} {
+    # A storage gate's registers launch what it delays
+    set kind gate
+    set launch_pins {}
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend launch_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        dict lappend gate_sinks $name [[$iterm getInst] getName]
+      }
+    }
+  }
+  set own 1000.0
+  if {[llength $launch_pins] > 0} {
+    set ends [find_timing_paths -from $launch_pins -path_delay max]
+    if {[llength $ends] > 0} {
+      set own [get_property [lindex $ends 0] slack]
+    }
+  }
   set want [expr {int(ceil((10.0 - $slack) / 25.0))}]
   set most [expr {int(($own - 15.0) / 25.0)}]
   set count [expr {min($want, $most)}]
   if {$count < 1} {
-    note [format "eco: capture register %s, setup %.1f ps, launching %.1f ps: no later clock" $name $slack $own]
+    note [format "eco: capture %s %s, setup %.1f ps, launching %.1f ps: no later clock" $kind $name $slack $own]
     return
   }
   set net [$clock_pin getNet]
@@ -367,20 +389,23 @@ proc clock_later {name slack} {
     lappend added $buffer
   }
   $clock_pin connect $net
-  note [format "eco: capture register %s, setup %.1f ps, launching %.1f ps: clock delayed by %d BUFx4" \
-    $name $slack $own $count]
+  note [format "eco: capture %s %s, setup %.1f ps, launching %.1f ps: clock delayed by %d BUFx4" \
+    $kind $name $slack $own $count]
 }
 
 proc failing_ends {} {
   find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1
 }
 
-proc register_of {pin} {
+proc register_of {pin {gates 0}} {
   if {[$pin is_top_level_port]} {
     return ""
   }
   set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL" || [is_gate $inst]} {
+  if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} {
+    return ""
+  }
+  if {[is_gate $inst] && (!$gates || [string match u_gate_* [$inst getName]])} {
     return ""
   }
   $inst getName
@@ -414,7 +439,7 @@ for {set round 1} {$round <= 3} {incr round} {
 for {set round 1} {$round <= 2} {incr round} {
   set capture {}
   foreach path_end [failing_ends] {
-    set name [register_of [get_property $path_end endpoint]]
+    set name [register_of [get_property $path_end endpoint] 1]
     if {$name eq "" || [dict exists $delayed $name] || [dict exists $moved $name]} {
       continue
     }
@@ -468,13 +493,45 @@ proc need_cells {path_ends} {
     }
   }
 }
-foreach name [dict keys $moved] {
+proc data_pins {name} {
+  set pins {}
+  foreach pin_name {D SI} {
+    set pin [sta::find_pin $name/$pin_name]
+    if {$pin ne "" && $pin ne "NULL"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc need_into {name} {
+  foreach pin [data_pins $name] {
+    need_cells [find_timing_paths -to $pin -path_delay min -slack_max 15 -group_path_count 10 -endpoint_path_count 1]
+  }
+}
+proc need_from {name} {
   need_cells [find_timing_paths -from [sta::find_pin $name/CLK] -path_delay min -slack_max 15 \
     -group_path_count 1000 -endpoint_path_count 1]
 }
+# Registers clocked earlier launch earlier; registers clocked later, and
+# those behind a delayed gate, capture later; registers on a new leaf may
+# move either way.
+foreach name [dict keys $moved] {
+  need_from $name
+}
 foreach name [dict keys $delayed] {
-  need_cells [find_timing_paths -to [sta::find_pin $name/D] -path_delay min -slack_max 15 \
-    -group_path_count 10 -endpoint_path_count 1]
+  if {[dict exists $gate_sinks $name]} {
+    foreach sink [dict get $gate_sinks $name] {
+      need_into $sink
+    }
+    need_cells [find_timing_paths -to [sta::find_pin $name/ENA] -path_delay min -slack_max 15 \
+      -group_path_count 10 -endpoint_path_count 1]
+  } else {
+    need_into $name
+  }
+}
+foreach name $leaf_registers {
+  need_from $name
+  need_into $name
 }
 set index 0
 set hold_cells 0
