@@ -667,14 +667,6 @@ check_placement
 write_db $build/eco_route.odb
 write_def $build/eco_route.def
 
-# Check and report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_route.spef
-read_spef -corner slow $build/eco_route.spef
-read_spef -corner fast $build/eco_route.spef
-report_stage_timing eco_route $reports/eco_route.rpt
-report_clock_regions $reports/eco_route_regions.rpt
 note "eco: $markers violations left by the router"
 if {$markers > 0 || ![design_is_routed]} {
   error "the ECO routing is not clean, see $reports/eco_drc.rpt"

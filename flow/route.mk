@@ -74,5 +74,7 @@ eco_route: final
 	@$(STAGE) eco_route $(BUILD)/eco_route.odb $(BUILD)/final.odb $(BUILD)/eco_list.tsv $(FLOW)/eco_route.tcl \
 	  $(FLOW)/eco_route.sh $(LOAD) -- \
 	  env ECO_LIST=$(BUILD)/eco_list.tsv $(FLOW)/eco_route.sh $(ECO_OPENROAD) $(FLOW)/eco_route.tcl
+	@$(STAGE) eco_report $(BUILD)/eco_route.spef $(BUILD)/eco_route.odb $(FLOW)/eco_report.tcl $(LOAD) -- \
+	  $(ECO_OPENROAD) $(FLOW)/eco_report.tcl
 	@$(STAGE) eco_route_gds $(BUILD)/eco_route.gds $(BUILD)/eco_route.def $(FLOW)/stream_gds.py -- \
 	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/eco_route.def $(BUILD)/eco_route.gds
