@@ -84,10 +84,13 @@ note "eco: lists hold [dict size $list_hold] hold endpoints and corners, [dict s
 # Open the routes for change
 # repair_timing and repair_design are not used here. On a routed database
 # repair_timing stopped with RSZ-0074 once the global router was loaded, and
-# crashed in GlobalRouter::addDirtyNet without it. repair_design sized the
-# drivers of the nets that it made for no wire in run 14b, because those nets
-# have no extracted parasitics, and left test-enable slew up to 702 ps. The
-# edits are made by hand below, from the routed geometry.
+# crashed in GlobalRouter::addDirtyNet without it. repair_design times the
+# nets that it makes with no parasitics at all here, and run 14b, which used
+# it, ended with test-enable slew up to 702 ps. The edits are made by hand
+# below, from the routed geometry. Run 15, without repair_design, still
+# ended with 668 ps at FF on the far end of one rerouted test-enable net
+# (the same gate as run 14b's worst pin), so that slew comes from routing the
+# net again, for a cause not yet traced.
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental

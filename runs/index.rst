@@ -296,6 +296,16 @@ the others. A dash means the stage that gives the figure was not reached.
      - 0 (router)
      - 152,350
      - 23,696
+   * - 15
+     - as 13
+     - cell ECO from one-corner lists, with clock edits, on run 13's final database, routed again (not used: test-enable slew up to 668 ps, clock skew 197 ps)
+     - -26.1 (sign-off, SS)
+     - -0.22
+     - -6.4 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 153,305
+     - 23,757
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
@@ -303,7 +313,7 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 07-first-full-pass.rst, 08-rtl-timing-work.rst (runs 08a to 08j),
 09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst,
 11-frozen-rtl-placement.rst, 12-third-full-pass.rst, 13-fourth-full-pass.rst,
-14-cell-eco.rst (runs 14a and 14b), and
+14-cell-eco.rst (runs 14a and 14b), 15-cell-eco.rst, and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.

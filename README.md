@@ -39,16 +39,22 @@ pins up to 69.2 ps against 60) and electrical (slew on storage gates' test
 enables) stay open. `runs/signoff.csv` holds that run's figures. Every miss
 stands in `signoff/pending` with its figure.
 
-The cell ECO (`make eco_route`), which repairs slew and adds hold cells on
-the final database and routes it again, ran to its end for the first time
-in run 14a: the router left no violation and hold in the flow's extraction
-came from -21.0 to -3.3 ps, but setup fell to -119.7 ps, because
-repair_design took hold cells as repeaters in a session without the flow's
-dont-use list, which the ECO now sets. Run 14b, with that list, kept setup
-at -66.3 ps and took sign-off's hold at FF from -27.6 to -11.1 ps, but left
-test-enable slew up to 702 ps, since repair_design on the routed database
-sized the new nets' drivers without wires (`runs/14-cell-eco.rst`). It is
-not part of the signed-off chain.
+The cell ECO (`make eco_route`) mends the final database and routes it
+again. Runs 14a and 14b repaired slew with `repair_design` and timed hold in
+the ECO's own two-corner session; 14b kept setup at -66.3 ps and took hold
+at FF to -11.1 ps, but left test-enable slew up to 702 ps
+(`runs/14-cell-eco.rst`). Run 15 (commit 6c6e90a, `runs/15-cell-eco.rst`)
+works from lists that a one-corner timing of each mode and corner gives
+(`flow/eco_list.tcl`, which matched sign-off's hold figures on run 13),
+splits the slow test-enable and clock nets by hand, clocks the registers
+that start failing paths earlier and those that end them later, and adds
+hold cells from the lists. In sign-off's timing (`--only` runs on a
+separate checkout) it took setup at SS from -66.1 to -26.1 ps (35
+endpoints) and hold at FF from -27.6 to -6.4 ps, with SS and TT hold met,
+but test-enable slew rose to 668 ps on one rerouted net, for a cause not yet
+traced, and the clock edits took clk_core skew from 105 to 197 ps and the
+latest arrival from 671 to 731 ps in the flow's report. It is not part of
+the signed-off chain, which keeps run 13's database.
 
 RTL freeze is declared at commit 922e7c0, the second RTL timing work (runs
 09a to 09d), which brings placed setup at SS to -41.9 ps, inside the -50 ps
@@ -125,7 +131,7 @@ with apt-get when it is missing.
 | `make model` | the Murphi models of the ordering rules (outside CI, about 16 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan, placement and a slow-corner timing report, in `build/flow` |
 | `make cts`, `make global_route`, `make route`, `make gds` | the clock trunk and tree, setup and hold repair in both modes, global and detailed routing, filler, the threshold-voltage ECO that writes `build/route/final.odb`, and the GDS (`flow/route.mk`) |
-| `make eco_route` | the cell ECO on the final database (slew repair and hold cells, routed again), written to `build/route/eco_route.odb` and `eco_route.gds`, outside the signed-off chain |
+| `make eco_route` | the cell ECO on the final database, outside the signed-off chain: one-corner timing lists of each mode and corner, hand-made splits of slow test-enable and clock nets, clock edits for setup, hold cells, routing again (`build/route/eco_route.odb`), then extraction and reports in a session of their own, and `eco_route.gds` |
 | `make views` | the hand-off views from the routed database (`flow/views.mk`): GDS, LEF, netlist, SPEF and Liberty for each corner, and the SDC of both modes |
 | `make signoff` | everything from a clean checkout to GDS and the views, the whole `signoff run` with `--record`, and the project's own scripts: four-state simulation, scan shift (and its broken-chain case), clock report and SLVT share |
 
