@@ -89,8 +89,8 @@ note "eco: lists hold [dict size $list_hold] hold endpoints and corners, [dict s
 # it, ended with test-enable slew up to 702 ps. The edits are made by hand
 # below, from the routed geometry. Run 15, without repair_design, still
 # ended with 668 ps at FF on the far end of one rerouted test-enable net
-# (the same gate as run 14b's worst pin), so that slew comes from routing the
-# net again, for a cause not yet traced.
+# (the same gate as run 14b's worst pin): the new route doubled the Elmore
+# delay to those sinks (scripts/spef_elmore.py, 94 to 169 ps).
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental

@@ -150,13 +150,19 @@ Setup and hold came much closer, but the database is not used, for two
 reasons:
 
 - Test-enable slew is worse. The three split nets lost their slow pins, but
-  the far sinks of one of them (net5746, 62 pins, driven by a BUFx24) now
+  the far sinks of one of them (net5746, 61 sinks, driven by a BUFx24) now
   reach 631 ps at SS, where run 13 had 372 ps at worst on that net, though
-  the DEF gives that net less wire than before (249 um on M2 to M5 against
-  301 um). Run 14b's worst pin was the same storage gate (_171052_/SE, 702
-  ps), on a net that its ``repair_design`` had touched. Both ECOs routed
-  this net again and both came out with its far end much slower; the cause
-  is not traced.
+  the net has less wire and capacitance than before (46.1 against 55.6 fF in
+  the extracted SPEF). ``scripts/spef_elmore.py`` on the two SPEFs gives
+  the cause: the Elmore delay from the driver to the far cluster rose from
+  94.3 to 168.7 ps (to _171052_/SE), so the route that the ECO's incremental
+  global and detailed routing gave the net reaches that cluster through a
+  longer series path. Run 14b's worst pin was the same storage gate
+  (_171052_/SE, 702 ps); in that run's sign-off SPEF its net (net26964, 72
+  sinks, behind a buffer that ``repair_design`` had added) had 57.4 fF, about
+  as much as run 13's, and an Elmore delay of 182.3 ps to that pin. So the
+  ECO's rerouting is the common cause in both runs, and run 14b's small
+  driver came on top of it.
 - The clock edits moved the clock targets further off: insertion at SS from
   671 to 731 ps and skew from 105 to 197 ps in the flow's report, since
   delayed capture registers now arrive after the old latest sink and
@@ -174,10 +180,10 @@ and differs from run 13's only in the 1,900 or so added cells.
 What comes next
 ---------------
 
-- Find why the rerouted test-enable net's far end is slow (its wire's
-  layers, vias and the extracted resistance of its branch to the far
-  cluster) before another ECO touches it; until then, the split should take
-  every sink past a given distance, not only those over the limit.
+- Keep the ECO's router from lengthening the test-enable nets: split each
+  such net by distance, so that every far cluster has a buffer of its own
+  and no long series path is left for the router to build, or hold the
+  net's old wires where the ECO does not change its pins.
 - The remaining setup (35 endpoints) needs a clock tree whose regions are
   balanced after routing. Run 13's largest misses came from 75 to 110 ps of
   skew between the launching bank and ingress leaves and the capturing

@@ -51,8 +51,9 @@ that start failing paths earlier and those that end them later, and adds
 hold cells from the lists. In sign-off's timing (`--only` runs on a
 separate checkout) it took setup at SS from -66.1 to -26.1 ps (35
 endpoints) and hold at FF from -27.6 to -6.4 ps, with SS and TT hold met,
-but test-enable slew rose to 668 ps on one rerouted net, for a cause not yet
-traced, and the clock edits took clk_core skew from 105 to 197 ps and the
+but test-enable slew rose to 668 ps on one rerouted net, whose new route
+reaches its far sinks through a longer series path (Elmore delay 169 ps
+against 94 ps before), and the clock edits took clk_core skew from 105 to 197 ps and the
 latest arrival from 671 to 731 ps in the flow's report. It is not part of
 the signed-off chain, which keeps run 13's database.
 
