@@ -140,11 +140,22 @@ Against run 13's final database:
      - 151,409, 23,631.8 um2
      - 153,305, 23,757.1 um2
 
-Layout (placement, grid, macros, power), logic (size, structure, equiv,
-crossings, rtl), gatesim and lvs passed on this database, as on run 13's.
-The clocks check, the DRC deck and the routing and IR checks had not ended
-when this record was written, and were stopped; their results on this
-database are not known.
+Layout (placement, grid, macros, power, IR and routing), logic (size,
+structure, equiv, crossings, rtl), gatesim and lvs passed on this database,
+as on run 13's. Static IR drop is 1.81% on VDD and 1.62% on VSS (run 13:
+the same), power 121.25 mW (run 13: 120.56 mW). The DRC deck, the clocks check
+and the timing run's sdc, constrained and exceptions checks had not ended
+when this record was written and were stopped, so their results on this
+database are not known; the constraints are the same as run 13's, whose
+whole run passed those three.
+
+The one-corner lists of ``flow/eco_list.tcl``, run by hand on this
+database with its own extraction, stand in for the clocks check's
+clock-pin slew here: at TT no register clock pin is over 60 ps (run 13's
+lists had the 15 register pins that sign-off's clocks check counted there,
+up to 69.2 ps); only three SRAM clock pins are (90.6, 81.1 and 65.0 ps;
+run 13: 89.9, 81.1 and 65.0 ps), which sign-off's count of run 13 left out. This is the
+project's own timing, not sign-off's.
 
 Setup and hold came much closer, but the database is not used, for two
 reasons:
