@@ -141,9 +141,10 @@ Against run 13's final database:
      - 153,305, 23,757.1 um2
 
 Layout (placement, grid, macros, power, IR and routing), logic (size,
-structure, equiv, crossings, rtl), gatesim and lvs passed on this database,
+structure, equiv, crossings, rtl), gatesim, lvs and the DRC deck (on 116 of
+the die's 578 windows, as sign-off samples them) passed on this database,
 as on run 13's. Static IR drop is 1.81% on VDD and 1.62% on VSS (run 13:
-the same), power 121.25 mW (run 13: 120.56 mW). The DRC deck, the clocks check
+the same), power 121.25 mW (run 13: 120.56 mW). The clocks check
 and the timing run's sdc, constrained and exceptions checks had not ended
 when this record was written and were stopped, so their results on this
 database are not known; the constraints are the same as run 13's, whose

@@ -54,8 +54,10 @@ endpoints) and hold at FF from -27.6 to -6.4 ps, with SS and TT hold met,
 but test-enable slew rose to 668 ps on one rerouted net, whose new route
 reaches its far sinks through a longer series path (Elmore delay 169 ps
 against 94 ps before), and the clock edits took clk_core skew from 105 to 197 ps and the
-latest arrival from 671 to 731 ps in the flow's report. It is not part of
-the signed-off chain, which keeps run 13's database.
+latest arrival from 671 to 731 ps in the flow's report. Sign-off's layout,
+logic, gatesim, LVS and DRC checks passed on it; its clocks check was
+stopped before it ended. It is not part of the signed-off chain, which keeps
+run 13's database.
 
 RTL freeze is declared at commit 922e7c0, the second RTL timing work (runs
 09a to 09d), which brings placed setup at SS to -41.9 ps, inside the -50 ps
