@@ -239,36 +239,96 @@ if {$resized > 0} {
 # Test-enable nets over the slew limit
 # Run 13's slow pins were the test enables of storage-gate clones at the far
 # ends of two nets, each of 56 and 73 sinks over about 50 by 60 um, driven by
-# a BUFx24. Each net's slow sinks get a buffer of their own at their centre,
-# so the long wire to them carries one pin and their own wire is short.
+# a BUFx24. Run 15 moved only each net's slow sinks to a buffer of their own;
+# the router then took the rest of the net, whose pins had changed, along a
+# longer series path and its far sinks became the slowest (668 ps at FF).
+# Every sink of such a net is now clustered instead: the farthest sink from
+# the driver that is left starts a cluster, which takes the sinks left within
+# split_radius of it, up to split_size of them, and each cluster gets a
+# buffer at its centre. Sinks within split_near of the driver stay on the
+# net. The net that remains then joins only the driver, the near sinks and
+# the cluster buffers, however it is routed.
+set split_radius 12.0
+set split_size 16
+set split_near 10.0
+proc split_clusters {net} {
+  global split_radius split_size split_near
+  set driver [driver_inst $net]
+  if {$driver eq "NULL"} {
+    error "eco: net [$net getName] has no driver"
+  }
+  lassign [$driver getLocation] dx dy
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$ix / 1000.0}]
+    set y [expr {$iy / 1000.0}]
+    set far [expr {hypot($x - $dx / 1000.0, $y - $dy / 1000.0)}]
+    if {$far > $split_near} {
+      lappend sinks [list $far $x $y $iterm]
+    }
+  }
+  set sinks [lsort -real -decreasing -index 0 $sinks]
+  set clusters {}
+  while {[llength $sinks] > 0} {
+    lassign [lindex $sinks 0] far sx sy
+    set members {}
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink far x y
+      if {[llength $members] < $split_size && hypot($x - $sx, $y - $sy) <= $split_radius} {
+        lappend members $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    lappend clusters $members
+    set sinks $rest
+  }
+  return $clusters
+}
+
 set split_nets {}
 foreach pin [dict keys $list_slew] {
   set iterm [db_pin $pin]
   if {$iterm eq "NULL"} {
     error "eco: no pin $pin"
   }
-  dict lappend split_nets [[$iterm getNet] getName] $iterm
+  set net [$iterm getNet]
+  dict set split_nets [$net getName] $net
 }
 set split_index 0
-dict for {name iterms} $split_nets {
-  set x 0
-  set y 0
-  set pins {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    incr x $ix
-    incr y $iy
-    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+dict for {name net} $split_nets {
+  set clusters [split_clusters $net]
+  set count 0
+  foreach members $clusters {
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach sink $members {
+      lassign $sink far sx sy iterm
+      set x [expr {$x + $sx}]
+      set y [expr {$y + $sy}]
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [format %.3f [expr {$x / [llength $members]}]]
+    set y [format %.3f [expr {$y / [llength $members]}]]
+    incr split_index
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_split_$split_index -net_name eco_split_$split_index]
+    set inst [sta::sta_to_db_inst $buffer]
+    lappend added $inst
+    touch_inst $inst
+    incr count [llength $members]
   }
-  set x [expr {$x / [llength $iterms] / 1000.0}]
-  set y [expr {$y / [llength $iterms] / 1000.0}]
-  incr split_index
-  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_split_$split_index -net_name eco_split_$split_index]
-  set inst [sta::sta_to_db_inst $buffer]
-  lappend added $inst
-  touch_inst $inst
-  note "eco: net $name, [llength $iterms] slow pins moved to a BUFx6f at ($x, $y)"
+  note "eco: net $name, $count sinks in [llength $clusters] clusters, each behind a BUFx6f"
+}
+if {[info exists ::env(ECO_SPLIT_ONLY)] && $::env(ECO_SPLIT_ONLY)} {
+  note "eco: split only, nothing routed or written"
+  exit 0
 }
 
 # Launch registers ahead of their clock

@@ -313,7 +313,8 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 07-first-full-pass.rst, 08-rtl-timing-work.rst (runs 08a to 08j),
 09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst,
 11-frozen-rtl-placement.rst, 12-third-full-pass.rst, 13-fourth-full-pass.rst,
-14-cell-eco.rst (runs 14a and 14b), 15-cell-eco.rst, and
+14-cell-eco.rst (runs 14a and 14b), 15-cell-eco.rst, 16-rebuild.rst (run
+13's chain rebuilt on a new machine, no new figures), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.

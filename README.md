@@ -75,6 +75,10 @@ net crossed the die through up to 12 buffer levels; in run 13 the eight
 stages sit in their regions, and every path from them meets setup routed
 (worst +9.9 ps at SS, `scripts/reset_tree.tcl`).
 
+Run 16 rebuilt run 13's chain from a clean checkout of commit 7263715 on a
+new machine and gave run 13's figures at every stage through detailed
+routing (`runs/16-rebuild.rst`).
+
 `make signoff` has not yet been run in one piece. Run 13 ran `make place`
 and `make gds` from a clean checkout, then the sign-off from a separate
 checkout, `make clock_report vt_share scan_shift scan_shift_broken` and
@@ -180,7 +184,8 @@ stage of its own, so it never stands in for the database of `make place` or
 the other way round. Placed slack, slew and capacitance are judged by
 `make place` alone, and CI writes no timing report.
 
-A whole CI run on seven cores took 1,012 s (`runs/ci-time.rst`), against
+A whole CI run on seven cores took 867 s on the machine of run 16
+(`runs/16-rebuild.rst`) and 1,012 s before (`runs/ci-time.rst`), against
 2,048 s for the last run before these changes on the CI machine.
 
 ## Documents
