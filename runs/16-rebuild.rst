@@ -27,11 +27,24 @@ figures to the cell and the tenth of a picosecond:
    clk_core: 28046 sinks, latest 673.8 ps, earliest 572.8 ps, skew 101.0 ps
    [INFO DRT-0199]   Number of violations = 0.
 
+The threshold-voltage ECO then gave run 13's final figures as well:
+
+::
+
+   [16:57:37] eco: 1132 cells swapped to SLVT, SLVT share 11.2%
+   [17:02:51] final: stage final
+   setup wns -66.1 ps, tns -6573.5 ps
+   hold worst -21.0 ps, tns -1784.9 ps
+
 This machine ran faster than run 13's: repair 2,782 s (6,037 s in run 13),
 detailed routing 3,277 s at a peak of 47.8 GB (7,457 s), the finish stage
-410 s (871 s), and ``make place`` 25 minutes. The threshold-voltage ECO, the
-GDS and any sign-off on this database had not ended when this record was
-written, so the final figures are not compared here.
+410 s (871 s), the threshold-voltage ECO 1,354 s, and ``make place`` 25
+minutes; the whole chain took 2 h 48 min. No sign-off ran on this database
+in this session.
+
+The ECO's one-corner lists (``flow/eco_list.sh`` by hand, 208 s on twelve
+cores) again hold 33, 33 and 57 slow data pins at SS, TT and FF in each
+mode, as on run 13.
 
 CI passed every step in 867 s (real time of ``.ci/run``), against 1,012 s
 in ``ci-time.rst``: placement reached the end of detailed placement at
@@ -41,4 +54,14 @@ followed.
 The cell ECO's test-enable split (``flow/eco_route.tcl``) was rewritten in
 this session after run 15's far sinks: every sink of a net with a slow pin
 now goes behind a buffer of its cluster (12 um, at most 16 sinks), not only
-the slow sinks. It has not yet run on any database.
+the slow sinks. A session of ``flow/eco_route.tcl`` on this database with
+``ECO_SPLIT_ONLY=1``, which stops after the splits, gave:
+
+::
+
+   eco: net net5755, 48 sinks in 8 clusters, each behind a BUFx6f
+   eco: net net5746, 66 sinks in 10 clusters, each behind a BUFx6f
+   eco: net net5760, 60 sinks in 5 clusters, each behind a BUFx6f
+
+The whole ECO with these splits, its routing and their slew have not yet
+run.
