@@ -109,10 +109,11 @@ mean arrival, so the delay has no cost there.
 Measured insertion delay
 ------------------------
 
-Figures are late arrivals at the slow corner with the constraints' derates,
-from the clk_core port, on the routed and extracted database of run 07. The
-trunk column includes the delay buffers in front of each gate. The sink
-counts include the gates below the regional gate and the SRAM clock pins.
+The last full pass, run 13, gives these figures. Each region's share, from
+the flow's report after global routing (late arrivals at SS with the
+constraints' derates and global-route parasitics, from the clk_core port; the
+trunk column includes the delay buffers in front of each gate, and the sink
+counts include the SRAM clock pins):
 
 .. list-table::
    :header-rows: 1
@@ -126,106 +127,143 @@ counts include the gates below the regional gate and the SRAM clock pins.
      - Latest (ps)
      - Skew (ps)
    * - egress
-     - 8,254
-     - 35.8
-     - 173.9
-     - 56.7
-     - 629.6
-     - 918.1
-     - 158.1
+     - 8,265
+     - 36.1
+     - 226.1
+     - 42.7
+     - 332.1
+     - 660.1
+     - 70.6
    * - ingress
-     - 10,750
-     - 35.8
-     - 404.7
-     - 38.8
-     - 400.0
-     - 901.4
-     - 73.0
+     - 11,469
+     - 36.1
+     - 231.1
+     - 42.1
+     - 341.5
+     - 673.8
+     - 56.4
    * - match
-     - 3,465
-     - 35.8
-     - 445.7
-     - 34.3
-     - 350.1
-     - 887.9
-     - 58.4
+     - 3,893
+     - 36.1
+     - 247.0
+     - 46.3
+     - 302.3
+     - 654.8
+     - 57.9
    * - park
      - 592
-     - 35.8
-     - 604.4
-     - 28.3
-     - 194.6
-     - 885.1
-     - 50.2
+     - 36.1
+     - 378.2
+     - 30.4
+     - 172.7
+     - 640.5
+     - 48.8
    * - sf0
-     - 924
-     - 35.8
-     - 523.5
-     - 37.1
-     - 278.3
-     - 896.7
-     - 71.7
+     - 938
+     - 36.1
+     - 395.7
+     - 38.4
+     - 169.3
+     - 662.6
+     - 39.4
    * - sf1
-     - 924
-     - 35.8
-     - 527.4
-     - 34.0
-     - 270.0
-     - 889.2
-     - 66.5
+     - 938
+     - 36.1
+     - 348.6
+     - 34.7
+     - 188.3
+     - 630.8
+     - 42.4
    * - sf2
-     - 924
-     - 35.8
-     - 524.5
-     - 41.1
-     - 322.6
-     - 946.1
-     - 185.6
+     - 938
+     - 36.1
+     - 326.1
+     - 34.6
+     - 219.9
+     - 639.8
+     - 67.0
    * - sf3
-     - 924
-     - 35.8
-     - 528.6
-     - 34.4
-     - 230.7
-     - 851.5
-     - 35.3
+     - 938
+     - 36.1
+     - 360.2
+     - 38.3
+     - 170.3
+     - 628.0
+     - 44.7
    * - ungated
-     - 58
-     - 35.8
-     - 631.8
-     - 23.2
-     - 167.1
-     - 879.9
-     - 42.5
+     - 75
+     - 36.1
+     - 329.2
+     - 24.4
+     - 251.8
+     - 664.6
+     - 38.9
 
-Over all 26,815 clk_core sinks the latest arrival is 946.1 ps and the skew is
-186.0 ps, against the specification's 350 ps and 80 ps. The project's clock
-report, which leaves out the 22 ps of the port's driver model, gives 924.0 ps
-and 186.0 ps, and 99.8% of the clk_core flops (26,749 of 26,807) behind a
-regional gate. The hclk tree has 85 sinks, a latest arrival of 233.4 ps and
-71.7 ps of skew. The snoop-filter bank 2 region has the largest skew, because
-its SRAM clock hangs on an upper net of the tree, 79.5 um from its driver.
+Over all 28,046 clk_core sinks the flow's report gives a latest arrival of
+673.8 ps and 101.0 ps of skew at this stage. On the routed and extracted
+final database the project's clock report (``make clock_report``, one corner
+in each session) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Latest arrival (ps)
+     - Skew (ps)
+     - Widest region (ps)
+   * - SS
+     - 649.2
+     - 104.6
+     - 86.2, ingress and decode
+   * - TT
+     - 517.3
+     - 99.2
+     - 84.0, ingress and decode
+   * - FF
+     - 441.1
+     - 101.5
+     - 83.2, ingress and decode
+
+against the specification's 350 ps and 80 ps, with 99.7% of the clk_core
+flops behind a regional gate (85% asked). The hclk tree has 85 sinks and is
+delayed at its root to the clk_core midpoint.
 
 Against the plan's segment budget (multiplexer 40, trunk and spine 150, gate
-40, below the gate 90), the multiplexer and the gates keep to theirs, and the
-trunk and spine alone (the egress column, which has no delay buffers) take
-174 ps. The trees below the gates take two to seven times their 90 ps, because
-each storage gate adds a second tree in series below its regional gate's
-tree. The egress region, whose 8,254 sinks spread over the east third of the
-die, takes 630 ps, and every other region is delayed to match it.
+40, below the gate 90), the multiplexer and the gates keep to theirs. The
+trunk columns, 226 to 396 ps, include the delay buffers in front of the
+gates; without them the multiplexer, trunk and spine bring the clock to the
+gates at 210 to 290 ps with the flow's estimate (the trials of run 17),
+against 190 ps for those segments. The trees below the gates take 169 to 342
+ps: the largest regions, egress and ingress
+with 8,265 and 11,469 sinks, set the insertion delay, and every other region
+is delayed to match them. The storage gates no longer add a tree of their
+own: they are split into clones next to their flops (run 10 onwards).
 
-The trunk and spine kept their non-default rule but were routed on M4 and M5,
-because the clock layer range had to be widened to M4 for global routing to
-converge. The next run must hold those nets alone to M6 and M7.
+The trunk and spine kept their non-default rule but were routed partly on M4
+and M5 (spine 126.7 um on M4, 2.1 um on M5 and 130.6 um on M6; trunk 121.8
+um on M4 and 45.7 um on M5), because the clock layer range covers M4 to M7
+for every clock net.
+
+Run 07, the first full pass, had a latest arrival of 946.1 ps and 186.0 ps of
+skew at SS, when each storage gate still drove a tree of its own.
 
 What the next tree must change
 ------------------------------
 
-The insertion delay is set by the egress branch, so that is where the next
-change goes. Storage gates driving their flops through a tree of their own
-cost a gate and two or three levels each. Either larger storage gates placed
-at their flops' centroid, driving the leaves directly, or a tree builder run
-that sees every flop below a regional gate as one net, would cut the series
-trees. The 20,118 branch-balancing buffers and the 17,342 hold buffers both
-follow from the spread below the gates, so a faster tree also makes the design
-smaller.
+Trials at the tree stage on the placement of run 17 (the run record of the
+clock tree trials) traced the latest path of each region. Before any gate
+the multiplexer, trunk and spine take 210 to 290 ps with the flow's
+estimate, half of it wire; below the gate the tree builder's tree branches in
+two at its upper levels, about 30 ps a level, and the egress region's latest
+sink sits six tree buffers, two balancing buffers and a storage gate below
+its gate. The tree is as late before its balancing as after it, and the
+balancing buffers are nine tenths of its clock cells. A shallower tree of the
+project's own (``flow/clock_flat.tcl``, off by default) cut the median
+arrival by 40 to 76 ps but not the latest, because its long upper nets are
+slow and the balancing lines every branch up with the latest.
+
+The next tree should hold the trunk and spine alone to M6 and M7, where the
+resistance is about a third of the estimate's, and estimate them so; and
+shorten the long upper nets of the trees below the gates, with buffers spaced
+along them or an upper level of equal wire lengths, rather than cutting
+levels.

@@ -135,8 +135,10 @@ set clone_limit 20
 set clone_span [expr {40 * $dbu}]
 set clone_count 0
 
-proc split_sinks {iterms} {
-  global clone_limit clone_span
+# Split loads into clusters of at most limit within a span, by halving along
+# the longer side. With whole set, each cut leaves whole clusters of nearly
+# equal size on both sides, rather than two halves.
+proc split_group {iterms limit span {whole 0}} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -146,7 +148,7 @@ proc split_sinks {iterms} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $clone_limit && $width + $height <= $clone_span} {
+  if {[llength $iterms] <= $limit && $width + $height <= $span} {
     return [list $iterms]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -158,8 +160,20 @@ proc split_sinks {iterms} {
   foreach pair [lsort -integer -index 0 $keyed] {
     lappend sorted [lindex $pair 1]
   }
-  set cut [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]]] [split_sinks [lrange $sorted $cut end]]
+  set count [llength $sorted]
+  if {$whole} {
+    set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
+    set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  } else {
+    set cut [expr {$count / 2}]
+  }
+  concat [split_group [lrange $sorted 0 [expr {$cut - 1}]] $limit $span $whole] \
+    [split_group [lrange $sorted $cut end] $limit $span $whole]
+}
+
+proc split_sinks {iterms} {
+  global clone_limit clone_span
+  split_group $iterms $clone_limit $clone_span
 }
 
 proc sink_centre {iterms} {
@@ -235,7 +249,8 @@ foreach {region gate} [regional_gates] {
       incr count
     }
   }
-  replace_cell [$gate getName] ICGx4_ASAP7_75t_L
+  # FLAT_GATE_CELL sets another size for the trial of flow/clock_flat.tcl
+  replace_cell [$gate getName] [expr {[info exists ::env(FLAT_GATE_CELL)] ? $::env(FLAT_GATE_CELL) : "ICGx4_ASAP7_75t_L"}]
   if {![$gate isFixed]} {
     place_at [$gate getName] [free_spot [expr {$sum_x / $count}] $spine_y]
   }
@@ -354,6 +369,20 @@ foreach net $tree_nets {
   lappend tree_names [$net getName]
 }
 note "cts: building trees on $tree_names"
+# A trial, off unless CTS_FLAT is 1: shallow trees of the project's own
+# below the regional gates and the ungated tap, the tree builder for hclk
+# alone (flow/clock_flat.tcl, run 17).
+if {[info exists ::env(CTS_FLAT)] && $::env(CTS_FLAT)} {
+  source [file join [file dirname [info script]] clock_flat.tcl]
+  set hclk_root [[output_iterm [port_cell hclk]] getNet]
+  foreach net $tree_nets {
+    if {$net ne $hclk_root} {
+      flat_tree $net
+    }
+  }
+  note "cts: flat trees with $::flat_buffers buffers"
+  set tree_names [list [$hclk_root getName]]
+}
 # Leaves of 30 flops within 60 um on BUFx8 reached 100 ps of clock-pin slew
 # at SS in run 12, so clusters are now 20 flops within 45 um.
 clock_tree_synthesis -clk_nets $tree_names -root_buf BUFx12f_ASAP7_75t_L \
@@ -476,6 +505,12 @@ foreach name [dict keys $slow_nets] {
 }
 note "cts: [dict size $slow_nets] clock nets with a flop over 85 ps, $far_buffers buffers at far flops"
 estimate_parasitics -placement
+
+# For trials, the tree can be saved before any balancing and the stage ended
+if {[info exists ::env(CTS_STOP_BEFORE_BALANCE)]} {
+  write_db $build/cts_unbalanced.odb
+  exit
+}
 
 # Midpoint of the late sink arrivals below each region's root
 proc region_midpoints {} {

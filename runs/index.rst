@@ -306,6 +306,18 @@ the others. A dash means the stage that gives the figure was not reached.
      - 0 (router)
      - 153,305
      - 23,757
+   * - 17a to 17d
+     - as 13
+     - clock tree stage alone on run 17's placement, trials of the tree below
+       the regional gates (not used; latest clk_core arrival 620 to 667 ps at
+       SS against 662 ps for the flow's tree)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
@@ -314,7 +326,8 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 09-rtl-timing-work.rst (runs 09a to 09d), 10-second-full-pass.rst,
 11-frozen-rtl-placement.rst, 12-third-full-pass.rst, 13-fourth-full-pass.rst,
 14-cell-eco.rst (runs 14a and 14b), 15-cell-eco.rst, 16-rebuild.rst (run
-13's chain rebuilt on a new machine, no new figures), and
+13's chain rebuilt on a new machine, no new figures), 17a-clock-tree-trials.rst
+(runs 17a to 17d), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.
