@@ -18,22 +18,18 @@ set flat_buffers 0
 
 # Put a buffer in front of some loads of a net, at their centre
 proc flat_buffer {net cell iterms} {
-  global block
   set master [[ord::get_db] findMaster $cell]
-  set name clkbuf_flat_[incr ::flat_buffers]
-  set buffer [odb::dbInst_create $block $master $name]
   lassign [free_spot {*}[sink_centre $iterms]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set out [odb::dbNet_create $block ${name}_out]
-  $out setSigType CLOCK
-  [$buffer findITerm Y] connect $out
+  set out [clock_buffer $master clkbuf_flat_[incr ::flat_buffers] $x $y $net]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $out
   }
-  return [$buffer findITerm A]
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] findITerm A]
+    }
+  }
 }
 
 proc flat_tree {net} {

@@ -83,6 +83,19 @@ proc buffer_loads {cell name iterms point} {
   return $inst
 }
 
+# Add a buffer at a point, driven from a net, and return its output net
+# It is built in the database, with no timing update.
+proc clock_buffer {master name x y net} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $::block ${name}_out]
+  $out setSigType CLOCK
+  [$buffer findITerm Y] connect $out
+  return $out
+}
+
 # Root multiplexers beside their pins
 # The kit's AO cell of the same size is swapped to LVT, as for every clock cell.
 foreach port {clk_core hclk} {
@@ -589,14 +602,7 @@ proc delay_chain {inst count} {
   lassign [centre $inst] x y
   $pin disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set name clk_core_branch_[incr branch_buffers]
-    set buffer [odb::dbInst_create $block $branch_master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    set net [clock_buffer $branch_master clk_core_branch_[incr branch_buffers] $x $y $net]
   }
   $pin connect $net
 }
@@ -696,13 +702,7 @@ if {$hclk_delays > 0} {
   lassign [centre [port_cell hclk]] x y
   set net $hclk_net
   for {set index 1} {$index <= $hclk_delays} {incr index} {
-    set buffer [odb::dbInst_create $block $branch_master clk_hclk_delay_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clk_hclk_delay_${index}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    set net [clock_buffer $branch_master clk_hclk_delay_$index $x $y $net]
   }
   foreach iterm $loads {
     $iterm disconnect
