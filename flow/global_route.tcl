@@ -43,10 +43,25 @@ global_route -congestion_iterations 50 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_stage_timing global_route_before $reports/global_route_before.rpt
 
-# No repair at this stage
-# On 154,000 cells repair_design alone ran past nine minutes here, and hold
-# repair after the tree already took 26. The last hold fixes are made by the
-# ECO stage on the routed database instead.
+# Repair slew and capacitance with global-route parasitics
+# repair_design after the tree sees placement parasitics alone, which gave the
+# storage-gate clones' test-enable nets about 200 ps of slew where global
+# routing gave 355 and the routed extraction 394 (run 13). Here it runs again
+# on the global routes, with the scan enable and test mode freed as in the
+# repair stage, keeping a fifth of the limit in hand for detailed routing.
+# On run 17's global route this took 142 buffers on 82 nets and left the
+# worst slew at 258 ps and no violation, with setup and hold unchanged
+# (run 17f). Hold is not repaired here: the ECO stage on the routed database
+# makes the last hold fixes.
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+estimate_parasitics -global_routing
 
 # Report with the constraints as signed off
 read_sdc $::env(SDC_FILE)

@@ -318,6 +318,18 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - \-
      - \-
+   * - 17e, 17f
+     - as 13
+     - global route again on run 17's database, with slew repair on the
+       global routes at a margin of 10% and 20% (17f's repair is now the
+       flow's)
+     - -75.2 (global route)
+     - -9.1, -8.6
+     - -28.7 (both corners' session)
+     - 0
+     - \-
+     - 151,422; 151,551
+     - 23,634; 23,650 (global route)
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
@@ -327,7 +339,8 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 11-frozen-rtl-placement.rst, 12-third-full-pass.rst, 13-fourth-full-pass.rst,
 14-cell-eco.rst (runs 14a and 14b), 15-cell-eco.rst, 16-rebuild.rst (run
 13's chain rebuilt on a new machine, no new figures), 17a-clock-tree-trials.rst
-(runs 17a to 17d), and
+(runs 17a to 17d), 17e-global-route-repair.rst (runs 17e and 17f),
+17-whole-make-signoff.rst (run 17), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.
