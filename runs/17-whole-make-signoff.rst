@@ -37,6 +37,36 @@ Every stage that ended gave run 13's figures:
 This machine ran at the pace of run 13's second machine, not run 16's:
 synthesis 544 s, detailed placement 1,533 s, the tree 392 s, repair 6,552 s
 (2,782 s in run 16, 6,037 s in run 13), shift-mode repair 550 s and global
-routing 651 s. Detailed routing started at 20:58.
+routing 651 s. Detailed routing started at 20:58 on twelve threads; pin
+access took 15 minutes, and the first two iterations 44 minutes each, with
+run 13's violation counts (39,876, then 5,777) at a peak of 47.8 GB, 8 GB
+of it in swap:
 
-STATUS
+::
+
+   [INFO DRT-0199]   Number of violations = 39876.
+   [INFO DRT-0267] cpu time = 07:43:51, elapsed time = 00:43:40, memory = 44548.57 (MB), peak = 44547.54 (MB)
+   [INFO DRT-0199]   Number of violations = 5777.
+   [INFO DRT-0267] cpu time = 07:49:18, elapsed time = 00:44:05, memory = 45441.80 (MB), peak = 47799.68 (MB)
+
+Where it stopped
+----------------
+
+When this record was written (23:05), detailed routing was in its third
+iteration, five hours and ten minutes after the start. The finish stage,
+the threshold-voltage ECO, the GDS, the views, the whole ``signoff run
+--record`` (three hours in run 13) and the project's scripts had not run,
+and the session's time could not hold them. No figure of this run past
+global routing is known, and ``runs/signoff.csv`` is still run 13's.
+
+On a machine of run 16's pace the flow took 2 h 48 min, and ``make
+signoff`` would fit in one session if started at once; on this one the
+stage times so far, with run 13's times for the stages still to come, put
+the flow alone at over six hours. A later session that finds this run's
+build folder can go on from its saved stages, since each stage is redone
+only when the content of its inputs changes.
+
+The machine's spare cores (12 to 14, and 8 to 11 before detailed routing)
+ran the clock-tree trials of runs 17a to 17d and the global-route repair of
+runs 17e and 17f on this run's databases, each by hand and in a build folder
+of its own.

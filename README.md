@@ -79,10 +79,27 @@ Run 16 rebuilt run 13's chain from a clean checkout of commit 7263715 on a
 new machine and gave run 13's figures at every stage through detailed
 routing (`runs/16-rebuild.rst`).
 
-`make signoff` has not yet been run in one piece. Run 13 ran `make place`
-and `make gds` from a clean checkout, then the sign-off from a separate
-checkout, `make clock_report vt_share scan_shift scan_shift_broken` and
-`make views`, each on its own.
+`make signoff` has not yet run to its end in one piece. Run 17
+(`runs/17-whole-make-signoff.rst`) started it from a clean checkout of
+commit 2217ee3 on a new machine with an empty build folder, and every stage
+it finished gave run 13's figures, but on this machine the flow alone comes to
+over six hours (repair 6,552 s, detailed routing over two hours), so the
+session's time could not hold the whole `signoff run` and the project's
+scripts; the run had reached detailed routing when this was written. Run
+13 ran `make place` and `make gds` from a clean checkout, then the sign-off
+from a separate checkout, `make clock_report vt_share scan_shift
+scan_shift_broken` and `make views`, each on its own.
+
+Two changes since run 13's chain have not yet been through a full pass.
+Global routing now repairs slew again on the global routes: on run 17's
+database this left no pin over the slew limit at global route (worst 258 ps
+against 320), where run 13 had the storage-gate clones' test enables at up
+to 374 ps (`runs/17e-global-route-repair.rst`). And trials of the clock tree
+at the tree stage (`runs/17a-clock-tree-trials.rst`) traced the insertion
+delay: the trunk and spine bring the clock to the regional gates at 210 to
+290 ps at SS, half of it wire on nets that the router put partly on M4 and
+M5, and a shallower tree below the gates cut the median arrival but not the
+latest, so the flow keeps the tree builder.
 
 Seven mutants survive the testbench, and each is reasoned, not proved, to
 change nothing that the interface defines. The egress reset stage clocked on
@@ -137,7 +154,7 @@ with apt-get when it is missing.
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 16 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan, placement and a slow-corner timing report, in `build/flow` |
-| `make cts`, `make global_route`, `make route`, `make gds` | the clock trunk and tree, setup and hold repair in both modes, global and detailed routing, filler, the threshold-voltage ECO that writes `build/route/final.odb`, and the GDS (`flow/route.mk`) |
+| `make cts`, `make global_route`, `make route`, `make gds` | the clock trunk and tree, setup and hold repair in both modes, global routing with a slew repair on the global routes, detailed routing, filler, the threshold-voltage ECO that writes `build/route/final.odb`, and the GDS (`flow/route.mk`) |
 | `make eco_route` | the cell ECO on the final database, outside the signed-off chain: one-corner timing lists of each mode and corner, hand-made splits of slow test-enable and clock nets, clock edits for setup, hold cells, routing again (`build/route/eco_route.odb`), then extraction and reports in a session of their own, and `eco_route.gds` |
 | `make views` | the hand-off views from the routed database (`flow/views.mk`): GDS, LEF, netlist, SPEF and Liberty for each corner, and the SDC of both modes |
 | `make signoff` | everything from a clean checkout to GDS and the views, the whole `signoff run` with `--record`, and the project's own scripts: four-state simulation, scan shift (and its broken-chain case), clock report and SLVT share |
