@@ -52,8 +52,8 @@ of it in swap:
 Where it stopped
 ----------------
 
-When this record was written (23:05), detailed routing was in its third
-iteration, five hours and ten minutes after the start. The finish stage,
+When this record was written (22:58), detailed routing was in its third
+iteration, five hours after the start. The finish stage,
 the threshold-voltage ECO, the GDS, the views, the whole ``signoff run
 --record`` (three hours in run 13) and the project's scripts had not run,
 and the session's time could not hold them. No figure of this run past
