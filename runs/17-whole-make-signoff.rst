@@ -53,7 +53,8 @@ Where it stopped
 ----------------
 
 When this record was written (22:58), detailed routing was in its third
-iteration, five hours after the start. The finish stage,
+iteration, five hours after the start; that iteration ended at about 23:10
+with 3,936 violations, as in run 13. The finish stage,
 the threshold-voltage ECO, the GDS, the views, the whole ``signoff run
 --record`` (three hours in run 13) and the project's scripts had not run,
 and the session's time could not hold them. No figure of this run past
