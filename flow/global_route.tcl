@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_regions.tcl]
 source [file join [file dirname [info script]] route_reports.tcl]
+source [file join [file dirname [info script]] trunk_layers.tcl]
 set_thread_count $::env(ROUTE_THREADS)
 set reports $build/reports
 
@@ -13,7 +14,8 @@ load_design $build/repair_shift.odb {slow fast}
 # Signals stay on M2 to M7, since M8 and M9 belong to the chip's grid. The
 # clock range applies to every clock net above the leaves, the tree's upper
 # levels and the branch delay chains too, so it spans M4 to M7: on M6 and M7
-# alone the first trial kept its overflow through 50 rounds.
+# alone the first trial kept its overflow through 50 rounds. The trunk and
+# spine are moved to M6 and M7 after routing, below.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Keep the non-default rule on the trunk and spine only
@@ -61,6 +63,12 @@ repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+
+# Trunk and spine on M6 and M7
+# Their runs on M4 and M5 move up two layers in the same gcells (see
+# trunk_layers.tcl). On run 18's tree stage this brought the latest clk_core
+# arrival at global route from 675.3 to 618.4 ps at SS (run 18a).
+lift_trunk_and_spine $build
 estimate_parasitics -global_routing
 
 # Report with the constraints as signed off

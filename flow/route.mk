@@ -47,7 +47,7 @@ cts:
 	  $(OPENROAD) $(FLOW)/repair_shift.tcl
 
 global_route: cts
-	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/repair_shift.odb $(FLOW)/global_route.tcl $(LOAD) -- \
+	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/repair_shift.odb $(FLOW)/global_route.tcl $(FLOW)/trunk_layers.tcl $(LOAD) -- \
 	  $(OPENROAD) $(FLOW)/global_route.tcl
 
 route: global_route

@@ -330,6 +330,17 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 151,422; 151,551
      - 23,634; 23,650 (global route)
+   * - 18a
+     - as 13
+     - global route by hand on run 18's tree stage, trunk and spine moved
+       to M6 and M7 (now the flow's)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
@@ -340,7 +351,7 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 14-cell-eco.rst (runs 14a and 14b), 15-cell-eco.rst, 16-rebuild.rst (run
 13's chain rebuilt on a new machine, no new figures), 17a-clock-tree-trials.rst
 (runs 17a to 17d), 17e-global-route-repair.rst (runs 17e and 17f),
-17-whole-make-signoff.rst (run 17), and
+17-whole-make-signoff.rst (run 17), 18a-trunk-layers.rst (run 18a), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.
