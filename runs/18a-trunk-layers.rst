@@ -1,5 +1,5 @@
-Trunk and spine on M6 and M7 (run 18a)
-======================================
+Trunk and spine on M6 and M7 (runs 18a and 18b)
+===============================================
 
 Run 13 routed the clk_core trunk and spine partly on M4 and M5, because the
 global router's clock layer range (M4 to M7) applies to every clock net
@@ -50,6 +50,37 @@ skew rose by 6.6 ps; why those two gained less was not traced. Setup and hold we
 since the database had not been repaired.
 
 The move is now part of ``flow/global_route.tcl``, after the slew repair on
-the global routes. No detailed routing has yet run on moved guides: run 18
+the global routes.
+
+Run 18b: the committed stage on run 18's repaired database
+-----------------------------------------------------------
+
+Run 18b ran ``flow/global_route.tcl`` of commit 8bf2593 by hand on run 18's
+``repair_shift.odb`` (cores 12 to 14, three threads, 7 min 47 s, 5.1 GB
+peak), beside run 18's own global-route stage, which ran the same database
+with the script of commit e5f6729 (without the move). Both took 142 buffers
+on 82 nets in the slew repair. The stage reports, without and with the move:
+
+::
+
+   run 18 (e5f6729), global_route stage
+   setup wns -75.2 ps, tns -8611.4 ps
+   hold worst -28.7 ps, tns -5068.3 ps
+   clk_core: 28046 sinks, latest 673.8 ps, earliest 572.8 ps, skew 101.0 ps
+
+   run 18b (8bf2593)
+   trunk layers: clk_core_spine_out M6 133.4 M4 130.0 M5 3.4 um before, after: M6 263.3 M7 3.4 um
+   trunk layers: clk_core_trunk_0_out M5 46.7 M4 123.7 um before, after: M7 46.7 M6 123.7 um
+   setup wns -75.2 ps, tns -6604.1 ps
+   hold worst -32.3 ps, tns -3214.1 ps
+   clk_core: 28046 sinks, latest 616.9 ps, earliest 510.0 ps, skew 106.9 ps
+
+The worst setup path (into ``u_decoder.ig1[1]``) starts and ends 57 ps
+earlier and keeps its slack. The worst hold misses in the two-corner
+session are the same scan inputs (``release_data[562]`` and others), 3.6 ps
+worse, for a reason not yet traced; the
+routed hold repair of the ECO stage has not run on this database. The
+router's overflow figures are from before the move, which was not routed
+again to count it. No detailed routing has yet run on moved guides: run 18
 (``make signoff`` from commit e5f6729) routes without the move, since a
 detailed routing beside it would not fit in the machine's memory.

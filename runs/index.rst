@@ -341,6 +341,17 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - \-
      - \-
+   * - 18b
+     - as 13
+     - global route of commit 8bf2593 (slew repair, trunk and spine on M6
+       and M7) by hand on run 18's repaired database
+     - -75.2 (global route)
+     - -6.6
+     - -32.3 (both corners' session)
+     - 0 (before the move)
+     - \-
+     - 151,551
+     - 23,650 (global route)
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
@@ -351,7 +362,7 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 14-cell-eco.rst (runs 14a and 14b), 15-cell-eco.rst, 16-rebuild.rst (run
 13's chain rebuilt on a new machine, no new figures), 17a-clock-tree-trials.rst
 (runs 17a to 17d), 17e-global-route-repair.rst (runs 17e and 17f),
-17-whole-make-signoff.rst (run 17), 18a-trunk-layers.rst (run 18a), and
+17-whole-make-signoff.rst (run 17), 18a-trunk-layers.rst (runs 18a and 18b), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.
