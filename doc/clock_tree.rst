@@ -43,7 +43,11 @@ the boundary between the park-buffer macros and the macros above them. The
 script finds every object by query (the clock ports' cells, the instances named
 ``u_gate_*`` and the SRAM clock pins), so it holds when the netlist changes.
 The trunk and spine nets get a non-default rule of double width and spacing.
-Clock nets above the leaves are routed on M4 to M7.
+Clock nets above the leaves are routed on M4 to M7. After global routing,
+the trunk and spine nets' runs on M4 and M5 are moved two layers up, to M6
+and M7, in the router's segments and in the guides that the detailed router
+reads (``flow/trunk_layers.tcl``), since the global router has one clock
+layer range for all of these nets.
 
 On the placement of run 07 the sink centroid lies 113 um from the west edge, so
 the trunk is 155 um long and needs one buffer. The spine driver's net is 103
@@ -262,8 +266,10 @@ project's own (``flow/clock_flat.tcl``, off by default) cut the median
 arrival by 40 to 76 ps but not the latest, because its long upper nets are
 slow and the balancing lines every branch up with the latest.
 
-The next tree should hold the trunk and spine alone to M6 and M7, where the
-resistance is about a third of the estimate's, and estimate them so; and
-shorten the long upper nets of the trees below the gates, with buffers spaced
-along them or an upper level of equal wire lengths, rather than cutting
-levels.
+The trunk and spine are now moved to M6 and M7 after global routing. On
+run 18's repaired database this brought the latest arrival at global route
+from 673.8 to 616.9 ps at SS, and skew went from 101.0 to 106.9 ps (the
+run record of the trunk layers, run 18b); no detailed routing has yet run
+with the moved guides. The next tree should still shorten the long upper
+nets of the trees below the gates, with buffers spaced along them or an
+upper level of equal wire lengths, rather than cutting levels.
