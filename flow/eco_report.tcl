@@ -17,6 +17,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_route.spef
 read_spef -corner slow $build/eco_route.spef
 read_spef -corner fast $build/eco_route.spef
+read_constraints_again $::env(SDC_FILE)
 report_stage_timing eco_route $reports/eco_route.rpt
 report_clock_regions $reports/eco_route_regions.rpt
 note "ECO report written"

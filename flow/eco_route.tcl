@@ -26,6 +26,7 @@ if {$signoff_spef ne "" && [file exists $signoff_spef/SS.spef] && [file exists $
 }
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
+read_constraints_again $::env(SDC_FILE)
 note "eco: parasitics from $slow_spef and $fast_spef"
 report_stage_timing eco_before $reports/eco_before.rpt
 

@@ -41,6 +41,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/routed.spef
 read_spef -corner slow $build/routed.spef
 read_spef -corner fast $build/routed.spef
+read_constraints_again $::env(SDC_FILE)
 report_stage_timing routed $reports/routed.rpt
 report_clock_regions $reports/routed_regions.rpt
 note "routed: insertion delay\n[exec cat $reports/routed_regions.rpt]"

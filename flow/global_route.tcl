@@ -43,6 +43,8 @@ set_global_routing_layer_adjustment M4-M7 0.1
 # global route without overflow.
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints_again $::env(SDC_FILE)
+estimate_parasitics -global_routing
 report_stage_timing global_route_before $reports/global_route_before.rpt
 
 # Repair slew and capacitance with global-route parasitics

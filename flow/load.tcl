@@ -54,6 +54,28 @@ proc load_design {db {corners slow}} {
   source $platform/setRC.tcl
 }
 
+# Read the constraints again once parasitics are in place
+# The port budgets count from the register whose clock arrival lies nearest
+# the mean when the constraints are read (at_mean_arrival), and load_design
+# reads them before any parasitics. On run 18's repaired database the register
+# chosen that way reached 19 ps later at FF than the one chosen with the
+# placement parasitics, so the hold repair saw every input port 19 ps further
+# from a miss than sign-off, which reads the constraints after its extraction.
+# Reading the file again replaces the port budgets and their reference; the
+# caller estimates the parasitics again after it.
+proc read_constraints_again {sdc} {
+  if {[array exists ::clock_arrival::chosen]} {
+    array unset ::clock_arrival::chosen
+  }
+  read_sdc $sdc
+  if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      set fields [split $key ,]
+      note "port budgets of [lindex $fields 0] count from [join [lrange $fields 1 end] ,]"
+    }
+  }
+}
+
 # Count placed cells, leaving out taps and macros
 proc count_cells {} {
   set counts {cells 0 flops 0 taps 0 macros 0}

@@ -11,6 +11,8 @@ set ::clock_tree_built 1
 load_design $build/cts.odb {slow fast}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_constraints_again $::env(SDC_FILE)
+estimate_parasitics -placement
 report_stage_timing repair_before $reports/repair_before.rpt
 
 # Free the scan enable for repair

@@ -15,14 +15,18 @@ read_libraries {slow fast}
 read_db $build/repair.odb
 read_sdc $::env(SHIFT_SDC_FILE)
 
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_constraints_again $::env(SHIFT_SDC_FILE)
+
 # Free test_mode
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with
 # test_mode held every register behind a regional or storage gate was untimed
 # here, the chain heads among them. Free, test_mode still lets the root muxes
-# pass scan_clk alone, the only clock of this mode.
+# pass scan_clk alone, the only clock of this mode. The port budgets above
+# were measured with test_mode held, as sign-off reads them.
 unset_case_analysis [get_ports test_mode]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_stage_timing repair_shift_before $reports/repair_shift_before.rpt
 

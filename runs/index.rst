@@ -352,6 +352,28 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 151,551
      - 23,650 (global route)
+   * - 18c
+     - as 13
+     - hold repair by hand on run 18's repaired database, constraints read
+       again after the parasitics (now the flow's)
+     - -49.6
+     - -9.6
+     - 7.1 (both corners' session)
+     - \-
+     - \-
+     - 151,907
+     - 23,683 (after the repair)
+   * - 18d
+     - as 13
+     - shift-mode repair of the new flow by hand on run 18's repaired
+       database
+     - 909.7 (shift)
+     - 0.0
+     - 15.0 (shift)
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
@@ -362,7 +384,8 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 14-cell-eco.rst (runs 14a and 14b), 15-cell-eco.rst, 16-rebuild.rst (run
 13's chain rebuilt on a new machine, no new figures), 17a-clock-tree-trials.rst
 (runs 17a to 17d), 17e-global-route-repair.rst (runs 17e and 17f),
-17-whole-make-signoff.rst (run 17), 18a-trunk-layers.rst (runs 18a and 18b), and
+17-whole-make-signoff.rst (run 17), 18a-trunk-layers.rst (runs 18a and 18b), 18c-port-reference.rst (runs 18c
+and 18d), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.
