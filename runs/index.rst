@@ -330,6 +330,18 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 151,422; 151,551
      - 23,634; 23,650 (global route)
+   * - 18
+     - RTL of 8044ac8, flow of e5f6729
+     - ``make signoff`` in one piece from a clean checkout: GDS, views,
+       whole sign-off (OPEN: slack, clocks, electrical) and the project's
+       scripts
+     - -59.1 (sign-off, SS)
+     - -5.8
+     - -28.4 (sign-off, func at FF)
+     - 0
+     - 0 (router)
+     - 151,551
+     - 23,650
    * - 18a
      - as 13
      - global route by hand on run 18's tree stage, trunk and spine moved
@@ -384,7 +396,8 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 14-cell-eco.rst (runs 14a and 14b), 15-cell-eco.rst, 16-rebuild.rst (run
 13's chain rebuilt on a new machine, no new figures), 17a-clock-tree-trials.rst
 (runs 17a to 17d), 17e-global-route-repair.rst (runs 17e and 17f),
-17-whole-make-signoff.rst (run 17), 18a-trunk-layers.rst (runs 18a and 18b), 18c-port-reference.rst (runs 18c
+17-whole-make-signoff.rst (run 17), 18-make-signoff.rst (run 18),
+18a-trunk-layers.rst (runs 18a and 18b), 18c-port-reference.rst (runs 18c
 and 18d), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,

@@ -9,9 +9,9 @@ issues BISnp, and orders requests that meet on one line in a match table. It
 is one flat level, `plainsong_hdm`, in ASAP7 at 1.0 GHz, with eight SRAM
 macros.
 
-![Routed design](runs/13-fourth-full-pass.png)
+![Routed design](runs/18-make-signoff.png)
 
-The picture shows the cell density of the routed design of run 13 (darker is
+The picture shows the cell density of the routed design of run 18 (darker is
 denser, filler left out): link ports on the west edge, the decoder and match
 table in the middle, the three macro columns (snoop filter over park buffer,
 extent map over the third park-buffer macro) and the subchannel ports and the
@@ -19,25 +19,49 @@ egress queues on the east edge.
 
 ## Status
 
-The design is **not signed off**. The fourth full pass (run 13) took the RTL
-of commit 8044ac8 from synthesis through placement, the clock trunk and
-trees, setup and hold repair after the tree in both modes, global routing
-with no overflow, detailed routing with no violation, filler, the
-threshold-voltage ECO on the routed database and the GDS, with the flow of
-commit e23f3be (the same as that of 05b3d6f), all in one chain (`make
-place`, then `make gds`). Routed setup at SS is -66.1 ps in sign-off's
-timing, against -73.3 ps in run 12, and hold -27.6 ps at FF, now on input
-ports into the ingress registers rather than on scan inputs; the clock tree is still about 320 ps
-over its insertion target and 25 ps over its skew target. What it reached is
-in `runs/13-fourth-full-pass.rst`.
+The design is **not signed off**. `make signoff` ran to its end in one
+piece for the first time in run 18 (`runs/18-make-signoff.rst`): from a
+clean checkout of commit e5f6729 on a new machine with an empty build
+folder, it took the RTL of commit 8044ac8 from synthesis to the GDS and the
+hand-off views in 3 h 1 min, then ran the whole `signoff run --record`
+(4,532 s) and the project's own scripts, 4 h 33 min in all. The sign-off
+ended SIGNOFF OPEN: 24 checks pass, and slack, clocks and electrical stay
+open (the lock check is not applicable in a checkout without the locked
+copy beside it, and passes in the project's own checkout):
 
-Run 13's sign-off ran first from a checkout of commit 05b3d6f in five runs
-of `signoff run --only` side by side, then as one whole `signoff run
---record` from commit 923d51c (the same flow and constraints), which ended
-SIGNOFF OPEN: 25 checks pass, and slack, clocks (clock-pin slew at TT, 15
-pins up to 69.2 ps against 60) and electrical (slew on storage gates' test
-enables) stay open. `runs/signoff.csv` holds that run's figures. Every miss
-stands in `signoff/pending` with its figure.
+- setup -59.1 ps at SS (265 endpoints, 231 of them in the match table), met
+  at TT and FF;
+- hold -10.3, -18.6 and -28.4 ps at SS, TT and FF in func and -29.7 ps at
+  FF in shift, at FF nearly all on input ports into the ingress write-data
+  registers;
+- 23 pins over the 320 ps slew limit at FF alone (up to 332.8 ps, on
+  storage-gate clones' test enables), where run 13 had 57 at FF and 33 at
+  SS and TT: the slew repair on the global routes is in this run;
+- clock-pin slew at TT up to 69.1 ps against 60, on 16 pins.
+
+Of the project's scripts, the four-state simulation and the scan shift
+pass, the broken-chain case fails as it must, the SLVT share is 11.2%, and
+the clock report misses its insertion (648.6 ps at SS) and skew (104.5 ps)
+targets, so `make signoff` ends with an error. `runs/signoff.csv` holds run
+18's figures, and every miss stands in `signoff/pending`.
+
+Two flow changes came after run 18's checkout. Each has run by hand on run
+18's databases, and neither has yet been through detailed routing:
+
+- The trunk and spine move to M6 and M7 after global routing
+  (`flow/trunk_layers.tcl`, runs 18a and 18b,
+  `runs/18a-trunk-layers.rst`): the latest clk_core arrival at global
+  route fell from 673.8 to 616.9 ps at SS, and skew rose from 101.0 to
+  106.9 ps.
+- The repair, global-route, finish and ECO stages read the constraints
+  again once parasitics are in place (runs 18c and 18d,
+  `runs/18c-port-reference.rst`). The port budgets count from the register
+  nearest the mean clock arrival when the constraints are read; read before
+  any parasitics, they counted from a register 19 ps later at FF than the
+  one that sign-off picks, so the hold repair never reached the input ports
+  that sign-off finds short. On run 18's repaired database a hold repair
+  with the constraints read again met every func hold endpoint at placement
+  (worst 7.1 ps, 978 more buffers), with setup WNS unchanged.
 
 The cell ECO (`make eco_route`) mends the final database and routes it
 again. Runs 14a and 14b repaired slew with `repair_design` and timed hold in
@@ -75,31 +99,15 @@ net crossed the die through up to 12 buffer levels; in run 13 the eight
 stages sit in their regions, and every path from them meets setup routed
 (worst +9.9 ps at SS, `scripts/reset_tree.tcl`).
 
-Run 16 rebuilt run 13's chain from a clean checkout of commit 7263715 on a
-new machine and gave run 13's figures at every stage through detailed
-routing (`runs/16-rebuild.rst`).
-
-`make signoff` has not yet run to its end in one piece. Run 17
-(`runs/17-whole-make-signoff.rst`) started it from a clean checkout of
-commit 2217ee3 on a new machine with an empty build folder, and every stage
-it finished gave run 13's figures, but on this machine the flow alone comes to
-over six hours (repair 6,552 s, detailed routing over two hours), so the
-session's time could not hold the whole `signoff run` and the project's
-scripts; the run had reached detailed routing when this was written. Run
-13 ran `make place` and `make gds` from a clean checkout, then the sign-off
-from a separate checkout, `make clock_report vt_share scan_shift
-scan_shift_broken` and `make views`, each on its own.
-
-Two changes since run 13's chain have not yet been through a full pass.
-Global routing now repairs slew again on the global routes: on run 17's
-database this left no pin over the slew limit at global route (worst 258 ps
-against 320), where run 13 had the storage-gate clones' test enables at up
-to 374 ps (`runs/17e-global-route-repair.rst`). And trials of the clock tree
-at the tree stage (`runs/17a-clock-tree-trials.rst`) traced the insertion
-delay: the trunk and spine bring the clock to the regional gates at 210 to
-290 ps at SS, half of it wire on nets that the router put partly on M4 and
-M5, and a shallower tree below the gates cut the median arrival but not the
-latest, so the flow keeps the tree builder.
+Runs 16 and 17 rebuilt run 13's chain from clean checkouts on new
+machines and gave its figures at every stage that they reached
+(`runs/16-rebuild.rst`, `runs/17-whole-make-signoff.rst`); run 17's
+machine was too slow for the whole of `make signoff` in one session. Trials
+of the clock tree at the tree stage (`runs/17a-clock-tree-trials.rst`)
+traced the insertion delay: the trunk and spine bring the clock to the
+regional gates at 210 to 290 ps at SS, half of it wire, and a shallower tree
+below the gates cut the median arrival but not the latest, so the flow
+keeps the tree builder.
 
 Seven mutants survive the testbench, and each is reasoned, not proved, to
 change nothing that the interface defines. The egress reset stage clocked on
@@ -128,17 +136,17 @@ when traffic starts.
 | Testbench | 12 runs pass | 12 of 12 | `signoff --only bench`, commit 3cf8e7d |
 | Coverage | 90% of lines and branches | 99.73% and 99.52% | `signoff --only coverage`, commit 3cf8e7d |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants`, commit 3cf8e7d |
-| Placed cells | about 50,000, at most 100,000 | 117,137 placed; 150,929 after the tree, setup repair and hold repair, 151,409 after the shift-mode hold repair | run 13, commit 05b3d6f |
+| Placed cells | about 50,000, at most 100,000 | 117,137 placed; 150,929 after the tree, setup repair and hold repair, 151,409 after the shift-mode hold repair, 151,551 after the slew repair on the global routes | run 18, commit e5f6729 |
 | Setup slack at SS after placement | about -50 ps or better | -41.2 ps (TNS -3.7 ns); -41.9 ps in run 09d | run 11, commit 0a80781 |
-| clk_core insertion delay | at most 350 ps | 649.2 ps at SS, 441.1 ps at FF | run 13, routed, `make clock_report` |
-| clk_core skew | at most 80 ps | 104.6 ps at SS, 101.5 ps at FF | run 13, routed, `make clock_report` |
-| clk_core flops behind a regional gate | at least 85% | 99.7% | run 13, routed, `make clock_report` |
-| Scan chains | 16, balanced | 16 of 1,756 or 1,757 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 13, `make scan_shift scan_shift_broken` |
-| SLVT share | at most 35% | 11.2% | run 13, routed, after the ECO, `scripts/vt_share.tcl` |
-| Static IR drop per rail | at most 2.5% | 1.81% on VDD, 1.62% on VSS | run 13, `signoff run --only layout` with the feed points of commit d3e2f3e |
-| Setup and hold at SS and FF, routed | no violation | setup -66.1 ps at SS, met at TT and FF; hold -9.9 ps at SS and -27.6 ps at FF in func, -27.1 ps at FF in shift (input ports into the ingress write-data registers) | run 13, `signoff run --only timing` |
-| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` lvs and routing pass, and the DRC deck finds no marker in the 116 of 578 windows that it sampled (run 12's sample had one V1.S.2 marker) | run 13 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks and electrical open | run 13, `signoff run --record`, commit 923d51c |
+| clk_core insertion delay | at most 350 ps | 648.6 ps at SS, 440.7 ps at FF | run 18, routed, `make clock_report` |
+| clk_core skew | at most 80 ps | 104.5 ps at SS, 100.4 ps at FF | run 18, routed, `make clock_report` |
+| clk_core flops behind a regional gate | at least 85% | 99.7% | run 18, routed, `make clock_report` |
+| Scan chains | 16, balanced | 16 of 1,756 or 1,757 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 18, `make scan_shift scan_shift_broken` |
+| SLVT share | at most 35% | 11.2% | run 18, routed, after the ECO, `scripts/vt_share.tcl` |
+| Static IR drop per rail | at most 2.5% | 1.80% on VDD, 1.62% on VSS | run 18, `signoff run --record`, commit e5f6729 |
+| Setup and hold at SS and FF, routed | no violation | setup -59.1 ps at SS, met at TT and FF; hold -10.3 ps at SS and -28.4 ps at FF in func, -29.7 ps at FF in shift (input ports into the ingress write-data registers) | run 18, `signoff run --record`, commit e5f6729 |
+| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` lvs and routing pass, and the DRC deck finds no marker in the 116 of 578 windows that it sampled | run 18 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack, clocks and electrical open | run 18, `make signoff` (`signoff run --record`), commit e5f6729 |
 
 ## Using the repository
 
