@@ -161,7 +161,12 @@ First review
        with clones of 20 flops and buffers at far flops: 649.2 ps and 104.6
        ps of skew at SS, 441.1 ps and 101.5 ps at FF, routed and extracted
        (``make clock_report``), and 167 to 352 ps below the gates in the
-       flow's report. Still over the budget, open.
+       flow's report. Run 18 (``make signoff``, flow of e5f6729): 648.6 ps
+       and 104.5 ps of skew at SS, 440.7 ps and 100.4 ps at FF, routed and
+       extracted, and 166 to 351 ps below the gates. Moving the trunk and
+       spine to M6 and M7 brought the latest arrival at global route from
+       673.8 to 616.9 ps at SS (run 18b), not yet routed. Still over the
+       budget, open.
    * - DR-11
      - A bank's enable flop goes high at edge 1 and the gate passes edge 2,
        but the next request's select closes it for edges 3 and 4, when the
@@ -185,8 +190,10 @@ First review
        the worst routed endpoints are data paths (-73.3 ps at SS in the flow's own report). Run 13, in
        sign-off's timing after the threshold-voltage ECO: 20 storage-gate
        enables among the 279 failing endpoints at SS, the worst at -32.9
-       ps, against -66.1 ps on the worst data path. Open until sign-off
-       timing passes.
+       ps, against -66.1 ps on the worst data path. Run 18: 21 storage-gate
+       enables among the 265 failing endpoints at SS, the worst at -32.9 ps,
+       against -59.1 ps on the worst data path. Open until sign-off timing
+       passes.
    * - DR-12
      - With entries allocated at acceptance, each write holds its entry for
        N + 10 cycles, so 48 entries give 83% of the link rate at a media
@@ -221,7 +228,9 @@ First review
        routed, extracted and after the threshold-voltage ECO: -66.1 ps at SS
        in sign-off's timing, the worst path ending in the decoder's stage-1
        register ig1 and most failing endpoints in the match table's flags
-       fed from the banks' lookup stage.
+       fed from the banks' lookup stage. Run 18, the same RTL: -59.1 ps at
+       SS in sign-off's timing on the same path, 231 of the 265 failing
+       endpoints in the match table.
    * - DR-14
      - The 1,290 SRAM inputs need about 63 ps of hold each, and a scan flop's
        fast clock to output leaves each about 25 ps short. At two to six hold
@@ -246,7 +255,9 @@ First review
        cells after synthesis, 117,137 placed, 129,526 after the tree with
        9,517 balancing buffers, and 150,929 after setup repair and hold
        repair at a 15 ps margin, which added 20,390 cells; 151,409 after the
-       shift-mode hold repair. Over the plan, open.
+       shift-mode hold repair. Run 18 repeats these counts and ends at
+       151,551 cells after the slew repair on the global routes. Over the
+       plan, open.
 
 Second review
 -------------
