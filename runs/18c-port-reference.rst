@@ -1,5 +1,5 @@
-Port reference read with the parasitics (runs 18c and 18d)
-===========================================================
+Port reference read with the parasitics (runs 18c, 18d and 18e)
+================================================================
 
 Sign-off's hold misses at FF in func mode lie on input ports (run 13: 392
 of 405 endpoints, the m2s_rwd_data bits into the ingress write-data
@@ -69,3 +69,31 @@ in the repair, shift-mode repair, global-route, finish, threshold-voltage
 ECO, cell ECO and ECO report stages (``read_constraints_again`` in
 ``flow/load.tcl``). Only runs 18c and 18d have run with it; no routed run
 has it yet.
+
+Run 18e: three stages of commit 284afb9 on run 18's tree
+---------------------------------------------------------
+
+The repair, shift-mode repair and global-route stages of commit 284afb9,
+which has both the constraints read again and the trunk and spine move,
+ran by hand on run 18's ``cts.odb`` (cores 0 to 7, eight threads, beside
+run 18's sign-off run; 52, 4 and 8 minutes), and compare with run 18's own
+stages (commit e5f6729) on the same database:
+
+::
+
+   repair        run 18: setup -49.6 ps, tns -9555.1 ps; hold -40.5 ps, tns -724.3 ps; 150,929 cells
+                 run 18e: setup -46.0 ps, tns -8959.8 ps; hold -40.5 ps, tns -535.1 ps; 151,545 cells
+   repair_shift  run 18: 434 hold buffers, hold 15.0 ps; run 18e: 434 hold buffers, hold 15.0 ps
+   global_route  run 18: setup -75.2 ps, tns -8611.4 ps; hold -28.7 ps, tns -5068.3 ps;
+                         latest clk_core arrival 673.8 ps, skew 101.0 ps; 151,551 cells
+                 run 18e: setup -80.0 ps, tns -9001.9 ps; hold -19.7 ps, tns -69.4 ps;
+                         latest clk_core arrival 616.6 ps, skew 106.5 ps; 152,160 cells
+
+The hold repair of run 18e added 3,449 hold buffers. The remaining
+two-corner hold misses at global route are scan inputs (``s4_bank[3]``,
+``u_match_table.next_reg[54]``), not input ports. The worst setup path is
+run 18's, ``u_decoder.ig1[1]``, 4.8 ps worse (-80.0 ps already before the
+trunk move, at ``global_route_before``), after a setup repair that took a
+different course from run 18's; why this one path came out worse was not
+traced. The global route had no overflow before the trunk move. No detailed
+routing or sign-off has run on this database.

@@ -386,6 +386,17 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - \-
      - \-
+   * - 18e
+     - as 13
+     - repair, shift-mode repair and global route of commit 284afb9 by hand
+       on run 18's tree
+     - -80.0 (global route)
+     - -9.0
+     - -19.7 (both corners' session)
+     - 0 (before the move)
+     - \-
+     - 152,160
+     - 23,713 (global route)
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
@@ -397,8 +408,8 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 13's chain rebuilt on a new machine, no new figures), 17a-clock-tree-trials.rst
 (runs 17a to 17d), 17e-global-route-repair.rst (runs 17e and 17f),
 17-whole-make-signoff.rst (run 17), 18-make-signoff.rst (run 18),
-18a-trunk-layers.rst (runs 18a and 18b), 18c-port-reference.rst (runs 18c
-and 18d), and
+18a-trunk-layers.rst (runs 18a and 18b), 18c-port-reference.rst (runs 18c,
+18d and 18e), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, and the others were not recorded.

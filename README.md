@@ -63,6 +63,12 @@ Two flow changes came after run 18's checkout. Each has run by hand on run
   with the constraints read again met every func hold endpoint at placement
   (worst 7.1 ps, 978 more buffers), with setup WNS unchanged.
 
+Run 18e ran the repair, shift-mode repair and global-route stages of commit
+284afb9, with both changes, on run 18's tree: at global route the hold TNS
+in the two-corner session fell from -5.07 to -0.07 ns (worst -19.7 ps, on
+scan inputs) and the latest clk_core arrival from 673.8 to 616.6 ps, while
+the worst setup path, in the decoder, came out 4.8 ps worse at -80.0 ps.
+
 The cell ECO (`make eco_route`) mends the final database and routes it
 again. Runs 14a and 14b repaired slew with `repair_design` and timed hold in
 the ECO's own two-corner session; 14b kept setup at -66.3 ps and took hold
