@@ -126,3 +126,7 @@ Placement is now the longest path at 783 s and the function checks end
 before it. What is left of placement is the release flow up to scan
 stitching, mostly synthesis (489 s), the power grid (121 s) and global
 placement (67 s). The lock check passed in this run.
+
+A later run of ``.ci/run`` on commit cec04ea, from a separate checkout on
+cores 8 to 14 with an empty home and beside a flow trial on cores 0 to 7,
+passed every step in 788 s (13 min 12 s real time).
