@@ -113,7 +113,8 @@ mean arrival, so the delay has no cost there.
 Measured insertion delay
 ------------------------
 
-The last full pass, run 13, gives these figures. Each region's share, from
+The last full passes, runs 13 and 18, built the same tree, and their
+reports after global routing agree to the tenth of a picosecond. Each region's share, from
 the flow's report after global routing (late arrivals at SS with the
 constraints' derates and global-route parasitics, from the clk_core port; the
 trunk column includes the delay buffers in front of each gate, and the sink
@@ -205,8 +206,8 @@ counts include the SRAM clock pins):
 
 Over all 28,046 clk_core sinks the flow's report gives a latest arrival of
 673.8 ps and 101.0 ps of skew at this stage. On the routed and extracted
-final database the project's clock report (``make clock_report``, one corner
-in each session) gives:
+final database of run 18 the project's clock report (``make clock_report``
+in ``make signoff``, one corner in each session) gives:
 
 .. list-table::
    :header-rows: 1
@@ -216,17 +217,17 @@ in each session) gives:
      - Skew (ps)
      - Widest region (ps)
    * - SS
-     - 649.2
-     - 104.6
-     - 86.2, ingress and decode
+     - 648.6
+     - 104.5
+     - 87.3, ingress and decode
    * - TT
-     - 517.3
-     - 99.2
-     - 84.0, ingress and decode
+     - 516.8
+     - 98.0
+     - 83.1, ingress and decode
    * - FF
-     - 441.1
-     - 101.5
-     - 83.2, ingress and decode
+     - 440.7
+     - 100.4
+     - 82.4, ingress and decode
 
 against the specification's 350 ps and 80 ps, with 99.7% of the clk_core
 flops behind a regional gate (85% asked). The hclk tree has 85 sinks and is
