@@ -199,10 +199,11 @@ First review
        N + 10 cycles, so 48 entries give 83% of the link rate at a media
        latency N of 48.
      - serious
-     - Allocate at the decision, free at the edge after the completion is
+     - Allocate at the decision, free two edges after the completion is
        captured, return RwD credits from the receive queue, and state the
-       remaining overhead (N + 9 by the edge count, MT_DEPTH - 10 promised).
-     - Testbench run of 2,000 back-to-back writes with the controller latency
+       remaining overhead (N + 10 cycles by the edge count, so MT_DEPTH - 10
+       is promised).
+     - Testbench run of 2,400 back-to-back writes with the controller latency
        fixed at MT_DEPTH - 10, expecting 1.00 writes per cycle.
      - Pass: workload run, 1.00 writes a cycle at a completion latency of
        MT_DEPTH - 10, testbench, commit 1794e95.

@@ -648,6 +648,7 @@ Full rate holds while:
   counted from the edge at which the controller samples the write to the edge
   at which it presents the completion.
 
-While BI_CAP back-invalidates are pending, writes share the other MT_DEPTH -
-BI_CAP entries, so they run at (MT_DEPTH - BI_CAP) / (N + 10) a cycle or
-faster, where N is that completion latency.
+MemRd and MemInv never hold more than MT_DEPTH - 8 entries, whether held or
+waiting for a BIRsp, so while they fill their share writes still have 8
+entries and run at 8 / (N + 10) a cycle or faster, where N is that completion
+latency.

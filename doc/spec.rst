@@ -10,7 +10,9 @@ line, and issues work to four DDR5 subchannel controllers on its east edge.
 Register access is over AHB-Lite on the south edge.
 
 The design is one flat level, ``plainsong_hdm``, built in ASAP7 at 1.0 GHz with
-about 50,000 placed cells and eight SRAM macros. What can be seen at the ports
+eight SRAM macros. It places at about 117,000 cells and ends at about 152,000
+after the clock tree and the repairs, about three times the 50,000 first
+planned (see Units and size). What can be seen at the ports
 and registers is given in the interface description, and this page does not
 repeat it. Together the two documents are enough to verify the block.
 
@@ -62,55 +64,65 @@ hdm_reset_stage.
      - Module
      - Contents
      - Memory
-     - Cells
+     - Planned cells
+     - Sequential cells (run 19)
    * - Ingress
      - hdm_ingress
      - port registers, receive queues, RwD data up to the decision, credit
        counters, arbiter, replay entry
      -
      - 11,000
+     - 8,301
    * - Decoder
      - hdm_decoder
      - eight windows, HPA to DPA, and the reverse path for BISnp
      -
      - 7,000
+     - 1,289
    * - Extent map
      - hdm_extent_map
      - 1,024 entries of 32 bits, four to a word
      - one 256x128
      - 1,000
+     - 275
    * - Snoop filter
      - hdm_sf_bank (four)
      - 256 sets of four 32-bit ways per bank, compare, victim pointer,
        write-back queue, same-set bypass
      - one 256x128 each
      - 10,000
+     - 936 a bank
    * - Match table
      - hdm_match_table
      - MT_DEPTH entries and their compare logic
      -
      - 12,000
+     - 3,730
    * - Park buffer
      - hdm_park_buffer
      - MT_DEPTH entries of 576 bits, indexed like the match table
      - three 64x256
      - 2,500
+     - 589
    * - Egress
      - hdm_egress
      - subchannel request queues, mem_wd queue, read epoch counters,
        completion intake, NDR, BIConflict tracker and BISnp queues
      -
      - 8,000
+     - 7,884
    * - Control
      - hdm_ahb, hdm_regs
      - AHB-Lite slave on hclk, registers and extent-map access on clk_core
      -
      - 3,000
+     - 166
    * - Clock tree and hold
      -
      - buffers added after synthesis
      -
      - 6,000
+     - 
 
 The park buffer uses its three 64x256 macros in parallel, which gives 64 words
 of 768 bits. An entry needs 576 bits (data and mask), and 64 words cover the
@@ -137,12 +149,17 @@ regional gate before ORFS maps the design, and MT_DEPTH is set to 32, the
 bottom of its range, because the count is far above the plan at every depth.
 The netlist then has 109,554 cells (26,996 um2) and places at 113,575 cells
 (run 03), before the clock tree and hold repair. The units' storage is what
-the plan describes (about 27,000 flops, most of them in the RwD data slots,
-the subchannel and write-data queues and the match table), so the planned size
-of 50,000 cells was an underestimate by a factor of about two, and the
-corrected estimate is about 120,000 placed cells with the tree and hold
-buffers. This is above the ceiling of 100,000, which stays listed as a miss.
-The design is neither padded nor cut to meet either figure.
+the plan describes, so the planned size of 50,000 cells was an underestimate
+by a factor of about three, and the measured sizes stand in its place. At
+MT_DEPTH 32 the netlist of run 19 has 112,501 cells (16,519 um2), of which
+28,453 are sequential. The table gives them by unit, and 2,449 more belong to
+the top level itself (port registers, the release path and storage clock
+gates). Run 18 placed the same netlist at 117,137 cells, which grew to 129,526
+with the clock tree, to 150,929 after setup and hold repair and to 151,551
+after the shift-mode hold repair and the slew repair on the global routes.
+Both the placed count and the final count are above the ceiling of 100,000,
+which stays listed as a miss. The design is neither padded nor cut to meet
+either figure.
 
 Pipeline
 --------
@@ -382,7 +399,7 @@ cycle MT_DEPTH entries hold full rate while N is at most MT_DEPTH - 10, the
 figure that the interface description promises. The completion stage at
 9 + N keeps the table's compare out of the cycle in which the completion
 arrives, and the free count counts the freeing in the same edge to make up
-for it. The workload run of 2,000 back-to-back writes with the controller
+for it. The workload run of 2,400 back-to-back writes with the controller
 latency fixed at MT_DEPTH - 10 confirms it with 1.00 writes per cycle.
 
 When reads fill their share of the table, writes still have their 8 entries and
@@ -590,7 +607,8 @@ path still met setup there with 356 ps of slack, so the merge cost margin
 rather than failing a path. With a stage in each region, the wire across the
 die is on core_reset_n, which has eight loads, no logic behind them and a whole
 cycle, and each stage can sit in its region and drive a tree inside it. The
-flow's synthesis keeps all eight stages, but they have not been placed yet.
+flow's synthesis keeps all eight stages. From run 13 on each sits in its
+region, and every path from them meets setup routed (worst +9.9 ps at SS).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -723,8 +741,10 @@ at most 350 ps, and skew at most 80 ps, at every corner. The slow corner binds.
 The farthest tap, at the egress gate, is about 315 um of Manhattan wire from
 the multiplexer. At about 0.45 ps/um of repeated M6 and M7 wire that takes
 about 140 ps, inside its 150 ps segment. The 30 ps left under the target is
-margin. The trial clock tree on the first placed netlist will give the
-insertion delay and skew of each region with the gated-flop share.
+margin. The measured tree misses this budget. In run 18 the routed clk_core
+arrived at 648.6 ps at SS, with a skew of 104.5 ps, and 99.7% of the clk_core
+flops sat behind a regional gate. The clock tree document gives the arrival
+of each region and where the time goes.
 
 The enable flops sit on the spine, so their clock arrives about 130 ps (gate
 plus the tree below it) before that of the gated flops that feed them. The
@@ -740,28 +760,30 @@ Floorplan
 ---------
 
 The outline is 2:1 with the long axis east-west, sized for 53% utilization
-(cells and macros over the core). With about 8,500 um2 of cells and 11,700 um2
-of macros (five 256x128 of 16.72 x 84 um and three 64x256 of 33.25 x 46.8 um),
-the core is 20,200 / 0.53 = 38,100 um2, which is about 276 x 138 um. The
-floorplan stage recomputes this from the first synthesis' cell area and prints
-the result.
+(cells and macros over the core). The floorplan stage computes it from the
+synthesized netlist. In run 19, 16,519 um2 of cells and 11,691 um2 of macros
+(five 256x128 of 16.72 x 84 um and three 64x256 of 33.25 x 46.8 um) give a
+core of 28,210 / 0.53 = 53,226 um2, which the stage rounds to the placement
+grid as 328.32 x 164.16 um (52.3%). The plan's estimate of 8,500 um2 of cells
+had given about 276 x 138 um.
 
-The regions follow the data from west to east.
+The regions follow the data from west to east. The macro columns are placed
+from the east edge, so the width that the real cell area adds goes to the
+decoder and the match table.
 
 .. list-table::
    :header-rows: 1
 
-   * - x (um)
+   * - x from the core edge (um, run 19)
      - Region
    * - 0 to 20
      - link ports, receive queues, S2M output queues
-   * - 20 to 65
-     - decoder, with hdm_ahb and hdm_regs at the southwest near hclk
-   * - 65 to 110
-     - match table
-   * - 110 to 258
+   * - 20 to 162.3
+     - decoder, with hdm_ahb and hdm_regs at the southwest near hclk, then
+       the match table
+   * - 162.3 to 310.3
      - three macro columns and their channels
-   * - 258 to 276
+   * - 310.3 to 328.3
      - egress registers beside the mem pins
 
 As drawn, every macro has its pins on its west edge on M4, with the clock pin
@@ -780,25 +802,25 @@ over in the macro region makes three channels of 15.9 um.
      - South
      - North
    * - 1
-     - 110.0 to 143.4
+     - 162.3 to 195.7
      - PB0
      - SF0 (FS), SF1 (S)
    * - 2
-     - 159.3 to 192.8
+     - 211.6 to 245.1
      - PB1
      - SF2 (FS), SF3 (S)
    * - 3
-     - 208.7 to 242.1
+     - 261.0 to 294.4
      - PB2
      - extent map (S), east half
 
-The channels at 143.4 to 159.3 um and 192.8 to 208.7 um hold each bank's
-compare logic next to its pins, and the one at 242.1 to 258 um joins the egress
-region. Above PB2, the extent map takes the east half of the column and the
-west half is row space 16.7 um wide. The 7.2 um between the top of each column
-and the north edge holds ordinary rows. No cell row narrower than 14 um is left
-beside a macro. These positions hold at the planned core size, and the macro
-script finds the macros by query and places them from the real core.
+The channels at 195.7 to 211.6 um and 245.1 to 261.0 um hold each bank's
+compare logic next to its pins, and the one at 294.4 to 310.3 um joins the
+egress region. Above PB2, the extent map takes the east half of the column
+and the west half is row space 16.7 um wide. The 33.3 um between the top of
+each column and the north edge holds ordinary rows. No cell row narrower
+than 14 um is left beside a macro. The macro stage finds the macros by query
+and places them from the real core's east edge.
 
 Power grid
 ----------
@@ -809,11 +831,11 @@ Signals use M1 to M7, and M8 and M9 belong to the chip.
 
 The IR drop is computed with feed points only where the chip's M8 straps cross
 the block's M7 straps. The chip is taken to run one M8 strap for each rail
-every 40 um, so three or four straps of each rail cross the 138 um height. The
+every 40 um, so four straps of each rail cross the 164 um height. The
 specification's limit is 2.5% per rail, which is 17.5 mV at the typical 0.70 V
 supply, with 5 mW for each 256x128 and 3 mW for each 64x256 (34 mW of macro
 power in all) and the logic's power from the workload run. The sign-off IR
-check on the routed design will give the figure.
+check of run 18 gave 1.80% on VDD and 1.62% on VSS.
 
 Scan
 ----
@@ -829,39 +851,50 @@ invert. A simulation shifts a pattern through every chain in ``shift`` mode.
 Figures from runs
 -----------------
 
-No run has been made yet. When you need one of these figures, the table says
-which run gives it.
+The table gives each figure that the specification sets with the run that
+measured it. The testbench figures are those of the sign-off run of run 18
+(commit e5f6729).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
+     - Measured
      - Run
    * - M2S messages per cycle
      - at least 1.0
-     - testbench workload run
+     - 1.000
+     - testbench workload run, run 18
    * - write bytes per cycle
      - at least 64
-     - testbench workload run
+     - 64.0
+     - testbench workload run, run 18
    * - read latency
      - at most 7 cycles
-     - testbench workload run
+     - 7
+     - testbench workload run, run 18
    * - writes per cycle at latency MT_DEPTH - 10
      - 1.00
-     - 2,000 back-to-back writes
+     - 1.00
+     - testbench workload run (2,400 back-to-back writes)
    * - evicting read rate at R of 200
      - at most 0.08, writes progress
-     - sustained run over more lines than the filter holds
+     - 0.073 reads and 0.406 writes per cycle
+     - testbench evict_rate run, run 18
    * - placed cells, and so MT_DEPTH
-     - about 50,000
-     - first synthesis and trial placement
+     - about 50,000 planned, at most 100,000
+     - 117,137 placed, 151,551 at the end, MT_DEPTH 32
+     - run 18
    * - insertion delay, skew, gated share
      - 350 ps, 80 ps, 85%
-     - trial clock tree, then the final run
+     - 648.6 ps, 104.5 ps, 99.7% at SS
+     - run 18, routed
    * - IR drop per rail
      - 2.5%
-     - sign-off on the routed design
+     - 1.80% on VDD, 1.62% on VSS
+     - run 18, sign-off
    * - chains shifted
      - 16, balanced within one
-     - scan shift simulation
+     - 16 chains of 1,756 or 1,757 flops, shifted in the routed netlist
+     - run 18, scan shift simulation

@@ -140,7 +140,7 @@ var
   latest_version : array [line_t] of version_t;
   budget : budget_t;
 
--- Queue helpers
+-- Queue procedures
 
 procedure link_push(var fifo : link_fifo_t; message : message_t);
 begin
@@ -197,7 +197,7 @@ begin
   return s2m_response.count = S2M_DEPTH;
 end;
 
--- Match table helpers
+-- Match table procedures
 
 procedure held_push(line : line_t; entry : held_t);
 begin

@@ -176,7 +176,7 @@ var
   budget : 0..REQUESTS;
   finished : boolean;
 
--- Queue helpers
+-- Queue procedures
 
 procedure queue_push(var queue : queue_t; message : message_t);
 begin

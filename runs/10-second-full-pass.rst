@@ -118,8 +118,8 @@ Sign-off
 The whole ``signoff run --record -j 8`` ran on cores 0 to 7 in 99 minutes,
 from a checkout of commit aad5b8b (the RTL of 81dd47c, the testbench of
 93eded9) with copies of the synthesized netlist, the final database and the
-GDS. The lock check had no locked copy to compare with in that checkout and
-reported N/A; it passes in the project's own checkout. The figures went to
+GDS. The lock check reported N/A in that separate checkout and passes in the
+project's own checkout. The figures went to
 ``runs/signoff.csv``. The verdict:
 
 ::

@@ -70,7 +70,7 @@ Sign-off
   and TT and 57 at FF, up to 392 ps.
 - clocks: clock-pin slew at TT up to 69.1 ps against 60, on 16 of 28,123
   pins (the worst ``u_park_buffer.sram_wdata[511]``), in both modes.
-- lock is N/A because the run's checkout has no locked copy beside it; a
+- lock is N/A in the run's separate checkout; a
   ``signoff run --only lock`` from the project's own checkout passed
   (2 of 2 items). record wrote 18 figures to ``runs/signoff.csv``.
 

@@ -35,7 +35,7 @@ sessions and both audits at once.
 
 The early sign-off and the floorplan check gave the same result on the
 database of run 11, with both repairs, and on the two CI databases. Apart from
-the lock check, which had no lock folder to compare in the CI worktree, every
+the lock check, which is N/A in a separate CI worktree, every
 item and figure was equal:
 
 .. list-table::

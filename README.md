@@ -166,7 +166,7 @@ with apt-get when it is missing.
 |---|---|
 | `make ci` | the test command (see Continuous integration): testbench, coverage and mutants through `signoff`, the four-state and unit simulations, the flow to detailed placement without its repairs, `signoff --early` on that database, and the floorplan and scan check with its fault case |
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
-| `make model` | the Murphi models of the ordering rules (outside CI, about 16 minutes) |
+| `make model` | the Murphi models of the ordering rules (outside CI, about 12 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan, placement and a slow-corner timing report, in `build/flow` |
 | `make cts`, `make global_route`, `make route`, `make gds` | the clock trunk and tree, setup and hold repair in both modes, global routing with a slew repair on the global routes, detailed routing, filler, the threshold-voltage ECO that writes `build/route/final.odb`, and the GDS (`flow/route.mk`) |
 | `make eco_route` | the cell ECO on the final database, outside the signed-off chain: one-corner timing lists of each mode and corner, hand-made splits of slow test-enable and clock nets, clock edits for setup, hold cells, routing again (`build/route/eco_route.odb`), then extraction and reports in a session of their own, and `eco_route.gds` |
