@@ -88,5 +88,7 @@ The project's scripts:
    FAIL FF insertion: 440.7 ps; FAIL FF skew: 100.4 ps
    PASS SLVT share 11.2%, limit 35%
 
-The layout picture (``18-make-signoff.png``) shows the cell density of the
-final database, from ``flow/layout_image.py``.
+The layout picture shows the cell density of the final database, from
+``flow/layout_image.py``.
+
+.. image:: 18-make-signoff.png

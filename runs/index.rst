@@ -306,6 +306,28 @@ the others. A dash means the stage that gives the figure was not reached.
      - 0 (router)
      - 153,305
      - 23,757
+   * - 16
+     - as 13, flow of 7263715
+     - GDS, rebuilt from a clean checkout on a new machine (run 13's figures
+       at every stage)
+     - -66.1 (routed, extracted)
+     - -6.6
+     - -21.0
+     - 0
+     - 0 (router)
+     - 151,409
+     - 23,632
+   * - 17
+     - as 13, flow of 2217ee3
+     - ``make signoff`` from a clean checkout, stopped in detailed routing
+       (the machine was too slow for one session)
+     - -75.2 (global route)
+     - -9.1
+     - -28.7 (both corners' session)
+     - 0
+     - \-
+     - 151,409
+     - 23,632
    * - 17a to 17d
      - as 13
      - clock tree stage alone on run 17's placement, trials of the tree below
@@ -412,4 +434,4 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 18d and 18e), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
-09c, 09d and 11 is after synthesis, and the others were not recorded.
+09c, 09d and 11 is after synthesis, not at global placement.
