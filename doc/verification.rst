@@ -1,0 +1,153 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``tb/plainsong_hdm_tb.sv``. Host, link, AHB master and the four subchannel
+controllers are models in ``tb/``, and a reference model
+(``tb/hdm_reference_model.sv``) predicts every NDR, S2M and subchannel message
+and every register read from the interface description. Where the interface
+leaves an order free, the model accepts each allowed order. The testbench was
+written from the interface description and the specification, not from the
+RTL.
+
+You run it through the sign-off command:
+
+::
+
+   make bench       # signoff run --only lock,design,bench
+   make function    # adds the mutants
+
+Testbench runs
+--------------
+
+``design.json`` lists twelve runs, each chosen by ``+test=NAME``. Every run
+starts with both resets, checks every message against the reference model,
+ends with all credits returned and nothing outstanding, and prints BENCH PASS
+or BENCH FAIL. A watchdog ends a run that hangs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+     - Review findings
+   * - workload
+     - sustained mixed traffic at one M2S message a cycle, then 2,400
+       back-to-back writes with the completion latency at MT_DEPTH - 10.
+       Prints the throughput and latency figures and gives the activity for
+       power.
+     - DR-12
+   * - basic
+     - reads, writes and partial writes on every subchannel and bank, MemInv,
+       opcodes taken as MemRd and MemWr, mixed windows, decode misses and
+       their log
+     - DR-11
+   * - interleave
+     - 1 to 16 ways (3, 6 and 12 among them) at every granule from 256 B to
+       16 KB, the extent map, the reverse path, disabled and overlapping
+       windows
+     -
+   * - filter
+     - hits, misses, clean and dirty victims, the victim pointer, BI_CAP,
+       malformed BIRsp
+     - DR-1
+   * - conflict
+     - BIConflict in both arrival orders, delayed read completions, the
+       tracker full, BIConflict behind a write in flight
+     - DR-2, DR-3
+   * - ordering
+     - one line at gaps of 0 to 3 cycles, requests behind an eviction, held
+       chains over many table entries, replays from every entry
+     - DR-6
+   * - backpressure
+     - S2M credits at zero, ready held low, stalled subchannels, a full
+       write-data queue, a full table, the link stopped with messages in
+       flight
+     - DR-4, DR-9
+   * - completions
+     - duplicate, stray and late completions, completions after a tag is
+       reused, read completions with no read in flight
+     - DR-8
+   * - evict_rate
+     - evicting reads over more lines than the filter holds, with the host's
+       BIRsp 200 cycles late. Prints the read and write rates.
+     - DR-5
+   * - core_reset
+     - core reset in mid-traffic, AHB accesses during and right after it, a
+       reset at each point of a register write, stray completions in the first
+       cycles after the clear
+     - DR-7, DR-8
+   * - hclk_reset
+     - hclk reset alone in mid-traffic, during an extent-map access and while
+       idle, with an access right after
+     -
+   * - registers
+     - identity and reset values, windows, extent-map stepping, BI_CAP,
+       ERROR responses, bursts and protection, counters, access during traffic
+     -
+
+Mutants and coverage
+--------------------
+
+The sign-off command draws mutants of the RTL and runs the testbench on each.
+Seven survivors are reasoned, not proved, to change nothing that the
+interface defines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the ports cannot show it
+   * - 10
+     - egress reset stage clocked on the falling edge
+     - That region's reset asserts and releases one cycle ahead of the
+       others, and no message or completion reaches the egress region in the
+       cycles around either edge, because the filter clear after a reset lasts
+       hundreds of cycles.
+   * - 9
+     - match-table gate enable held on
+     - It only adds clock edges.
+   * - 101
+     - match table's stage-4 line flag reset to 1
+     - The flag is used only together with the stage-3 flag, which is 0
+       through reset, and the first edge after reset reloads it with 0.
+   * - 14
+     - bank 2's SRAM enable held on
+     - It only adds idle reads, and rewrites set 0 with the zeros of the clear.
+   * - 22
+     - an entry held again without its pending flag
+     - It needs a held read whose flag is clear on a line with a pending
+       back-invalidate, and every back-invalidate created while a read is held
+       or replaying sets that flag through the victim's held entries.
+   * - 92
+     - AHB word register loaded in every idle cycle
+     - The register still holds the access's own address once the request
+       leaves idle.
+   * - 93
+     - ingress NDR reservation flags left out of reset
+     - They shift in zeros, and no message is picked before the clear ends,
+       so they are empty when traffic starts.
+
+Other simulations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it checks
+   * - ``make four_state``
+     - Icarus, four-state. No control output is unknown after reset.
+   * - ``make unit``
+     - the decoder, the register block and the SRAM wrappers with their
+       models, each alone, and the clock gate, clock multiplexer,
+       synchronizer and reset wrappers with the kit's cell models
+   * - ``make scan_shift``
+     - a pattern shifted through all 16 chains of the routed netlist in
+       ``shift`` mode
+   * - ``make scan_shift_broken``
+     - the same with one chain broken, which must fail
+   * - ``make model``
+     - the Murphi models of the ordering rules (see the model-checking
+       document)
