@@ -130,3 +130,12 @@ placement (67 s). The lock check passed in this run.
 A later run of ``.ci/run`` on commit cec04ea, from a separate checkout on
 cores 8 to 14 with an empty home and beside a flow trial on cores 0 to 7,
 passed every step in 788 s (13 min 12 s real time).
+
+A run of ``.ci/run`` on commit 71298d5, which also installs Icarus Verilog
+and Verilator with apt-get, passed every step in 922 s (15 min 27 s real
+time). It ran from a separate checkout with an empty environment on four
+cores (8 to 11), beside the repair stage of run 19 on cores 0 to 7 and a
+testbench run on cores 12 to 14. Placement took 607 s, the early sign-off
+216 s after it, and the function checks 922 s (bench 350 s, coverage 366 s
+and mutants 920 s on three jobs), so on four cores the function checks are
+the longest path.
