@@ -23,11 +23,13 @@ package hdm_link_model_pkg;
     bit [31:0] birsp_queue[$];
     int birsp_due[$];
     bit one_per_cycle;
+    bit keep_conflict_credit;
     bit stopped;
     int next_order;
 
     function new();
       one_per_cycle = 1;
+      keep_conflict_credit = 0;
       stopped = 0;
       next_order = 0;
       reset();
@@ -78,13 +80,20 @@ package hdm_link_model_pkg;
       birsp_returned += birsp;
     endfunction
 
+    // Req credits that the head of the Req queue needs
+    function int req_credits_needed();
+      if (!keep_conflict_credit) return 1;
+      if (req_queue[0].kind() == KIND_MEMRD || req_queue[0].kind() == KIND_MEMINV) return 2;
+      return 1;
+    endfunction
+
     // Messages to drive now, for the block to sample at the next edge
     function void pick(int now, output hdm_message req, output hdm_message rwd, output bit birsp_valid, output bit [31:0] birsp);
       bit req_ready;
       bit rwd_ready;
       req = null;
       rwd = null;
-      req_ready = !stopped && req_credits > 0 && req_queue.size() > 0 && req_queue[0].not_before <= now + 1;
+      req_ready = !stopped && req_queue.size() > 0 && req_credits >= req_credits_needed() && req_queue[0].not_before <= now + 1;
       rwd_ready = !stopped && rwd_credits > 0 && rwd_queue.size() > 0 && rwd_queue[0].not_before <= now + 1;
       if (one_per_cycle && req_ready && rwd_ready) begin
         if (req_queue[0].order < rwd_queue[0].order) rwd_ready = 0;

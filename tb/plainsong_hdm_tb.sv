@@ -195,6 +195,8 @@ module plainsong_hdm_tb;
 
   int ndr_credits;
   int bisnp_credits;
+  int req_credit_cycles[$];
+  int rwd_credit_cycles[$];
   int ndr_grants[$];
   int bisnp_grants[$];
   bit s2m_withhold;
@@ -297,6 +299,8 @@ module plainsong_hdm_tb;
     if (s2m_bisnp_crd) bisnp_credits++;
 
     link.credit(m2s_req_crd, m2s_rwd_crd, m2s_birsp_crd);
+    if (m2s_req_crd && req_credit_cycles.size() < 2) req_credit_cycles.push_back(cycle);
+    if (m2s_rwd_crd && rwd_credit_cycles.size() < 1) rwd_credit_cycles.push_back(cycle);
     if (link.req_returned > REQ_CREDITS + link.req_sent) fail("more M2S Req credits returned than granted");
     if (link.rwd_returned > RWD_CREDITS + link.rwd_sent) fail("more M2S RwD credits returned than granted");
     if (link.birsp_returned > BIRSP_CREDITS + link.birsp_sent) fail("more M2S BIRsp credits returned than granted");
@@ -424,6 +428,8 @@ module plainsong_hdm_tb;
     s2m_bisnp_crd = 0;
     ndr_credits = 0;
     bisnp_credits = 0;
+    req_credit_cycles.delete();
+    rwd_credit_cycles.delete();
     ndr_grants.delete();
     bisnp_grants.delete();
     s2m_withhold = 0;
@@ -493,6 +499,19 @@ module plainsong_hdm_tb;
     int cycles;
     ahb_access(1, address, value, 2, read_data, result, cycles);
     if (result != AHB_OKAY) fail($sformatf("write of %h to %h ended with result %0d", value, address, result));
+    else model.register_write(address, value);
+  endtask
+
+  // Retry a write that meets the ERROR responses just after a core reset
+  task automatic reg_write_after_reset(bit [11:0] address, bit [31:0] value);
+    bit [31:0] read_data;
+    int result;
+    int cycles;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ahb_access(1, address, value, 2, read_data, result, cycles);
+      if (result != AHB_ERROR) break;
+    end
+    if (result != AHB_OKAY) fail($sformatf("write of %h to %h after the core reset ended with result %0d", value, address, result));
     else model.register_write(address, value);
   endtask
 
@@ -2092,6 +2111,86 @@ module plainsong_hdm_tb;
     check_idle_status(step);
 
     completions_after_clear();
+    messages_on_first_credits();
+  endtask
+
+  // The link sends on a credit in the cycle after its pulse. A MemRd waits for
+  // the second Req credit, because the link keeps its last one for a BIConflict.
+  task automatic messages_on_first_credits();
+    hdm_message write;
+    hdm_message read;
+    int release_cycle;
+    int programmed_cycle;
+    int read_due;
+
+    begin_step("MemWr and MemRd on the first credits after a core reset in mid-traffic");
+    program_default_windows();
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 60;
+    host.birsp_delay = 100;
+    reset_traffic(400, 70, "traffic cut by the core reset");
+    ticks(150);
+    core_reset(40);
+    release_cycle = cycle;
+
+    // Program window 0 during the clear. Its DPA base is already 0 after the reset.
+    reg_write_after_reset(REG_WINDOW + 4, 32'(WINDOW0_BASE >> 28));
+    reg_write_after_reset(REG_WINDOW + 8, 32'(64'h1_0000_0000 >> 28));
+    reg_write_after_reset(REG_WINDOW, window_control(0, 0, 0, 0));
+    programmed_cycle = cycle;
+    $display("window 0 programmed %0d cycles after the release", programmed_cycle - release_cycle);
+    if (req_credit_cycles.size() > 0 || rwd_credit_cycles.size() > 0) begin
+      fail("window 0 was programmed only after the first credit");
+      abort_run();
+    end
+
+    // Queue both messages before the first credit arrives
+    link.keep_conflict_credit = 1;
+    write = write_message(hpa0(1, 2, 90, 3), 0, 0, 0, "MemWr on the first RwD credit");
+    send(write);
+    read = read_message(hpa0(2, 1, 90, 3), 2, 0, "MemRd on the second Req credit");
+    send(read);
+    read_latency_exact = 1;
+
+    // Grant the S2M credits once the block returns its own
+    while (rwd_credit_cycles.size() == 0 || req_credit_cycles.size() < 2) begin
+      @(posedge clk_core);
+      if (cycle - release_cycle > 320) begin
+        fail($sformatf("%0d Req and %0d RwD credits within 320 cycles of the release", req_credit_cycles.size(), rwd_credit_cycles.size()));
+        abort_run();
+      end
+    end
+    for (int i = 0; i < S2M_CREDITS; i++) begin
+      ndr_grants.push_back(cycle + 1 + i);
+      bisnp_grants.push_back(cycle + 1 + i);
+    end
+    wait_sent(write);
+    wait_sent(read);
+    $display("first RwD credit at edge %0d, MemWr sampled at edge %0d", rwd_credit_cycles[0] - release_cycle, write.arrival - release_cycle);
+    $display("Req credits at edges %0d and %0d, MemRd sampled at edge %0d", req_credit_cycles[0] - release_cycle,
+      req_credit_cycles[1] - release_cycle, read.arrival - release_cycle);
+    if (rwd_credit_cycles[0] - release_cycle > 261 || req_credit_cycles[0] - release_cycle > 261)
+      fail($sformatf("first Req and RwD credits seen at edges %0d and %0d after the release, the clear takes at most 260",
+        req_credit_cycles[0] - release_cycle, rwd_credit_cycles[0] - release_cycle));
+    if (write.arrival - programmed_cycle < 10) fail("MemWr sent before the window 0 write took effect");
+
+    // Confirm that both messages went on the first usable credits
+    read_due = req_credit_cycles[1] + 1;
+    if (read_due == write.arrival) read_due++;
+    if (write.arrival != rwd_credit_cycles[0] + 1) fail($sformatf("MemWr sampled at cycle %0d, not on the first RwD credit", write.arrival));
+    if (read.arrival != read_due) fail($sformatf("MemRd sampled at cycle %0d, not on the second Req credit", read.arrival));
+
+    wait_issued(read);
+    read_latency_exact = 0;
+    wait_ndr(write, step);
+    link.keep_conflict_credit = 0;
+    for (int n = 0; n < 4; n++) subchannel[n].write_latency = 30;
+    host.birsp_delay = 20;
+    wait_quiet(step);
+    ticks(30);
+    if (!link.full_credits())
+      fail($sformatf("credits after the first messages Req %0d RwD %0d BIRsp %0d", link.req_credits, link.rwd_credits, link.birsp_credits));
+    reg_check(REG_STRAY_CPL_COUNT, "nothing from before this reset is answered");
+    check_idle_status(step);
   endtask
 
   // A completion may arrive before any message or register access has
