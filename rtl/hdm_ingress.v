@@ -874,7 +874,10 @@ module hdm_ingress #(
 
     assign pipeline_busy = waiting || (stage_valid != 5'd0);
 
+    // A credit pulse also counts, because the link may send at the edge
+    // after the pulse, before the count above has risen.
     assign busy = (link_req_credits != 4'd0) || (link_rwd_credits != 4'd0) || (link_birsp_credits != 3'd0)
+        || m2s_req_crd || m2s_rwd_crd || m2s_birsp_crd
         || req_port_valid || rwd_port_valid || birsp_port_valid || birsp_valid
         || (req_slot_used != 8'd0) || (rwd_occupied != 4'd0)
         || replay_valid || replay_push || bubble_request || s1_bubble || s1_park_read
