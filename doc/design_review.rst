@@ -136,7 +136,13 @@ First review
        the clear to the first message or extent-map access, so
        memN_cpl_ready waited for traffic. It now opens on STATUS.ready as
        well. Pass: core_reset run, which takes a stray completion on every
-       subchannel in the first cycles after the clear.
+       subchannel in the first cycles after the clear. The ingress gate
+       followed the link's credit count, which rises one edge after a credit
+       pulse, so a MemWr sent at the first possible edge after a core reset
+       met a closed gate and was lost (core_reset run, failing on 8044ac8).
+       The gate now also opens on the credit pulses (commit 24d4f5a). Pass:
+       core_reset run, which sends a MemWr and a MemRd on the first credits
+       after the clear.
    * - DR-10
      - At the slow corner the insertion delay comes to 375 ps, 394 ps with
        OCV (multiplexer 50, 390 um of wire 175, gate 45, three levels below a

@@ -75,8 +75,9 @@ or BENCH FAIL. A watchdog ends a run that hangs.
    * - core_reset
      - core reset in mid-traffic, AHB accesses during and right after it, a
        reset at each point of a register write, stray completions in the first
-       cycles after the clear
-     - DR-7, DR-8
+       cycles after the clear, and a MemWr and a MemRd sent on the first
+       credits after it
+     - DR-7, DR-8, DR-9
    * - hclk_reset
      - hclk reset alone in mid-traffic, during an extent-map access and while
        idle, with an access right after

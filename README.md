@@ -58,9 +58,13 @@ It is outside the signed-off chain. Its best trial, run 15
 -6.4 ps in sign-off's timing, but raised test-enable slew to 668 ps and
 clk_core skew to 197 ps, so it was not adopted.
 
-The RTL was frozen at commit 922e7c0 (placed setup at SS -41.9 ps), and two
-RTL changes with a failing test or report behind them came after it
-(commit 8044ac8, `runs/13-fourth-full-pass.rst`). Seven mutants survive the
+The RTL was frozen at commit 922e7c0 (placed setup at SS -41.9 ps), and
+three RTL changes with a failing test or report behind them came after it.
+Two are in commit 8044ac8 (`runs/13-fourth-full-pass.rst`). The third, in
+commit 24d4f5a, opens the ingress gate on the M2S credit pulses, because a
+new step of the core_reset run showed a MemWr lost when the link sent it at
+the first possible edge after a core reset. Run 18 has the RTL of 8044ac8,
+so it is the first of these that no whole run has yet taken to GDS. Seven mutants survive the
 testbench, and each is reasoned, not proved, to change nothing that the
 interface defines (`doc/verification.rst`).
 
