@@ -87,6 +87,10 @@ or BENCH FAIL. A watchdog ends a run that hangs.
        ERROR responses, bursts and protection, counters, access during traffic
      -
 
+The twelve runs took 7.1 s of simulation together on commit 4812caa, by
+Verilator's wall time in each run's log, against 40 s allowed. Compilation
+takes most of the two minutes of the bench check.
+
 Mutants and coverage
 --------------------
 
@@ -152,3 +156,16 @@ Other simulations
    * - ``make model``
      - the Murphi models of the ordering rules (see the model-checking
        document)
+
+Open points
+-----------
+
+- The testbench's link sends a MemRd or MemInv on its last Req credit,
+  although the interface description says that the link keeps that credit
+  for a BIConflict. Only the step for the first credits after a core reset
+  keeps the rule. Every run passes this way, and the runs have not been
+  repeated with the rule kept throughout.
+- The interface description does not state the outcome for a MemRd or MemInv
+  sampled at the edge of, or the edge after, the BIRsp that ends its line's
+  back-invalidate, nor the effect of a CONTROL.BI_CAP write while
+  back-invalidates are pending.
