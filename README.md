@@ -64,7 +64,7 @@ Two are in commit 8044ac8 (`runs/13-fourth-full-pass.rst`). The third, in
 commit 24d4f5a, opens the ingress gate on the M2S credit pulses, because a
 new step of the core_reset run showed a MemWr lost when the link sent it at
 the first possible edge after a core reset. Run 18 has the RTL of 8044ac8,
-so it is the first of these that no whole run has yet taken to GDS. Seven mutants survive the
+without the third change. Seven mutants survive the
 testbench, and each is reasoned, not proved, to change nothing that the
 interface defines (`doc/verification.rst`).
 
