@@ -37,7 +37,7 @@ First review
      - Murphi message model with a host that writes back before it answers.
        Testbench run with 48 modified victims back to back.
      - Pass: Murphi messages-dr1 deadlocks without the fix and messages-fixed
-       passes. Pass: filter run, testbench, commit 1794e95.
+       passes. Pass: filter run, testbench, commit 24d4f5a.
    * - DR-2
      - The host has MemRd X outstanding when BISnpInv X arrives, so it sends
        BIConflict X. An ack that waits for the held MemRd X waits for a BIRsp
@@ -48,7 +48,7 @@ First review
      - Murphi message model in both arrival orders. One directed testbench
        case for each order.
      - Pass: Murphi messages-dr2 deadlocks without the fix. Pass: conflict run
-       (both orders), testbench, commit 1794e95.
+       (both orders), testbench, commit 24d4f5a.
    * - DR-3
      - MemRd X is issued, X is then evicted, and BIConflict X arrives about 20
        cycles before the read completes. With no record of reads in flight
@@ -61,7 +61,7 @@ First review
      - Directed testbench case with a read completion delayed past the
        BIConflict at full read rate. Murphi pipeline model.
      - Pass: Murphi messages-dr3 fails without the fix. Pass: conflict run,
-       testbench, commit 1794e95.
+       testbench, commit 24d4f5a.
    * - DR-4
      - Over the four-cycle credit loop, credited messages keep arriving while
        a replay takes stage 1 or the table is full, with only the port
@@ -75,7 +75,7 @@ First review
        testbench run with the table full and replays in progress, in which
        the scoreboard checks that no message is lost.
      - Pass: Murphi pipeline-dr4-storage and pipeline-dr4-pass fail without
-       the fix. Pass: backpressure run, testbench, commit 1794e95.
+       the fix. Pass: backpressure run, testbench, commit 24d4f5a.
    * - DR-5
      - Once the filter is full (4,096 lines, about 4 us at one read a cycle),
        every allocating read evicts and holds an entry for the BISnp round
@@ -87,8 +87,8 @@ First review
        200. Eight entries are kept for RwD alone.
      - Sustained testbench run over more lines than the filter holds, with
        the host's BIRsp delay at 200 cycles, recording read and write rates.
-     - Pass: evict_rate run, 0.075 evicting reads and 0.403 writes a cycle at
-       a 200-cycle BIRsp delay, testbench, commit 1794e95.
+     - Pass: evict_rate run, 0.073 evicting reads and 0.406 writes a cycle at
+       a 200-cycle BIRsp delay, testbench, commit 24d4f5a.
    * - DR-6
      - The table compares at edge 3 but allocates at edge 5, so a read one
        cycle behind a write to the same line finds no entry and is issued
@@ -97,7 +97,7 @@ First review
      - The compare also covers the requests in stages 4 and 5.
      - Testbench sequences of write then read, read then write, and write
        then write to one line, 0 to 3 cycles apart.
-     - Pass: ordering run, testbench, commit 1794e95.
+     - Pass: ordering run, testbench, commit 24d4f5a.
    * - DR-7
      - With rst_core_n low the core never acknowledges, so hreadyout stays low
        for the whole reset. A reset between the core's register write and
@@ -110,7 +110,7 @@ First review
        cycles). The reset assertion moved across the handshake in 1 ns steps
        (each write done once or not at all). An access in the first cycle
        after each reset ends.
-     - Pass: core_reset run, testbench, commit 1794e95.
+     - Pass: core_reset run, testbench, commit 24d4f5a.
    * - DR-8
      - A duplicate completion for tag 5 on subchannel 1 arrives after tag 5
        was reused on subchannel 3. That write is completed early, and a read
@@ -121,7 +121,7 @@ First review
        CXL.mem state and the controllers' queues.
      - Directed testbench cases with duplicate, stray and late completions,
        and a core reset in mid-traffic.
-     - Pass: completions and core_reset runs, testbench, commit 1794e95.
+     - Pass: completions and core_reset runs, testbench, commit 24d4f5a.
    * - DR-9
      - With the link's credits at zero, a gate that follows only new arrivals
        closes on a message in stages 1 and 2, or on a register access, and
@@ -131,7 +131,7 @@ First review
        cycle, queued work and its reset stage.
      - Testbench runs that stop the link with messages in flight and make
        register accesses while the link is idle. Gated-flop share report.
-     - Pass: backpressure run, testbench, commit 1794e95. The gated-flop share
+     - Pass: backpressure run, testbench, commit 24d4f5a. The gated-flop share
        is 99.8% (run 02). The egress gate also stayed closed from the end of
        the clear to the first message or extent-map access, so
        memN_cpl_ready waited for traffic. It now opens on STATUS.ready as
@@ -183,7 +183,7 @@ First review
        write-back queue and the reset stage.
      - Testbench runs of single reads to each bank followed by hits on the
        same line. Clock-gating check at the slow corner.
-     - Pass in simulation: basic run, testbench, commit 1794e95. Fail at the
+     - Pass in simulation: basic run, testbench, commit 24d4f5a. Fail at the
        slow corner on the routed run 07: the worst setup endpoint of all is a
        storage gate's enable (-979 ps, from the match table), because the
        flops that compute the enables are clocked several hundred
@@ -212,7 +212,7 @@ First review
      - Testbench run of 2,400 back-to-back writes with the controller latency
        fixed at MT_DEPTH - 10, expecting 1.00 writes per cycle.
      - Pass: workload run, 1.00 writes a cycle at a completion latency of
-       MT_DEPTH - 10, testbench, commit 1794e95.
+       MT_DEPTH - 10, testbench, commit 24d4f5a.
    * - DR-13
      - Stage 2 carried both the division by three and a wire across the die,
        about 1,165 ps at the slow corner (90 + 120 + 540 + 60 + 180 + 110 +
@@ -292,7 +292,7 @@ Second review
        BI_CAP back-invalidates pending to modified lines, a host that writes
        back before it answers, and reads at full rate.
      - Pass: Murphi pipeline-u1 deadlocks without the fix. Pass: backpressure
-       run, testbench, commit 1794e95.
+       run, testbench, commit 24d4f5a.
    * - R2-2
      - Epoch 0 of a subchannel still holds read A when a first BIConflict
        switches it to epoch 1. A second BIConflict switches back to epoch 0
@@ -304,7 +304,7 @@ Second review
      - Directed testbench case with two BIConflicts on one subchannel while a
        read of the first epoch is delayed. Murphi pipeline model.
      - Pass: Murphi messages-u9 fails without the fix. Pass: conflict run (two
-       BIConflicts on one subchannel), testbench, commit 1794e95.
+       BIConflicts on one subchannel), testbench, commit 24d4f5a.
    * - R2-3
      - A request to victim line V one or two cycles behind the request whose
        decision evicts V has already passed its table compare. It misses the
@@ -317,7 +317,7 @@ Second review
        behind the evicting request. Murphi pipeline model.
      - Pass: Murphi pipeline-u6 fails without the fix. Pass: ordering run
        (requests one and two cycles behind an eviction), testbench, commit
-       1794e95.
+       24d4f5a.
    * - R2-4
      - The snoop-filter SRAMs are never invalidated after reset. Random or
        stale valid ways are evicted as if the host held them, their BISnps
@@ -330,7 +330,7 @@ Second review
      - Gate-level runs of the testbench from random and all-ones memory
        contents. Testbench check that the first credit comes with
        STATUS.ready and within 260 cycles of the release.
-     - Pass in simulation: core_reset run, testbench, commit 1794e95.
+     - Pass in simulation: core_reset run, testbench, commit 24d4f5a.
        Gate-level runs from random memory contents not run yet.
    * - R2-5
      - A MemRd X held behind a write in flight also waits for the BIRsp of X.
@@ -343,7 +343,7 @@ Second review
      - Murphi message model. Directed testbench case of the same sequence.
      - Pass: Murphi messages-u10 and pipeline-u10 deadlock without the fix.
        Pass: ordering run (held write and held read behind a pending
-       back-invalidate), testbench, commit 1794e95.
+       back-invalidate), testbench, commit 24d4f5a.
    * - R2-6
      - The reset synchronizer that brings the core reset state into hclk
        asserts asynchronously, and the AHB slave uses its output as data, so
@@ -355,7 +355,8 @@ Second review
        cases of DR-7.
      - Built: the core reset state passes hdm_reset_sync and then hdm_sync in
        hdm_ahb. Pass: hclk_reset and core_reset runs, testbench, commit
-       1794e95. The crossing check has not been run.
+       24d4f5a. The sign-off crossing check passed on the final netlists of
+       runs 13 and 18.
 
 Found while writing the specification
 -------------------------------------
@@ -385,4 +386,4 @@ Found while writing the specification
        BIConflict sent on the reserved credit.
      - Pass: Murphi pipeline-open-credit deadlocks without the reserve and
        pipeline-open-credit-kept passes. Pass: backpressure run, testbench,
-       commit 1794e95.
+       commit 24d4f5a.
