@@ -139,3 +139,10 @@ testbench run on cores 12 to 14. Placement took 607 s, the early sign-off
 216 s after it, and the function checks 922 s (bench 350 s, coverage 366 s
 and mutants 920 s on three jobs), so on four cores the function checks are
 the longest path.
+
+After the ingress gate fix, ``.ci/run`` on commit d9cf032 passed every step
+in 695 s (11 min 35 s real time) on seven cores (8 to 14), beside run 19's
+synthesis and placement on cores 0 to 7: placement 548 s, the early
+sign-off 145 s after it, and the function checks 477 s (bench 141 s,
+coverage 248 s, mutants 476 s). The mutants gave the same result as before
+the fix, 26 of 30 and 17 of 20 caught, with the same seven survivors.
