@@ -151,10 +151,10 @@ The netlist then has 109,554 cells (26,996 um2) and places at 113,575 cells
 (run 03), before the clock tree and hold repair. The units' storage is what
 the plan describes, so the planned size of 50,000 cells was an underestimate
 by a factor of about three, and the measured sizes stand in its place. At
-MT_DEPTH 32 the netlist of run 19 has 112,501 cells (16,519 um2), of which
+MT_DEPTH 32 the netlist of run 19 has 112,648 cells (16,547 um2), of which
 28,453 are sequential. The table gives them by unit, and 2,449 more belong to
 the top level itself (port registers, the release path and storage clock
-gates). Run 18 placed the same netlist at 117,137 cells, which grew to 129,526
+gates). Run 18 placed its netlist of 112,501 cells at 117,137, which grew to 129,526
 with the clock tree, to 150,929 after setup and hold repair and to 151,551
 after the shift-mode hold repair and the slew repair on the global routes.
 Both the placed count and the final count are above the ceiling of 100,000,
@@ -761,10 +761,10 @@ Floorplan
 
 The outline is 2:1 with the long axis east-west, sized for 53% utilization
 (cells and macros over the core). The floorplan stage computes it from the
-synthesized netlist. In run 19, 16,519 um2 of cells and 11,691 um2 of macros
+synthesized netlist. In run 19, 16,547 um2 of cells and 11,691 um2 of macros
 (five 256x128 of 16.72 x 84 um and three 64x256 of 33.25 x 46.8 um) give a
-core of 28,210 / 0.53 = 53,226 um2, which the stage rounds to the placement
-grid as 328.32 x 164.16 um (52.3%). The plan's estimate of 8,500 um2 of cells
+core of 28,238 / 0.53 = 53,278 um2, which the stage rounds to the placement
+grid as 328.32 x 164.16 um (52.4%). The plan's estimate of 8,500 um2 of cells
 had given about 276 x 138 um.
 
 The regions follow the data from west to east. The macro columns are placed
