@@ -59,8 +59,14 @@ of either on M4 and M5).
 Sign-off
 --------
 
-The whole ``signoff run --record`` was still running when this part of the
-record was written. The checks that had ended gave these results:
+The flow ended at about 16:30, ``signoff run --record`` took 4,360 s, and
+the project's scripts ended at 18:00, 4 h 20 min after the start. The
+target ended with exit status 2 because the clock report misses its targets.
+
+::
+
+   SIGNOFF FAIL plainsong_hdm (not signed off): 23 passed; failed: drc; open: slack, clocks, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 - slack: func setup -55.7 ps at SS on 234 endpoints (4.19 ns in all), 206
   of them in the match table's flags from bank 1's lookup stage, 18
@@ -72,13 +78,30 @@ record was written. The checks that had ended gave these results:
   u_ahb's registers.
 - electrical: 3 pins over the 320 ps slew limit at SS, in both modes (up to
   334.3 ps); TT and FF pass.
+- clocks: clock-pin slew at TT up to 75.5 ps against 60, on 10 of 28,123
+  pins (the worst ``u_match_table.low_match_s4[23]``), in both modes.
 - drc: one V1.S.2 marker at (55.25, 14.41) in the 116 sampled windows,
   beside a VIA12 of the ingress clock leaf net clknet_leaf_124_clk_ingress.
-  The router had reported none. It was not on the pending list, so this run
-  cannot end OPEN. The marker now has its row in ``signoff/pending``.
+  The router had reported none. It was not on the pending list, so the
+  verdict is FAIL, not OPEN. The marker now has its row in
+  ``signoff/pending``, and no fix has been tried.
 - ir: 1.47% on VDD and 1.86% on VSS, against 2.5%.
-- size, structure, design, placement, bench, crossings, coverage, equiv,
-  grid, mutants, gatesim, power, lvs, rtl, macros, parasitics, corners: pass.
+- lock is N/A in the run's separate checkout. Every other check passes,
+  routing and lvs among them.
+
+The project's scripts:
+
+::
+
+   FOUR-STATE PASS
+   scan: PASS, every chain shifts
+   scan: FAIL, 15 passed, 1 failed           (the broken chain, as it must)
+   FAIL SS insertion: largest insertion delay 598.0 ps, limit 350 ps
+   FAIL SS skew: overall skew 118.9 ps (largest in a region 111.5 ps, ingress and decode), limit 80 ps
+   PASS SS gated_share: gated share 99.7%, limit 85%
+   FAIL TT insertion: 464.5 ps; FAIL TT skew: 101.7 ps
+   FAIL FF insertion: 392.9 ps; FAIL FF skew: 96.1 ps
+   PASS SLVT share 11.2%, limit 35%
 
 .. list-table::
    :header-rows: 1
@@ -98,12 +121,18 @@ record was written. The checks that had ended gave these results:
    * - pins over the slew limit
      - 23 at FF
      - 3 at SS
-   * - latest clk_core arrival, routed, flow's report
-     - 670.7 ps
-     - 620.3 ps
-   * - clk_core skew, routed, flow's report
+   * - clk_core insertion delay at SS, clock report
+     - 648.6 ps
+     - 598.0 ps
+   * - clk_core skew at SS, clock report
      - 104.5 ps
      - 118.9 ps
+   * - clock-pin slew at TT
+     - 69.1 ps, 16 pins
+     - 75.5 ps, 10 pins
+   * - IR drop, VDD and VSS
+     - 1.80% and 1.62%
+     - 1.47% and 1.86%
 
 The hold fix worked as runs 18c to 18e predicted. Setup at global route was
 worse than in run 18 (-107.9 against -75.2 ps): the tree came out with
@@ -112,3 +141,15 @@ worse than in run 18 (-107.9 against -75.2 ps): the tree came out with
 ``u_ingress.rwd_ahead[3][0]`` was launched 97 ps after its capture clock and
 also carried two hold buffers (HB4xp67, 245 ps together) on the segment that
 it shares with a hold path. The threshold-voltage ECO recovered it.
+
+What is left
+------------
+
+- The ingress region's spread (111.5 ps at SS) is now the largest part of
+  the skew and of the worst setup paths at global route. The tree below
+  the ingress gate is the next place to look.
+- Hold buffers put on a segment that a setup-critical path shares cost up
+  to 245 ps on that path before the ECO.
+- The DRC marker needs a scripted reroute of the nets at that spot on the
+  routed database, then a sign-off run to show it gone.
+- The cell ECO (``make eco_route``) has not run on this database.
