@@ -419,6 +419,19 @@ the others. A dash means the stage that gives the figure was not reached.
      - \-
      - 152,160
      - 23,713 (global route)
+   * - 19
+     - RTL and flow of 24d4f5a
+     - ``make signoff`` in one piece from a clean checkout, with the trunk
+       move, the constraints read again and the ingress gate fix: GDS,
+       views, whole sign-off (FAIL: one DRC marker; open: slack, clocks,
+       electrical) and the project's scripts
+     - -55.7 (sign-off, SS)
+     - -4.2
+     - -5.6 (sign-off, func at FF)
+     - 0
+     - 0 (router), 1 marker in the deck's sample
+     - 151,507
+     - 23,647
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
@@ -431,7 +444,7 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 (runs 17a to 17d), 17e-global-route-repair.rst (runs 17e and 17f),
 17-whole-make-signoff.rst (run 17), 18-make-signoff.rst (run 18),
 18a-trunk-layers.rst (runs 18a and 18b), 18c-port-reference.rst (runs 18c,
-18d and 18e), and
+18d and 18e), 19-make-signoff.rst (run 19), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, not at global placement.

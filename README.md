@@ -9,9 +9,9 @@ issues BISnp, and orders requests that meet on one line in a match table. It
 is one flat level, `plainsong_hdm`, in ASAP7 at 1.0 GHz, with eight SRAM
 macros.
 
-![Routed design](runs/18-make-signoff.png)
+![Routed design](runs/19-make-signoff.png)
 
-The picture shows the cell density of the routed design of run 18 (darker is
+The picture shows the cell density of the routed design of run 19 (darker is
 denser, filler left out): link ports on the west edge, the decoder and match
 table in the middle, the three macro columns (snoop filter over park buffer,
 extent map over the third park-buffer macro) and the subchannel ports and the
@@ -19,38 +19,37 @@ egress queues on the east edge.
 
 ## Status
 
-The design is **not signed off**. The last whole run, run 18
-(`runs/18-make-signoff.rst`), took commit e5f6729 from a clean checkout to
+The design is **not signed off**. The last whole run, run 19
+(`runs/19-make-signoff.rst`), took commit 24d4f5a from a clean checkout to
 GDS, the hand-off views and the whole `signoff run --record` with
-`make signoff`, in 4 h 33 min. It ended SIGNOFF OPEN with 24 checks passed.
-These items are open, each with its row in `signoff/pending`:
+`make signoff`, in 4 h 20 min. It ended SIGNOFF FAIL with 23 checks passed,
+because one DRC marker was not yet on the pending list. These items are
+open, each with its row in `signoff/pending`:
 
-- setup -59.1 ps at SS (265 endpoints, 231 in the match table), met at TT
+- setup -55.7 ps at SS (234 endpoints, 206 in the match table), met at TT
   and FF;
-- hold -10.3, -18.6 and -28.4 ps at SS, TT and FF in func and -29.7 ps at
-  FF in shift, nearly all on input ports into the ingress write-data
-  registers;
-- 23 pins over the 320 ps slew limit at FF (up to 332.8 ps, on
-  storage-gate clones' test enables);
-- clock-pin slew at TT up to 69.1 ps against 60 ps, on 16 pins;
-- clk_core insertion delay 648.6 ps and skew 104.5 ps at SS, against 350 and
+- func hold -2.1, -2.2 and -5.6 ps at SS, TT and FF on 1 to 3 scan inputs,
+  and shift hold -19.0 ps at SS on 19 AHB input paths;
+- 3 pins over the 320 ps slew limit at SS (up to 334.3 ps);
+- clock-pin slew at TT up to 75.5 ps against 60 ps, on 10 pins;
+- one V1.S.2 marker in the DRC deck's sample, which the router did not
+  report;
+- clk_core insertion delay 598.0 ps and skew 118.9 ps at SS, against 350 and
   80 ps (`make clock_report`);
-- 117,137 placed cells and 151,551 at the end, against the planned 50,000 and
-  the ceiling of 100,000.
+- 117,221 placed cells and 151,507 at the end, against the planned 50,000
+  and the ceiling of 100,000.
 
 The lock check is not applicable in a separate checkout and passes in the
 project's own. Every other check of the command passes, as do the
 four-state simulation, the scan shift and its broken-chain case, and the SLVT
-share.
+share (11.2%).
 
-The flow has two changes since run 18, which have run by hand on run 18's
-databases through global routing. The trunk and spine now move to M6 and M7
-after global routing, which took the latest clk_core arrival at global route
-from 673.8 to 616.9 ps at SS (`runs/18a-trunk-layers.rst`). The repair,
-routing, finish and ECO stages now read the constraints again once
-parasitics are in place, so that the port budgets count from the same
-register as sign-off's, which met every func hold endpoint at placement
-(`runs/18c-port-reference.rst`).
+Run 19 is the first whole run in which the trunk and spine move to M6 and
+M7 after global routing (`runs/18a-trunk-layers.rst`) and the repair,
+routing, finish and ECO stages read the constraints again once parasitics
+are in place (`runs/18c-port-reference.rst`). Against run 18, func hold at
+FF went from 441 failing endpoints to 3, and the insertion delay at SS from
+648.6 to 598.0 ps.
 
 The cell ECO (`make eco_route`) mends the final database and routes it again.
 It is outside the signed-off chain. Its best trial, run 15
@@ -63,30 +62,30 @@ three RTL changes with a failing test or report behind them came after it.
 Two are in commit 8044ac8 (`runs/13-fourth-full-pass.rst`). The third, in
 commit 24d4f5a, opens the ingress gate on the M2S credit pulses, because a
 new step of the core_reset run showed a MemWr lost when the link sent it at
-the first possible edge after a core reset. Run 18 has the RTL of 8044ac8,
-without the third change. Seven mutants survive the
+the first possible edge after a core reset. Run 19 is the first whole run
+with it. Seven mutants survive the
 testbench, and each is reasoned, not proved, to change nothing that the
 interface defines (`doc/verification.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, commit 93eded9 |
-| Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, commit 93eded9 |
-| Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, commit 93eded9 |
-| Testbench | 12 runs pass | 12 of 12 | `signoff --only bench`, commit 3cf8e7d |
-| Coverage | 90% of lines and branches | 99.73% and 99.52% | `signoff --only coverage`, commit 3cf8e7d |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants`, commit 3cf8e7d |
-| Placed cells | about 50,000, at most 100,000 | 117,137 placed; 150,929 after the tree, setup repair and hold repair, 151,409 after the shift-mode hold repair, 151,551 after the slew repair on the global routes | run 18, commit e5f6729 |
+| M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, run 19, commit 24d4f5a |
+| Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, run 19, commit 24d4f5a |
+| Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, run 19, commit 24d4f5a |
+| Testbench | 12 runs pass | 12 of 12 | `signoff run --record`, run 19, commit 24d4f5a |
+| Coverage | 90% of lines and branches | 99.73% and 99.52% | `signoff run --record`, run 19, commit 24d4f5a |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --record`, run 19, commit 24d4f5a |
+| Placed cells | about 50,000, at most 100,000 | 117,221 placed; 150,840 after the tree, setup repair and hold repair, 151,306 after the shift-mode hold repair, 151,507 after the slew repair on the global routes | run 19, commit 24d4f5a |
 | Setup slack at SS after placement | about -50 ps or better | -41.2 ps (TNS -3.7 ns); -41.9 ps in run 09d | run 11, commit 0a80781 |
-| clk_core insertion delay | at most 350 ps | 648.6 ps at SS, 440.7 ps at FF | run 18, routed, `make clock_report`, commit e5f6729 |
-| clk_core skew | at most 80 ps | 104.5 ps at SS, 100.4 ps at FF | run 18, routed, `make clock_report`, commit e5f6729 |
-| clk_core flops behind a regional gate | at least 85% | 99.7% | run 18, routed, `make clock_report`, commit e5f6729 |
-| Scan chains | 16, balanced | 16 of 1,756 or 1,757 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 18, `make scan_shift scan_shift_broken`, commit e5f6729 |
-| SLVT share | at most 35% | 11.2% | run 18, routed, after the ECO, `scripts/vt_share.tcl`, commit e5f6729 |
-| Static IR drop per rail | at most 2.5% | 1.80% on VDD, 1.62% on VSS | run 18, `signoff run --record`, commit e5f6729 |
-| Setup and hold at SS and FF, routed | no violation | setup -59.1 ps at SS, met at TT and FF; hold -10.3 ps at SS and -28.4 ps at FF in func, -29.7 ps at FF in shift (input ports into the ingress write-data registers) | run 18, `signoff run --record`, commit e5f6729 |
-| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` lvs and routing pass, and the DRC deck finds no marker in the 116 of 578 windows that it sampled | run 18, commit e5f6729 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack, clocks and electrical open | run 18, `make signoff` (`signoff run --record`), commit e5f6729 |
+| clk_core insertion delay | at most 350 ps | 598.0 ps at SS, 392.9 ps at FF | run 19, commit 24d4f5a, routed, `make clock_report` |
+| clk_core skew | at most 80 ps | 118.9 ps at SS, 96.1 ps at FF | run 19, commit 24d4f5a, routed, `make clock_report` |
+| clk_core flops behind a regional gate | at least 85% | 99.7% | run 19, commit 24d4f5a, routed, `make clock_report` |
+| Scan chains | 16, balanced | 16 of 1,756 or 1,757 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 19, commit 24d4f5a, `make scan_shift scan_shift_broken` |
+| SLVT share | at most 35% | 11.2% | run 19, commit 24d4f5a, routed, after the ECO, `scripts/vt_share.tcl` |
+| Static IR drop per rail | at most 2.5% | 1.47% on VDD, 1.86% on VSS | run 19, commit 24d4f5a, `signoff run --record` |
+| Setup and hold at SS and FF, routed | no violation | setup -55.7 ps at SS, met at TT and FF; func hold -2.1 ps at SS and -5.6 ps at FF on scan inputs, shift hold -19.0 ps at SS on AHB inputs | run 19, commit 24d4f5a, `signoff run --record` |
+| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` lvs and routing pass, and the DRC deck finds one V1.S.2 marker in the 116 of 578 windows that it sampled | run 19, commit 24d4f5a |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; drc failed (one marker, now pending); slack, clocks and electrical open | run 19, commit 24d4f5a, `make signoff` (`signoff run --record`) |
 
 ## Using the repository
 
