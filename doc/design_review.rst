@@ -171,8 +171,10 @@ First review
        and 104.5 ps of skew at SS, 440.7 ps and 100.4 ps at FF, routed and
        extracted, and 166 to 351 ps below the gates. Moving the trunk and
        spine to M6 and M7 brought the latest arrival at global route from
-       673.8 to 616.9 ps at SS (run 18b), not yet routed. Still over the
-       budget, open.
+       673.8 to 616.9 ps at SS (run 18b). Run 19 (flow of 24d4f5a), with
+       the trunk and spine routed on M6 and M7: 598.0 ps and 118.9 ps of
+       skew at SS, 392.9 ps and 96.1 ps at FF, routed and extracted. Still
+       over the budget, open.
    * - DR-11
      - A bank's enable flop goes high at edge 1 and the gate passes edge 2,
        but the next request's select closes it for edges 3 and 4, when the
@@ -198,8 +200,10 @@ First review
        enables among the 279 failing endpoints at SS, the worst at -32.9
        ps, against -66.1 ps on the worst data path. Run 18: 21 storage-gate
        enables among the 265 failing endpoints at SS, the worst at -32.9 ps,
-       against -59.1 ps on the worst data path. Open until sign-off timing
-       passes.
+       against -59.1 ps on the worst data path. Run 19: 18 storage-gate
+       enables among the 234 failing endpoints at SS, the worst at -37.6 ps
+       from mem_wd_ready, against -55.7 ps on the worst data path. Open until
+       sign-off timing passes.
    * - DR-12
      - With entries allocated at acceptance, each write holds its entry for
        N + 10 cycles, so 48 entries give 83% of the link rate at a media
@@ -237,7 +241,10 @@ First review
        register ig1 and most failing endpoints in the match table's flags
        fed from the banks' lookup stage. Run 18, the same RTL: -59.1 ps at
        SS in sign-off's timing on the same path, 231 of the 265 failing
-       endpoints in the match table.
+       endpoints in the match table. Run 19, with the ingress gate fix of
+       24d4f5a: -55.7 ps at SS, the worst path from the ingress port
+       register into ig1, 206 of the 234 failing endpoints in the match
+       table's flags from bank 1's lookup stage.
    * - DR-14
      - The 1,290 SRAM inputs need about 63 ps of hold each, and a scan flop's
        fast clock to output leaves each about 25 ps short. At two to six hold
@@ -263,8 +270,9 @@ First review
        9,517 balancing buffers, and 150,929 after setup repair and hold
        repair at a 15 ps margin, which added 20,390 cells; 151,409 after the
        shift-mode hold repair. Run 18 repeats these counts and ends at
-       151,551 cells after the slew repair on the global routes. Over the
-       plan, open.
+       151,551 cells after the slew repair on the global routes. Run 19:
+       112,648 after synthesis, 117,221 placed and 151,507 at the end. Over
+       the plan, open.
 
 Second review
 -------------
