@@ -270,7 +270,12 @@ slow and the balancing lines every branch up with the latest.
 The trunk and spine are now moved to M6 and M7 after global routing. On
 run 18's repaired database this brought the latest arrival at global route
 from 673.8 to 616.9 ps at SS, and skew went from 101.0 to 106.9 ps (the
-run record of the trunk layers, run 18b); no detailed routing has yet run
-with the moved guides. The next tree should still shorten the long upper
+run record of the trunk layers, run 18b). Run 19 is the first to route
+them: the spine has 255.9 um on M6 and 2.3 um on M7, the trunk 122.8 um on
+M6 and 45.6 um on M7, and under 6 um of either on M4 and M5. Its clock
+report gives a latest arrival of 598.0, 464.5 and 392.9 ps and a skew of
+118.9, 101.7 and 96.1 ps at SS, TT and FF. Its tree had come out with more
+skew than run 18's before any routing (118.2 against 93.0 ps), most of it
+in the ingress and decode region (111.5 ps at SS, routed). The next tree should still shorten the long upper
 nets of the trees below the gates, with buffers spaced along them or an
 upper level of equal wire lengths, rather than cutting levels.
