@@ -69,8 +69,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 
 # Register handshake, clk_core to hclk
-# u_regs launches rdata and error with ack and holds them until the next
-# request, and ack passes a two-flop synchronizer in u_ahb. This is the only
+# u_regs launches rdata and error with ack and holds them until it takes the
+# next request, through a core reset too, and ack passes a two-flop
+# synchronizer in u_ahb. This is the only
 # path from clk_core to hclk, so the same bound applies between the clocks.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

@@ -170,7 +170,7 @@ cell name would miss.
      - 1000
      - func
      - ack through the two-flop synchronizer in u_ahb, with rdata and error
-       held stable from ack until the next request
+       held stable from ack until the next request, through a core reset too
    * - rst_core_n
      - u_reset_sync_core, u_reset_sync_core_to_hclk
      - 1000

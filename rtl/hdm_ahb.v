@@ -58,13 +58,25 @@ module hdm_ahb (
     reg failed;
 
     // The master may start a transfer at the first edge after hresetn
-    // rises, while the synchronized reset stays low for two more edges. A
-    // reset therefore clears the handshake but leaves the slave idle and
-    // able to take that address phase.
-    wire idle = !hreset_n || state == IDLE;
+    // rises, while the synchronized reset stays low for up to two more
+    // edges. A transfer taken then holds the reset off for those two edges,
+    // so that it is carried out. A reset still low after them is a new one,
+    // which abandons the transfer.
+    reg [1:0] hold_off;
+    wire reset = !hreset_n && hold_off == 2'b00;
+    wire idle = reset || state == IDLE;
 
     always @(posedge hclk) begin
-        if (!hreset_n) begin
+        if (hreset_n)
+            hold_off <= 2'b00;
+        else if (idle && access && hold_off == 2'b00)
+            hold_off <= 2'b10;
+        else
+            hold_off <= hold_off >> 1;
+    end
+
+    always @(posedge hclk) begin
+        if (reset) begin
             state <= IDLE;
             req <= 1'b0;
             failed <= 1'b0;
@@ -133,7 +145,7 @@ module hdm_ahb (
 
     // capture the read data
     always @(posedge hclk) begin
-        if (!hreset_n)
+        if (reset)
             hrdata <= 32'd0;
         else if (state == REQUEST && ack && !write)
             hrdata <= rdata_async;

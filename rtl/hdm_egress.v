@@ -90,6 +90,8 @@ module hdm_egress (
     localparam NDR_DEPTH = 12;
     localparam BISNP_DEPTH = 8;
     localparam TRACKER_DEPTH = 4;
+    // S2M credits held at once, counted up to 1023 on each channel
+    localparam S2M_CREDIT_WIDTH = 10;
 
     // Read epochs of each subchannel
     reg [3:0] current_epoch;
@@ -502,13 +504,13 @@ module hdm_egress (
     reg [25:0] ndr_slot [0:NDR_DEPTH-1];
     reg [3:0] ndr_write_pointer;
     reg [3:0] ndr_read_pointer;
-    reg [3:0] ndr_credits;
+    reg [S2M_CREDIT_WIDTH-1:0] ndr_credits;
     reg ndr_credit_in;
     wire [25:0] decision_ndr = {ndr_ld, ndr_tag, ndr_meta, ndr_opcode};
     wire [25:0] cpl_ndr = {cpl_ld, cpl_tag, cpl_meta, 4'd0};
     wire [25:0] ack_ndr = {tracker_message[tracker_head], 4'd4};
     wire [1:0] ndr_pushes = ndr_push + cpl_done + ack_send;
-    wire ndr_send = (ndr_count != 4'd0) && (ndr_credits != 4'd0);
+    wire ndr_send = (ndr_count != 4'd0) && (ndr_credits != {S2M_CREDIT_WIDTH{1'b0}});
 
     function [3:0] wrap_ndr;
         input [4:0] position;
@@ -556,9 +558,9 @@ module hdm_egress (
     wire bisnp_not_empty;
     wire [55:0] bisnp_head;
     wire [3:0] bisnp_count;
-    reg [3:0] bisnp_credits;
+    reg [S2M_CREDIT_WIDTH-1:0] bisnp_credits;
     reg bisnp_credit_in;
-    wire bisnp_send = bisnp_not_empty && (bisnp_credits != 4'd0);
+    wire bisnp_send = bisnp_not_empty && (bisnp_credits != {S2M_CREDIT_WIDTH{1'b0}});
 
     always @(posedge clk_s2m) begin
         if (rst_s2m)
@@ -601,8 +603,8 @@ module hdm_egress (
         if (rst_s2m) begin
             ndr_credit_in <= 1'b0;
             bisnp_credit_in <= 1'b0;
-            ndr_credits <= 4'd0;
-            bisnp_credits <= 4'd0;
+            ndr_credits <= {S2M_CREDIT_WIDTH{1'b0}};
+            bisnp_credits <= {S2M_CREDIT_WIDTH{1'b0}};
         end else begin
             ndr_credit_in <= s2m_ndr_crd;
             bisnp_credit_in <= s2m_bisnp_crd;

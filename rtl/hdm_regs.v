@@ -118,13 +118,13 @@ module hdm_regs (
     wire finish = !request && ack;
     wire write_now = start && write_async && listed;
 
-    // answer requests and run extent accesses
+    // Answer requests and run extent accesses. A reset leaves rdata and
+    // error as they are, so that they stay stable while an acknowledge that
+    // the reset ended is still on its way through the hclk synchronizer.
     always @(posedge clk) begin
         if (rst) begin
             armed <= 1'b0;
             ack <= 1'b0;
-            rdata <= 32'd0;
-            error <= 1'b0;
             extent_pending <= 1'b0;
             extent_abandoned <= 1'b0;
             window_settle <= 4'd0;

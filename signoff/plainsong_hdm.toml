@@ -93,13 +93,13 @@ reason = "address, write flag and write data are held by the hclk side from befo
 scheme = "qualified"
 from = ["regs_rdata"]
 to = ["hrdata"]
-reason = "read data is held by the core side while ack is high, and hclk captures it on the synchronized acknowledge"
+reason = "read data is set with ack and held by the core side until it takes the next request, through a core reset too, so it is stable while the synchronized acknowledge is high, and hclk captures it then"
 
 [[crossing]]
 scheme = "qualified"
 from = ["regs_error"]
 to = ["u_ahb.failed"]
-reason = "the error flag is held with the read data while ack is high, and hclk captures it on the synchronized acknowledge"
+reason = "the error flag is set and held with the read data, through a core reset too, and hclk captures it on the synchronized acknowledge"
 
 # Resets
 [[crossing]]
