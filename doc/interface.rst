@@ -172,8 +172,12 @@ being processed.
 
 The S2M channels work the other way round. The block starts with no credit
 after a core reset, counts each cycle in which s2m_ndr_crd or s2m_bisnp_crd is
-1, and sends a message only while it holds a credit. The link layer should
-grant at least four credits on each channel.
+1, and sends a message only while it holds a credit. The link layer grants S2M
+credits only after the block's first M2S credit pulse following a core reset,
+because the block does not count a credit granted at the first three clk_core
+edges after rst_core_n rises. It should grant at least four credits on each
+channel, and must never have more than 1,023 granted and unused on one
+channel, because the block counts up to 1,023 on each.
 
 The subchannel and write-data ports use valid and ready. A valid output stays
 1, with its payload unchanged, until the transfer. Ready may be 0 for any
@@ -184,9 +188,9 @@ memN_cpl_ready is 1 in every cycle in which the block can take a completion
 from subchannel N. It is 0 while that subchannel's completion register and the
 slot behind it are both full, for example while write completions wait for room
 in the NDR queue, and through a core reset and the filter clear after it. It
-rises in the second cycle after the first credit pulse that ends the clear,
-whether or not a message or register access has arrived, so a controller may
-present a completion in any cycle from then on.
+rises in the first or second cycle after the first credit pulse that ends the
+clear, whether or not a message or register access has arrived, so a
+controller may present a completion in any cycle from then on.
 
 From the second clk_core edge after rst_core_n falls, and for as long as it
 stays 0, every credit output, every valid output and every memN_cpl_ready is
@@ -284,7 +288,7 @@ S2M NDR (s2m_ndr)
      - 0 Cmp, 1 Cmp-S, 2 Cmp-E, 4 BIConflictAck.
    * - [5:4]
      - meta
-     - The request's meta field.
+     - The request's meta, with 1 returned as 0.
    * - [21:6]
      - tag
      - The request's tag.
@@ -396,16 +400,18 @@ ways equals position. If two windows match, the lowest-numbered one is used.
 
 The extent map then places each gigabyte of DPA. Entry DPA[39:30] gives a valid
 bit, the subchannel and a 10-bit media extent, and the media line address is
-{extent, DPA[29:6]}. DPA bits above 39 must be 0.
+{extent, DPA[29:6]}. A request whose DPA would need bits above 39 is a decode
+miss.
 
 A request that matches no window, or whose extent entry is invalid, is a decode
 miss. A MemRd that misses is sent to subchannel 0 as a read with poison 1,
-media address 0 and its own tag and ld. A write that misses is dropped and
-answered with Cmp at once. A MemInv that misses is answered with Cmp. A
-BIConflict that misses is answered with BIConflictAck. Every decode miss adds
+media address 0 and its own tag and ld. It counts as a read of subchannel 0 in
+flight, with its epoch. A write that misses is dropped and answered with Cmp
+at once. A MemInv that misses is answered with Cmp. A BIConflict that misses
+is answered with BIConflictAck. Every decode miss adds
 one to DECODE_MISS_COUNT and records its address, if the log is empty, in
-DECODE_MISS_ADDR. A decode miss touches neither the snoop filter nor the
-ordering rules.
+DECODE_MISS_ADDR. Apart from the read epochs, a decode miss touches neither
+the snoop filter nor the ordering rules.
 
 Snoop filter
 ------------
@@ -457,7 +463,9 @@ after reset, 1 to 16). A MemRd or MemInv with meta S or A is taken into the
 pipeline only while a back-invalidate can still be started, so once the filter
 is full, allocating requests run at no more than BI_CAP divided by the BISnp
 round trip, in cycles. Writes, BIRsp and BIConflict are never held back by
-this limit.
+this limit. When BI_CAP is lowered while back-invalidates are pending, those
+pending finish, and no new back-invalidate starts until fewer than the new
+BI_CAP are pending.
 
 A BIRsp whose bi_tag names no pending back-invalidate, or whose ld differs
 from the line's owner, is dropped and counted in BIRSP_ERROR_COUNT.
@@ -471,17 +479,21 @@ output channels. The outcome is as follows.
 Same line. The block holds a request when an earlier one to its line is still
 in progress, and replays held requests once their line is free. Earlier means
 sampled at an earlier clock edge. A Req and an RwD to one line that are sampled
-at the same edge may be taken in either order.
+at the same edge may be taken in either order. A MemRd or MemInv that waits for
+a table entry or a back-invalidate slot may be passed by a later write to its
+line, and then sees that write.
 
 * A MemRd or MemInv to a line with a pending back-invalidate waits for the
-  BIRsp.
+  BIRsp. One sampled at the edge at which that BIRsp is sampled, or at the
+  edge after, may or may not wait for it, with the same outcome.
 * A write never waits for a back-invalidate. The host may have to write a
   modified victim back before it answers.
 * A read, MemInv or write to a line with a write in flight (from the block's
   decision to the second clock edge after its media completion is taken) waits
   for that write's completion.
 * The BISnpInv for a victim line waits until every held write to that line has
-  been sent to its subchannel.
+  been sent to its subchannel, including writes that arrive after the
+  eviction, so a host that keeps writing a victim line delays its BISnp.
 * Held requests to one line are replayed in arrival order, except that a held
   write goes ahead of any MemRd or MemInv that still waits for a BIRsp.
   Replayed requests go ahead of new messages.
@@ -500,7 +512,9 @@ Its BIConflictAck is sent only after:
   the BIConflict was decoded.
 
 A BIConflict for a line with no BISnp outstanding is acknowledged after the
-same waits.
+same waits. BIConflictAcks leave in the order in which their BIConflicts passed
+the decision, so an ack also waits for earlier ones. A BIConflict that misses
+decode is acknowledged at once.
 
 The block tracks reads by epoch. Each subchannel counts its reads in flight in
 two epochs, and a read carries its epoch in memN_req and memN_cpl. A
@@ -534,20 +548,31 @@ Registers
 The registers are in the clk_core domain and are reached from AHB-Lite through
 a request and acknowledge handshake. Every access is 32 bits (hsize 2) and
 word-aligned. An access of any other size, or to an address not listed, ends
-with an ERROR response and has no effect. An access takes about 12 hclk cycles,
-with hreadyout low until the last. A write to a WINDOW register takes effect
-at most 9 clk_core cycles after its access ends.
+with an ERROR response and has no effect. A write to a read-only register is
+ignored and answered OKAY. Reserved bits read as 0, and writes to them are
+ignored.
 
-While the clk_core domain is in reset, or during the first cycles after its
-release, every access ends with an ERROR response within four hclk cycles of
-its address phase and has no effect. A write that is under way when the core
-reset asserts is either completed once or not at all, and this holds even
-when its response is ERROR: a write whose request reaches the core side just
-after a short core reset is done once, to the register as the reset left it
-(an EXTENT_DATA write then goes to entry 0). A write to a read-only register
-is ignored and answered OKAY. A reset of the hclk
-domain alone abandons the access in progress: its write may or may not take
-effect. The clk_core domain keeps running through it, and traffic is not
+An access takes at most 12 hclk cycles from its address phase, with hreadyout
+low until the last. This includes an extent-map access under full traffic and
+the first access after an AHB reset. A write to a WINDOW register takes effect
+at most 9 clk_core cycles after its access ends. A write to EXTENT_DATA takes
+effect before its access ends.
+
+An access whose address phase falls while rst_core_n is low, or at one of the
+first four hclk edges after it rises (five when it rises close to an hclk
+edge), ends with an ERROR response within four hclk cycles and has no effect.
+Later accesses are carried out, also during the filter clear. A write that is
+under way when the core reset asserts is either completed once or not at all,
+and this holds even when its response is ERROR. A write whose request reaches
+the core side just after a short core reset is done once, to the register as
+the reset left it (an EXTENT_DATA write then goes to entry 0). A read that is
+under way when rst_core_n asserts ends with ERROR or returns a value that the
+register held.
+
+A reset of the hclk domain alone abandons the access in progress, and its
+write may or may not take effect. An access whose address phase falls at the
+first hclk edge after hresetn rises, or at any later edge, is carried out. The
+clk_core domain keeps running through an AHB reset, and traffic is not
 disturbed.
 
 .. list-table::
@@ -623,9 +648,12 @@ Ways codes are 0 (1 way), 1 (2), 2 (4), 3 (8), 4 (16), 8 (3), 9 (6) and 10
 (12). Other codes disable the window. ig runs from 0 (256 B) to 6 (16 KB);
 a value of 7 disables the window. position must be below the number of ways, or
 the window matches nothing. All registers are 0 after a core reset except
-ID and CONTROL, and the extent map is not cleared. Software changes a window or
-an extent entry only while no traffic uses it; the outcome of a request that
-meets such a change is not defined.
+ID and CONTROL, and the extent map is not cleared.
+
+Software changes a window or an extent entry only while no traffic uses it,
+because the outcome of a request that meets such a change is not defined.
+A window is changed only while the host caches no line through it, and no two
+windows may map one DPA.
 
 Throughput and latency
 ----------------------
@@ -643,12 +671,21 @@ Full rate holds while:
 
 * consecutive lookups that change the filter fall in different banks,
 * the subchannels, mem_wd and the S2M credits keep up,
-* fewer than BI_CAP back-invalidates are pending, and
+* fewer than BI_CAP back-invalidates are pending,
+* at most four BIConflicts wait for their BIConflictAck, and
 * every write's media completion returns within MT_DEPTH minus 10 cycles,
   counted from the edge at which the controller samples the write to the edge
   at which it presents the completion.
 
+The bound of MT_DEPTH - 10 falls short of the specification, which asks for
+full-rate writes (1.00 a cycle, 64 B a cycle) while media completions return
+within MT_DEPTH cycles. This is an open miss. Each write holds its table entry
+for N + 10 cycles, where N is its completion latency, so at MT_DEPTH 32 full
+rate holds only up to 22 cycles. With every completion presented exactly
+MT_DEPTH cycles after the controller samples the write, the block takes 0.765
+writes a cycle at MT_DEPTH 32 (about 49 GB/s) and 0.843 at MT_DEPTH 52,
+measured with the testbench.
+
 MemRd and MemInv never hold more than MT_DEPTH - 8 entries, whether held or
 waiting for a BIRsp, so while they fill their share writes still have 8
-entries and run at 8 / (N + 10) a cycle or faster, where N is that completion
-latency.
+entries and run at 8 / (N + 10) a cycle or faster.

@@ -165,7 +165,3 @@ Open points
   for a BIConflict. Only the step for the first credits after a core reset
   keeps the rule. Every run passes this way, and the runs have not been
   repeated with the rule kept throughout.
-- The interface description does not state the outcome for a MemRd or MemInv
-  sampled at the edge of, or the edge after, the BIRsp that ends its line's
-  back-invalidate, nor the effect of a CONTROL.BI_CAP write while
-  back-invalidates are pending.
