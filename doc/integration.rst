@@ -13,9 +13,9 @@ Resets
 
 Each clock domain has its own active-low reset. Both are asserted
 asynchronously and released inside the block, and every flop behind them
-resets synchronously. You must therefore keep clk_core and hclk running while
-their resets are low. The block's outputs reach their reset values at the
-second clock edge after the assertion.
+resets synchronously. You must therefore keep clk_core running while
+rst_core_n is low. Keep hclk running at all times. The block's outputs reach
+their reset values at the second clock edge after the assertion.
 
 rst_core_n is the reset of the whole clk_core domain. You must reset the link
 layer's CXL.mem state and the memory controllers' queues with it, because the
@@ -26,8 +26,10 @@ extent map keeps its contents, but the windows and every other register except
 ID and CONTROL return to 0, so software must program the windows again.
 
 hresetn alone resets only the AHB side. The access in progress is abandoned,
-and a write in it may or may not take effect. The clk_core domain keeps running
-and link traffic is not disturbed.
+and a write in it may or may not take effect. An access whose address phase
+falls at the first hclk edge after hresetn rises, or at any later edge, is
+carried out. The clk_core domain keeps running and link traffic is not
+disturbed.
 
 Credits
 -------
@@ -59,11 +61,19 @@ not send the BIConflict that it needs before it answers a BISnp.
      - at most 263
 
 The S2M channels work the other way. The block starts with no S2M credit and
-sends only while it holds one. The credit loop is four cycles, so the link
-layer must grant at least four credits on s2m_ndr_crd and on s2m_bisnp_crd for
-one message a cycle on each. With fewer, NDR and BISnp run slower, and because
-the block reserves queue slots before it admits a message, a full NDR or BISnp
-queue also holds back admission and write completions.
+sends only while it holds one. The link layer must grant S2M credits only
+after the block's first M2S credit pulse following a core reset. The block's
+S2M credit counters are still in reset at the first three clk_core edges after
+rst_core_n rises, and a credit granted there is lost. A link layer that grants
+all its credits there leaves the block with none, and the block hangs.
+
+The credit loop is four cycles, so the link layer must grant at least four
+credits on s2m_ndr_crd and on s2m_bisnp_crd for one message a cycle on each.
+It must never have more than 1,023 granted and unused on one channel, because
+the block counts up to 1,023 on each. With fewer than four, NDR and BISnp run
+slower, and because the block reserves queue slots before it admits a
+message, a full NDR or BISnp queue also holds back admission and write
+completions.
 
 Memory controllers
 ------------------
@@ -75,7 +85,11 @@ ordered in media. The block counts reads in flight with 10-bit counters, so a
 subchannel must never have more than 1,023 reads outstanding. Writes run at the
 full link rate while every write completion returns within MT_DEPTH - 10
 cycles of the edge at which the controller sampled the write. MT_DEPTH is 32,
-so that bound is 22 cycles.
+so that bound is 22 cycles. This falls short of the specification, which asks
+for full-rate writes (1.00 a cycle, 64 B a cycle) while completions return
+within MT_DEPTH cycles, and it is an open miss. With every completion at
+exactly 32 cycles, writes run at 0.765 a cycle (about 49 GB/s), measured with
+the testbench.
 
 memN_cpl_ready is 0 through a core reset and the filter clear. After the clear
 it is 1 whenever the block can take a completion, with no message or register
@@ -117,11 +131,8 @@ The budgets count from the mean clock arrival at the block's port registers,
 not from the clk_core or hclk pin. Your flops at the other end of each port
 must be clocked at that mean arrival, within the chip's own skew. The block's
 target for clk_core insertion delay is at most 350 ps with 80 ps of skew. The
-first routed pass gives a latest clk_core arrival of 962 ps and 192 ps of skew
-at the slow corner after global routing (run 07), far over that target, so
-your tree must allow for about 900 ps of latency at the port registers until
-the block's tree is rebuilt. The clock trunk document gives each region's
-figure. The Liberty views carry the measured latency of each port.
+clock tree document gives the measured arrival of each region, and the Liberty
+views carry the latency of each port.
 
 Pin order
 ---------
@@ -149,8 +160,7 @@ scripts/power_sources.py writes from the block's database.
 The block's limit is 2.5% of the supply on each rail. It is the block's share
 of the chip's IR budget, because the drop in the chip's grid adds to it. The
 analysis takes 5 mW for each 256x128 SRAM and 3 mW for each 64x256, and the
-logic's power from the testbench's workload. On the routed run 07 the block
-draws 93.3 mW, and its drop is 1.51% on VDD and 1.29% on VSS.
+logic's power from the testbench's workload.
 
 Hand-off views
 --------------
