@@ -464,8 +464,10 @@ from the first clk_core edge at which rst_core_n is high:
      - STATUS.ready and the first credit pulses are registered
    * - 261
      - the egress gate's enable is registered from STATUS.ready
-   * - 262
-     - memN_cpl_ready is registered as 1 on every subchannel
+   * - 261 or 262
+     - memN_cpl_ready is registered as 1 on every subchannel (at 261 when the
+       egress gate is already open, for example for an extent-map access
+       pending after a short core reset)
 
 The clear therefore takes at most 260 cycles. The initial credits then come one
 a cycle on each channel in parallel, so the tenth RwD credit is registered at
@@ -546,7 +548,8 @@ while the NDR queue is full.
 A completion can arrive in any cycle after the clear, also before the first
 message, so the completion registers must be clocked whenever memN_cpl_ready
 may be 1. The egress gate therefore also opens on STATUS.ready (see Clocking),
-and memN_cpl_ready rises at edge 262 of the clear without waiting for traffic.
+and memN_cpl_ready rises at edge 261 or 262 of the clear without waiting for
+traffic.
 
 Model checking
 --------------
@@ -627,7 +630,10 @@ an ordinary two-stage hdm_sync, so no AHB flop sees the asynchronous assertion
 edge. While it is set, an AHB access ends with ERROR within four hclk cycles
 and has no effect. After the reset, the core side acts on a request only once
 it has seen the request deasserted since its own reset, so a write that was
-under way when the reset asserted is done once or not at all.
+under way when the reset asserted is done once or not at all. The register
+file keeps its read data and error flag through a core reset until it takes
+the next request, so a read that was under way ends with ERROR or with a value
+that the register held.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~
@@ -637,6 +643,11 @@ progress is abandoned, and its write may or may not take effect. The clk_core
 domain keeps running and traffic is not disturbed. The core side sees the
 request fall and completes its half of the handshake. After the reset, the AHB
 side starts a new request only once it sees the acknowledge low.
+
+The master may start an access at the first hclk edge after hresetn rises,
+while the synchronized reset is still low. An address phase taken while it is
+low holds it off for the next two edges, so that the access is carried out. A
+reset that is still low after those two edges abandons the access.
 
 Crossings
 ---------
@@ -653,8 +664,8 @@ Crossings
        while the request is asserted.
    * - Register acknowledge
      - clk_core to hclk
-     - two-stage hdm_sync. Read data is held stable while the acknowledge is
-       asserted.
+     - two-stage hdm_sync. Read data and the error flag are held stable
+       while the acknowledge is asserted, also through a core reset.
    * - Core reset state
      - clk_core to hclk
      - u_reset_sync_core_to_hclk, then a two-stage hdm_sync
