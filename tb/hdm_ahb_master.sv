@@ -24,6 +24,7 @@ module hdm_ahb_master (
   int errors = 0;
   bit noisy_controls = 0;
   bit noisy_idle = 0;
+  bit skip_idle_wait = 0;
   int idle_address = -1;
   event address_phase;
   int address_cycle;
@@ -70,9 +71,11 @@ module hdm_ahb_master (
     cycles = 0;
     error_seen = 0;
 
-    // Start on an idle bus
+    // Start on an idle bus. With skip_idle_wait the address phase follows
+    // the next edge even while hresetn is low, so that a test can place it
+    // at the first edge after an AHB reset.
     @(posedge hclk);
-    while (!hresetn || !hreadyout) begin
+    while (!skip_idle_wait && (!hresetn || !hreadyout)) begin
       @(posedge hclk);
       cycles++;
       if (cycles > 100) begin

@@ -458,7 +458,7 @@ module plainsong_hdm_tb;
   endtask
 
   // Initial credits, then the bench's own S2M credits
-  task automatic wait_core_ready(string what);
+  task automatic wait_core_ready(string what, int s2m_credits = S2M_CREDITS);
     int start;
     start = cycle;
     while (!link.full_credits()) begin
@@ -472,11 +472,11 @@ module plainsong_hdm_tb;
     if (!link.full_credits())
       fail($sformatf("%s: credits after reset Req %0d RwD %0d BIRsp %0d, expected %0d %0d %0d", what,
         link.req_credits, link.rwd_credits, link.birsp_credits, REQ_CREDITS, RWD_CREDITS, BIRSP_CREDITS));
-    for (int i = 0; i < S2M_CREDITS; i++) begin
+    for (int i = 0; i < s2m_credits; i++) begin
       ndr_grants.push_back(cycle + 1 + i);
       bisnp_grants.push_back(cycle + 1 + i);
     end
-    repeat (S2M_CREDITS + 4) @(posedge clk_core);
+    repeat (s2m_credits + 4) @(posedge clk_core);
   endtask
 
   task automatic abort_run();
@@ -486,6 +486,15 @@ module plainsong_hdm_tb;
   endtask
 
   // Register access
+
+  function automatic string result_name(int result);
+    case (result)
+      AHB_OKAY: return "OKAY";
+      AHB_ERROR: return "ERROR";
+      AHB_ABANDONED: return "abandoned";
+      default: return "no response";
+    endcase
+  endfunction
 
   task automatic ahb_access(bit write, bit [11:0] address, bit [31:0] data, int size,
                             output bit [31:0] read_data, output int result, output int cycles);
@@ -1636,6 +1645,16 @@ module plainsong_hdm_tb;
     bisnp_withheld = 0;
     wait_quiet(step);
 
+    begin_step("S2M credits granted 16, 20 and 32 at once after a core reset");
+    s2m_credit_burst(16);
+    s2m_credit_burst(20);
+    s2m_credit_burst(32);
+
+    // start the later steps from a core reset with the default windows
+    core_reset(20);
+    wait_core_ready("after the S2M credit bursts");
+    program_default_windows();
+
     // Hold MemInv messages behind a BISnp, fill the NDR queue with the
     // credits held back, then release them with the BIRsp
     begin_step("held MemInv replays wait for room in the NDR queue");
@@ -1822,6 +1841,47 @@ module plainsong_hdm_tb;
     end
     message = send_read(hpa0(3, 3, 244, 20), 2, 0, "read after the idle writes");
     wait_quiet(step);
+  endtask
+
+  // Grant a burst of S2M credits and return none of them. The block must
+  // then send one Cmp and one BISnpInv for each credit.
+  task automatic s2m_credit_burst(int credits);
+    string where;
+    int start;
+    where = $sformatf("%0d S2M credits at once", credits);
+
+    // reset, then program window 0 and fill one set for each victim
+    core_reset(20);
+    wait_core_ready(where, 0);
+    s2m_withhold = 1;
+    program_window(0, window_control(0, 0, 0, 0), WINDOW0_BASE, 64'h1_0000_0000, 0);
+    for (int k = 0; k < credits; k++)
+      for (int w = 0; w < 4; w++) void'(send_read(hpa0(k % 4, k % 4, 20 + k, w), 2, 0, "fill before the credit burst"));
+    wait_quiet(where);
+
+    // grant every credit in consecutive cycles
+    for (int i = 0; i < credits; i++) begin
+      ndr_grants.push_back(cycle + 1 + i);
+      bisnp_grants.push_back(cycle + 1 + i);
+    end
+    ticks(credits + 4);
+
+    // send a MemInv and an evicting read for each credit
+    for (int k = 0; k < credits; k++) begin
+      send(inv_message(hpa0(k % 4, (k + 1) % 4, 120 + k, 1), 0, 0, $sformatf("MemInv %0d after %s", k, where)));
+      void'(send_read(hpa0(k % 4, k % 4, 20 + k, 8), 2, 0, $sformatf("evicting read %0d after %s", k, where)));
+    end
+
+    // wait for every Cmp and BISnpInv, with a limit in case the block stops
+    start = cycle;
+    while ((host.ndr_cycle.size() < credits || host.bisnp_count < credits) && cycle - start < 2000) @(posedge clk_core);
+    $display("%s: %0d Cmp and %0d BISnpInv sent", where, host.ndr_cycle.size(), host.bisnp_count);
+    if (host.ndr_cycle.size() < credits || host.bisnp_count < credits) begin
+      fail($sformatf("%s: %0d of %0d Cmp and %0d of %0d BISnpInv sent within 2000 cycles", where,
+        host.ndr_cycle.size(), credits, host.bisnp_count, credits));
+      return;
+    end
+    wait_quiet(where);
   endtask
 
   task automatic test_completions();
@@ -2110,8 +2170,71 @@ module plainsong_hdm_tb;
     wait_quiet(step);
     check_idle_status(step);
 
+    begin_step("core reset while a register read is under way");
+    read_across_core_reset(REG_ID);
+    read_across_core_reset(REG_CONTROL);
+    read_across_core_reset(12'h00C);
+    wait_core_ready("after the register-read resets");
+    reg_check(REG_CONTROL, "CONTROL after the register-read resets");
+    program_default_windows();
+    check_idle_status(step);
+
     completions_after_clear();
     messages_on_first_credits();
+  endtask
+
+  // Pulse rst_core_n low for 5 ns, 8.3 to 14.8 ns after the address phase of
+  // a read. The read may end with ERROR or with a value that the register
+  // held, and a read of an unlisted address must end with ERROR.
+  task automatic read_across_core_reset(bit [11:0] address);
+    bit [31:0] read_data;
+    bit [31:0] value;
+    int result;
+    int cycles;
+    int okay_count;
+    int error_count;
+    real offset;
+    bit held;
+    okay_count = 0;
+    error_count = 0;
+    for (int k = 0; k < 14; k++) begin
+      offset = 8.3 + 0.5 * real'(k);
+
+      // wait for the register port after the last reset
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        ahb_access(0, REG_ID, 0, 2, value, result, cycles);
+        if (result != AHB_ERROR) break;
+      end
+      if (result != AHB_OKAY) fail($sformatf("registers never came back after the reset before offset %0.1f ns", offset));
+      if (address == REG_CONTROL) reg_write(REG_CONTROL, 7);
+
+      // read, and reset the core side while the read is under way
+      fork
+        ahb_access(0, address, 0, 2, read_data, result, cycles);
+        begin
+          @(ahb.address_phase);
+          #(offset);
+          rst_core_n = 0;
+          reset_edges = 0;
+          flush_core_side();
+          #(5.0);
+          rst_core_n = 1;
+        end
+      join
+
+      // accept ERROR or a value that the register held
+      case (address)
+        REG_ID: held = read_data == ID_VALUE;
+        REG_CONTROL: held = read_data == 7 || read_data == 16;
+        default: held = 0;
+      endcase
+      if (result == AHB_OKAY) okay_count++;
+      if (result == AHB_ERROR) error_count++;
+      if (result != AHB_ERROR && !(result == AHB_OKAY && held))
+        fail($sformatf("read of %h with rst_core_n falling %0.1f ns after its address phase ended %s with %h",
+          address, offset, result_name(result), read_data));
+    end
+    $display("read of %h across a core reset: %0d OKAY and %0d ERROR of 14", address, okay_count, error_count);
   endtask
 
   // The link sends on a credit in the cycle after its pulse. A MemRd waits for
@@ -2290,6 +2413,65 @@ module plainsong_hdm_tb;
     void'(send_read(hpa0(2, 2, 2, 2), 2, 0, "read after the hclk reset"));
     wait_quiet(step);
     check_idle_status(step);
+
+    begin_step("access at the first hclk edge after hresetn rises");
+    access_at_hresetn_release(0);
+    access_at_hresetn_release(1);
+  endtask
+
+  // Hold hresetn low over two hclk edges and release it just after the
+  // second (E0). The master drives a NONSEQ transfer to WINDOW_BASE 3 in the
+  // same cycle, so the slave samples its address phase at E1.
+  task automatic access_at_hresetn_release(bit write);
+    bit [31:0] read_data;
+    bit [31:0] value;
+    int result;
+    int cycles;
+    realtime first_edge;
+    realtime address_time;
+    bit ready_at_first_edge;
+    string where;
+    where = write ? "write of 111 at the first edge after hresetn" : "read at the first edge after hresetn";
+
+    reg_write(REG_WINDOW + 12'h34, 32'h55);
+
+    // reset the AHB side and start the transfer as it is released
+    @(posedge hclk);
+    #(0.3);
+    hresetn = 0;
+    @(posedge hclk);
+    ahb.skip_idle_wait = 1;
+    fork
+      ahb_access(write, REG_WINDOW + 12'h34, 32'h111, 2, read_data, result, cycles);
+      begin
+        @(posedge hclk);
+        #(0.02);
+        hresetn = 1;
+        @(posedge hclk);
+        first_edge = $realtime;
+        ready_at_first_edge = hreadyout;
+      end
+      begin
+        @(ahb.address_phase);
+        address_time = $realtime;
+      end
+    join
+    ahb.skip_idle_wait = 0;
+    if (address_time != first_edge) fail($sformatf("%s: address phase at %0t, not at the first edge %0t", where, address_time, first_edge));
+    if (!ready_at_first_edge) fail($sformatf("%s: hreadyout low at the first edge after the release", where));
+
+    // check the response against the register
+    reg_read(REG_WINDOW + 12'h34, value);
+    $display("%s: %s, data %h, WINDOW_BASE 3 reads %h", where, result_name(result), read_data, value);
+    if (result != AHB_OKAY && result != AHB_ERROR)
+      fail($sformatf("%s: ended %s", where, result_name(result)));
+    else if (!write && result == AHB_OKAY && read_data != 32'h55)
+      fail($sformatf("%s: OKAY with %h, WINDOW_BASE 3 holds 55", where, read_data));
+    else if (write && result == AHB_OKAY && value != 32'h111)
+      fail($sformatf("%s: OKAY, but WINDOW_BASE 3 reads %h", where, value));
+    else if ((!write || result == AHB_ERROR) && value != 32'h55)
+      fail($sformatf("%s: ended %s, and WINDOW_BASE 3 reads %h", where, result_name(result), value));
+    model.window_base[3] = value;
   endtask
 
   // Abandon an extent-map write with an hclk reset over one edge of its
