@@ -6,6 +6,7 @@ package hdm_subchannel_model_pkg;
 
   class hdm_completion;
     int due;
+    int sampled;
     bit [23:0] word;
     hdm_expect_req request;
   endclass
@@ -18,6 +19,7 @@ package hdm_subchannel_model_pkg;
     bit hold_ready_low;
     bit noisy_reserved;
     bit hold_writes;
+    bit exact_writes;
     int extra_latency[int];
 
     hdm_completion queue[$];
@@ -30,6 +32,7 @@ package hdm_subchannel_model_pkg;
     int errors;
     int taken_reads;
     int taken_writes;
+    int exact_checked;
 
     function new(int index);
       this.index = index;
@@ -38,6 +41,7 @@ package hdm_subchannel_model_pkg;
       stall_percent = 0;
       hold_ready_low = 0;
       hold_writes = 0;
+      exact_writes = 0;
       noisy_reserved = 1;
       errors = 0;
       reset();
@@ -55,30 +59,33 @@ package hdm_subchannel_model_pkg;
       extra_latency.delete();
       taken_reads = 0;
       taken_writes = 0;
+      exact_checked = 0;
     endfunction
 
     function bit idle();
       return queue.size() == 0 && presenting == null && waiting_data.size() == 0 && data_cycle.size() == 0 && parked.size() == 0;
     endfunction
 
-    function void schedule(int due, bit [23:0] word, hdm_expect_req request);
+    function void schedule(int due, bit [23:0] word, hdm_expect_req request, int sampled = -1);
       hdm_completion completion;
       completion = new();
       completion.due = due;
+      completion.sampled = sampled;
       completion.word = word;
       completion.request = request;
       queue.push_back(completion);
     endfunction
 
     // Write completion, kept back by wtag while hold_writes is set
-    function void schedule_write(int due, bit [23:0] word, hdm_expect_req request);
+    function void schedule_write(int due, bit [23:0] word, hdm_expect_req request, int sampled);
       hdm_completion completion;
       if (!hold_writes) begin
-        schedule(due, word, request);
+        schedule(due, word, request, sampled);
         return;
       end
       completion = new();
       completion.due = due;
+      completion.sampled = sampled;
       completion.word = word;
       completion.request = request;
       parked[int'(word[6:1])] = completion;
@@ -117,7 +124,7 @@ package hdm_subchannel_model_pkg;
         latency = read_latency;
         if (extra_latency.exists(int'(word[51:36]))) latency += extra_latency[int'(word[51:36])];
         completion[8] = word[63];
-        schedule(now + latency, completion, request);
+        schedule(now + latency, completion, request, now);
         return;
       end
       taken_writes++;
@@ -130,7 +137,7 @@ package hdm_subchannel_model_pkg;
         errors++;
       end
       if (data_cycle.exists(wtag)) begin
-        schedule_write(max(now + write_latency, data_cycle[wtag] + 1), completion, request);
+        schedule_write(max(now + write_latency, data_cycle[wtag] + 1), completion, request, now);
         data_cycle.delete(wtag);
       end else begin
         waiting_data[wtag] = request;
@@ -145,7 +152,7 @@ package hdm_subchannel_model_pkg;
 
     function void take_data(int wtag, int now);
       if (waiting_data.exists(wtag)) begin
-        schedule_write(max(request_cycle[wtag] + write_latency, now + 1), pending_word[wtag], waiting_data[wtag]);
+        schedule_write(max(request_cycle[wtag] + write_latency, now + 1), pending_word[wtag], waiting_data[wtag], request_cycle[wtag]);
         waiting_data.delete(wtag);
         request_cycle.delete(wtag);
         pending_word.delete(wtag);
@@ -162,6 +169,7 @@ package hdm_subchannel_model_pkg;
       hdm_completion completion;
       completion = new();
       completion.due = now;
+      completion.sampled = -1;
       completion.word = word;
       completion.request = null;
       queue.push_front(completion);
@@ -175,6 +183,16 @@ package hdm_subchannel_model_pkg;
       return completion;
     endfunction
 
+    // Check write completion latency while exact_writes is set
+    function void check_write_latency(int now);
+      if (!exact_writes || !presenting.word[0] || presenting.sampled < 0) return;
+      exact_checked++;
+      if (now - presenting.sampled == write_latency) return;
+      $display("BENCH ERROR cycle %0d: mem%0d write tag %0d completion presented %0d cycles after its request, not %0d",
+        now, index, presenting.word[6:1], now - presenting.sampled, write_latency);
+      errors++;
+    endfunction
+
     // Drive for the next cycle
     function void next(int now, output bit valid, output bit [23:0] word, output bit ready);
       int pick;
@@ -185,6 +203,7 @@ package hdm_subchannel_model_pkg;
         if (pick >= 0) begin
           presenting = queue[pick];
           queue.delete(pick);
+          check_write_latency(now);
         end
       end
       valid = presenting != null;

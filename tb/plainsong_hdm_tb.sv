@@ -214,6 +214,12 @@ module plainsong_hdm_tb;
   int read_latency_count = 0;
   bit read_latency_exact = 0;
 
+  // Write tags and mem_wd transfers, for the write_rate run
+  int write_tag_max = -1;
+  bit log_write_data = 0;
+  int write_data_cycles[$];
+  int write_data_bytes[$];
+
   function void fail(string text);
     bench_errors++;
     if (bench_error_prints < 40) $display("BENCH ERROR cycle %0d [%s]: %s", cycle, step, text);
@@ -262,6 +268,7 @@ module plainsong_hdm_tb;
       if (mem_req_valid[n] && mem_req_ready[n]) begin
         request = model.on_mem_request(n, mem_req[n]);
         if (trace_mem && request != null) $display("mem%0d_req cycle %0d wtag %0d: %s", n, cycle, mem_req[n][61:56], request.label);
+        if (mem_req[n][0] && int'(mem_req[n][61:56]) > write_tag_max) write_tag_max = int'(mem_req[n][61:56]);
         subchannel[n].take_request(mem_req[n], request, cycle);
         if (request != null)
           if (!request.write) note_read_latency(request);
@@ -275,6 +282,10 @@ module plainsong_hdm_tb;
     if (mem_wd_valid && mem_wd_ready) begin
       request = model.on_write_data(mem_wd_id, mem_wd);
       subchannel[mem_wd_id[1:0]].take_data(int'(mem_wd_id[7:2]), cycle);
+      if (log_write_data) begin
+        write_data_cycles.push_back(cycle);
+        write_data_bytes.push_back($countones(mem_wd[575:512]));
+      end
     end
     wd_waiting = mem_wd_valid && !mem_wd_ready;
     wd_word = mem_wd;
@@ -2765,6 +2776,78 @@ module plainsong_hdm_tb;
     check_idle_status(step);
   endtask
 
+  // The block falls short of one write a cycle in this run, so design.json
+  // leaves it out. Give +mt_depth=N to a bench built with another MT_DEPTH.
+  task automatic test_write_rate();
+    hdm_message message;
+    hdm_message writes[$];
+    int depth;
+    int first;
+    int last;
+    int window;
+    int bytes;
+    int checked;
+    real rate;
+    real byte_rate;
+
+    depth = MT_DEPTH;
+    void'($value$plusargs("mt_depth=%d", depth));
+
+    begin_step($sformatf("2,400 back-to-back writes, completions at %0d cycles", depth));
+    for (int n = 0; n < 4; n++) begin
+      subchannel[n].write_latency = depth;
+      subchannel[n].exact_writes = 1;
+      subchannel[n].exact_checked = 0;
+    end
+    write_tag_max = -1;
+    write_data_cycles.delete();
+    write_data_bytes.delete();
+    log_write_data = 1;
+    for (int i = 0; i < 2400; i++) begin
+      message = write_message(hpa0((i / 4) % 4, i % 4, (i / 16) % 256, 200 + i / 4096), 0, 0, 0, "write at MT_DEPTH latency");
+      send(message);
+      writes.push_back(message);
+    end
+
+    // Report each 400 writes as the block samples them
+    for (int k = 400; k <= 2400; k += 400) begin
+      wait_sent(writes[k - 1]);
+      $display("write_rate: %0d writes sampled by cycle %0d, %0.3f a cycle over the last 400", k,
+        writes[k - 1].arrival, 400.0 / real'(writes[k - 1].arrival - writes[k - 400].arrival + 1));
+    end
+    wait_quiet(step, 20000);
+    log_write_data = 0;
+    foreach (writes[i])
+      if (writes[i].arrival < 0) fail($sformatf("write %0d never sent", i));
+    checked = 0;
+    for (int n = 0; n < 4; n++) checked += subchannel[n].exact_checked;
+    $display("write_rate: %0d completions presented, each checked for %0d cycles after its request", checked, depth);
+    if (checked != writes.size()) fail($sformatf("%0d write completions presented for %0d writes", checked, writes.size()));
+
+    // Measure from write 400 to write 2,000, past the table's fill and before the tail
+    first = writes[400].arrival;
+    last = writes[2000].arrival;
+    window = last - first;
+    rate = 1600.0 / real'(window);
+    bytes = 0;
+    foreach (write_data_cycles[i])
+      if (write_data_cycles[i] >= first && write_data_cycles[i] < last) bytes += write_data_bytes[i];
+    byte_rate = real'(bytes) / real'(window);
+    $display("write_rate: window cycles %0d to %0d, 1600 writes sampled, %0d bytes on mem_wd", first, last, bytes);
+    $display("write_rate: %0.3f writes a cycle, %0.1f B a cycle, completions at %0d cycles, required 1.00", rate, byte_rate, depth);
+
+    // Check the depth against the write tags. A tag at or above it means that
+    // the block has more entries, and a rate held down by the table uses them all.
+    if (write_tag_max >= depth || (rate < 1.0 && write_tag_max != depth - 1))
+      fail($sformatf("largest write tag %0d does not fit MT_DEPTH %0d", write_tag_max, depth));
+    if (rate < 1.0) fail($sformatf("%0.3f writes a cycle with completions at %0d cycles, below 1.00", rate, depth));
+    for (int n = 0; n < 4; n++) begin
+      subchannel[n].exact_writes = 0;
+      subchannel[n].write_latency = 30;
+    end
+    check_idle_status(step);
+  endtask
+
   // Run
 
   initial begin
@@ -2794,6 +2877,7 @@ module plainsong_hdm_tb;
 
     case (test_name)
       "workload": test_workload();
+      "write_rate": test_write_rate();
       "basic": test_basic();
       "interleave": test_interleave();
       "filter": test_filter();
