@@ -91,6 +91,75 @@ The twelve runs took 7.1 s of simulation together on commit 4812caa, by
 Verilator's wall time in each run's log, against 40 s allowed. Compilation
 takes most of the two minutes of the bench check.
 
+Write rate at MT_DEPTH latency
+------------------------------
+
+The testbench has a thirteenth run, ``+test=write_rate``, which design.json
+does not list because it fails. It measures the write rate in the condition of
+the specification's match-table requirement, where every write completion
+returns within MT_DEPTH cycles. The block holds a write's table entry for
+N + 10 cycles, so it is expected to fall short of one write a cycle.
+
+After the filter clear, the link sends 2,400 MemWr back to back, four
+successive lines on one subchannel and then four on the next. Every ready
+input is 1 in every cycle, and the link grants eight credits on each S2M
+channel. Each subchannel model presents a write's completion exactly MT_DEPTH
+cycles after the edge at which it samples the write on memN_req. This is N as
+the specification counts it, and the block captures the completion at the next
+edge. A completion presented at any other time is an error.
+
+The run counts the writes that the block samples on m2s_rwd from write 400 to
+write 2,000 (1,600 writes, after the table has filled and before the tail), and
+the bytes enabled on mem_wd in the same cycles. It prints its progress every
+400 writes and ends with a line such as
+
+::
+
+   write_rate: 0.762 writes a cycle, 48.8 B a cycle, completions at 32 cycles, required 1.00
+
+Below 1.00 writes a cycle the run ends with BENCH FAIL. As in every run, the
+reference model checks each write's request, data and subchannel and its Cmp.
+The run also checks that the largest write tag fits MT_DEPTH.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MT_DEPTH
+     - Completion latency (cycles)
+     - Writes a cycle
+     - Write data (B a cycle)
+     - Result
+   * - 32
+     - 32
+     - 0.762
+     - 48.8
+     - BENCH FAIL
+   * - 52
+     - 52
+     - 0.838
+     - 53.6
+     - BENCH FAIL
+
+Both rows come from commit 73ea442. They agree with MT_DEPTH / (MT_DEPTH + 10),
+which gives 0.762 and 0.839.
+
+To run it at the design's MT_DEPTH, build the testbench with the bench check
+and run the binary from the project's root:
+
+::
+
+   make bench
+   build/signoff/bench/bench/obj/bench +test=write_rate +period_ns=1
+
+The testbench cannot set MT_DEPTH itself, because the sign-off rules keep
+parameter overrides out of it, and Verilator's -G sets only the parameters of
+the top module, which is the testbench. The row at 52 therefore comes from a
+separate build, in which a copy of rtl/plainsong_hdm.v has its default
+MT_DEPTH set to 52. Repeat the commands in
+build/signoff/bench/bench/build.log.cmd and compile.log.cmd with the copy in
+place of rtl/plainsong_hdm.v and another --Mdir, and add +mt_depth=52 to the
+run so that the completion latency follows.
+
 Mutants and coverage
 --------------------
 
