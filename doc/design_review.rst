@@ -215,8 +215,9 @@ First review
        is promised).
      - Testbench run of 2,400 back-to-back writes with the controller latency
        fixed at MT_DEPTH - 10, expecting 1.00 writes per cycle.
-     - Pass: workload run, 1.00 writes a cycle at a completion latency of
-       MT_DEPTH - 10, testbench, commit 24d4f5a.
+     - Pass at MT_DEPTH - 10: workload run, 1.00 writes a cycle, testbench,
+       commit 24d4f5a. Open at MT_DEPTH, which the requirement sets:
+       write_rate run, 0.762 writes a cycle at MT_DEPTH 32, commit 31577d4.
    * - DR-13
      - Stage 2 carried both the division by three and a wire across the die,
        about 1,165 ps at the slow corner (90 + 120 + 540 + 60 + 180 + 110 +

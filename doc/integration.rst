@@ -88,8 +88,8 @@ cycles of the edge at which the controller sampled the write. MT_DEPTH is 32,
 so that bound is 22 cycles. This falls short of the specification, which asks
 for full-rate writes (1.00 a cycle, 64 B a cycle) while completions return
 within MT_DEPTH cycles, and it is an open miss. With every completion at
-exactly 32 cycles, writes run at 0.765 a cycle (about 49 GB/s), measured with
-the testbench.
+exactly 32 cycles, writes run at 0.762 a cycle (48.8 B a cycle), measured by
+the testbench's write_rate run on commit 31577d4.
 
 memN_cpl_ready is 0 through a core reset and the filter clear. After the clear
 it is 1 whenever the block can take a completion, with no message or register

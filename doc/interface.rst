@@ -682,9 +682,9 @@ full-rate writes (1.00 a cycle, 64 B a cycle) while media completions return
 within MT_DEPTH cycles. This is an open miss. Each write holds its table entry
 for N + 10 cycles, where N is its completion latency, so at MT_DEPTH 32 full
 rate holds only up to 22 cycles. With every completion presented exactly
-MT_DEPTH cycles after the controller samples the write, the block takes 0.765
-writes a cycle at MT_DEPTH 32 (about 49 GB/s) and 0.843 at MT_DEPTH 52,
-measured with the testbench.
+MT_DEPTH cycles after the controller samples the write, the block takes 0.762
+writes a cycle at MT_DEPTH 32 (48.8 B a cycle) and 0.838 at MT_DEPTH 52,
+measured by the testbench's write_rate run on commit 31577d4.
 
 MemRd and MemInv never hold more than MT_DEPTH - 8 entries, whether held or
 waiting for a BIRsp, so while they fill their share writes still have 8

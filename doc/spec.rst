@@ -396,7 +396,9 @@ which the controller samples W to the edge at which it presents the completion.
 
 Each write keeps an entry out of use for N + 10 cycles, so at one write a
 cycle MT_DEPTH entries hold full rate while N is at most MT_DEPTH - 10, the
-figure that the interface description promises. The completion stage at
+figure that the interface description promises. The requirement is full rate
+while N is at most MT_DEPTH, so this is an open miss (0.762 writes a cycle at
+N = MT_DEPTH = 32). The completion stage at
 9 + N keeps the table's compare out of the cycle in which the completion
 arrives, and the free count counts the freeing in the same edge to make up
 for it. The workload run of 2,400 back-to-back writes with the controller
@@ -889,6 +891,10 @@ measured it. The testbench figures are those of the sign-off run of run 19
      - 1.00
      - 1.00
      - testbench workload run (2,400 back-to-back writes)
+   * - writes per cycle at latency MT_DEPTH
+     - 1.00
+     - 0.762 (48.8 B a cycle), a miss
+     - testbench write_rate run, commit 31577d4
    * - evicting read rate at R of 200
      - at most 0.08, writes progress
      - 0.073 reads and 0.406 writes per cycle

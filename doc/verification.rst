@@ -60,9 +60,9 @@ or BENCH FAIL. A watchdog ends a run that hangs.
        chains over many table entries, replays from every entry
      - DR-6
    * - backpressure
-     - S2M credits at zero, ready held low, stalled subchannels, a full
-       write-data queue, a full table, the link stopped with messages in
-       flight
+     - S2M credits at zero and granted 16, 20 and 32 at once, ready held
+       low, stalled subchannels, a full write-data queue, a full table, the
+       link stopped with messages in flight
      - DR-4, DR-9
    * - completions
      - duplicate, stray and late completions, completions after a tag is
@@ -74,21 +74,23 @@ or BENCH FAIL. A watchdog ends a run that hangs.
      - DR-5
    * - core_reset
      - core reset in mid-traffic, AHB accesses during and right after it, a
-       reset at each point of a register write, stray completions in the first
-       cycles after the clear, and a MemWr and a MemRd sent on the first
-       credits after it
+       reset at each point of a register write and during a register read,
+       stray completions in the first cycles after the clear, and a MemWr and
+       a MemRd sent on the first credits after it
      - DR-7, DR-8, DR-9
    * - hclk_reset
      - hclk reset alone in mid-traffic, during an extent-map access and while
-       idle, with an access right after
+       idle, with an access right after, and a read and a write whose address
+       phase falls at the first hclk edge after hresetn rises
      -
    * - registers
      - identity and reset values, windows, extent-map stepping, BI_CAP,
        ERROR responses, bursts and protection, counters, access during traffic
      -
 
-The twelve runs took 7.1 s of simulation together on commit 4812caa, by
-Verilator's wall time in each run's log, against 40 s allowed. Compilation
+The twelve runs took 11.4 s of simulation together on commit 40a5150, by
+Verilator's wall time in each run's log, against 40 s allowed, with other work
+on the machine (7.4 s before that commit's three new steps). Compilation
 takes most of the two minutes of the bench check.
 
 Write rate at MT_DEPTH latency
@@ -140,7 +142,7 @@ The run also checks that the largest write tag fits MT_DEPTH.
      - 53.6
      - BENCH FAIL
 
-Both rows come from commit 73ea442. They agree with MT_DEPTH / (MT_DEPTH + 10),
+Both rows come from commit 31577d4. They agree with MT_DEPTH / (MT_DEPTH + 10),
 which gives 0.762 and 0.839.
 
 To run it at the design's MT_DEPTH, build the testbench with the bench check
