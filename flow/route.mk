@@ -59,10 +59,12 @@ final: route
 	  $(OPENROAD) $(FLOW)/finish.tcl
 	@$(STAGE) eco $(BUILD)/final.odb $(BUILD)/routed.odb $(FLOW)/eco.tcl $(LOAD) -- \
 	  $(OPENROAD) $(FLOW)/eco.tcl
+	@$(STAGE) metal_eco $(BUILD)/final_metal.odb $(BUILD)/final.odb $(FLOW)/metal_eco.tcl -- \
+	  $(OPENROAD) $(FLOW)/metal_eco.tcl
 
 gds: final
-	@$(STAGE) gds $(BUILD)/final.gds $(BUILD)/final.def $(FLOW)/stream_gds.py -- \
-	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/final.def $(BUILD)/final.gds
+	@$(STAGE) gds $(BUILD)/final.gds $(BUILD)/final_metal.def $(FLOW)/stream_gds.py -- \
+	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/final_metal.def $(BUILD)/final.gds
 
 # Cell ECO on the final database, routed again, with its own stream
 # The lists come first: each mode and corner timed alone, as sign-off does.

@@ -1,7 +1,7 @@
 # Hand-off views and reports
 
 VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FINAL_DB   ?= build/route/final.odb
+FINAL_DB   ?= build/route/final_metal.odb
 FINAL_GDS  ?= build/route/final.gds
 VIEWS_DIR  ?= build/views
 REPORTS_DIR ?= build/reports

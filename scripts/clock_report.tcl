@@ -14,7 +14,7 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 if {$corner ni {SS TT FF}} {
   fail "CORNER must be SS, TT or FF, not $corner"
 }
-set database [expr {[info exists ::env(DB)] ? $::env(DB) : "build/route/final.odb"}]
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : "build/route/final_metal.odb"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/reports"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]

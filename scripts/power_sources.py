@@ -115,7 +115,7 @@ def main():
             fail(f"no DEF {origin}")
         units, die, straps = straps_from_def(origin)
     else:
-        origin = arguments.db or "build/route/final.odb"
+        origin = arguments.db or "build/route/final_metal.odb"
         if not os.path.isfile(origin):
             fail(f"no database {origin}")
         units, die, straps = straps_from_database(origin)

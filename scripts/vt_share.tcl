@@ -1,6 +1,6 @@
 # Threshold flavour share
 
-set database [expr {[info exists ::env(DB)] ? $::env(DB) : "build/route/final.odb"}]
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : "build/route/final_metal.odb"}]
 if {![file readable $database]} {
   puts "vt_share: ERROR cannot read $database"
   exit 2

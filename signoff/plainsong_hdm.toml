@@ -6,7 +6,7 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/plainsong_hdm.v"
-odb = "build/route/final.odb"
+odb = "build/route/final_metal.odb"
 gds = "build/route/final.gds"
 
 # Modes

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-database=${DB:-build/route/final.odb}
+database=${DB:-build/route/final_metal.odb}
 netlist=${NETLIST:-}
 out=${SCAN_OUT:-}
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell

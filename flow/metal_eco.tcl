@@ -1,0 +1,26 @@
+# Metal ECO on the final database
+
+set build $::env(FLOW_BUILD)
+read_db $build/final.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Widen the trunk rule's M7 to three times its minimum width
+# The trunk rule drew M7 at twice the minimum, 64 nm. The kit's M7.W.3 forbids
+# an even multiple on a piece shorter than 641 nm, and the spine's jogs
+# between M6 tracks are such pieces (four markers in run 20's DRC sample).
+# At 96 nm every side keeps at least 48 nm to its neighbours, against the
+# 32 nm minimum, because the router kept 64 nm around the 64 nm wire.
+set rule [$block findNonDefaultRule clock_trunk]
+if {$rule eq "NULL"} {
+  error "metal_eco: the database has no clock_trunk rule"
+}
+set m7 [$tech findLayer M7]
+set layer_rule [$rule getLayerRule $m7]
+puts "metal_eco: clock_trunk M7 width [$layer_rule getWidth] before"
+$layer_rule setWidth 96
+puts "metal_eco: clock_trunk M7 width [$layer_rule getWidth] after"
+
+write_db $build/final_metal.odb
+write_def $build/final_metal.def
+puts "metal_eco: final_metal.odb written"
