@@ -166,8 +166,8 @@ Mutants and coverage
 --------------------
 
 The sign-off command draws mutants of the RTL and runs the testbench on each.
-Seven survivors are reasoned, not proved, to change nothing that the
-interface defines:
+On commit 04988f8 eight survivors are reasoned, not proved, to change
+nothing that the interface defines:
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ interface defines:
    * - 9
      - match-table gate enable held on
      - It only adds clock edges.
-   * - 101
+   * - 102
      - match table's stage-4 line flag reset to 1
      - The flag is used only together with the stage-3 flag, which is 0
        through reset, and the first edge after reset reloads it with 0.
@@ -196,14 +196,21 @@ interface defines:
      - It needs a held read whose flag is clear on a line with a pending
        back-invalidate, and every back-invalidate created while a read is held
        or replaying sets that flag through the victim's held entries.
-   * - 92
+   * - 93
      - AHB word register loaded in every idle cycle
      - The register still holds the access's own address once the request
        leaves idle.
-   * - 93
+   * - 94
      - ingress NDR reservation flags left out of reset
      - They shift in zeros, and no message is picked before the clear ends,
        so they are empty when traffic starts.
+   * - 91
+     - register read data loaded at an edge at which the core reset is
+       asserted
+     - A request taken at that edge gets no acknowledge, because the reset
+       clears ack, so the hclk side never captures that read data. It ends
+       the access with ERROR once the core reset reaches it. Any earlier
+       acknowledge has ended before a request can be taken.
 
 Other simulations
 -----------------
