@@ -276,6 +276,13 @@ M6 and 45.6 um on M7, and under 6 um of either on M4 and M5. Its clock
 report gives a latest arrival of 598.0, 464.5 and 392.9 ps and a skew of
 118.9, 101.7 and 96.1 ps at SS, TT and FF. Its tree had come out with more
 skew than run 18's before any routing (118.2 against 93.0 ps), most of it
-in the ingress and decode region (111.5 ps at SS, routed). The next tree should still shorten the long upper
+in the ingress and decode region (111.5 ps at SS, routed). Run 20 routed
+the spine with 259.4 um on M6 and 6.8 um on M7 and the trunk with 123.1 um
+on M6 and 46.2 um on M7. The router put the spine's M7 in five short jogs,
+whose 64 nm width the kit's M7.W.3 forbids on pieces that short, so a metal
+ECO widens the trunk rule's M7 to 96 nm on the routed database. Its clock
+report gives 597.0, 460.7 and 385.6 ps and a skew of 128.0, 99.9 and 85.8 ps
+at SS, TT and FF, with the widest spread in the egress region (96.2 ps at
+SS). The next tree should still shorten the long upper
 nets of the trees below the gates, with buffers spaced along them or an
 upper level of equal wire lengths, rather than cutting levels.

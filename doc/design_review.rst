@@ -173,8 +173,9 @@ First review
        spine to M6 and M7 brought the latest arrival at global route from
        673.8 to 616.9 ps at SS (run 18b). Run 19 (flow of 24d4f5a), with
        the trunk and spine routed on M6 and M7: 598.0 ps and 118.9 ps of
-       skew at SS, 392.9 ps and 96.1 ps at FF, routed and extracted. Still
-       over the budget, open.
+       skew at SS, 392.9 ps and 96.1 ps at FF, routed and extracted. Run 20
+       (flow of 04988f8): 597.0 ps and 128.0 ps at SS, 385.6 ps and 85.8 ps
+       at FF. Still over the budget, open.
    * - DR-11
      - A bank's enable flop goes high at edge 1 and the gate passes edge 2,
        but the next request's select closes it for edges 3 and 4, when the
@@ -202,7 +203,9 @@ First review
        enables among the 265 failing endpoints at SS, the worst at -32.9 ps,
        against -59.1 ps on the worst data path. Run 19: 18 storage-gate
        enables among the 234 failing endpoints at SS, the worst at -37.6 ps
-       from mem_wd_ready, against -55.7 ps on the worst data path. Open until
+       from mem_wd_ready, against -55.7 ps on the worst data path. Run 20:
+       25 storage-gate enables among the 87 failing endpoints at SS, the
+       worst at -24.4 ps, against -55.9 ps on the worst data path. Open until
        sign-off timing passes.
    * - DR-12
      - With entries allocated at acceptance, each write holds its entry for
@@ -245,7 +248,10 @@ First review
        endpoints in the match table. Run 19, with the ingress gate fix of
        24d4f5a: -55.7 ps at SS, the worst path from the ingress port
        register into ig1, 206 of the 234 failing endpoints in the match
-       table's flags from bank 1's lookup stage.
+       table's flags from bank 1's lookup stage. Run 20, RTL of 8d4ca28:
+       -55.9 ps at SS, the worst path from the ingress port register into the
+       decoder's stage-1 hit1, 49 of the 87 failing endpoints in the match
+       table's wait indexes from bank 3's found_victim_tag.
    * - DR-14
      - The 1,290 SRAM inputs need about 63 ps of hold each, and a scan flop's
        fast clock to output leaves each about 25 ps short. At two to six hold
@@ -272,8 +278,9 @@ First review
        repair at a 15 ps margin, which added 20,390 cells; 151,409 after the
        shift-mode hold repair. Run 18 repeats these counts and ends at
        151,551 cells after the slew repair on the global routes. Run 19:
-       112,648 after synthesis, 117,221 placed and 151,507 at the end. Over
-       the plan, open.
+       112,648 after synthesis, 117,221 placed and 151,507 at the end. Run
+       20: 111,806 after synthesis, 116,376 placed and 152,185 at the end.
+       Over the plan, open.
 
 Second review
 -------------

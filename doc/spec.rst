@@ -154,8 +154,9 @@ by a factor of about three, and the measured sizes stand in its place. At
 MT_DEPTH 32 the netlist of run 19 has 112,648 cells (16,547 um2), of which
 28,453 are sequential. The table gives them by unit, and 2,449 more belong to
 the top level itself (port registers, the release path and storage clock
-gates). Run 19 placed it at 117,221 cells, which grew to 128,915 with the
-clock tree, to 150,840 after setup and hold repair and to 151,507 after the
+gates). Run 20, with the RTL of commit 8d4ca28 (111,806 cells after
+synthesis), placed it at 116,376 cells, which grew to 129,029 with the
+clock tree, to 151,620 after setup and hold repair and to 152,185 after the
 shift-mode hold repair and the slew repair on the global routes.
 Both the placed count and the final count are above the ceiling of 100,000,
 which stays listed as a miss. The design is neither padded nor cut to meet
@@ -754,8 +755,8 @@ at most 350 ps, and skew at most 80 ps, at every corner. The slow corner binds.
 The farthest tap, at the egress gate, is about 315 um of Manhattan wire from
 the multiplexer. At about 0.45 ps/um of repeated M6 and M7 wire that takes
 about 140 ps, inside its 150 ps segment. The 30 ps left under the target is
-margin. The measured tree misses this budget. In run 19 the routed clk_core
-arrived at 598.0 ps at SS, with a skew of 118.9 ps, and 99.7% of the clk_core
+margin. The measured tree misses this budget. In run 20 the routed clk_core
+arrived at 597.0 ps at SS, with a skew of 128.0 ps, and 99.7% of the clk_core
 flops sat behind a regional gate. The clock tree document gives the arrival
 of each region and where the time goes.
 
@@ -848,7 +849,7 @@ every 40 um, so four straps of each rail cross the 164 um height. The
 specification's limit is 2.5% per rail, which is 17.5 mV at the typical 0.70 V
 supply, with 5 mW for each 256x128 and 3 mW for each 64x256 (34 mW of macro
 power in all) and the logic's power from the workload run. The sign-off IR
-check of run 19 gave 1.47% on VDD and 1.86% on VSS.
+check of run 20 gave 1.79% on VDD and 1.38% on VSS.
 
 Scan
 ----
@@ -865,8 +866,8 @@ Figures from runs
 -----------------
 
 The table gives each figure that the specification sets with the run that
-measured it. The testbench figures are those of the sign-off run of run 19
-(commit 24d4f5a).
+measured it. The testbench figures are those of the sign-off run of run 20
+(commit 04988f8).
 
 .. list-table::
    :header-rows: 1
@@ -878,19 +879,19 @@ measured it. The testbench figures are those of the sign-off run of run 19
    * - M2S messages per cycle
      - at least 1.0
      - 1.000
-     - testbench workload run, run 19
+     - testbench workload run, run 20
    * - write bytes per cycle
      - at least 64
      - 64.0
-     - testbench workload run, run 19
+     - testbench workload run, run 20
    * - read latency
      - at most 7 cycles
      - 7
-     - testbench workload run, run 19
+     - testbench workload run, run 20
    * - writes per cycle at latency MT_DEPTH - 10
      - 1.00
      - 1.00
-     - testbench workload run (2,400 back-to-back writes)
+     - testbench workload run (2,400 back-to-back writes), run 20
    * - writes per cycle at latency MT_DEPTH
      - 1.00
      - 0.762 (48.8 B a cycle), a miss
@@ -898,20 +899,20 @@ measured it. The testbench figures are those of the sign-off run of run 19
    * - evicting read rate at R of 200
      - at most 0.08, writes progress
      - 0.073 reads and 0.406 writes per cycle
-     - testbench evict_rate run, run 19
+     - testbench evict_rate run, run 20
    * - placed cells, and so MT_DEPTH
      - about 50,000 planned, at most 100,000
-     - 117,221 placed, 151,507 at the end, MT_DEPTH 32
-     - run 19
+     - 116,376 placed, 152,185 at the end, MT_DEPTH 32
+     - run 20
    * - insertion delay, skew, gated share
      - 350 ps, 80 ps, 85%
-     - 598.0 ps, 118.9 ps, 99.7% at SS
-     - run 19, routed
+     - 597.0 ps, 128.0 ps, 99.7% at SS
+     - run 20, routed
    * - IR drop per rail
      - 2.5%
-     - 1.47% on VDD, 1.86% on VSS
-     - run 19, sign-off
+     - 1.79% on VDD, 1.38% on VSS
+     - run 20, sign-off
    * - chains shifted
      - 16, balanced within one
-     - 16 chains of 1,756 or 1,757 flops, shifted in the routed netlist
-     - run 19, scan shift simulation
+     - 16 chains of 1,757 or 1,758 flops, shifted in the routed netlist
+     - run 20, scan shift simulation

@@ -9,8 +9,8 @@ set tech [ord::get_db_tech]
 # The trunk rule drew M7 at twice the minimum, 64 nm. The kit's M7.W.3 forbids
 # an even multiple on a piece shorter than 641 nm, and the spine's jogs
 # between M6 tracks are such pieces (four markers in run 20's DRC sample).
-# At 96 nm every side keeps at least 48 nm to its neighbours, against the
-# 32 nm minimum, because the router kept 64 nm around the 64 nm wire.
+# At 96 nm the routing check of run 20 found three of the jogs too close to
+# their neighbours under the LEF's M7 spacing.
 set rule [$block findNonDefaultRule clock_trunk]
 if {$rule eq "NULL"} {
   error "metal_eco: the database has no clock_trunk rule"

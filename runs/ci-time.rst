@@ -146,3 +146,9 @@ synthesis and placement on cores 0 to 7: placement 548 s, the early
 sign-off 145 s after it, and the function checks 477 s (bench 141 s,
 coverage 248 s, mutants 476 s). The mutants gave the same result as before
 the fix, 26 of 30 and 17 of 20 caught, with the same seven survivors.
+
+After the three RTL mends and their testbench steps, ``.ci/run`` on commit
+ef5bfba passed every step in 901 s (15 min 2 s real time) on seven cores (8
+to 14), from a separate checkout with an empty environment, beside the end
+of run 20's sign-off run on cores 0 to 7: the function checks 601 s, the
+floorplan checks at 728 s and the early sign-off 178 s after placement.

@@ -432,6 +432,18 @@ the others. A dash means the stage that gives the figure was not reached.
      - 0 (router), 1 marker in the deck's sample
      - 151,507
      - 23,647
+   * - 20
+     - RTL of 8d4ca28 (three port faults mended), flow of 04988f8
+     - place, gds and views from an empty build folder, a metal ECO for
+       M7.W.3 on the routed database, whole sign-off and the project's
+       scripts
+     - -55.9 (sign-off, SS)
+     - -0.88
+     - -6.2 (sign-off, FF)
+     - 0
+     - 0 (router), 4 M7.W.3 markers before the metal ECO, none after
+     - 152,185
+     - 23,743
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
@@ -444,7 +456,7 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 (runs 17a to 17d), 17e-global-route-repair.rst (runs 17e and 17f),
 17-whole-make-signoff.rst (run 17), 18-make-signoff.rst (run 18),
 18a-trunk-layers.rst (runs 18a and 18b), 18c-port-reference.rst (runs 18c,
-18d and 18e), 19-make-signoff.rst (run 19), and
+18d and 18e), 19-make-signoff.rst (run 19), 20-make-signoff.rst (run 20), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, not at global placement.

@@ -9,9 +9,9 @@ issues BISnp, and orders requests that meet on one line in a match table. It
 is one flat level, `plainsong_hdm`, in ASAP7 at 1.0 GHz, with eight SRAM
 macros.
 
-![Routed design](runs/19-make-signoff.png)
+![Routed design](runs/20-make-signoff.png)
 
-The picture shows the cell density of the routed design of run 19 (darker is
+The picture shows the cell density of the routed design of run 20 (darker is
 denser, filler left out): link ports on the west edge, the decoder and match
 table in the middle, the three macro columns (snoop filter over park buffer,
 extent map over the third park-buffer macro) and the subchannel ports and the
@@ -19,73 +19,79 @@ egress queues on the east edge.
 
 ## Status
 
-The design is **not signed off**. The last whole run, run 19
-(`runs/19-make-signoff.rst`), took commit 24d4f5a from a clean checkout to
-GDS, the hand-off views and the whole `signoff run --record` with
-`make signoff`, in 4 h 20 min. It ended SIGNOFF FAIL with 23 checks passed,
-because one DRC marker was not yet on the pending list. These items are
-open, each with its row in `signoff/pending`:
+The design is **not signed off**. The last whole run, run 20
+(`runs/20-make-signoff.rst`), laid out the RTL of commit 8d4ca28 from an
+empty build folder, and the whole `signoff run --record` and the project's
+scripts ran on commit 04988f8, which adds a metal ECO stage and changes
+nothing before it. It ended SIGNOFF FAIL with 23 checks passed. Four
+pending rows had nothing left under them, slew at FF and the clock skew at
+the port registers failed with no row, and the metal ECO broke three M7
+spacings. The pending list now names each of these misses.
 
-- setup -55.7 ps at SS (234 endpoints, 206 in the match table), met at TT
-  and FF;
-- func hold -2.1, -2.2 and -5.6 ps at SS, TT and FF on 1 to 3 scan inputs,
-  and shift hold -19.0 ps at SS on 19 AHB input paths;
-- 3 pins over the 320 ps slew limit at SS (up to 334.3 ps);
-- clock-pin slew at TT up to 75.5 ps against 60 ps, on 10 pins;
-- one V1.S.2 marker in the DRC deck's sample, which the router did not
-  report;
-- clk_core insertion delay 598.0 ps and skew 118.9 ps at SS, against 350 and
+These items are open, each with its row in `signoff/pending`:
+
+- setup -55.9 ps at SS (87 endpoints), met at TT and FF;
+- hold -6.2 ps at FF in both modes, on 2 and 3 endpoints;
+- 4 pins over the 320 ps slew limit at SS (up to 342.0 ps) and 8 at FF (up
+  to 326.5 ps, storage-gate test enables);
+- clock-pin slew at TT up to 66.3 ps against 60 ps, on 5 pins;
+- clock skew at the port registers 56.5 ps against 50 ps at SS, on 12 of
+  1,720 port registers;
+- 3 M7 spacing violations in the routing check, where the metal ECO
+  widened the spine's M7 jogs;
+- clk_core insertion delay 597.0 ps and skew 128.0 ps at SS, against 350 and
   80 ps (`make clock_report`);
-- 117,221 placed cells and 151,507 at the end, against the planned 50,000
-  and the ceiling of 100,000.
+- 116,376 placed cells and 152,185 at the end, against the planned 50,000
+  and the ceiling of 100,000;
+- full-rate writes hold only while media completions return within
+  MT_DEPTH - 10 cycles, not MT_DEPTH: 0.762 writes a cycle with every
+  completion at MT_DEPTH cycles (the testbench's `+test=write_rate`, which
+  `design.json` does not list because it fails).
 
 The lock check is not applicable in a separate checkout and passes in the
-project's own. Every other check of the command passes, as do the
-four-state simulation, the scan shift and its broken-chain case, and the SLVT
-share (11.2%).
+project's own. Every other check of the command passes, DRC (on the deck's
+sample of windows) and LVS among them, as do the four-state simulation, the scan shift and its
+broken-chain case, and the SLVT share (10.6%).
 
-Run 19 is the first whole run in which the trunk and spine move to M6 and
-M7 after global routing (`runs/18a-trunk-layers.rst`) and the repair,
-routing, finish and ECO stages read the constraints again once parasitics
-are in place (`runs/18c-port-reference.rst`). Against run 18, func hold at
-FF went from 441 failing endpoints to 3, and the insertion delay at SS from
-648.6 to 598.0 ps.
+Run 20's RTL mends three faults at the ports, each with a testbench step
+that fails on the RTL before it (commit 40a5150): the S2M credit counts now
+count up to 1,023 instead of wrapping at 16, an AHB transfer whose address
+phase falls at the first hclk edge after hresetn rises is carried out, and a
+read under way when rst_core_n asserts ends with ERROR or with a value that
+the register held. Eight mutants survive the testbench, and each is
+reasoned, not proved, to change nothing that the interface defines
+(`doc/verification.rst`).
 
-The cell ECO (`make eco_route`) mends the final database and routes it again.
-It is outside the signed-off chain. Its best trial, run 15
-(`runs/15-cell-eco.rst`), took setup at SS to -26.1 ps and hold at FF to
--6.4 ps in sign-off's timing, but raised test-enable slew to 668 ps and
-clk_core skew to 197 ps, so it was not adopted.
-
-The RTL was frozen at commit 922e7c0 (placed setup at SS -41.9 ps), and
-three RTL changes with a failing test or report behind them came after it.
-Two are in commit 8044ac8 (`runs/13-fourth-full-pass.rst`). The third, in
-commit 24d4f5a, opens the ingress gate on the M2S credit pulses, because a
-new step of the core_reset run showed a MemWr lost when the link sent it at
-the first possible edge after a core reset. Run 19 is the first whole run
-with it. Seven mutants survive the
-testbench, and each is reasoned, not proved, to change nothing that the
-interface defines (`doc/verification.rst`).
+The metal ECO (`flow/metal_eco.tcl`, in `make gds`) widens the clock
+trunk's M7 wires from 64 to 96 nm on the routed database, because the kit's
+M7.W.3 forbids an even multiple of the minimum width on the spine's short M7
+jogs. It is part of the chain from commit 04988f8 on. The 96 nm wires
+came too close to three neighbours, and the minimum width, 32 nm, is the
+next thing to try. The cell ECO
+(`make eco_route`) stays outside the chain. It last ran in run 15, with the
+scripts of commit 6c6e90a on the database of run 13, and was not adopted
+because it raised test-enable slew to 668 ps and clk_core skew to 197 ps.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, run 19, commit 24d4f5a |
-| Write data a cycle | at least 64 B | 64.0 B | bench `test=workload`, run 19, commit 24d4f5a |
-| Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, run 19, commit 24d4f5a |
-| Testbench | 12 runs pass | 12 of 12 | `signoff run --record`, run 19, commit 24d4f5a |
-| Coverage | 90% of lines and branches | 99.73% and 99.52% | `signoff run --record`, run 19, commit 24d4f5a |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --record`, run 19, commit 24d4f5a |
-| Placed cells | about 50,000, at most 100,000 | 117,221 placed; 150,840 after the tree, setup repair and hold repair, 151,306 after the shift-mode hold repair, 151,507 after the slew repair on the global routes | run 19, commit 24d4f5a |
-| Setup slack at SS after placement | about -50 ps or better | -41.2 ps (TNS -3.7 ns); -41.9 ps in run 09d | run 11, commit 0a80781 |
-| clk_core insertion delay | at most 350 ps | 598.0 ps at SS, 392.9 ps at FF | run 19, commit 24d4f5a, routed, `make clock_report` |
-| clk_core skew | at most 80 ps | 118.9 ps at SS, 96.1 ps at FF | run 19, commit 24d4f5a, routed, `make clock_report` |
-| clk_core flops behind a regional gate | at least 85% | 99.7% | run 19, commit 24d4f5a, routed, `make clock_report` |
-| Scan chains | 16, balanced | 16 of 1,756 or 1,757 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 19, commit 24d4f5a, `make scan_shift scan_shift_broken` |
-| SLVT share | at most 35% | 11.2% | run 19, commit 24d4f5a, routed, after the ECO, `scripts/vt_share.tcl` |
-| Static IR drop per rail | at most 2.5% | 1.47% on VDD, 1.86% on VSS | run 19, commit 24d4f5a, `signoff run --record` |
-| Setup and hold at SS and FF, routed | no violation | setup -55.7 ps at SS, met at TT and FF; func hold -2.1 ps at SS and -5.6 ps at FF on scan inputs, shift hold -19.0 ps at SS on AHB inputs | run 19, commit 24d4f5a, `signoff run --record` |
-| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` lvs and routing pass, and the DRC deck finds one V1.S.2 marker in the 116 of 578 windows that it sampled | run 19, commit 24d4f5a |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; drc failed (one marker, now pending); slack, clocks and electrical open | run 19, commit 24d4f5a, `make signoff` (`signoff run --record`) |
+| M2S messages a cycle | at least 1.0 | 1.000 | bench `test=workload`, run 20, commit 04988f8 |
+| Write data a cycle | at least 64 B | 64.0 B at completions within MT_DEPTH - 10 cycles | bench `test=workload`, run 20, commit 04988f8 |
+| Full-rate writes at completions within MT_DEPTH cycles | 1.00 writes, 64 B a cycle | 0.762 writes, 48.8 B a cycle at MT_DEPTH 32 (a miss, pending) | bench `test=write_rate`, commit 31577d4 |
+| Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, run 20, commit 04988f8 |
+| Testbench | 12 runs pass | 12 of 12 | `signoff run --record`, run 20, commit 04988f8 |
+| Coverage | 90% of lines and branches | 99.73% and 99.53% | `signoff run --record`, run 20, commit 04988f8 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff run --record`, run 20, commit 04988f8 |
+| Placed cells | about 50,000, at most 100,000 | 116,376 placed; 151,620 after the tree, setup repair and hold repair, 152,040 after the shift-mode hold repair, 152,185 after the slew repair on the global routes | run 20, commit 8d4ca28 |
+| Setup slack at SS after placement | about -50 ps or better | -26.8 ps (TNS -0.80 ns) | run 20, commit 8d4ca28 |
+| clk_core insertion delay | at most 350 ps | 597.0 ps at SS, 385.6 ps at FF | run 20, routed, `make clock_report` |
+| clk_core skew | at most 80 ps | 128.0 ps at SS, 85.8 ps at FF | run 20, routed, `make clock_report` |
+| clk_core flops behind a regional gate | at least 85% | 99.7% | run 20, routed, `make clock_report` |
+| Scan chains | 16, balanced | 16 of 1,757 or 1,758 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 20, `make scan_shift scan_shift_broken` |
+| SLVT share | at most 35% | 10.6% | run 20, routed, after the ECO, `scripts/vt_share.tcl` |
+| Static IR drop per rail | at most 2.5% | 1.79% on VDD, 1.38% on VSS | run 20, `signoff run --record` |
+| Setup and hold at SS and FF, routed | no violation | setup -55.9 ps at SS, met at TT and FF; hold -6.2 ps at FF in both modes | run 20, `signoff run --record` |
+| Detailed routing, DRC and LVS | no violation | 0 violations from the router; after the metal ECO `signoff` drc (on a sample of the die's windows) and lvs pass, and routing finds 3 M7 spacing violations | run 20 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, slack, clocks and electrical failed, each item now pending | run 20, `signoff run --record` |
 
 ## Using the repository
 
@@ -101,7 +107,7 @@ with apt-get when it is missing.
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 12 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan, placement and a slow-corner timing report, in `build/flow` |
-| `make cts`, `make global_route`, `make route`, `make gds` | the clock trunk and tree, setup and hold repair in both modes, global routing with a slew repair on the global routes, detailed routing, filler, the threshold-voltage ECO that writes `build/route/final.odb`, and the GDS (`flow/route.mk`) |
+| `make cts`, `make global_route`, `make route`, `make gds` | the clock trunk and tree, setup and hold repair in both modes, global routing with a slew repair on the global routes, detailed routing, filler, the threshold-voltage ECO that writes `build/route/final.odb`, the metal ECO that writes `build/route/final_metal.odb`, and the GDS (`flow/route.mk`) |
 | `make eco_route` | the cell ECO on the final database, outside the signed-off chain: one-corner timing lists of each mode and corner, hand-made splits of slow test-enable and clock nets, clock edits for setup, hold cells, routing again (`build/route/eco_route.odb`), then extraction and reports in a session of their own, and `eco_route.gds` |
 | `make views` | the hand-off views from the routed database (`flow/views.mk`): GDS, LEF, netlist, SPEF and Liberty for each corner, and the SDC of both modes |
 | `make signoff` | everything from a clean checkout to GDS and the views, the whole `signoff run` with `--record`, and the project's own scripts: four-state simulation, scan shift (and its broken-chain case), clock report and SLVT share |
@@ -148,9 +154,9 @@ stage of its own, so it never stands in for the database of `make place` or
 the other way round. Placed slack, slew and capacitance are judged by
 `make place` alone, and CI writes no timing report.
 
-A whole CI run on seven cores took 867 s on the machine of run 16
-(`runs/16-rebuild.rst`) and 1,012 s before (`runs/ci-time.rst`), against
-2,048 s for the last run before these changes on the CI machine.
+A whole CI run on seven cores took 901 s on commit ef5bfba, beside a
+sign-off run (`runs/ci-time.rst`), against 2,048 s for the last run before
+the split of detailed placement on the CI machine.
 
 ## Documents
 
