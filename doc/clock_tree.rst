@@ -280,7 +280,8 @@ in the ingress and decode region (111.5 ps at SS, routed). Run 20 routed
 the spine with 259.4 um on M6 and 6.8 um on M7 and the trunk with 123.1 um
 on M6 and 46.2 um on M7. The router put the spine's M7 in five short jogs,
 whose 64 nm width the kit's M7.W.3 forbids on pieces that short, so a metal
-ECO widens the trunk rule's M7 to 96 nm on the routed database. Its clock
+ECO narrows the trunk rule's M7 to 32 nm on the routed database (96 nm broke
+three M7 spacings). Its clock
 report gives 597.0, 460.7 and 385.6 ps and a skew of 128.0, 99.9 and 85.8 ps
 at SS, TT and FF, with the widest spread in the egress region (96.2 ps at
 SS). The next tree should still shorten the long upper

@@ -5,12 +5,12 @@ read_db $build/final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Widen the trunk rule's M7 to three times its minimum width
+# Narrow the trunk rule's M7 to its minimum width
 # The trunk rule drew M7 at twice the minimum, 64 nm. The kit's M7.W.3 forbids
 # an even multiple on a piece shorter than 641 nm, and the spine's jogs
 # between M6 tracks are such pieces (four markers in run 20's DRC sample).
-# At 96 nm the routing check of run 20 found three of the jogs too close to
-# their neighbours under the LEF's M7 spacing.
+# Widening them to 96 nm broke three M7 spacings (run 20), so they go down to
+# 32 nm, which keeps every space that the router left.
 set rule [$block findNonDefaultRule clock_trunk]
 if {$rule eq "NULL"} {
   error "metal_eco: the database has no clock_trunk rule"
@@ -18,7 +18,7 @@ if {$rule eq "NULL"} {
 set m7 [$tech findLayer M7]
 set layer_rule [$rule getLayerRule $m7]
 puts "metal_eco: clock_trunk M7 width [$layer_rule getWidth] before"
-$layer_rule setWidth 96
+$layer_rule setWidth 32
 puts "metal_eco: clock_trunk M7 width [$layer_rule getWidth] after"
 
 write_db $build/final_metal.odb

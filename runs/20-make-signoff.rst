@@ -172,15 +172,34 @@ The project's scripts:
      - 4 M7.W.3 markers before the metal ECO; after it none in the sample,
        and 3 M7 spacing violations in the routing check
 
+Run 20a: the metal ECO at 32 nm
+--------------------------------
+
+The metal ECO was then set to the minimum width, 32 nm, on the same
+routed database (only the metal_eco and gds stages ran again), and
+``signoff run --only routing,drc,lvs -j 12`` judged the result:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 284 s
+   PASS  drc          3 of 3 items passed, 686 s
+   PASS  routing      6 of 6 items passed, 1234 s
+   SIGNOFF PARTIAL plainsong_hdm (not signed off): 3 passed
+
+The routing row is therefore gone from ``signoff/pending``. Timing, clocks,
+electrical and the other checks were not run on this database. The
+change narrows the 46 um M7 segment of clk_core_trunk_0_out as well. By
+the setRC figures (12.5 ohm/um at 32 nm), that adds about 290 ohm on the
+trunk, a few picoseconds on every clk_core arrival. This is an estimate, not
+a measured figure.
+
 What is left
 ------------
 
 - Setup at SS (-55.9 ps), the slew pins at SS and FF and the clock targets
   are open, as in run 19. The ingress and egress regions' spread and the
   decoder's inputs from ``u_ingress.req_port`` are the places to look.
-- The metal ECO at 96 nm trades the M7.W.3 markers for three spacing
-  violations. At the minimum width, 32 nm, the jogs would keep every
-  spacing the router left and meet M7.W.3, at some cost in the resistance
-  of the trunk's 46 um of M7. This has not been run through sign-off yet.
-  The trunk rule's source in the clock tree stage should change with it.
+- A whole sign-off run on the 32 nm database. The trunk rule's source in
+  the clock tree stage should change with it, so that the router draws
+  M7 at a width that M7.W.3 allows.
 - The cell ECO (``make eco_route``) has not run on this database.

@@ -444,6 +444,17 @@ the others. A dash means the stage that gives the figure was not reached.
      - 0 (router), 4 M7.W.3 markers before the metal ECO, none after
      - 152,185
      - 23,743
+   * - 20a
+     - as 20
+     - the metal ECO at 32 nm instead of 96 nm on run 20's routed database,
+       and ``signoff --only routing,drc,lvs`` (all pass)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (routing, drc and lvs pass)
+     - 152,185
+     - 23,743
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,

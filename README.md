@@ -28,6 +28,13 @@ pending rows had nothing left under them, slew at FF and the clock skew at
 the port registers failed with no row, and the metal ECO broke three M7
 spacings. The pending list now names each of these misses.
 
+The metal ECO now narrows those jogs to 32 nm instead (run 20a). On that
+database `signoff run --only routing,drc,lvs` passes all three checks. The
+rest of the sign-off, timing and clocks among them, has not run on it, so
+the figures below are those of run 20's 96 nm database. The change also
+narrows the trunk's 46 um M7 segment, which should make every clk_core
+arrival a few picoseconds later.
+
 These items are open, each with its row in `signoff/pending`:
 
 - setup -55.9 ps at SS (87 endpoints), met at TT and FF;
@@ -37,8 +44,6 @@ These items are open, each with its row in `signoff/pending`:
 - clock-pin slew at TT up to 66.3 ps against 60 ps, on 5 pins;
 - clock skew at the port registers 56.5 ps against 50 ps at SS, on 12 of
   1,720 port registers;
-- 3 M7 spacing violations in the routing check, where the metal ECO
-  widened the spine's M7 jogs;
 - clk_core insertion delay 597.0 ps and skew 128.0 ps at SS, against 350 and
   80 ps (`make clock_report`);
 - 116,376 placed cells and 152,185 at the end, against the planned 50,000
@@ -62,12 +67,11 @@ the register held. Eight mutants survive the testbench, and each is
 reasoned, not proved, to change nothing that the interface defines
 (`doc/verification.rst`).
 
-The metal ECO (`flow/metal_eco.tcl`, in `make gds`) widens the clock
-trunk's M7 wires from 64 to 96 nm on the routed database, because the kit's
+The metal ECO (`flow/metal_eco.tcl`, in `make gds`) narrows the clock
+trunk's M7 wires from 64 to 32 nm on the routed database, because the kit's
 M7.W.3 forbids an even multiple of the minimum width on the spine's short M7
-jogs. It is part of the chain from commit 04988f8 on. The 96 nm wires
-came too close to three neighbours, and the minimum width, 32 nm, is the
-next thing to try. The cell ECO
+jogs. It is part of the chain from commit 04988f8 on, and at 32 nm from the
+commit that records run 20a. The cell ECO
 (`make eco_route`) stays outside the chain. It last ran in run 15, with the
 scripts of commit 6c6e90a on the database of run 13, and was not adopted
 because it raised test-enable slew to 668 ps and clk_core skew to 197 ps.
@@ -90,8 +94,8 @@ because it raised test-enable slew to 668 ps and clk_core skew to 197 ps.
 | SLVT share | at most 35% | 10.6% | run 20, routed, after the ECO, `scripts/vt_share.tcl` |
 | Static IR drop per rail | at most 2.5% | 1.79% on VDD, 1.38% on VSS | run 20, `signoff run --record` |
 | Setup and hold at SS and FF, routed | no violation | setup -55.9 ps at SS, met at TT and FF; hold -6.2 ps at FF in both modes | run 20, `signoff run --record` |
-| Detailed routing, DRC and LVS | no violation | 0 violations from the router; after the metal ECO `signoff` drc (on a sample of the die's windows) and lvs pass, and routing finds 3 M7 spacing violations | run 20 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, slack, clocks and electrical failed, each item now pending | run 20, `signoff run --record` |
+| Detailed routing, DRC and LVS | no violation | 0 violations from the router; with the 32 nm metal ECO `signoff` routing, drc (on a sample of the die's windows) and lvs pass | run 20a, `signoff run --only routing,drc,lvs` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing (at 96 nm), slack, clocks and electrical failed, each item of the last three now pending | run 20, `signoff run --record` |
 
 ## Using the repository
 
