@@ -21,7 +21,9 @@ rst_core_n is the reset of the whole clk_core domain. You must reset the link
 layer's CXL.mem state and the memory controllers' queues with it, because the
 block forgets every request in flight and will not answer a completion or
 BIRsp that belongs to the time before the reset. While the core is in reset,
-an AHB access ends with ERROR within four hclk cycles and has no effect. The
+an AHB access ends with ERROR within four hclk cycles and has no effect, with
+the one exception for a short core reset given in the interface description,
+Registers. The
 extent map keeps its contents, but the windows and every other register except
 ID and CONTROL return to 0, so software must program the windows again.
 

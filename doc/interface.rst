@@ -560,8 +560,10 @@ effect before its access ends.
 
 An access whose address phase falls while rst_core_n is low, or at one of the
 first four hclk edges after it rises (five when it rises close to an hclk
-edge), ends with an ERROR response within four hclk cycles and has no effect.
-Later accesses are carried out, also during the filter clear. A write that is
+edge), ends with an ERROR response within four hclk cycles and has no effect,
+except that after a core reset shorter than two hclk cycles, a write whose
+address phase falls at the first hclk edge after rst_core_n falls may still be
+done once. Later accesses are carried out, also during the filter clear. A write that is
 under way when the core reset asserts is either completed once or not at all,
 and this holds even when its response is ERROR. A write whose request reaches
 the core side just after a short core reset is done once, to the register as

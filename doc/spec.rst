@@ -631,7 +631,9 @@ new ones.
 The core reset state crosses to hclk through u_reset_sync_core_to_hclk and then
 an ordinary two-stage hdm_sync, so no AHB flop sees the asynchronous assertion
 edge. While it is set, an AHB access ends with ERROR within four hclk cycles
-and has no effect. After the reset, the core side acts on a request only once
+and has no effect, except that after a core reset shorter than two hclk cycles,
+a write whose address phase falls at the first hclk edge after rst_core_n falls
+may still be done once. After the reset, the core side acts on a request only once
 it has seen the request deasserted since its own reset, so a write that was
 under way when the reset asserted is done once or not at all. The register
 file keeps its read data and error flag through a core reset until it takes
