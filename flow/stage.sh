@@ -15,14 +15,19 @@ shift
 command=("$@")
 
 # Hash the content of the inputs and the command line. Dates are not used,
-# so a file restored from an older copy still redoes the stage.
+# so a file restored from an older copy still redoes the stage. The
+# checkout's own path is taken out of the command line, so a build folder
+# moved to another checkout of the same commit keeps its stages.
+root=$(cd "$(dirname "$0")/.." && pwd)
+command_line="${command[*]}"
+command_line="${command_line//"$root"/<root>}"
 for file in "${inputs[@]}"; do
   if [ ! -f "$file" ]; then
     echo "$name: missing input $file" >&2
     exit 1
   fi
 done
-hash=$( { sha256sum "${inputs[@]}" | cut -d' ' -f1; echo "${command[*]}"; } | sha256sum | cut -d' ' -f1)
+hash=$( { sha256sum "${inputs[@]}" | cut -d' ' -f1; echo "$command_line"; } | sha256sum | cut -d' ' -f1)
 
 # skip an unchanged stage
 if [ -f "$output" ] && [ -f "$output.hash" ] && [ "$(cat "$output.hash")" = "$hash" ]; then
