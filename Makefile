@@ -5,7 +5,7 @@ CONFIG := signoff/plainsong_hdm.toml
 FLOW_MAKE := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: all ci model bench function unit four_state synth place early check image \
-        place_ci check_ci check_ci_fault cts global_route route final gds eco_route views signoff clean
+        place_ci check_ci check_ci_fault cts global_route route final gds views signoff clean
 
 all: place
 
@@ -43,7 +43,7 @@ check_ci check_ci_fault:
 	$(FLOW_MAKE) $@
 
 # Clock tree, repair, routing, ECO and GDS, from the placed database
-cts global_route route final gds eco_route:
+cts global_route route final gds:
 	$(MAKE) --no-print-directory -f flow/route.mk $@
 
 early: place

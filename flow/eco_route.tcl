@@ -231,6 +231,34 @@ dict for {pin load} $list_load {
   note "eco: overloaded driver [$inst getName], $load fF, $master to $next"
 }
 
+# Registers whose output net is over the slew limit get a stronger flop
+# Run 20's slowest data pins at SS lay on the net of one snoop-filter
+# register's QN (330 ps at the pin, from an SDFHx1), which also starts the
+# match table's failing wait-index paths. A stronger flop of the same
+# flavour drives the whole net, and its net is not split below.
+set strong_nets {}
+foreach pin [dict keys $list_slew] {
+  set iterm [db_pin $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin"
+  }
+  set net [$iterm getNet]
+  set inst [driver_inst $net]
+  if {$inst eq "NULL" || [dict exists $strong_nets [$net getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDFHx[12]_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    continue
+  }
+  replace_cell [$inst getName] SDFHx3_ASAP7_75t_$flavour
+  lappend added $inst
+  touch_inst $inst
+  dict set strong_nets [$net getName] 1
+  incr resized
+  note "eco: register [$inst getName] drives [$net getName] over the slew limit, $master to SDFHx3_ASAP7_75t_$flavour"
+}
+
 # A swap drops the parasitics of its nets, so they are read again
 if {$resized > 0} {
   read_spef -corner slow $slow_spef
@@ -299,7 +327,9 @@ foreach pin [dict keys $list_slew] {
     error "eco: no pin $pin"
   }
   set net [$iterm getNet]
-  dict set split_nets [$net getName] $net
+  if {![dict exists $strong_nets [$net getName]]} {
+    dict set split_nets [$net getName] $net
+  }
 }
 set split_index 0
 dict for {name net} $split_nets {
@@ -332,6 +362,89 @@ if {[info exists ::env(ECO_SPLIT_ONLY)] && $::env(ECO_SPLIT_ONLY)} {
   exit 0
 }
 
+# Registers on port paths
+# Sign-off holds the clock arrival of every clk_core register on a port path
+# within 50 ps of their mean, at each corner (hclk's are held to 200 ps); run 20 missed it at SS by 6.5 ps, on 12
+# of 1,720 registers, the earliest in the egress region. Those registers are
+# taken here as the ends of the paths from the data inputs and the starts of
+# the paths to the data outputs (clocks, resets, test and scan ports left
+# out, clock gates too), and their mean is read at the slow corner. The clock
+# edits below keep each of them within port_window of that mean, and the
+# earliest are first delayed to reach it.
+set port_window 40.0
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk_core hclk scan_clk rst_core_n hresetn test_mode scan_en} || [string match scan_in* $name]} {
+      continue
+    }
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set pins {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[get_name [get_property $path_end endpoint_clock]] eq "clk_core"} {
+      lappend pins [get_property $path_end endpoint]
+    }
+  }
+  foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    if {[get_name [get_property $path_end startpoint_clock]] eq "clk_core"} {
+      lappend pins [get_property $path_end startpoint]
+    }
+  }
+  set registers {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isSequential] || [is_gate $inst] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    dict set registers [$inst getName] [arrival [$inst findITerm CLK] max]
+  }
+  return $registers
+}
+set port_regs [port_registers]
+set port_sum 0.0
+set port_low 1e9
+set port_high -1e9
+dict for {name at} $port_regs {
+  set port_sum [expr {$port_sum + $at}]
+  set port_low [expr {min($port_low, $at)}]
+  set port_high [expr {max($port_high, $at)}]
+}
+if {[dict size $port_regs] == 0} {
+  error "eco: no register on a port path"
+}
+set port_mean [expr {$port_sum / [dict size $port_regs]}]
+note [format "eco: %d registers on port paths, clock arrival %.1f to %.1f ps, mean %.1f ps at the slow corner" \
+  [dict size $port_regs] $port_low $port_high $port_mean]
+
+# How far a register's clock may move earlier and later and stay near the
+# port registers' mean; registers off port paths may move freely
+proc port_room {names} {
+  global port_regs port_mean port_window
+  set earlier 1000.0
+  set later 1000.0
+  foreach name $names {
+    if {[dict exists $port_regs $name]} {
+      set at [dict get $port_regs $name]
+      set earlier [expr {min($earlier, $at - ($port_mean - $port_window))}]
+      set later [expr {min($later, $port_mean + $port_window - $at)}]
+    }
+  }
+  list $earlier $later
+}
+
 # Launch registers ahead of their clock
 # Run 13's worst setup paths start at a few registers whose clock arrives
 # late in their region: bank 2's lookup stage at 622 ps at SS starts 248 of
@@ -344,7 +457,7 @@ if {[info exists ::env(ECO_SPLIT_ONLY)] && $::env(ECO_SPLIT_ONLY)} {
 # the hold cells below then cover the paths that it now launches earlier.
 set skew_index 0
 set moved {}
-proc clock_earlier {name slack} {
+proc clock_earlier {name slack {kind "launch register"}} {
   global block skew_index touched added
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm CLK]
@@ -352,7 +465,7 @@ proc clock_earlier {name slack} {
   set data_pin [sta::find_pin $name/D]
   set own [expr {$data_pin eq "" ? 1000.0 : [worst_setup $data_pin]}]
   set want [expr {10.0 - $slack}]
-  set most [expr {$own - 15.0}]
+  set most [expr {min($own - 15.0, [lindex [port_room [list $name]] 0])}]
   set chosen ""
   set gain 0.0
 
@@ -377,7 +490,7 @@ proc clock_earlier {name slack} {
     set net [$input getNet]
   }
   if {$chosen eq "" || $gain < 10.0} {
-    note [format "eco: launch register %s, setup %.1f ps, own setup %.1f ps: no earlier tap" $name $slack $own]
+    note [format "eco: %s %s, setup %.1f ps, own setup %.1f ps: no earlier tap" $kind $name $slack $own]
     return
   }
 
@@ -394,8 +507,8 @@ proc clock_earlier {name slack} {
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
   lappend added $buffer
-  note [format "eco: launch register %s, setup %.1f ps, own setup %.1f ps: clocked from %s, about %.1f ps earlier" \
-    $name $slack $own [$chosen getName] $gain]
+  note [format "eco: %s %s, setup %.1f ps, own setup %.1f ps: clocked from %s, about %.1f ps earlier" \
+    $kind $name $slack $own [$chosen getName] $gain]
 }
 
 # Delay a capture register's clock by a chain of BUFx4 at its clock pin
@@ -430,13 +543,25 @@ proc clock_later {name slack} {
       set own [get_property [lindex $ends 0] slack]
     }
   }
+  set moving [list $name]
+  if {$kind eq "gate" && [dict exists $gate_sinks $name]} {
+    set moving [dict get $gate_sinks $name]
+  }
   set want [expr {int(ceil((10.0 - $slack) / 25.0))}]
-  set most [expr {int(($own - 15.0) / 25.0)}]
+  set most [expr {int(min($own - 15.0, [lindex [port_room $moving] 1]) / 25.0)}]
   set count [expr {min($want, $most)}]
   if {$count < 1} {
     note [format "eco: capture %s %s, setup %.1f ps, launching %.1f ps: no later clock" $kind $name $slack $own]
     return
   }
+  delay_chain $inst $count
+  note [format "eco: capture %s %s, setup %.1f ps, launching %.1f ps: clock delayed by %d BUFx4" \
+    $kind $name $slack $own $count]
+}
+
+proc delay_chain {inst count} {
+  global block skew_index touched added
+  set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
   dict set touched [$net getName] $net
   $clock_pin disconnect
@@ -453,9 +578,51 @@ proc clock_later {name slack} {
     lappend added $buffer
   }
   $clock_pin connect $net
-  note [format "eco: capture %s %s, setup %.1f ps, launching %.1f ps: clock delayed by %d BUFx4" \
-    $kind $name $slack $own $count]
 }
+
+# Registers on port paths clocked too early
+# Each gets the BUFx4 it needs to come within port_window of the mean, as
+# far as the setup slack of what it launches allows (15 ps left). The hold
+# cells below then cover the paths into it, as for any delayed register.
+set balanced 0
+dict for {name at} $port_regs {
+  if {$at >= $port_mean - $port_window} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set own 1000.0
+  set ends [find_timing_paths -from [sta::find_pin $name/CLK] -path_delay max]
+  if {[llength $ends] > 0} {
+    set own [get_property [lindex $ends 0] slack]
+  }
+  set count [expr {min(int(ceil(($port_mean - $port_window - $at) / 25.0)), int(($own - 15.0) / 25.0))}]
+  if {$count < 1} {
+    note [format "eco: port register %s at %.1f ps, launching %.1f ps: no later clock" $name $at $own]
+    continue
+  }
+  delay_chain $inst $count
+  dict set delayed $name 1
+  dict set port_regs $name [expr {$at + 25.0 * $count}]
+  incr balanced
+  note [format "eco: port register %s at %.1f ps, launching %.1f ps: clock delayed by %d BUFx4" $name $at $own $count]
+}
+note [format "eco: %d port registers delayed, setup %.1f ps" $balanced [picoseconds [sta::worst_slack_cmd max]]]
+
+# Registers on port paths clocked too late
+# Run 20's latest were the three M2S credit-return registers, 55 ps after the
+# mean at SS. Each is clocked from higher in its branch, as a launch register
+# below, by what it needs to come within port_window of the mean.
+set advanced 0
+dict for {name at} $port_regs {
+  set need [expr {$at - $port_mean - $port_window}]
+  if {$need <= 0} {
+    continue
+  }
+  dict set moved $name 1
+  clock_earlier $name [expr {10.0 - $need}] "late port register"
+  incr advanced
+}
+note [format "eco: %d late port registers looked at, setup %.1f ps" $advanced [picoseconds [sta::worst_slack_cmd max]]]
 
 proc failing_ends {} {
   find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1
@@ -479,7 +646,7 @@ proc register_of {pin {gates 0}} {
 # the latest launch, so the search runs again until no new register starts a
 # failing path, three rounds at most. Then the registers that still capture
 # a failing path get a later clock, in two rounds.
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set launch {}
   foreach path_end [failing_ends] {
     set name [register_of [get_property $path_end startpoint]]

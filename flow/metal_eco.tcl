@@ -1,7 +1,7 @@
-# Metal ECO on the final database
+# Metal ECO on the cell ECO's database
 
 set build $::env(FLOW_BUILD)
-read_db $build/final.odb
+read_db $build/eco_route.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

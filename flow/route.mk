@@ -36,7 +36,13 @@ export PLACED_DB := $(abspath $(PLACED))
 LOAD := $(FLOW)/load.tcl $(FLOW)/clock_regions.tcl $(FLOW)/route_reports.tcl \
         $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 
-.PHONY: cts global_route route final gds eco_route
+# Cell ECO lists
+# Each mode and corner timed alone, as sign-off does, on the final database
+# and its extraction.
+ECO_LIST_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(FLOW)/eco_list.tcl $(FLOW)/eco_list.sh \
+                   $(ROOT)/scripts/corner_liberty.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+
+.PHONY: cts global_route route final gds
 
 # Clock tree, then repair with both corners in each mode
 cts:
@@ -59,18 +65,6 @@ final: route
 	  $(OPENROAD) $(FLOW)/finish.tcl
 	@$(STAGE) eco $(BUILD)/final.odb $(BUILD)/routed.odb $(FLOW)/eco.tcl $(LOAD) -- \
 	  $(OPENROAD) $(FLOW)/eco.tcl
-	@$(STAGE) metal_eco $(BUILD)/final_metal.odb $(BUILD)/final.odb $(FLOW)/metal_eco.tcl -- \
-	  $(OPENROAD) $(FLOW)/metal_eco.tcl
-
-gds: final
-	@$(STAGE) gds $(BUILD)/final.gds $(BUILD)/final_metal.def $(FLOW)/stream_gds.py -- \
-	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/final_metal.def $(BUILD)/final.gds
-
-# Cell ECO on the final database, routed again, with its own stream
-# The lists come first: each mode and corner timed alone, as sign-off does.
-ECO_LIST_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(FLOW)/eco_list.tcl $(FLOW)/eco_list.sh \
-                   $(ROOT)/scripts/corner_liberty.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
-eco_route: final
 	@$(STAGE) eco_list $(BUILD)/eco_list.tsv $(ECO_LIST_INPUTS) -- \
 	  $(FLOW)/eco_list.sh $(BUILD)/eco_list.tsv $(BUILD)/final.odb $(BUILD)/final.spef $(SDC_FILE) $(SHIFT_SDC_FILE) $(ECO_CPUS)
 	@$(STAGE) eco_route $(BUILD)/eco_route.odb $(BUILD)/final.odb $(BUILD)/eco_list.tsv $(FLOW)/eco_route.tcl \
@@ -78,5 +72,9 @@ eco_route: final
 	  env ECO_LIST=$(BUILD)/eco_list.tsv $(FLOW)/eco_route.sh $(ECO_OPENROAD) $(FLOW)/eco_route.tcl
 	@$(STAGE) eco_report $(BUILD)/eco_route.spef $(BUILD)/eco_route.odb $(FLOW)/eco_report.tcl $(LOAD) -- \
 	  $(ECO_OPENROAD) $(FLOW)/eco_report.tcl
-	@$(STAGE) eco_route_gds $(BUILD)/eco_route.gds $(BUILD)/eco_route.def $(FLOW)/stream_gds.py -- \
-	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/eco_route.def $(BUILD)/eco_route.gds
+	@$(STAGE) metal_eco $(BUILD)/final_metal.odb $(BUILD)/eco_route.odb $(FLOW)/metal_eco.tcl -- \
+	  $(OPENROAD) $(FLOW)/metal_eco.tcl
+
+gds: final
+	@$(STAGE) gds $(BUILD)/final.gds $(BUILD)/final_metal.def $(FLOW)/stream_gds.py -- \
+	  $(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/final_metal.def $(BUILD)/final.gds
