@@ -1,7 +1,7 @@
-# Metal ECO on the cell ECO's database
+# Metal ECO on the hold pass's database
 
 set build $::env(FLOW_BUILD)
-read_db $build/eco_route.odb
+read_db $build/eco_hold.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

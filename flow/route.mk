@@ -42,6 +42,10 @@ LOAD := $(FLOW)/load.tcl $(FLOW)/clock_regions.tcl $(FLOW)/route_reports.tcl \
 ECO_LIST_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(FLOW)/eco_list.tcl $(FLOW)/eco_list.sh \
                    $(ROOT)/scripts/corner_liberty.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 
+# Hold pass lists, from the cell ECO's routed database and its extraction
+ECO_HOLD_LIST_INPUTS := $(BUILD)/eco_route.odb $(BUILD)/eco_route.spef $(FLOW)/eco_list.tcl $(FLOW)/eco_list.sh \
+                   $(ROOT)/scripts/corner_liberty.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+
 .PHONY: cts global_route route final gds
 
 # Clock tree, then repair with both corners in each mode
@@ -72,7 +76,13 @@ final: route
 	  env ECO_LIST=$(BUILD)/eco_list.tsv $(FLOW)/eco_route.sh $(ECO_OPENROAD) $(FLOW)/eco_route.tcl
 	@$(STAGE) eco_report $(BUILD)/eco_route.spef $(BUILD)/eco_route.odb $(FLOW)/eco_report.tcl $(LOAD) -- \
 	  $(ECO_OPENROAD) $(FLOW)/eco_report.tcl
-	@$(STAGE) metal_eco $(BUILD)/final_metal.odb $(BUILD)/eco_route.odb $(FLOW)/metal_eco.tcl -- \
+	@$(STAGE) eco_hold_list $(BUILD)/eco_hold/eco_list.tsv $(ECO_HOLD_LIST_INPUTS) -- \
+	  $(FLOW)/eco_list.sh $(BUILD)/eco_hold/eco_list.tsv $(BUILD)/eco_route.odb $(BUILD)/eco_route.spef \
+	  $(SDC_FILE) $(SHIFT_SDC_FILE) $(ECO_CPUS)
+	@$(STAGE) eco_hold $(BUILD)/eco_hold.odb $(BUILD)/eco_route.odb $(BUILD)/eco_route.spef $(BUILD)/eco_hold/eco_list.tsv \
+	  $(FLOW)/eco_hold.tcl $(FLOW)/eco_route.sh $(LOAD) -- \
+	  env ECO_LIST=$(BUILD)/eco_hold/eco_list.tsv $(FLOW)/eco_route.sh $(ECO_OPENROAD) $(FLOW)/eco_hold.tcl
+	@$(STAGE) metal_eco $(BUILD)/final_metal.odb $(BUILD)/eco_hold.odb $(FLOW)/metal_eco.tcl -- \
 	  $(OPENROAD) $(FLOW)/metal_eco.tcl
 
 gds: final
