@@ -455,6 +455,17 @@ the others. A dash means the stage that gives the figure was not reached.
      - 0 (routing, drc and lvs pass)
      - 152,185
      - 23,743
+   * - 21
+     - as 20
+     - the cell ECO in the chain on run 20's routed database, then the
+       metal ECO and the whole ``signoff run --record``; sign-off figures
+     - -45.0
+     - -0.17
+     - -15.4
+     - 0
+     - 0 (router), one V1.S.2 marker in the sample
+     - 152,709
+     - 23,779
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
@@ -467,7 +478,8 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 (runs 17a to 17d), 17e-global-route-repair.rst (runs 17e and 17f),
 17-whole-make-signoff.rst (run 17), 18-make-signoff.rst (run 18),
 18a-trunk-layers.rst (runs 18a and 18b), 18c-port-reference.rst (runs 18c,
-18d and 18e), 19-make-signoff.rst (run 19), 20-make-signoff.rst (run 20), and
+18d and 18e), 19-make-signoff.rst (run 19), 20-make-signoff.rst (run 20), 21-cell-eco.rst
+(run 21), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, not at global placement.

@@ -9,9 +9,9 @@ issues BISnp, and orders requests that meet on one line in a match table. It
 is one flat level, `plainsong_hdm`, in ASAP7 at 1.0 GHz, with eight SRAM
 macros.
 
-![Routed design](runs/20-make-signoff.png)
+![Routed design](runs/21-cell-eco.png)
 
-The picture shows the cell density of the routed design of run 20 (darker is
+The picture shows the cell density of the routed design of run 21 (darker is
 denser, filler left out): link ports on the west edge, the decoder and match
 table in the middle, the three macro columns (snoop filter over park buffer,
 extent map over the third park-buffer macro) and the subchannel ports and the
@@ -19,34 +19,28 @@ egress queues on the east edge.
 
 ## Status
 
-The design is **not signed off**. The last whole run, run 20
-(`runs/20-make-signoff.rst`), laid out the RTL of commit 8d4ca28 from an
-empty build folder, and the whole `signoff run --record` and the project's
-scripts ran on commit 04988f8, which adds a metal ECO stage and changes
-nothing before it. It ended SIGNOFF FAIL with 23 checks passed. Four
-pending rows had nothing left under them, slew at FF and the clock skew at
-the port registers failed with no row, and the metal ECO broke three M7
-spacings. The pending list now names each of these misses.
+The design is **not signed off**. The last whole run is run 21
+(`runs/21-cell-eco.rst`). It took run 20's routed database (the RTL of
+commit 8d4ca28) through the cell ECO of commit e6b43eb and the 32 nm metal
+ECO. The whole `signoff run --record` then ended SIGNOFF FAIL, with 24
+checks passed. Besides the open items below, four slew rows and the
+port-skew row had nothing left under them, and their misses are mended.
+On run 20a's database, before the cell ECO, timing, clocks and electrical
+gave exactly run 20's figures.
 
-The metal ECO now narrows those jogs to 32 nm instead (run 20a). On that
-database `signoff run --only routing,drc,lvs` passes all three checks. The
-rest of the sign-off, timing and clocks among them, has not run on it, so
-the figures below are those of run 20's 96 nm database. The change also
-narrows the trunk's 46 um M7 segment, which should make every clk_core
-arrival a few picoseconds later.
+These items are open, each with its row in `signoff/pending` (run 21's
+figures):
 
-These items are open, each with its row in `signoff/pending`:
-
-- setup -55.9 ps at SS (87 endpoints), met at TT and FF;
-- hold -6.2 ps at FF in both modes, on 2 and 3 endpoints;
-- 4 pins over the 320 ps slew limit at SS (up to 342.0 ps) and 8 at FF (up
-  to 326.5 ps, storage-gate test enables);
-- clock-pin slew at TT up to 66.3 ps against 60 ps, on 5 pins;
-- clock skew at the port registers 56.5 ps against 50 ps at SS, on 12 of
-  1,720 port registers;
-- clk_core insertion delay 597.0 ps and skew 128.0 ps at SS, against 350 and
+- setup -45.0 ps at SS on 14 endpoints, nine of them in the decoder from
+  `u_ingress.req_port`; met at TT and FF;
+- hold -15.4 ps at FF on 31 endpoints in func and 36 in shift, and -4.2 ps
+  at TT on one endpoint, after the cell ECO. The hold pass that follows it
+  in the chain (commit 8dfeaf0) was not part of run 21;
+- clock-pin slew at TT up to 85.7 ps against 60 ps, on 8 pins;
+- one V1.S.2 marker in the DRC sample;
+- clk_core insertion delay 637.9 ps and skew 165.8 ps at SS, against 350 and
   80 ps (`make clock_report`);
-- 116,376 placed cells and 152,185 at the end, against the planned 50,000
+- 116,376 placed cells and 152,709 at the end, against the planned 50,000
   and the ceiling of 100,000;
 - full-rate writes hold only while media completions return within
   MT_DEPTH - 10 cycles, not MT_DEPTH: 0.762 writes a cycle with every
@@ -56,7 +50,7 @@ These items are open, each with its row in `signoff/pending`:
 The lock check is not applicable in a separate checkout and passes in the
 project's own. Every other check of the command passes, DRC (on the deck's
 sample of windows) and LVS among them, as do the four-state simulation, the scan shift and its
-broken-chain case, and the SLVT share (10.6%).
+broken-chain case, and the SLVT share (10.5%).
 
 Run 20's RTL mends three faults at the ports, each with a testbench step
 that fails on the RTL before it (commit 40a5150): the S2M credit counts now
@@ -67,14 +61,24 @@ the register held. Eight mutants survive the testbench, and each is
 reasoned, not proved, to change nothing that the interface defines
 (`doc/verification.rst`).
 
-The metal ECO (`flow/metal_eco.tcl`, in `make gds`) narrows the clock
-trunk's M7 wires from 64 to 32 nm on the routed database, because the kit's
-M7.W.3 forbids an even multiple of the minimum width on the spine's short M7
-jogs. It is part of the chain from commit 04988f8 on, and at 32 nm from the
-commit that records run 20a. The cell ECO
-(`make eco_route`) stays outside the chain. It last ran in run 15, with the
-scripts of commit 6c6e90a on the database of run 13, and was not adopted
-because it raised test-enable slew to 668 ps and clk_core skew to 197 ps.
+After the threshold-voltage ECO, the chain runs a cell ECO
+(`flow/eco_route.tcl`, from run 21). The ECO reads one-corner timing lists
+of each mode and corner (`flow/eco_list.tcl`). It makes these edits:
+
+- it splits slow test-enable and clock leaf nets;
+- it gives a stronger flop to a register that drives a slow net;
+- it moves the clock of the clk_core registers on port paths to within
+  40 ps of their mean;
+- it makes clock edits for setup, and no edit takes a port register
+  outside that window;
+- it adds hold cells.
+
+The touched nets are then routed again. A hold pass (`flow/eco_hold.tcl`)
+follows. It adds hold cells from lists that are read again on the routed
+ECO database. The metal ECO (`flow/metal_eco.tcl`) comes last. It narrows
+the clock trunk's M7 wires from 64 to 32 nm, because the kit's M7.W.3
+forbids an even multiple of the minimum width on the spine's short M7
+jogs. The figures below name the run that made them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -82,20 +86,20 @@ because it raised test-enable slew to 668 ps and clk_core skew to 197 ps.
 | Write data a cycle | at least 64 B | 64.0 B at completions within MT_DEPTH - 10 cycles | bench `test=workload`, run 20, commit 04988f8 |
 | Full-rate writes at completions within MT_DEPTH cycles | 1.00 writes, 64 B a cycle | 0.762 writes, 48.8 B a cycle at MT_DEPTH 32 (a miss, pending) | bench `test=write_rate`, commit 31577d4 |
 | Read latency, port to port | at most 7 cycles | 7 | bench `test=workload`, run 20, commit 04988f8 |
-| Testbench | 12 runs pass | 12 of 12 | `signoff run --record`, run 20, commit 04988f8 |
-| Coverage | 90% of lines and branches | 99.73% and 99.53% | `signoff run --record`, run 20, commit 04988f8 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff run --record`, run 20, commit 04988f8 |
-| Placed cells | about 50,000, at most 100,000 | 116,376 placed; 151,620 after the tree, setup repair and hold repair, 152,040 after the shift-mode hold repair, 152,185 after the slew repair on the global routes | run 20, commit 8d4ca28 |
+| Testbench | 12 runs pass | 12 of 12 | `signoff run --record`, run 21, commit e6b43eb |
+| Coverage | 90% of lines and branches | 99.73% and 99.53% | `signoff run --record`, run 21, commit e6b43eb |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff run --record`, run 21, commit e6b43eb |
+| Placed cells | about 50,000, at most 100,000 | 116,376 placed; 151,620 after the tree, setup repair and hold repair, 152,040 after the shift-mode hold repair, 152,185 after the slew repair on the global routes (run 20, commit 8d4ca28); 152,709 after the cell ECO | run 21, commit e6b43eb |
 | Setup slack at SS after placement | about -50 ps or better | -26.8 ps (TNS -0.80 ns) | run 20, commit 8d4ca28 |
-| clk_core insertion delay | at most 350 ps | 597.0 ps at SS, 385.6 ps at FF | run 20, routed, `make clock_report` |
-| clk_core skew | at most 80 ps | 128.0 ps at SS, 85.8 ps at FF | run 20, routed, `make clock_report` |
-| clk_core flops behind a regional gate | at least 85% | 99.7% | run 20, routed, `make clock_report` |
-| Scan chains | 16, balanced | 16 of 1,757 or 1,758 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 20, `make scan_shift scan_shift_broken` |
-| SLVT share | at most 35% | 10.6% | run 20, routed, after the ECO, `scripts/vt_share.tcl` |
-| Static IR drop per rail | at most 2.5% | 1.79% on VDD, 1.38% on VSS | run 20, `signoff run --record` |
-| Setup and hold at SS and FF, routed | no violation | setup -55.9 ps at SS, met at TT and FF; hold -6.2 ps at FF in both modes | run 20, `signoff run --record` |
-| Detailed routing, DRC and LVS | no violation | 0 violations from the router; with the 32 nm metal ECO `signoff` routing, drc (on a sample of the die's windows) and lvs pass | run 20a, `signoff run --only routing,drc,lvs` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing (at 96 nm), slack, clocks and electrical failed, each item of the last three now pending | run 20, `signoff run --record` |
+| clk_core insertion delay | at most 350 ps | 637.9 ps at SS, 401.2 ps at FF | run 21, routed, `make clock_report` |
+| clk_core skew | at most 80 ps | 165.8 ps at SS, 100.1 ps at FF | run 21, routed, `make clock_report` |
+| clk_core flops behind a regional gate | at least 85% | 99.7% | run 21, routed, `make clock_report` |
+| Scan chains | 16, balanced | 16 of 1,757 or 1,758 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 21, `make scan_shift scan_shift_broken` |
+| SLVT share | at most 35% | 10.5% | run 21, routed, after the ECOs, `scripts/vt_share.tcl` |
+| Static IR drop per rail | at most 2.5% | 1.80% on VDD, 1.38% on VSS | run 21, `signoff run --record` |
+| Setup and hold at SS and FF, routed | no violation | setup -45.0 ps at SS, met at TT and FF; hold -15.4 ps at FF and -4.2 ps at TT in both modes | run 21, `signoff run --record` |
+| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` routing and lvs pass, drc (on a sample of the die's windows) finds one V1.S.2 marker | run 21, `signoff run --record` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc, slack, clocks and electrical failed, each failing item now pending (electrical failed on stale rows alone) | run 21, `signoff run --record` |
 
 ## Using the repository
 
@@ -111,13 +115,13 @@ with apt-get when it is missing.
 | `make bench` | the testbench through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the ordering rules (outside CI, about 12 minutes) |
 | `make place` | synthesis, floorplan, macros, pins, taps, power grid, scan, placement and a slow-corner timing report, in `build/flow` |
-| `make cts`, `make global_route`, `make route`, `make gds` | the clock trunk and tree, setup and hold repair in both modes, global routing with a slew repair on the global routes, detailed routing, filler, the threshold-voltage ECO that writes `build/route/final.odb`, the metal ECO that writes `build/route/final_metal.odb`, and the GDS (`flow/route.mk`) |
-| `make eco_route` | the cell ECO on the final database, outside the signed-off chain: one-corner timing lists of each mode and corner, hand-made splits of slow test-enable and clock nets, clock edits for setup, hold cells, routing again (`build/route/eco_route.odb`), then extraction and reports in a session of their own, and `eco_route.gds` |
+| `make cts`, `make global_route`, `make route`, `make gds` | the clock trunk and tree, setup and hold repair in both modes, global routing with a slew repair on the global routes, detailed routing, filler, the threshold-voltage ECO that writes `build/route/final.odb`, the cell ECO (`eco_route.odb`, with its extraction and report), the hold pass (`eco_hold.odb`), the metal ECO that writes `build/route/final_metal.odb`, and the GDS (`flow/route.mk`) |
 | `make views` | the hand-off views from the routed database (`flow/views.mk`): GDS, LEF, netlist, SPEF and Liberty for each corner, and the SDC of both modes |
 | `make signoff` | everything from a clean checkout to GDS and the views, the whole `signoff run` with `--record`, and the project's own scripts: four-state simulation, scan shift (and its broken-chain case), clock report and SLVT share |
 
 `build/` is where every run writes. Each flow stage saves its database and
-is redone only when the content of its inputs changes.
+is redone only when the content of its inputs or its command line changes;
+the checkout's own path is left out of that comparison.
 
 The sign-off configuration is `signoff/plainsong_hdm.toml`, which includes the
 specification's limits in `signoff/plainsong_hdm.limits.toml`.
