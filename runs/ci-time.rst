@@ -152,3 +152,11 @@ ef5bfba passed every step in 901 s (15 min 2 s real time) on seven cores (8
 to 14), from a separate checkout with an empty environment, beside the end
 of run 20's sign-off run on cores 0 to 7: the function checks 601 s, the
 floorplan checks at 728 s and the early sign-off 178 s after placement.
+
+After the cell ECO and the hold pass joined the chain, ``.ci/run`` on
+commit 30f5c4b passed every step in 929 s (934 s real time) on seven cores
+(8 to 14), from a separate checkout with an empty home folder, on a new
+machine, beside synthesis and placement of run 22 on cores 0 to 7:
+placement 747 s, the early sign-off 182 s after it, and the function checks
+681 s (bench 220 s, coverage 237 s, mutants 679 s), with the same eight
+mutant survivors as run 21.
