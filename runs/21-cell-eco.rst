@@ -134,3 +134,28 @@ run 15. So the clock report's insertion delay and skew grow (run 20:
    * - cells
      - 152,185
      - 152,709
+
+Run 21a: the hold pass
+----------------------
+
+Commit 8dfeaf0 adds the hold pass (``flow/eco_hold.tcl``) between the cell
+ECO and the metal ECO. On run 21's build, ``make gds views`` kept every
+stage up to the cell ECO and ran the new stages, the metal ECO, the GDS and
+the views again. The hold pass put 168 HB1xp67 cells at 161 endpoints and
+routed 329 nets again, with no violation left by the router (2,965 s).
+
+Sign-off then ran with ``--only slack,electrical,routing,drc,lvs`` and, in a
+run of its own, ``--only clocks``. The figures below were read off that
+output in the session that ran it. That machine was then replaced, and its
+build folder and logs were lost before any excerpt, picture or clock result
+was committed. Run 22 (``22-rebuild.rst``) builds the same chain again
+from an empty build folder.
+
+- slack: setup -45.2 ps at SS on 13 endpoints. Hold at FF -1.9 ps in func
+  and -3.3 ps in shift, each on one endpoint, ``m2s_rwd_mask[32]`` into
+  ``u_ingress.rwd_port_mask[32]``. Hold is met at TT, so the two TT rows
+  of ``signoff/pending`` had nothing under them and the check failed on
+  them alone.
+- lvs and electrical passed. drc found the same V1.S.2 marker as run 21.
+- The routing and clocks results were not seen before the machine was
+  replaced.

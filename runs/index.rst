@@ -466,6 +466,29 @@ the others. A dash means the stage that gives the figure was not reached.
      - 0 (router), one V1.S.2 marker in the sample
      - 152,709
      - 23,779
+   * - 21a
+     - as 20
+     - the hold pass after the cell ECO, then the metal ECO and
+       ``signoff --only slack,electrical,routing,drc,lvs``; sign-off
+       figures; build and logs lost with the machine
+     - -45.2
+     - \-
+     - -3.3
+     - 0
+     - 0 (router), the same V1.S.2 marker
+     - 152,877
+     - 23,789
+   * - 22
+     - as 20, flow of 30f5c4b
+     - run 21a's chain again from an empty build folder on a new machine;
+       the flow's own figures, the same as runs 20 to 21a at every stage
+     - -45.0 (flow, before the hold pass)
+     - -0.17
+     - -15.4 (flow, before the hold pass)
+     - 0
+     - 0 (router); sign-off not run
+     - 152,877
+     - 23,789
 
 Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 03-gated-placement.rst, 04-clock-tree-trial.rst,
@@ -479,7 +502,7 @@ Records: 01-first-synthesis.rst, first_placement.rst (run 02),
 17-whole-make-signoff.rst (run 17), 18-make-signoff.rst (run 18),
 18a-trunk-layers.rst (runs 18a and 18b), 18c-port-reference.rst (runs 18c,
 18d and 18e), 19-make-signoff.rst (run 19), 20-make-signoff.rst (run 20), 21-cell-eco.rst
-(run 21), and
+(runs 21 and 21a), 22-rebuild.rst (run 22), and
 ci-time.rst (the
 time of CI). The cell area of runs 08a, 08j,
 09c, 09d and 11 is after synthesis, not at global placement.

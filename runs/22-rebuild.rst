@@ -1,0 +1,69 @@
+The whole chain from an empty build on a new machine (run 22)
+==============================================================
+
+The machine that held run 21's build was replaced, and its build folder
+went with it. This run builds the committed flow again from an empty build
+folder, in a separate checkout of commit 30f5c4b, whose RTL is that of run
+20 (commit 8d4ca28) and whose chain is that of run 21a: the threshold-voltage
+ECO, the cell ECO, the hold pass, the metal ECO, the GDS and the views.
+It used the thread counts of runs 19 to 21:
+
+::
+
+   make place gds views THREADS=8 CPUS=0-7 ROUTE_THREADS_DRT=12 ROUTE_CPUS=0-11
+
+CI ran beside it on cores 8 to 14 during synthesis and placement
+(``ci-time.rst``).
+
+Stages
+------
+
+::
+
+   clock_gating 146 s, synth 340 s, detail_place 917 s, cts 195 s,
+   repair 3,283 s, repair_shift 196 s, global_route 547 s,
+   detail_route 3,638 s, finish 494 s, eco 1,437 s, eco_list 188 s,
+   eco_route 3,312 s, eco_report 312 s, eco_hold_list 182 s
+
+Every figure that the stages print and that runs 20 and 21 recorded came
+out the same:
+
+::
+
+   timing (placed):  wns max -26.83 ps, tns max -802.19 ps
+   global_route:     setup wns -79.5 ps, hold worst -29.5 ps
+   eco: round 3, 42 cells swapped, setup -55.9 ps, hold -19.3 ps
+   eco: 1263 cells swapped to SLVT, SLVT share 10.6%
+   eco: hold round 1, 16 cells slowed, setup -55.9 ps, hold -6.2 ps
+   eco: 1720 registers on port paths, clock arrival 491.2 to 607.8 ps, mean 547.2 ps at the slow corner
+   eco: 9 port registers delayed, setup -55.9 ps
+   eco: after the cell ECO's routing (eco_report): setup wns -45.0 ps, tns -166.6 ps; hold worst -15.4 ps, tns -99.5 ps
+   eco_hold: 17596 hold endpoints and corners under 30 ps, 161 endpoints need cells
+   eco_hold: 168 hold cells at 161 endpoints, 0 of them short of setup slack for all they need
+   eco_hold: 329 nets routed again
+
+The cell ECO's edits (82 BUFx4, 430 HB1xp67, 9 BUFx6f, 2 BUFx8, one
+BUFx12f, two flops to SDFHx3, 884 nets routed again) and the hold pass's
+counts are those of runs 21 and 21a. The cells are 152,877 at the end.
+
+The one endpoint that missed hold in run 21a, ``m2s_rwd_mask[32]`` into
+``u_ingress.rwd_port_mask[32]``, stands in the hold pass's FF list with
++12.27 ps on its D pin, so the pass, which aims at 8 ps, gave it no cell.
+Sign-off read -1.9 ps there. Both time the port from the register that
+lies nearest the mean clock arrival, but the flow's lists read the flow's
+own extraction, one file for every corner, and sign-off extracts each
+corner itself; which of the two makes the 14 ps was not measured. A hold
+pass that reads sign-off's parasitics of each corner would close that gap,
+and it was not tried.
+
+
+
+Sign-off
+--------
+
+Sign-off was not run on this database. The chain ended too late for
+even the slack check alone (2,391 s in run 13) to end before this work was
+to be handed in. The figures in ``signoff/pending`` are therefore those of
+run 21a for slack, hold, electrical, drc and lvs, and those of run 21 for
+the clocks check and the clock report, on a database that this run's stage
+figures and edit counts match.

@@ -19,28 +19,32 @@ egress queues on the east edge.
 
 ## Status
 
-The design is **not signed off**. The last whole run is run 21
-(`runs/21-cell-eco.rst`). It took run 20's routed database (the RTL of
-commit 8d4ca28) through the cell ECO of commit e6b43eb and the 32 nm metal
-ECO. The whole `signoff run --record` then ended SIGNOFF FAIL, with 24
-checks passed. Besides the open items below, four slew rows and the
-port-skew row had nothing left under them, and their misses are mended.
-On run 20a's database, before the cell ECO, timing, clocks and electrical
-gave exactly run 20's figures.
+The design is **not signed off**. The last whole `signoff run --record` is
+that of run 21 (`runs/21-cell-eco.rst`). It took run 20's routed database
+(the RTL of commit 8d4ca28) through the cell ECO of commit e6b43eb and the
+32 nm metal ECO, and ended SIGNOFF FAIL with 24 checks passed. Run 21a then
+added the hold pass of commit 8dfeaf0. Sign-off ran its slack,
+electrical, routing, drc, lvs and clocks checks on it, and the routing and
+clocks results were lost with that machine's build before they were read.
+Run 22
+(`runs/22-rebuild.rst`) built the whole committed chain again from an empty
+build folder on a new machine. Every figure that its stages print and
+that runs 20, 21 and 21a recorded came out the same. Sign-off was not run on run 22's database.
 
-These items are open, each with its row in `signoff/pending` (run 21's
-figures):
+These items are open, each with its row in `signoff/pending`:
 
-- setup -45.0 ps at SS on 14 endpoints, nine of them in the decoder from
-  `u_ingress.req_port`; met at TT and FF;
-- hold -15.4 ps at FF on 31 endpoints in func and 36 in shift, and -4.2 ps
-  at TT on one endpoint, after the cell ECO. The hold pass that follows it
-  in the chain (commit 8dfeaf0) was not part of run 21;
-- clock-pin slew at TT up to 85.7 ps against 60 ps, on 8 pins;
-- one V1.S.2 marker in the DRC sample;
+- setup -45.2 ps at SS on 13 endpoints (run 21a; in run 21, 9 of its 14
+  were in the decoder from `u_ingress.req_port`); met at TT and FF;
+- hold at FF -1.9 ps in func and -3.3 ps in shift on one endpoint,
+  `m2s_rwd_mask[32]` into `u_ingress.rwd_port_mask[32]`, after the hold
+  pass (run 21a). The hold pass's own list read that endpoint at +12.3 ps,
+  so it added no cell there (run 22);
+- clock-pin slew at TT up to 85.7 ps against 60 ps, on 8 pins (run 21; the
+  hold pass adds no clock pin, and the check was not run on it);
+- one V1.S.2 marker in the DRC sample (runs 21 and 21a);
 - clk_core insertion delay 637.9 ps and skew 165.8 ps at SS, against 350 and
-  80 ps (`make clock_report`);
-- 116,376 placed cells and 152,709 at the end, against the planned 50,000
+  80 ps (`make clock_report`, run 21);
+- 116,376 placed cells and 152,877 at the end, against the planned 50,000
   and the ceiling of 100,000;
 - full-rate writes hold only while media completions return within
   MT_DEPTH - 10 cycles, not MT_DEPTH: 0.762 writes a cycle with every
@@ -48,9 +52,9 @@ figures):
   `design.json` does not list because it fails).
 
 The lock check is not applicable in a separate checkout and passes in the
-project's own. Every other check of the command passes, DRC (on the deck's
-sample of windows) and LVS among them, as do the four-state simulation, the scan shift and its
-broken-chain case, and the SLVT share (10.5%).
+project's own. In run 21 every other check of the command passed, LVS among
+them, as did the four-state simulation, the scan shift and its broken-chain
+case, and the SLVT share (10.5%).
 
 Run 20's RTL mends three faults at the ports, each with a testbench step
 that fails on the RTL before it (commit 40a5150): the S2M credit counts now
@@ -89,7 +93,7 @@ jogs. The figures below name the run that made them.
 | Testbench | 12 runs pass | 12 of 12 | `signoff run --record`, run 21, commit e6b43eb |
 | Coverage | 90% of lines and branches | 99.73% and 99.53% | `signoff run --record`, run 21, commit e6b43eb |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff run --record`, run 21, commit e6b43eb |
-| Placed cells | about 50,000, at most 100,000 | 116,376 placed; 151,620 after the tree, setup repair and hold repair, 152,040 after the shift-mode hold repair, 152,185 after the slew repair on the global routes (run 20, commit 8d4ca28); 152,709 after the cell ECO | run 21, commit e6b43eb |
+| Placed cells | about 50,000, at most 100,000 | 116,376 placed; 151,620 after the tree, setup repair and hold repair, 152,040 after the shift-mode hold repair, 152,185 after the slew repair on the global routes (run 20, commit 8d4ca28); 152,709 after the cell ECO (run 21, commit e6b43eb); 152,877 after the hold pass | run 22, commit 30f5c4b |
 | Setup slack at SS after placement | about -50 ps or better | -26.8 ps (TNS -0.80 ns) | run 20, commit 8d4ca28 |
 | clk_core insertion delay | at most 350 ps | 637.9 ps at SS, 401.2 ps at FF | run 21, routed, `make clock_report` |
 | clk_core skew | at most 80 ps | 165.8 ps at SS, 100.1 ps at FF | run 21, routed, `make clock_report` |
@@ -97,8 +101,8 @@ jogs. The figures below name the run that made them.
 | Scan chains | 16, balanced | 16 of 1,757 or 1,758 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 21, `make scan_shift scan_shift_broken` |
 | SLVT share | at most 35% | 10.5% | run 21, routed, after the ECOs, `scripts/vt_share.tcl` |
 | Static IR drop per rail | at most 2.5% | 1.80% on VDD, 1.38% on VSS | run 21, `signoff run --record` |
-| Setup and hold at SS and FF, routed | no violation | setup -45.0 ps at SS, met at TT and FF; hold -15.4 ps at FF and -4.2 ps at TT in both modes | run 21, `signoff run --record` |
-| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` routing and lvs pass, drc (on a sample of the die's windows) finds one V1.S.2 marker | run 21, `signoff run --record` |
+| Setup and hold at SS and FF, routed | no violation | setup -45.2 ps at SS, met at TT and FF; hold -1.9 ps (func) and -3.3 ps (shift) at FF on one endpoint, met at SS and TT | run 21a, `signoff run --only slack,electrical,routing,drc,lvs` |
+| Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` routing and lvs pass, drc (on a sample of the die's windows) finds one V1.S.2 marker | run 21, `signoff run --record`; lvs and drc the same in run 21a |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc, slack, clocks and electrical failed, each failing item now pending (electrical failed on stale rows alone) | run 21, `signoff run --record` |
 
 ## Using the repository
