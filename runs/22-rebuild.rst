@@ -23,10 +23,11 @@ Stages
    clock_gating 146 s, synth 340 s, detail_place 917 s, cts 195 s,
    repair 3,283 s, repair_shift 196 s, global_route 547 s,
    detail_route 3,638 s, finish 494 s, eco 1,437 s, eco_list 188 s,
-   eco_route 3,312 s, eco_report 312 s, eco_hold_list 182 s
+   eco_route 3,312 s, eco_report 312 s, eco_hold_list 182 s,
+   eco_hold 3,073 s, metal_eco 10 s, gds 21 s
 
-Every figure that the stages print and that runs 20 and 21 recorded came
-out the same:
+Every figure that the stages print and that runs 20, 21 and 21a recorded
+came out the same:
 
 ::
 
@@ -49,21 +50,24 @@ counts are those of runs 21 and 21a. The cells are 152,877 at the end.
 The one endpoint that missed hold in run 21a, ``m2s_rwd_mask[32]`` into
 ``u_ingress.rwd_port_mask[32]``, stands in the hold pass's FF list with
 +12.27 ps on its D pin, so the pass, which aims at 8 ps, gave it no cell.
-Sign-off read -1.9 ps there. Both time the port from the register that
-lies nearest the mean clock arrival, but the flow's lists read the flow's
-own extraction, one file for every corner, and sign-off extracts each
-corner itself; which of the two makes the 14 ps was not measured. A hold
-pass that reads sign-off's parasitics of each corner would close that gap,
-and it was not tried.
+Sign-off read -1.9 ps there. Both time the port from a reference register
+near the mean clock arrival, which each picks for itself, and the flow's
+lists read the flow's own extraction, one file for every corner, where
+sign-off extracts each corner itself. What makes the 14 ps was not
+measured. A hold pass that reads sign-off's parasitics of each corner might
+close the gap; it was not tried.
 
+.. image:: 22-rebuild.png
 
+The picture is the cell density of the routed design after the metal ECO.
+The hold pass's router left no violation.
 
 Sign-off
 --------
 
 Sign-off was not run on this database. The chain ended too late for
 even the slack check alone (2,391 s in run 13) to end before this work was
-to be handed in. The figures in ``signoff/pending`` are therefore those of
-run 21a for slack, hold, electrical, drc and lvs, and those of run 21 for
-the clocks check and the clock report, on a database that this run's stage
+to be handed in. The rows in ``signoff/pending`` therefore give run 21a's
+figures for slack and drc, and run 21's for the clocks check and the clock
+report, on a database that this run's stage
 figures and edit counts match.

@@ -9,9 +9,9 @@ issues BISnp, and orders requests that meet on one line in a match table. It
 is one flat level, `plainsong_hdm`, in ASAP7 at 1.0 GHz, with eight SRAM
 macros.
 
-![Routed design](runs/21-cell-eco.png)
+![Routed design](runs/22-rebuild.png)
 
-The picture shows the cell density of the routed design of run 21 (darker is
+The picture shows the cell density of the routed design of run 22 (darker is
 denser, filler left out): link ports on the west edge, the decoder and match
 table in the middle, the three macro columns (snoop filter over park buffer,
 extent map over the third park-buffer macro) and the subchannel ports and the
