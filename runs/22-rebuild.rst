@@ -65,9 +65,22 @@ The hold pass's router left no violation.
 Sign-off
 --------
 
-Sign-off was not run on this database. The chain ended too late for
-even the slack check alone (2,391 s in run 13) to end before this work was
-to be handed in. The rows in ``signoff/pending`` therefore give run 21a's
-figures for slack and drc, and run 21's for the clocks check and the clock
-report, on a database that this run's stage
-figures and edit counts match.
+Once the GDS was written, ``signoff run --only slack -j 12`` ran on this
+database from the same checkout (861 s). It gave run 21a's figures (each
+fail line is cut before the text of its pending row):
+
+::
+
+   fail setup/func/SS: -0.045195 ns (at least 0), u_ingress.req_port[2]$_DFF_P_/QN to u_decoder.first1[6]$_DFF_P_/D; 13 of 59221 endpoints miss, by 0.1673 ns in all
+   fail hold/func/FF: -0.001927 ns (at least 0), m2s_rwd_mask[32] to u_ingress.rwd_port_mask[32]$_DFF_P_/D; 1 of 59202 endpoints miss, by 0.001927 ns in all
+   fail hold/shift/FF: -0.003296 ns (at least 0), m2s_rwd_mask[32] to u_ingress.rwd_port_mask[32]$_DFF_P_/D; 1 of 59237 endpoints miss, by 0.003296 ns in all
+   fail pending/hold/func/TT: nothing fails under the pending row plainsong_hdm:slack:hold/func/TT: remove the row
+   fail pending/hold/shift/TT: nothing fails under the pending row plainsong_hdm:slack:hold/shift/TT: remove the row
+   SIGNOFF FAIL plainsong_hdm (not signed off): 0 passed; failed: slack
+
+The checkout's ``signoff/pending`` was that of commit 30f5c4b, with run
+21's rows, so the check failed on the two TT rows, which commit 521bbc0
+removes. Setup and hold are met at the other corners. The other checks
+were not run on this database: the rows in ``signoff/pending`` give run
+21a's figure for drc and run 21's for the clocks check and the clock
+report.

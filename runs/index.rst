@@ -481,12 +481,13 @@ the others. A dash means the stage that gives the figure was not reached.
    * - 22
      - as 20, flow of 30f5c4b
      - run 21a's chain again from an empty build folder on a new machine;
-       the flow's own figures, the same as runs 20 to 21a at every stage
-     - -45.0 (flow, before the hold pass)
+       the same stage figures as runs 20 to 21a, and ``signoff --only
+       slack`` with run 21a's figures
+     - -45.2 (sign-off, SS)
      - -0.17
-     - -15.4 (flow, before the hold pass)
+     - -3.3 (sign-off, FF)
      - 0
-     - 0 (router); sign-off not run
+     - 0 (router); drc not run
      - 152,877
      - 23,789
 

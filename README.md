@@ -29,7 +29,8 @@ clocks results were lost with that machine's build before they were read.
 Run 22
 (`runs/22-rebuild.rst`) built the whole committed chain again from an empty
 build folder on a new machine. Every figure that its stages print and
-that runs 20, 21 and 21a recorded came out the same. Sign-off was not run on run 22's database.
+that runs 20, 21 and 21a recorded came out the same. On run 22's database, `signoff run --only slack` gave run 21a's setup and
+hold figures; its other checks were not run there.
 
 These items are open, each with its row in `signoff/pending`:
 
@@ -101,7 +102,7 @@ jogs. The figures below name the run that made them.
 | Scan chains | 16, balanced | 16 of 1,757 or 1,758 flops; the shift simulation passes on the routed netlist and fails on a broken chain | run 21, `make scan_shift scan_shift_broken` |
 | SLVT share | at most 35% | 10.5% | run 21, routed, after the ECOs, `scripts/vt_share.tcl` |
 | Static IR drop per rail | at most 2.5% | 1.80% on VDD, 1.38% on VSS | run 21, `signoff run --record` |
-| Setup and hold at SS and FF, routed | no violation | setup -45.2 ps at SS, met at TT and FF; hold -1.9 ps (func) and -3.3 ps (shift) at FF on one endpoint, met at SS and TT | run 21a, `signoff run --only slack,electrical,routing,drc,lvs` |
+| Setup and hold at SS and FF, routed | no violation | setup -45.2 ps at SS, met at TT and FF; hold -1.9 ps (func) and -3.3 ps (shift) at FF on one endpoint, met at SS and TT | runs 21a and 22, `signoff run --only slack` |
 | Detailed routing, DRC and LVS | no violation | 0 violations from the router; `signoff` routing and lvs pass, drc (on a sample of the die's windows) finds one V1.S.2 marker | run 21, `signoff run --record`; lvs and drc the same in run 21a |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; drc, slack, clocks and electrical failed, each failing item now pending (electrical failed on stale rows alone) | run 21, `signoff run --record` |
 
